@@ -224,7 +224,8 @@ A word with ``rxi_sop`` low that arrives while no segment is open (after a reset
 or after an ``rxi_eop``) is accepted and discarded. It makes no payload word, no
 state change and no descriptor. A word with ``rxi_sop`` high while a segment is
 open ends the open segment as if its previous word had carried ``rxi_eop``, with
-a length disagreement (see `Sequence check`_), and starts a new one.
+a length disagreement (see `Sequence check`_), and starts a new one. The lane
+then takes that word one cycle late, to keep the idle cycle between segments.
 
 Payload port
 ------------
@@ -502,13 +503,15 @@ result. Which segment is first is free, and you learn it only from the entry.
 Resets
 ------
 
-Each reset input is asynchronous and is synchronized in its own domain; it
-asserts and releases within two cycles of its clock, which must run. With
+Each reset input is asynchronous and is synchronized in its own domain. A
+reset pulse must last at least two cycles of its own clock, which must run, and
+the reset takes effect and releases within two cycles of that clock. With
 ``test_mode`` high the synchronizers are bypassed.
 
 While the core domain is in reset, ``rxi_ready``, ``payi_valid`` and
 ``desc_valid`` are low, and ``STATUS.core_reset`` reads 1. A core reset drops
-every word, descriptor and command in the core domain; connection entries keep
+every word, descriptor and command in the core domain, so records whose marks
+already left on ``payi`` can lose their descriptors. Connection entries keep
 their contents, except that a segment cut by the reset writes nothing. After the
 reset each lane discards words until the next ``rxi_sop``. The placement engine
 should discard a segment that it saw open (``payi_sop`` without ``payi_eop``).

@@ -1,0 +1,31 @@
+# Garua-ULP record parser
+
+BUILD ?= build
+THREADS ?= 4
+LEVELS := parser_lane record_queue record_parser
+PARTITIONS := parser_lane record_queue
+
+export BUILD THREADS
+export TMPDIR ?= /tmp
+
+.PHONY: all help ci check-lock bench early targets clean
+.DEFAULT_GOAL := help
+
+help:
+	@echo "make ci             what CI runs: lock, design, bench, lane placement, early sign-off, targets"
+	@echo "make bench          sign-off bench at every level"
+	@echo "make synth-LEVEL    synthesis of one level"
+	@echo "make place-LEVEL    floorplan, grid and placement of one level"
+	@echo "make model          Murphi models (outside CI)"
+
+include $(wildcard mk/*.mk)
+
+# Sign-off of the RTL at one level
+bench-%:
+	@mkdir -p $(BUILD)/signoff-out
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff-out/$*.bench
+
+bench: $(addprefix bench-,$(LEVELS))
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Findings DR-1 to DR-10 come from the review of the first plan, and SR-1 to SR-5
+from a second review of the corrected plan. A finding is high when the block
+would lose state, send wrong data or hang, and medium when it would miss a
+target or a budget. Every fix is part of the *Record parser specification* or
+the *Interface* specification. Bench runs are named by their ``test`` plusarg.
+A change to the architecture later gets the same review, and its findings are
+added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One-word segments of a connection one idle cycle apart. The write-back
+       of the first lands in the cycle of the second's read on the
+       single-ported macro, and a write at any fixed stage meets some legal gap.
+     - High
+     - Every segment costs its words plus one idle cycle, made by the receive
+       slice. Each macro has a one-entry write buffer that writes in the next
+       cycle without a read and takes part in the L1 compare.
+     - ``make model``, ``test=back_to_back``
+   * - DR-2
+     - A TLS header starts 3 bytes before the end of a segment. With the entry
+       written at the first word, the next segment finds no header bytes seen,
+       takes the length from the wrong bytes and stays in sync with wrong marks.
+       The 128-bit record macro also could not hold bytes left and 20 saved
+       bytes.
+     - High
+     - The whole 256-bit entry is written at the end of the segment, and its
+       fields are forwarded to the stage that uses them. The field budget is
+       32 + 8 + 32 + 6 + 176 bits. A segment cut by a core reset writes
+       nothing.
+     - ``test=protocols`` (splits at every offset from 1 to 47 bytes),
+       ``test=core_reset``, ``make model``
+   * - DR-3
+     - Back-to-back 24-byte NVMe-TCP responses put two record starts in one
+       word, and a payload port with K mark fields loses the second start at
+       K = 1.
+     - High
+     - ``payi_mark`` has one bit per byte whatever K is. A record below the
+       minimum of its protocol is a framing error, so a word holds at most two
+       starts.
+     - ``test=protocols`` (24-byte NVMe-TCP and 22-byte TLS records),
+       ``test=verdicts``
+   * - DR-4
+     - A one-word segment is accepted while ``rxi_ready`` stays high. The lane
+       makes its idle cycle at L0, and the next words leave after 11 cycles
+       against a bound of 10.
+     - Medium
+     - The receive slice drops ``ready`` for the cycle after an ``eop``. The
+       lane has 7 stages, for a latency of exactly 9 cycles.
+     - ``test=back_to_back`` (latency of every word), ``test=workload``
+   * - DR-5
+     - A toggle handshake that has completed sits at request = acknowledge = 1.
+       A core reset shorter than one APB cycle clears the acknowledge, and the
+       core replays the last setup on a live connection. A short APB reset does
+       the same.
+     - High
+     - Four-phase handshake, idle at 0 and 0. After its own reset the core
+       side answers a raised request with an acknowledge and the dropped flag
+       without running it. The APB side raises a request only after seeing the
+       acknowledge low.
+     - ``make model``, ``test=core_reset``, ``test=apb_reset``
+   * - DR-6
+     - After the ECO a segment with sequence E - 10 and length 100 is parsed
+       from byte 10 of its first word, and frozen payload pins can't say so.
+     - High
+     - ``payi_first_byte[4:0]`` exists in the base revision and is driven to 0
+       there.
+     - Constant output listed with its reason in the base sign-off, ECO bench
+       case with sequence E - 10 and length 100
+   * - DR-7
+     - The placement engine holds ``desc_ready`` low, lane 0 stalls and
+       software sets up a lane-0 connection. The command waits in the stalled
+       lane and a wait state hangs the APB bus.
+     - High
+     - APB writes are posted and software polls ``STATUS``. A command enters
+       L0 at a segment boundary, and one without a slot within 1,024 core
+       cycles is withdrawn with a timeout.
+     - ``test=commands``
+   * - DR-8
+     - The slices of the top alone hold about 5,800 to 6,900 flops, more than
+       20 chains of 280, and the queue is near its allowance too.
+     - Medium
+     - The chain count of each level and clock domain is its flop count over
+       280, rounded up, from the first synthesis.
+     - Scan target script (chains of at most 300), scan shift simulation of
+       every chain
+   * - DR-9
+     - A lane clock pin at the middle of the channel-side edge lands on the
+       east macro, which blocks M1 to M4, so no horizontal pin layer is free.
+     - Medium
+     - The clock pin is on the south edge of the lane just west of the east
+       macro, fed through the horizontal channel.
+     - Floorplan target script (pin sides), insertion-delay and skew script,
+       ``signoff`` clocks
+   * - DR-10
+     - Bumps taken as points on a 50 um grid give 2.7 % drop at 1.6 W/mm² in
+       ASAP7. The top's share of 1.5 % then allows only about 0.9 W/mm²,
+       below a likely 1 to 1.3 W/mm².
+     - Medium
+     - Each bump is modelled as its pad, about 16 um, on the M9 straps. The
+       model is stated in the *Integration notes*, and the split is checked
+       against the first power estimate.
+     - ``signoff`` ir at every level, IR split script
+   * - SR-1
+     - One-word segments at full rate with a one-cycle stall. The receive slice
+       holds two segments, and when the lane resumes the ``eop`` and the next
+       ``sop`` enter L0 back to back. Reads come one cycle apart and a state
+       update is lost.
+     - High
+     - After an ``eop`` enters L0, L0 accepts nothing in the next advancing
+       cycle.
+     - ``make model``, ``test=backpressure``
+   * - SR-2
+     - The last word of segment A holds a framing error, found in L5 while
+       segment B of the same connection is already in L3. B is parsed and its
+       write-back erases the out-of-sync mark.
+     - High
+     - The error is forwarded to B, which cancels its parse and forces out of
+       sync into its write-back. A length disagreement and a gap or overlap
+       verdict are forwarded the same way.
+     - ``make model``, ``test=verdicts``
+   * - SR-3
+     - The lane stalls in the cycle after a state read while another
+       connection's write is buffered. The buffered write uses the macro during
+       the stall, and L2 then picks up the data of the other address.
+     - High
+     - The read data is captured in the cycle after the read even during a
+       stall, and held until L2 advances.
+     - ``make model``, ``test=backpressure``
+   * - SR-4
+     - An APB reset while a command waits for its slot. The next command raises
+       its request, the old command finishes and its acknowledge is taken for
+       the new one, so software reads success for a command that never ran.
+     - High
+     - The core side copies the words when the request arrives. A request that
+       falls before its acknowledge cancels the command, or lets it finish
+       without an acknowledge if a lane already has it.
+     - ``make model``, ``test=apb_reset``
+   * - SR-5
+     - A core reset in mid-segment, followed by the rest of the segment's words
+       without ``sop``. Their handling was not defined, and they could be parsed
+       with stale sideband into a connection entry.
+     - High
+     - After a core reset each lane discards words until the first ``sop``.
+       They make no payload word, no descriptor and no state write.
+     - ``test=core_reset``

@@ -1,0 +1,242 @@
+Integration notes
+=================
+
+You receive ``record_parser`` as one hardened block of about 265 x 395 um in
+ASAP7, with its long edges west and east. The outline is an estimate until RTL
+freeze. The receive ports are on the west edge beside their lanes, the payload
+and descriptor ports on the east edge, and APB, clocks, resets and test on the
+south edge. The ports and registers are given in the *Interface* specification,
+and the design in the *Record parser specification*.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Drives
+   * - ``core_clk``
+     - 937.5 MHz (1.0666 ns)
+     - 100 MHz
+     - Receive, payload and descriptor ports, lanes and queue
+   * - ``apb_clk``
+     - 100 MHz, asynchronous to ``core_clk``
+     - 100 MHz
+     - APB port
+
+The insertion delay of ``core_clk`` is at most 600 ps from the block's clock
+pin to every flop and macro, with skew within 100 ps. The packet buffer and the
+placement engine must be balanced to this insertion delay, because the port
+budgets below count from the mean clock arrival at the block's registers. The
+measured insertion delay of each level is in its clock-latency report and in
+the run records.
+
+Resets and synchronizers
+------------------------
+
+Both resets are asynchronous, active-low inputs. Each is synchronized in the
+domain it resets and asserts and releases within two cycles of its clock. The
+functional flops reset synchronously, so the clock must run while a reset is
+asserted. A pulse shorter than one period of its clock can be missed, so hold
+each reset for at least two cycles of its clock. ``test_mode`` bypasses the
+synchronizers.
+
+A core reset alone stops the traffic and drops all words, descriptors and
+commands in the core domain. An APB reset alone leaves the traffic undisturbed.
+The *Interface* specification, section Resets, gives the rules in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Scheme
+   * - ``core_rst_n``
+     - pin
+     - ``core_clk``
+     - Reset synchronizer
+   * - ``apb_rst_n``
+     - pin
+     - ``apb_clk``
+     - Reset synchronizer
+   * - Command request
+     - ``apb_clk``
+     - ``core_clk``
+     - Two-flop synchronizer, four-phase handshake
+   * - Command words
+     - ``apb_clk``
+     - ``core_clk``
+     - Qualified by the request, held stable until copied
+   * - Command acknowledge
+     - ``core_clk``
+     - ``apb_clk``
+     - Two-flop synchronizer, four-phase handshake
+   * - Result and entry
+     - ``core_clk``
+     - ``apb_clk``
+     - Qualified by the acknowledge, held stable while it is high
+   * - Core reset status
+     - ``core_clk``
+     - ``apb_clk``
+     - Two-flop synchronizer
+
+Every crossing path is bounded to one core period (1.0666 ns) with its clock
+latency ignored, and none is a false path for setup.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers. An
+input budget is the time your logic may take after that edge to present data at
+the pin. An output budget is the time your logic needs after the pin before its
+capture edge. The minimum delay is 0 on all ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+     - Driver, load
+   * - Receive (``rxi_*`` in, ``rxi_ready`` out)
+     - West
+     - ``core_clk``
+     - 430 ps
+     - 430 ps
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - Payload (``payi_*`` out, ``payi_ready`` in)
+     - East
+     - ``core_clk``
+     - 430 ps
+     - 430 ps
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - Descriptor (``desc_*``)
+     - East
+     - ``core_clk``
+     - 530 ps
+     - 530 ps
+     - ``BUFx4_ASAP7_75t_R``, 15 fF
+   * - APB (``apb_p*``)
+     - South
+     - ``apb_clk``
+     - 5 ns
+     - 5 ns
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - All ports in ``shift``
+     - All
+     - Both
+     - 3 ns
+     - 3 ns
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+
+The receive and payload budgets assume that the packet buffer is adjacent. The
+descriptor budget is 100 ps larger because the placement engine sits across a
+channel. Each port of the block is registered in a two-entry skid buffer, so
+``ready`` and ``valid`` are flop outputs and no path runs through the block
+from one port to another.
+
+Layers and routing
+------------------
+
+The partitions use M1 to M5 for signals. The top uses M1 to M7, and M6 over the
+partitions carries its descriptor bus. M8 and M9 carry the power mesh. Route
+none of your signals over the block.
+
+Power and IR drop
+-----------------
+
+The block is fed at its M9 straps. Its static drop limit of 2 % per rail is
+shared between the levels as the *Record parser specification* gives in section
+Power grid and IR drop. For the analysis the bumps are on a 50 um grid for each
+rail, and each bump is taken as its pad, about 16 um across, on the M9 straps.
+Bumps taken as points would give a larger drop at the via stacks. The result
+holds only if your bumps are on that grid or closer, so repeat the analysis
+with your own bump plan if it is sparser. The measured drop of each level is in
+its IR report and in the run records.
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_enable``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - As in `Clocks`_
+   * - ``shift``
+     - 1
+     - 1
+     - Both at 100 MHz
+
+Tie ``scan_enable`` and ``test_mode`` low in functional use. The block has
+``C`` scan chains on ``scan_in[C-1:0]`` and ``scan_out[C-1:0]``, about 130,
+fixed with the pins at RTL freeze. Each chain holds at most 300 flops of one
+clock domain, and only one chain belongs to ``apb_clk``. ``test_mode`` bypasses
+the reset synchronizers so that the tester drives the resets directly, and
+``scan_enable`` is the test enable of the clock gates. The first stages of the
+synchronizers are not scanned.
+
+Placement engine
+----------------
+
+Payload words arrive exactly 9 cycles after the receive port took them, with
+``payi_ready`` held high. The marks on ``payi_mark`` are aligned to that
+latency. Descriptors of one lane arrive in the order of their records, and the
+order between lanes is free.
+
+After a core reset, discard any segment that you saw open, that is a
+``payi_sop`` without its ``payi_eop``. Descriptors still queued at the reset
+are lost, so a record marked before the reset can come without a descriptor.
+The cut segment did not advance the expected sequence of its connection. Unless
+that segment is received again, the next segment of the connection is seen as a
+gap and marks it out of sync, and software resyncs it as after any gap.
+
+``payi_first_byte[4:0]`` is the pin for the overlap ECO. It is 0 in the base
+revision. In the ECO revision it gives the first parsed byte of the first
+parsed word of a segment that overlaps the expected sequence. Connect it now,
+because the pins are frozen before the ECO.
+
+Hand-off views
+--------------
+
+``make`` builds the following views for ``parser_lane``, ``record_queue`` and
+``record_parser``, in the base and the ECO revision. The ECO revision changes
+``parser_lane`` only, and the top of that revision contains the changed lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - Final layout. The top's layout contains the partitions.
+   * - LEF
+     - Abstract with pins, obstructions and the M5 (partitions) or M9 (top)
+       supply straps
+   * - Liberty
+     - Timing model at SS and at FF
+   * - Netlist
+     - Final gate-level Verilog. The top's netlist instantiates the partitions.
+   * - SPEF
+     - Parasitics extracted from the final layout, at maximum and minimum RC
+   * - SDC
+     - Constraints of the ``func`` and ``shift`` modes
+
+The Liberty arcs start at the clock pin and leave out a driving cell on it, so
+add the delay of your own clock driver. Each level also comes with its timing,
+clock-latency and IR reports.
+
+The Verilog model of ``fakeram_256x128`` in the ASAP7 platform ORs the write
+data into the stored word. Simulate the netlists with a model that writes the
+data as given.

@@ -1,0 +1,679 @@
+Record parser specification
+===========================
+
+The record parser (``record_parser``) sits on the receive path of a
+storage-offload NIC, between the four 200GbE receive ports and the placement
+engine. Each port feeds one lane with in-order TCP payload. A lane checks the
+sequence number of each segment against the state of its connection, finds the
+record boundaries of iSCSI, NVMe-TCP and TLS in the byte stream and extracts
+the record headers. It passes each payload word on unchanged, with a mark on
+the first byte of each record, and makes a descriptor for each record that
+starts in a parsed segment. The record queue merges the descriptors of the four
+lanes onto one port. You set up and resync connections over an APB slave on a
+separate clock.
+
+A segment is parsed only when its checksum is good and it starts at the
+expected sequence of its connection. This is the in-order rule of
+*TCP-Splitter: A TCP/IP Flow Monitor in Reconfigurable Hardware*, section 5.3.
+Unlike that design, the parser drops nothing. Retransmissions and segments
+after a gap pass on unparsed, and a gap marks the connection out of sync until
+software resyncs it. The NIC offloads 1,024 connections, 256 in each lane, and
+the steering block gives each segment its connection index, so two connections
+never share an entry.
+
+The ports, the register map, the layouts of the connection entry and the
+descriptor, the sequence check, the record rules and the reset rules are given
+in the *Interface* specification and are not repeated here.
+
+Levels and names
+----------------
+
+The block is built in ASAP7 as two hardened partitions and a top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - partition
+     - ``parser_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 22,000 each
+     - 2 x ``fakeram_256x128``
+   * - partition
+     - ``record_queue``
+     - ``u_queue``
+     - 20,000
+     - 8 x ``fakeram7_64x256``
+   * - top
+     - ``record_parser``
+     -
+     - 12,000 in the top itself
+     -
+
+This comes to about 120,000 placed cells and 16 macros. The cell counts are
+estimates, and the synthesized counts are in the run records. Lane ``i`` serves
+receive port ``i``. The lane is hardened once and placed four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Note
+   * - ``core_clk``
+     - 937.5 MHz
+     - 1.0666 ns
+     - Lanes, queue and the top's data path
+   * - ``apb_clk``
+     - 100 MHz
+     - 10 ns
+     - APB slave and its side of the command crossing, asynchronous to
+       ``core_clk``
+
+Each level has two modes. In ``func``, ``scan_enable`` and ``test_mode`` are 0
+and the clocks run as above. In ``shift``, both are 1 and both clocks run at
+100 MHz.
+
+The lane has one sizing parameter, ``RECORD_STARTS_PER_WORD`` (K), the number
+of record starts that the locator resolves in one cycle. You can build it at 1,
+as planned, or at 2 if the locator still closes timing. It sets the locator's
+rate only, and no port width depends on it. The value built is the default in
+the RTL, and the trial synthesis that chose it is in the run records.
+
+Rates and sizes
+---------------
+
+Word rate
+~~~~~~~~~
+
+A 200GbE MAC delivers 256-bit words at 200 Gb/s / 256 bits = 781.25 MHz. The
+core clock adds 20 % overspeed, 781.25 MHz x 1.2 = 937.5 MHz, so each lane
+takes 256 bits x 937.5 MHz = 240 Gb/s.
+
+A segment costs its words plus one idle cycle. A segment of ``n`` full words
+keeps pace with its port when (n + 1) / 937.5 MHz is no more than n / 781.25
+MHz, which holds for n of 5 or more. Shorter segments are paced by the wire,
+because each segment also carries at least 78 bytes of preamble, inter-frame
+gap, Ethernet, IP and TCP headers that the parser never sees. A one-byte
+segment takes at least 3.2 ns at the port and 2.1 ns in the lane. An APB
+command costs its lane at most two cycles.
+
+Record starts
+~~~~~~~~~~~~~
+
+The shortest legal record is a 21-byte TLS record. Three starts in one 32-byte
+word would need two whole records, at least 42 bytes, within the 31 bytes that
+lie between its first and last byte, so a word holds at most two starts. At K =
+2 the locator resolves every legal word in one cycle. At K = 1 a word with two
+starts holds the lane for one cycle, which can only happen with records shorter
+than 32 bytes. A record below the minimum length of its protocol is a framing
+error and marks the connection out of sync.
+
+Descriptor rate
+~~~~~~~~~~~~~~~
+
+A lane passes at most one descriptor to the queue every other cycle, which is
+468.75 million a second. At the full 240 Gb/s this serves records of 64 bytes
+and more. At the port's 200 Gb/s it serves records of 54 bytes and more (200
+Gb/s / 468.75 M/s = 427 bits). Shorter records fill the lane's descriptor
+buffer, and the lane then holds its input.
+
+The queue sends one descriptor per cycle, which is the peak of two lanes. Four
+lanes at full word rate bring in 4 x 32 = 128 bytes a cycle, so the queue keeps
+up when records average 128 bytes or more. Its 64 entries per lane absorb
+bursts of shorter records.
+
+Payload latency
+~~~~~~~~~~~~~~~
+
+A word takes exactly 9 cycles (9.6 ns) from the receive port to the payload
+port when the payload port is ready. The receive slice takes 1 cycle, the lane
+7 (L0 to L6) and the payload slice 1. The placement engine aligns record marks
+to this latency, and the bound is 10 cycles. The spare cycle is kept for a
+repeater stage across the queue, which is added only if placement needs it. The
+latency then becomes exactly 10 cycles, and the *Interface* specification will
+say so.
+
+SRAM access
+~~~~~~~~~~~
+
+The hardest cycle of the lane is L2. A segment of the same connection can start
+one idle cycle after the previous one ends, so L2 must take the macro's read
+data and pick the 256-bit state from the macro or the write buffer in one
+cycle. The ``fakeram_256x128`` has a read access of 218 ps in its only timing
+view, which is typical. With the 5 % OCV derate this is about 230 ps, and
+sign-off derates a typical-only view by 10 %, which gives about 240 ps. Either
+way the access is about a fifth of the 1,066.6 ps period. After 240 ps and the
+32 ps setup uncertainty, about 795 ps remain for the select and the setup of
+the capture flop. These figures rest on the typical-only view of the macro and
+are estimates.
+
+Connection entry
+~~~~~~~~~~~~~~~~
+
+Each connection has a 256-bit entry that spans the two macros of its lane at
+one address. The west macro holds the sequence fields and the east macro the
+record fields, and both hold saved header bytes in their spare bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Macro
+   * - Expected sequence
+     - 32
+     - west
+   * - Sync state, protocol and digest options
+     - 8
+     - west
+   * - Bytes left in the current record
+     - 32
+     - east
+   * - Header bytes seen
+     - 6
+     - east
+   * - Saved partial-header bytes, up to 22
+     - 176
+     - both
+
+The fields take 32 + 8 + 32 + 6 + 176 = 254 of the 256 bits. The number of
+saved bytes follows from the spare bits. The west macro has 128 - 32 - 8 = 88
+bits free, which is 11 bytes, and the east macro has 128 - 32 - 6 = 90 bits,
+which is 11 bytes and 2 reserved bits. The bit positions are given in the
+*Interface* specification, section Connection state.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Setup
+     - SS, 0.63 V, 100 C
+   * - Hold
+     - SS and FF
+   * - Clock uncertainty
+     - 32 ps setup, 8 ps hold
+   * - On-chip variation
+     - 5 % early and late, 10 % on a macro with a typical-only view
+   * - Clock insertion delay
+     - At most 600 ps from the block's clock pin to every flop and macro
+   * - Clock skew
+     - Within 100 ps
+   * - SLVT cells
+     - At most 35 % of cells, LVT unrestricted
+   * - Starting utilization
+     - 52 % in the lane, 54 % in the queue
+   * - Channels between partitions
+     - At most 12 um
+   * - Static IR drop
+     - At most 2 % per rail, shared as given in `Power grid and IR drop`_
+   * - Scan chain length
+     - At most 300 flops
+   * - Port budgets
+     - As given in the *Integration notes*, section Port budgets
+
+Lane
+----
+
+Pipeline
+~~~~~~~~
+
+A lane is a pipeline of seven stages that takes one word per cycle. The state
+of a connection is read at the first word of a segment, and the verdict taken
+from it travels with all words of the segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - L0
+     - Input register from the receive slice, with the sideband captured at
+       ``sop``
+   * - L1
+     - Address of both macros. The connection is compared against the write
+       buffers and the segments in flight, and the result is registered as a
+       select.
+   * - L2
+     - Macro read data and the registered select pick the 256-bit state
+   * - L3
+     - Sequence check and verdict, with forwarding from the previous segment of
+       the same connection
+   * - L4
+     - Verdict applied to the word stream
+   * - L5
+     - Record locator, one record start per cycle (two at K = 2), and the new
+       bytes left, with forwarding
+   * - L6
+     - Header extractor and descriptor build. The payload word and its marks go
+       into the output register.
+
+The verdicts are those of the *Interface* specification, section Sequence
+check. All words are forwarded whatever the verdict, and only a parsed segment
+carries marks and makes descriptors.
+
+The locator keeps a loop that must close in one cycle. It takes the offset of
+the next record start, selects the length field, computes the record length and
+subtracts the bytes consumed to give the new bytes left. This is the longest
+logic in the lane. It is kept in a separate module so that it can be
+synthesized and timed alone.
+
+A header that the end of a segment cuts is continued in the next in-order
+segment of the connection from the saved bytes and the header count in the
+entry. Descriptors leave the lane through a small buffer, at most one every
+other cycle. When the buffer is full the lane holds its input.
+
+State access
+~~~~~~~~~~~~
+
+The macros are single-ported. The entry is read once per segment, from both
+macros, when the first word is in L1. It is written whole, to both macros,
+after the last word has passed the locator in L5. A segment that a core reset
+cuts writes nothing, so the stored entry stays as the segment before it left
+it.
+
+Each macro has a one-entry write buffer. A write-back fills the buffer, and the
+buffer writes the macro in the next cycle without a read. Because a segment
+takes at least two cycles at L0, reads are at least two cycles apart. A
+buffered write therefore waits at most one cycle, and write-backs never pile up
+in the buffer.
+
+The L1 compare covers the write buffers and all segments in flight in L2 to L6.
+When the latest earlier segment of the connection sits in the write buffer, L2
+takes the state from the buffer. When it is still in flight, its sequence
+fields are forwarded into the check at L3 and its record fields into the
+locator at L5. Only the latest earlier segment is forwarded, since it already
+carries the state that the ones before it left.
+
+The closest case is segment B following segment A of the same connection after
+one idle cycle. The table shows a one-word A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - A
+     - B
+     - Event
+   * - t
+     - L0
+     -
+     -
+   * - t + 1
+     - L1
+     - idle
+     - A reads the macros
+   * - t + 2
+     - L2
+     - L0
+     -
+   * - t + 3
+     - L3
+     - L1
+     - B reads the macros and finds A in flight
+   * - t + 4
+     - L4
+     - L2
+     -
+   * - t + 5
+     - L5
+     - L3
+     - A's sequence fields are forwarded to B's check
+   * - t + 6
+     - L6
+     - L4
+     - A's record fields are final, and a framing error of A reaches B
+   * - t + 7
+     -
+     - L5
+     - A's record fields are forwarded to B's locator
+
+Commands
+~~~~~~~~
+
+A command (setup, resync or entry read) enters L0 at a segment boundary, after
+the idle cycle of the segment before it, as a one-word pseudo-segment followed
+by its own idle cycle. It reads, forwards and writes the entry through the same
+path as a segment, so it is ordered with the segments around it. When it
+completes, the lane pulses ``rsp_valid`` with the entry that it read or wrote.
+A command that gets no slot within 1,024 core cycles, for example while the
+descriptor port stalls the lane, is withdrawn by the top and reported as a
+timeout.
+
+Stalls, errors and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following rules keep the state correct when the lane stalls, a segment ends
+badly or the core is reset. The first three are checked by the pipeline model
+that ``make model`` runs.
+
+Idle cycle under a stall
+   The receive slice makes the idle cycle after an ``eop`` at the port. When
+   the payload port or the descriptor buffer stalls the lane, the slice fills
+   up, and the idle cycle can vanish between the slice and L0. L0 therefore
+   accepts nothing in the next advancing cycle after an ``eop`` enters it.
+   Without a stall this bubble falls on the idle cycle of the slice and costs
+   nothing. A ``sop`` that closes an open segment is taken into L0 one
+   advancing cycle late in the same way.
+
+Framing error of the previous segment
+   A framing error is found in L5, when the next segment of the same
+   connection may already be in L3. The error is forwarded to that segment,
+   which cancels its parse and forces out of sync into its write-back, so the
+   connection stays out of sync until software resyncs it. A length
+   disagreement and a gap or overlap verdict are forwarded in the same way.
+
+Read data during a stall
+   The macro's read data is valid only in the cycle after the read. A stall can
+   let a buffered write use the macro before L2 advances, and the output then
+   shows another address. The read data is therefore captured in the cycle
+   after the read even when the lane is stalled, and held until L2 advances.
+
+Words after a core reset
+   A core reset can cut a segment. After the reset each lane discards words
+   until the first ``sop``, so the rest of the cut segment makes no payload
+   word, no descriptor and no state write.
+
+Record queue
+------------
+
+Each lane has a 64-entry descriptor FIFO made of two ``fakeram7_64x256`` side
+by side in width, for 512 bits. A lane writes at most every other cycle, so
+each FIFO alternates write and read slots and keeps a two-entry prefetch in
+flops. The macro's read data is captured in the cycle after the read, as in the
+lane.
+
+A 4-way round-robin arbiter chooses among the lanes that have a descriptor at
+the head. A waiting lane is served within three grants to other lanes. The
+512-bit data path is a two-level mux tree into the output register, with lanes
+0 and 1 in the north half and lanes 2 and 3 in the south, registered between
+the levels. The queue fills in the lane bits of the descriptor. With the output
+ready, two busy lanes give one descriptor every cycle.
+
+Top
+---
+
+The top holds the register slices of the receive, payload and descriptor ports,
+the APB slave, the command crossing and the reset synchronizers. Each slice is
+a two-entry skid buffer, so ``ready`` and ``valid`` come from flops at all
+ports. After the receive slice accepts an ``eop``, its ``ready`` is low for the
+next cycle, which gives each segment its idle cycle.
+
+Command crossing
+~~~~~~~~~~~~~~~~
+
+APB writes are posted with no wait state, and software polls ``STATUS`` for the
+result. A write to ``CMD`` stages the command in ``apb_clk`` registers and
+starts a four-phase handshake through two-flop synchronizers. The handshake is
+idle with request and acknowledge both low. The APB side raises the request
+only after it has seen the acknowledge low. The core side copies the command
+words in the cycle in which it sees the request. That is at most four core
+cycles (4.3 ns) after the request edge and before the next ``apb_clk`` edge, so
+an APB reset can't change words that have not been copied. The words cross as
+qualified data with a bounded delay of one core period. The result, a status
+and the 256-bit entry, comes back the same way and is held while the
+acknowledge is high.
+
+A reset of either side must never run a command twice or run it with the words
+of another.
+
+* After its own reset, the core side answers a request that is already high
+  with an acknowledge and the dropped flag, without running the command.
+* When the request falls before its acknowledge, because of an APB reset, the
+  core side cancels the command if no lane has taken it yet. If a lane has
+  taken it, the command finishes without an acknowledge and its result is
+  discarded. The core side then returns to idle, so the next request is seen
+  as a new command.
+
+While the core domain is in reset, ``rxi_ready`` and all ``valid`` outputs are
+low and a write to ``CMD`` is refused. The core reset state reaches the APB
+side through a two-flop synchronizer.
+
+Resets
+~~~~~~
+
+Each reset input is synchronized in the clock domain it resets. Functional
+flops reset synchronously because the ASAP7 scan flops have no asynchronous
+reset, so the clock must run while a reset is asserted. ``test_mode`` bypasses
+the synchronizers. The synchronized core reset drives the ``core_rst_n`` inputs
+of the partitions. The connection entries and the FIFO contents are not reset.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle with its long edges west and east. Its outline is an
+estimate until RTL freeze, when it is fixed from the synthesized areas and the
+starting utilization (cell and macro area over the core area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Size (estimate)
+   * - Receive slices
+     - Strip along the west edge, beside their lanes
+     - About 7 um wide
+   * - Lanes 0 to 3
+     - West column, lane 0 to the north
+     - About 144 x 86 um each
+   * - Record queue
+     - East column, beside the lanes
+     - About 77 x 382 um
+   * - Payload and descriptor slices
+     - Strip along the east edge
+     - About 9 um wide
+   * - APB, crossing, clock and reset roots
+     - Strip along the south edge
+     - About 10 um tall
+
+Sizes
+~~~~~
+
+A lane holds two macros of 16.72 x 84 um, 2,809 um² in all, and an estimated
+3,600 um² of standard cells for its 22,000 cells. At 52 % this needs about
+12,330 um². The height is set by the macro, 84 um plus the row margin, or 86
+um, so the lane is about 144 um wide.
+
+The queue holds eight macros of 33.25 x 46.8 um, 12,449 um² in all, and an
+estimated 3,400 um² of standard cells for its 20,000 cells. At 54 % this needs
+about 29,350 um². The queue spans the lane column, so its height is about 382
+um and its width about 77 um. The eight macros stacked are 374.4 um tall and
+fit that height.
+
+The lane column is 4 x 86 + 3 x 12 = 380 um tall. With the south strip and the
+edge margins the die is about 395 um tall. Across, the receive strip, a lane, a
+channel, the queue and the east strip make 7 + 144 + 12 + 77 + 9 = 249 um. With
+the channels to the strips and the edge margins the die is about 265 um wide,
+which is 3:2 against its height.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+A ``fakeram_256x128`` spans the height of a lane, blocks M1 to M4 and has its
+pins on one long edge, so nothing crosses it inside the lane. The west macro
+(bits 127:0) is placed flush with the west edge of the lane and mirrored so
+that its pins face east. The east macro (bits 255:128) is placed flush with the
+east edge with its pins facing west. The logic fills the 110 um strip between
+them. The pins of the lane are on its north and south edges, with the receive
+inputs over the western third, command and scan in the middle, and the payload
+and descriptor outputs over the eastern third.
+
+The eight macros of the queue stand in one column flush with its east edge,
+pins facing west, each lane's pair beside its lane. The pins of the queue are
+on its west edge, facing the lanes. The merged 512-bit output crosses the macro
+column on M6 to the descriptor slice, and the payload buses cross the queue on
+M6 and M7.
+
+The receive ports are on the west edge of the die beside their lanes, the
+payload and descriptor ports on the east edge, and APB, clocks, resets and test
+on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply
+   * - Partitions
+     - M1 to M5
+     - M1 and M2 rails, M5 straps as the supply pins
+   * - Top
+     - M1 to M7
+     - M8 and M9 mesh, stacked down to the M5 straps of the partitions
+
+M6 over the partitions carries the top's descriptor bus, which is why the
+partitions stop at M5.
+
+Clocking
+--------
+
+``core_clk`` enters the south edge under the vertical channel between the lane
+column and the queue, and the top's trunk runs north in that channel. The clock
+pin of each lane is on its south edge just west of its east macro and is fed
+through the horizontal channel below the lane. The clock pin of the queue is at
+the middle of its west edge. ``apb_clk`` stays in the south strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - Block clock pin to partition clock pin
+     - About 250 ps
+   * - Partition clock pin to flops and macros
+     - About 300 ps
+   * - Total, against the limit of 600 ps
+     - About 550 ps
+
+This leaves about 50 ps of margin. The flops of the top are balanced to the
+leaves of the partitions, and the clock pins of the macros are balanced with
+the flops, for a skew within 100 ps everywhere. The clock gates are part of the
+tree. The measured insertion delay and skew are in the run records.
+
+Power grid and IR drop
+----------------------
+
+The partitions have M1 and M2 rails and M5 straps, which are their supply pins.
+The top has an M8 and M9 mesh stacked down to those straps. The drops of the
+levels add along the path from bump to cell, so the limit of 2 % per rail is
+shared between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the supply
+     - At 0.7 V
+   * - Each partition, from its M5 pins
+     - 0.5 %
+     - 3.5 mV
+   * - Top, from the bumps to the M5 pins
+     - 1.5 %
+     - 10.5 mV
+   * - Whole path
+     - 2.0 %
+     - 14 mV
+
+For analysis a ``fakeram_256x128`` counts 2.0 mW and a ``fakeram7_64x256`` 1.5
+mW, which is 4 mW per lane and 12 mW in the queue. The top is fed at its M9
+straps from modelled bumps, as the *Integration notes* describe in section
+Power and IR drop. The split is checked against the first power estimate, and
+the measured drops are in the run records.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop except the first stage of each synchronizer. A chain
+holds flops of one clock domain only. Chains are stitched by placement to at
+most 280 flops, against a limit of 300, which leaves room for the flops of the
+ECO. Each partition declares its scan ports in the RTL.
+
+The number of chains of a level in a clock domain is its flop count over 280,
+rounded up, from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains (planned)
+     - Clock domain
+   * - ``parser_lane``, each
+     - 20
+     - ``core_clk``
+   * - ``record_queue``
+     - 24
+     - ``core_clk``
+   * - ``record_parser``, top flops
+     - 21 to 26
+     - ``core_clk``
+   * - ``record_parser``, top flops
+     - 1
+     - ``apb_clk``
+
+This gives about 130 chains at the top (``C``). The counts are fixed with the
+pins at RTL freeze.
+
+Clock gates and synchronizers are instantiated through wrappers. Each register
+group with an enable is clock-gated, and the test enable of the clock gates is
+``scan_enable``.
+
+ECO readiness
+-------------
+
+At present a segment that starts below the expected sequence and ends beyond it
+passes unparsed and marks its connection out of sync. The overlap ECO makes the
+lane skip the overlapping bytes and parse the rest, and it drives
+``payi_first_byte`` on the first parsed word. The base revision ships without
+it until a customer completes interoperability qualification. The change is
+about 100 to 150 gates and a few flops in the sequence check and the start
+offset of the locator, beside the state macros, in all four lanes.
+
+The sequence check and the locator's start offset are separate modules with
+stable register names. The lane keeps whitespace near them, and its chains keep
+room for new flops. The ECO freezes the clock tree, the macros and the pins. It
+adds or moves at most 300 cells, and its new flops join existing clock leaves
+and scan chains.
+
+Verification
+------------
+
+The segment protocol and the lane's state pipeline are model-checked under
+``make model``. The top-level testbench is written from this specification and
+the *Interface* specification, and tests each lane and the queue where they
+stand. Two of its runs measure the throughput figures below, and the measured
+values are in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Definition
+     - Bound
+   * - ``max_idle_per_segment``
+     - ``test=workload``
+     - Largest number of cycles with ``valid`` high and ``ready`` low charged to
+       one segment. All four ports are offered back-to-back segments of 1 to
+       9,000 bytes with records of at least 128 bytes, the outputs are ready and
+       no APB command runs.
+     - At most 1
+   * - ``payload_latency_cycles``
+     - ``test=workload``
+     - Largest number of cycles from the receive port to the payload port, with
+       no back-pressure
+     - At most 10 (9 by design)
+   * - ``desc_per_kilocycle``
+     - ``test=desc_rate``
+     - Descriptors sent in the 1,000 cycles after ``desc_ready`` rises, with two
+       lanes holding full FIFOs and two idle
+     - At least 1,000

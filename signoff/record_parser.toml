@@ -1,0 +1,40 @@
+include = "signoff/record_parser.limits.toml"
+design = "designs/record_parser.json"
+
+[files]
+synth = "build/record_parser/1_synth.v"
+odb = "build/record_parser/6_final.odb"
+gds = "build/record_parser/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/record_parser_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/record_parser_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "parser_lane"
+lef = "build/parser_lane/parser_lane.lef"
+gds = "build/parser_lane/6_final.gds"
+lib = { slow = "build/parser_lane/parser_lane_ss.lib", fast = "build/parser_lane/parser_lane_ff.lib" }
+
+[[macro]]
+name = "record_queue"
+lef = "build/record_queue/record_queue.lef"
+gds = "build/record_queue/6_final.gds"
+lib = { slow = "build/record_queue/record_queue_ss.lib", fast = "build/record_queue/record_queue_ff.lib" }
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched by the placement flow"
