@@ -560,7 +560,7 @@ fixed with the pins.
    * - ``cmd_op``, ``cmd_conn``, ``cmd_seq``, ``cmd_protocol``, ``cmd_options``
      - in
      - 2, 8, 32, 2, 2
-     - Command words, stable while ``cmd_valid`` is high
+     - Command words, stable while ``cmd_valid`` is high; ``cmd_options`` bit 0 is ``header_digest`` and bit 1 ``data_digest``
    * - ``rsp_valid``, ``rsp_entry``
      - out
      - 1, 256

@@ -1,0 +1,214 @@
+// APB registers and command request
+
+module apb_slave (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_enable,
+
+  input  logic         psel,
+  input  logic         penable,
+  input  logic         pwrite,
+  // Byte address, bits 1:0 ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]  paddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]  pwdata,
+  output logic [31:0]  prdata,
+  output logic         pready,
+  output logic         pslverr,
+
+  input  logic         core_running,
+  output logic         request,
+  input  logic         acknowledge,
+  output logic [47:0]  command,
+  input  logic [1:0]   result_code,
+  input  logic [255:0] result_entry
+);
+
+  localparam logic [1:0] OP_NONE = 2'd0;
+  localparam logic [1:0] OP_READ = 2'd3;
+  localparam logic [1:0] RESULT_DONE = 2'd1;
+  localparam logic [1:0] RESULT_TIMEOUT = 2'd2;
+  localparam logic [1:0] RESULT_DROPPED = 2'd3;
+
+  logic         core_running_sync;
+  logic         core_reset;
+  logic         acknowledge_sync;
+  logic         setup;
+  logic         access;
+  logic         at_cmd;
+  logic         at_seq;
+  logic         at_status;
+  logic         at_entry;
+  logic         write_refused;
+  logic         read_refused;
+  logic         refused;
+  logic [31:0]  entry_word;
+  logic [31:0]  read_value;
+  logic         write_cmd;
+  logic         write_seq;
+  logic         finish;
+  logic         take_entry;
+  logic         busy;
+  logic         done;
+  logic         timeout;
+  logic         dropped;
+  logic [15:0]  cmd_register;
+  logic [31:0]  seq_register;
+  logic [255:0] entry;
+  logic         cmd_clk;
+  logic         seq_clk;
+  logic         command_clk;
+  logic         entry_clk;
+
+  assign pready = 1'b1;
+
+  // Synchronizers from the core domain
+  // Neither is reset by the APB reset. Right after that reset they must show
+  // the core side as it is, or a new request could meet a stale acknowledge.
+  sync_2ff #(
+    .WIDTH (2)
+  ) u_sync_core (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in ({acknowledge, core_running}),
+    .sync_out ({acknowledge_sync, core_running_sync})
+  );
+
+  assign core_reset = !core_running_sync;
+
+  // Address decode
+  assign setup = psel & !penable;
+  assign access = psel & penable;
+  assign at_cmd = paddr[11:2] == 10'h000;
+  assign at_seq = paddr[11:2] == 10'h001;
+  assign at_status = paddr[11:2] == 10'h002;
+  assign at_entry = paddr[11:5] == 7'h01;
+
+  // Refusal and read data
+  // Register both in the setup phase and drive them in the access phase. The
+  // 5 ns budgets on the bus inputs and outputs leave no time for a path through.
+  assign write_refused = !(at_cmd | at_seq) | (at_cmd & (busy | core_reset | pwdata[1:0] == OP_NONE));
+  assign read_refused = !(at_cmd | at_seq | at_status | at_entry);
+  assign refused = pwrite ? write_refused : read_refused;
+  assign entry_word = entry[32 * paddr[4:2] +: 32];
+
+  always_comb begin
+    read_value = '0;
+    if (at_cmd) begin
+      read_value = {16'd0, cmd_register};
+    end
+    if (at_seq) begin
+      read_value = seq_register;
+    end
+    if (at_status) begin
+      read_value = {27'd0, core_reset, dropped, timeout, done, busy};
+    end
+    if (at_entry) begin
+      read_value = entry_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prdata <= '0;
+      pslverr <= 1'b0;
+    end else begin
+      prdata <= (setup & !pwrite) ? read_value : '0;
+      pslverr <= setup & refused;
+    end
+  end
+
+  // Writes in the access phase, unless refused in the setup phase
+  assign write_cmd = access & pwrite & !pslverr & at_cmd;
+  assign write_seq = access & pwrite & !pslverr & at_seq;
+
+  clock_gate u_gate_cmd (
+    .clk         (clk),
+    .enable      (write_cmd | !rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (cmd_clk)
+  );
+
+  clock_gate u_gate_seq (
+    .clk         (clk),
+    .enable      (write_seq | !rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (seq_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
+    if (!rst_n) begin
+      cmd_register <= '0;
+    end else begin
+      cmd_register <= pwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge seq_clk) begin
+    if (!rst_n) begin
+      seq_register <= '0;
+    end else begin
+      seq_register <= pwdata;
+    end
+  end
+
+  // Staged command words
+  // Keep them out of the APB reset. The core side may still be copying them
+  // when that reset drops the request.
+  clock_gate u_gate_command (
+    .clk         (clk),
+    .enable      (write_cmd),
+    .test_enable (scan_enable),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command <= {seq_register, pwdata[15:0]};
+  end
+
+  // Handshake and status
+  assign finish = request & acknowledge_sync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      request <= 1'b0;
+      done <= 1'b0;
+      timeout <= 1'b0;
+      dropped <= 1'b0;
+    end else begin
+      if (write_cmd) begin
+        busy <= 1'b1;
+        done <= 1'b0;
+        timeout <= 1'b0;
+        dropped <= 1'b0;
+      end
+      if (busy && !request && !acknowledge_sync) begin
+        request <= 1'b1;
+      end
+      if (finish) begin
+        busy <= 1'b0;
+        request <= 1'b0;
+        done <= result_code == RESULT_DONE;
+        timeout <= result_code == RESULT_TIMEOUT;
+        dropped <= result_code == RESULT_DROPPED;
+      end
+    end
+  end
+
+  // Entry from the last entry read
+  assign take_entry = finish & result_code == RESULT_DONE & command[1:0] == OP_READ;
+
+  clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (take_entry),
+    .test_enable (scan_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry <= result_entry;
+  end
+
+endmodule
