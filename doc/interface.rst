@@ -239,8 +239,8 @@ verdict: retransmissions, bad checksums and out-of-sync segments pass unparsed.
 With ``payi_ready`` held high the latency is exactly 9 cycles: a word accepted on
 ``rxi`` at rising edge ``n`` is accepted on ``payi`` at edge ``n + 9``. A lane that
 must take two record starts from one word at ``RECORD_STARTS_PER_WORD`` = 1, or
-whose descriptor buffer is full, holds its input, which delays the words behind
-it. Back-pressure on ``payi_ready`` stops the lane, and so ``rxi_ready`` falls
+whose descriptor buffer is full, holds its input for a cycle, which delays that
+word and the words behind it. Back-pressure on ``payi_ready`` stops the lane, and so ``rxi_ready`` falls
 within two cycles. No word is lost or repeated.
 
 ``payi_mark`` bit ``b`` is high where byte ``b`` of a parsed word is the first byte
