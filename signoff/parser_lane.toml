@@ -14,6 +14,83 @@ sdc = ["flow/constraints/parser_lane_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/parser_lane_shift.sdc"]
 
+# Port budgets of the partition, derived from the top's in the partition budgets page
+[[timing.port]]
+name = "rx_ready"
+modes = ["func"]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 0.190]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "pay_*"
+modes = ["func"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "desc_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.785]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x128"
 

@@ -14,6 +14,23 @@ sdc = ["flow/constraints/record_parser_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/record_parser_shift.sdc"]
 
+# Scan, clock, reset and test ports in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x128"
 

@@ -14,6 +14,52 @@ sdc = ["flow/constraints/record_queue_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/record_queue_shift.sdc"]
 
+# Port budgets of the partition, derived from the top's in the partition budgets page
+[[timing.port]]
+name = "lane*_ready"
+modes = ["func"]
+output_ns = [0.0, 0.785]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "lane*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "merge_*"
+modes = ["func"]
+input_ns = [0.0, 0.190]
+output_ns = [0.0, 0.190]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
