@@ -1,0 +1,43 @@
+# Record parser top, scan shift
+
+# Shift clocks
+# The tester drives both clocks from one source in shift, so they are timed
+# together here and each chain may end on a port of either clock.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 32 [get_clocks {core_clk apb_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
+
+# Hold scan shift and test mode on while shifting
+set_case_analysis 1 [get_ports {scan_enable test_mode}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Every port at 3 ns from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+# Core ports
+set core_inputs [get_ports {core_rst_n rx*_valid rx*_data[*] rx*_sop rx*_eop rx*_conn[*] rx*_seq[*] rx*_len[*] rx*_csum_ok pay*_ready desc_ready scan_enable test_mode scan_in[*]}]
+set_input_delay {*}$core_outside -max 3000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set core_outputs [get_ports {rx*_ready pay*_valid pay*_data[*] pay*_sop pay*_eop pay*_bytes[*] pay*_conn[*] pay*_parsed pay*_first_byte[*] pay*_mark[*] desc_valid desc_data[*] scan_out[*]}]
+set_output_delay {*}$core_outside -max 3000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# APB ports
+set apb_inputs [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb_outside -max 3000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb_outside -max 3000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
