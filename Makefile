@@ -20,6 +20,15 @@ help:
 
 include $(wildcard mk/*.mk)
 
+# Everything that CI runs
+ci:
+	BUILD=$(BUILD) THREADS=$(THREADS) checks/ci.sh
+
+# Floorplan and scan targets of a placed level
+targets-%:
+	env LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=floorplan openroad -no_init -no_splash -exit checks/floorplan_targets.tcl
+	env LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=placed openroad -no_init -no_splash -exit checks/floorplan_targets.tcl
+
 # Sign-off of the RTL at one level
 bench-%:
 	@mkdir -p $(BUILD)/signoff-out
