@@ -1,23 +1,66 @@
 {
   "top": "parser_lane",
-  "files": ["rtl/common/*.sv", "rtl/lane/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/lane/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0666, "target_ns": 1.0666}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0666,
+      "target_ns": 1.0666
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "record_parser_tb",
-    "files": ["rtl/queue/*.sv", "rtl/top/*.sv", "model/*.sv", "tb/*.sv"],
+    "files": [
+      "rtl/queue/*.sv",
+      "rtl/top/*.sv",
+      "model/record_parser_model.sv",
+      "tb/record_parser_stimulus.sv",
+      "tb/record_parser_tb.sv"
+    ],
     "inc": [],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=descriptor_rate",
+      "+test=sequence",
+      "+test=split_headers",
+      "+test=dense_records",
+      "+test=short_segments",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=commands +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=apb_reset +seed=1",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/record_parser_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["flow/constraints/parser_lane_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/parser_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,24 +1,80 @@
 {
   "top": "record_parser",
-  "files": ["rtl/common/*.sv", "rtl/lane/*.sv", "rtl/queue/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/lane/*.sv",
+    "rtl/queue/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0666, "target_ns": 1.0666},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0666,
+      "target_ns": 1.0666
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "record_parser_tb",
-    "files": ["model/*.sv", "tb/*.sv"],
+    "files": [
+      "model/record_parser_model.sv",
+      "tb/record_parser_stimulus.sv",
+      "tb/record_parser_tb.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=descriptor_rate",
+      "+test=sequence",
+      "+test=split_headers",
+      "+test=dense_records",
+      "+test=short_segments",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=commands +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=apb_reset +seed=1",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/record_parser_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "parser_lane", "record_queue"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "parser_lane",
+    "record_queue"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["flow/constraints/record_parser_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/record_parser_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

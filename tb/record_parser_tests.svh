@@ -1,0 +1,1110 @@
+// Record parser test cases
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload on all four ports
+
+  function automatic int workload_size();
+    int roll = random.range(0, 99);
+    if (roll < 15) return random.range(1, 64);
+    if (roll < 60) return random.range(65, 1500);
+    if (roll < 90) return random.range(1501, 4000);
+    return random.range(4001, 9000);
+  endfunction
+
+  task automatic test_workload();
+    connection_stream stream;
+    segment seg;
+    int words;
+    int protocols[6];
+    real traffic_start;
+    protocols = '{PROTOCOL_TLS, PROTOCOL_NVME, PROTOCOL_ISCSI, PROTOCOL_TLS, PROTOCOL_NVME, PROTOCOL_ISCSI};
+    start_up();
+
+    phase("setup");
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 6; c++) begin
+        stream = add_stream(l, 40 * c + 7 * l + 1, protocols[c], c == 5, c == 5 && l % 2 == 1);
+        stream.shortest = 128;
+        stream.longest = (c < 3) ? 1500 : 6000;
+        setup_stream(stream);
+      end
+    end
+
+    phase("traffic");
+    strict_ready = 4'hf;
+    exact_timing = 4'hf;
+    measure = 1;
+    traffic_start = $realtime;
+    for (int l = 0; l < 4; l++) begin
+      words = 0;
+      while (words < 4000) begin
+        stream = lane_streams[l][random.range(0, 5)];
+        seg = stream.take(workload_size());
+        send(l, seg);
+        words += seg.word_count + 1;
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      wait_sent(l);
+      $display("PROGRESS lane %0d offered its last word at cycle %0d, %0d words so far", l, cycle, words_in[l]);
+    end
+    wait_quiet();
+    measure = 0;
+    for (int l = 0; l < 4; l++) begin
+      if (charge[l] > max_idle) max_idle = charge[l];
+    end
+    $display("FIGURE max_idle_per_segment %0d", max_idle);
+    $display("FIGURE payload_latency_cycles %0d", max_latency);
+    $display("FIGURE traffic_start_ns %0.1f", traffic_start);
+    $display("FIGURE traffic_end_ns %0.1f", $realtime);
+    if (max_idle > 1) fail($sformatf("a segment was charged %0d idle cycles, more than one", max_idle));
+    if (max_latency != LATENCY) fail($sformatf("largest payload latency %0d cycles, expected %0d", max_latency, LATENCY));
+    strict_ready = 0;
+
+    phase("entries after the workload");
+    for (int l = 0; l < 4; l++) entry_read(l, lane_streams[l][l].conn);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Descriptor rate from two lanes with full queues, and a command that times out
+
+  task automatic test_descriptor_rate();
+    connection_stream busy0;
+    connection_stream busy1;
+    connection_stream idle0;
+    connection_stream idle2;
+    int outcome;
+    start_up();
+
+    phase("setup");
+    busy0 = add_stream(0, 5, PROTOCOL_TLS);
+    busy0.shortest = 32;
+    busy0.longest = 32;
+    busy1 = add_stream(1, 9, PROTOCOL_NVME);
+    busy1.shortest = 48;
+    busy1.longest = 48;
+    idle0 = add_stream(0, 7, PROTOCOL_NVME);
+    idle2 = add_stream(2, 3, PROTOCOL_ISCSI);
+    setup_stream(busy0);
+    setup_stream(busy1);
+    setup_stream(idle0);
+    setup_stream(idle2);
+    send(2, idle2.take(700));
+    wait_quiet();
+
+    phase("fill the queues of lanes 0 and 1");
+    desc_hold = 1;
+    for (int i = 0; i < 24; i++) send(0, busy0.take(1024));
+    for (int i = 0; i < 40; i++) send(1, busy1.take(1008));
+    wait_stalled(0, 200);
+    wait_stalled(1, 200);
+    for (int l = 0; l < 2; l++) begin
+      $display("PROGRESS lane %0d stalled with %0d descriptors outstanding", l, models[l].descriptors.size());
+      if (models[l].descriptors.size() < QUEUE_DEPTH) begin
+        fail($sformatf("lane %0d stalled with %0d descriptors, fewer than the queue's %0d", l,
+                       models[l].descriptors.size(), QUEUE_DEPTH));
+      end
+    end
+
+    phase("lane 0 setup while lane 0 is stalled");
+    command(OP_SETUP, 0, 7, 32'h1234_5678, PROTOCOL_TLS, 0, 0, outcome, 4000);
+    if (outcome != OUTCOME_TIMEOUT) fail($sformatf("setup on the stalled lane ended with outcome %0d, expected timeout", outcome));
+    entry_read(2, 3);
+    if (stall_run[0] < 1000 || stall_run[1] < 1000) fail("lanes 0 and 1 did not stay stalled through the command");
+
+    phase("descriptor rate");
+    rate_armed = 1;
+    rate_start = 0;
+    rate_count = 0;
+    desc_hold = 0;
+    while (rate_start == 0 || cycle < rate_start + 1000) @(posedge core_clk);
+    rate_armed = 0;
+    $display("FIGURE desc_per_kilocycle %0d", rate_count);
+    if (rate_count < 1000) fail($sformatf("%0d descriptors in the 1000 cycles after desc_ready rose", rate_count));
+    if (models[0].descriptors.size() == 0 || models[1].descriptors.size() == 0) begin
+      fail("a busy lane ran dry during the rate window");
+    end
+    $display("PROGRESS lane 0 sent %0d and lane 1 sent %0d descriptors", lane_descriptors_out[0], lane_descriptors_out[1]);
+    wait_quiet();
+
+    phase("entries");
+    entry_read(0, 7);
+    entry_read(0, 5);
+    entry_read(1, 9);
+    entry_read(2, 3);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence check rows, lengths and word counts
+
+  task automatic test_sequence();
+    connection_stream stream;
+    connection_stream other;
+    segment seg;
+    segment first;
+    bit [31:0] expected;
+    start_up();
+    exact_timing = 4'hf;
+
+    phase("retransmission");
+    stream = add_stream(0, 10, PROTOCOL_TLS);
+    stream.shortest = 100;
+    stream.longest = 400;
+    setup_stream(stream);
+    first = stream.take(300);
+    send(0, first);
+    send(0, stream.take(200));
+    send(0, first.copy());
+    seg = stream.take(150);
+    send(0, seg);
+    send(0, seg.copy());
+    send(0, stream.take(250));
+    wait_quiet();
+    entry_read(0, 10);
+
+    phase("overlap");
+    stream = add_stream(1, 20, PROTOCOL_NVME);
+    stream.shortest = 64;
+    stream.longest = 300;
+    setup_stream(stream);
+    send(1, stream.take(500));
+    send(1, stream.stray(stream.next_seq - 10, 100));
+    send(1, stream.take(300));
+    wait_quiet();
+    entry_read(1, 20);
+    resync_stream(stream);
+    send(1, stream.take(400));
+    wait_quiet();
+    entry_read(1, 20);
+
+    phase("gap");
+    stream = add_stream(2, 30, PROTOCOL_ISCSI, 1, 0);
+    stream.shortest = 100;
+    stream.longest = 600;
+    setup_stream(stream);
+    send(2, stream.take(700));
+    send(2, stream.stray(stream.next_seq + 100, 200));
+    send(2, stream.take(300));
+    wait_quiet();
+    entry_read(2, 30);
+    resync_stream(stream);
+    send(2, stream.take(900));
+    wait_quiet();
+    entry_read(2, 30);
+
+    phase("bad checksum");
+    stream = add_stream(3, 40, PROTOCOL_TLS);
+    stream.shortest = 64;
+    stream.longest = 200;
+    setup_stream(stream);
+    seg = stream.take(400);
+    seg.csum_ok = 0;
+    send(3, seg);
+    void'(stream.rewind_to(seg.seq));
+    seg = stream.stray(stream.next_seq + 50, 80);
+    seg.csum_ok = 0;
+    send(3, seg);
+    send(3, stream.take(400));
+    send(3, stream.take(100));
+    wait_quiet();
+    entry_read(3, 40);
+
+    phase("verdict boundaries");
+    stream = add_stream(3, 41, PROTOCOL_NVME);
+    stream.shortest = 64;
+    stream.longest = 300;
+    setup_stream(stream);
+    send(3, stream.take(300));
+    send(3, stream.stray(stream.next_seq - 32'h8000_0000, 100));
+    send(3, stream.stray(stream.next_seq - 100, 100));
+    send(3, stream.take(200));
+    wait_quiet();
+    entry_read(3, 41);
+    send(3, stream.stray(stream.next_seq - 99, 100));
+    wait_quiet();
+    entry_read(3, 41);
+    resync_stream(stream);
+    send(3, stream.take(200));
+    send(3, stream.stray(stream.next_seq + 32'h7fff_ffff, 50));
+    wait_quiet();
+    entry_read(3, 41);
+    resync_stream(stream);
+    send(3, stream.take(250));
+    wait_quiet();
+    entry_read(3, 41);
+
+    phase("sequence wrap");
+    stream = add_stream(0, 50, PROTOCOL_NVME);
+    stream.shortest = 100;
+    stream.longest = 300;
+    stream.next_seq = 32'hffff_fd44;
+    setup_stream(stream);
+    first = stream.take(300);
+    send(0, first);
+    for (int i = 0; i < 4; i++) send(0, stream.take(300));
+    send(0, first.copy());
+    send(0, stream.take(64));
+    wait_quiet();
+    entry_read(0, 50);
+    other = add_stream(1, 51, PROTOCOL_TLS);
+    other.shortest = 64;
+    other.longest = 200;
+    other.next_seq = 32'hffff_fffd;
+    setup_stream(other);
+    for (int i = 0; i < 3; i++) send(1, other.take(97));
+    send(1, other.stray(other.next_seq + 10, 40));
+    wait_quiet();
+    entry_read(1, 51);
+    resync_stream(other);
+    send(1, other.take(200));
+    wait_quiet();
+    entry_read(1, 51);
+
+    phase("lengths 1 and 65535");
+    stream = add_stream(1, 60, PROTOCOL_TLS);
+    stream.shortest = 40;
+    stream.longest = 80;
+    setup_stream(stream);
+    for (int i = 0; i < 90; i++) send(1, stream.take(1));
+    other = add_stream(2, 61, PROTOCOL_NVME);
+    other.shortest = 200;
+    other.longest = 3000;
+    setup_stream(other);
+    send(2, other.take(65535));
+    send(2, other.take(1));
+    wait_quiet();
+    entry_read(1, 60);
+    entry_read(2, 61);
+
+    phase("word count and length disagree");
+    for (int c = 70; c < 74; c++) begin
+      stream = add_stream(3, c, PROTOCOL_TLS);
+      stream.shortest = 3000;
+      stream.longest = 3000;
+      setup_stream(stream);
+      send(3, stream.take(1000));
+    end
+    seg = lane_streams[3][lane_streams[3].size() - 4].take(600);
+    seg.word_count = 17;
+    send(3, seg);
+    seg = lane_streams[3][lane_streams[3].size() - 3].take(600);
+    seg.word_count = 21;
+    send(3, seg);
+    stream = lane_streams[3][lane_streams[3].size() - 2];
+    seg = stream.stray(stream.next_seq, 0);
+    seg.word_count = 1;
+    send(3, seg);
+    stream = lane_streams[3][lane_streams[3].size() - 1];
+    send(3, stream.stray(stream.next_seq + 40, 60));
+    seg = stream.take(600);
+    seg.word_count = 16;
+    send(3, seg);
+    wait_quiet();
+    for (int i = 4; i > 0; i--) begin
+      stream = lane_streams[3][lane_streams[3].size() - i];
+      send(3, stream.take(300));
+    end
+    wait_quiet();
+    for (int i = 4; i > 0; i--) begin
+      stream = lane_streams[3][lane_streams[3].size() - i];
+      entry_read(3, stream.conn);
+      resync_stream(stream);
+      send(3, stream.take(200));
+    end
+    wait_quiet();
+    for (int i = 4; i > 0; i--) entry_read(3, lane_streams[3][lane_streams[3].size() - i].conn);
+
+    phase("sop inside an open segment");
+    stream = add_stream(0, 80, PROTOCOL_TLS);
+    stream.shortest = 3000;
+    stream.longest = 3000;
+    setup_stream(stream);
+    send(0, stream.take(1000));
+    seg = stream.take(600);
+    seg.word_count = 10;
+    seg.no_eop = 1;
+    send(0, seg);
+    send(0, stream.take(300));
+    other = add_stream(0, 81, PROTOCOL_TLS);
+    other.shortest = 3000;
+    other.longest = 3000;
+    setup_stream(other);
+    stream = add_stream(0, 82, PROTOCOL_NVME);
+    setup_stream(stream);
+    send(0, other.take(1000));
+    seg = other.take(600);
+    seg.word_count = 10;
+    seg.no_eop = 1;
+    send(0, seg);
+    send(0, stream.take(500));
+    wait_quiet();
+    entry_read(0, 80);
+    entry_read(0, 81);
+    entry_read(0, 82);
+
+    phase("protocol none");
+    stream = add_stream(2, 90, PROTOCOL_NONE);
+    setup_stream(stream);
+    send(2, stream.stray(stream.next_seq, 300));
+    wait_quiet();
+    entry_read(2, 90);
+    resync(2, 90, 32'h0bad_cafe);
+    send(2, stream.stray(32'h0bad_cafe, 100));
+    wait_quiet();
+    entry_read(2, 90);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Headers cut by a segment's end at every offset
+
+  task automatic test_split_headers();
+    connection_stream streams[5];
+    int lanes[5];
+    int cuts[9];
+    lanes = '{0, 1, 2, 3, 3};
+    cuts = '{1, 4, 5, 8, 21, 22, 23, 30, 47};
+    start_up();
+    exact_timing = 4'h7;
+
+    phase("setup");
+    streams[0] = add_stream(0, 11, PROTOCOL_TLS);
+    streams[1] = add_stream(1, 22, PROTOCOL_NVME);
+    streams[2] = add_stream(2, 33, PROTOCOL_ISCSI, 1, 1);
+    streams[3] = add_stream(3, 44, PROTOCOL_ISCSI);
+    streams[4] = add_stream(3, 45, PROTOCOL_NVME);
+    for (int i = 0; i < 5; i++) begin
+      streams[i].shortest = 64;
+      streams[i].longest = 250;
+    end
+    streams[4].shortest = 24;
+    streams[4].longest = 47;
+    for (int i = 0; i < 5; i++) setup_stream(streams[i]);
+
+    phase("every offset, segments back to back");
+    for (int k = 1; k <= 47; k++) begin
+      for (int i = 0; i < 5; i++) send(lanes[i], streams[i].take_into_next(k));
+    end
+    for (int i = 0; i < 5; i++) send(lanes[i], streams[i].take_into_next(0));
+    wait_quiet();
+    for (int i = 0; i < 5; i++) entry_read(lanes[i], streams[i].conn);
+
+    phase("entries of cut headers");
+    foreach (cuts[j]) begin
+      for (int i = 0; i < 5; i++) send(lanes[i], streams[i].take_into_next(cuts[j]));
+      wait_quiet();
+      for (int i = 0; i < 5; i++) entry_read(lanes[i], streams[i].conn);
+    end
+
+    phase("cut header across a retransmission and a bad checksum");
+    for (int i = 0; i < 3; i++) begin
+      segment cut;
+      segment bad;
+      cut = streams[i].take_into_next(3 + 10 * i);
+      send(lanes[i], cut);
+      send(lanes[i], cut.copy());
+      bad = streams[i].take(40);
+      bad.csum_ok = 0;
+      send(lanes[i], bad);
+      void'(streams[i].rewind_to(bad.seq));
+      send(lanes[i], streams[i].take(90));
+    end
+    wait_quiet();
+    for (int i = 0; i < 5; i++) entry_read(lanes[i], streams[i].conn);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Records shorter than a word, and framing errors
+
+  task automatic test_dense_records();
+    connection_stream streams[6];
+    int lanes[6];
+    connection_stream stream;
+    segment seg;
+    int count;
+    lanes = '{0, 1, 2, 2, 3, 3};
+    start_up();
+
+    phase("setup");
+    streams[0] = add_stream(0, 12, PROTOCOL_NVME);
+    streams[0].shortest = 24;
+    streams[0].longest = 24;
+    streams[1] = add_stream(1, 13, PROTOCOL_TLS);
+    streams[1].shortest = 21;
+    streams[1].longest = 22;
+    streams[2] = add_stream(2, 14, PROTOCOL_NVME);
+    streams[2].shortest = 24;
+    streams[2].longest = 31;
+    streams[3] = add_stream(2, 18, PROTOCOL_TLS);
+    streams[3].shortest = 21;
+    streams[3].longest = 30;
+    streams[4] = add_stream(3, 19, PROTOCOL_ISCSI);
+    streams[4].shortest = 48;
+    streams[4].longest = 48;
+    streams[5] = add_stream(3, 20, PROTOCOL_TLS);
+    streams[5].shortest = 22;
+    streams[5].longest = 22;
+    for (int i = 0; i < 6; i++) setup_stream(streams[i]);
+
+    phase("two starts in a word");
+    for (int n = 0; n < 100; n++) begin
+      for (int i = 0; i < 6; i++) begin
+        count = (n % 5 == 0) ? random.range(1, 32) : random.range(1, 300);
+        send(lanes[i], streams[i].take(count));
+      end
+    end
+    wait_quiet();
+    for (int i = 0; i < 6; i++) entry_read(lanes[i], streams[i].conn);
+
+    phase("framing error inside one word");
+    stream = add_stream(2, 100, PROTOCOL_TLS);
+    setup_stream(stream);
+    stream.tls_record(40);
+    stream.tls_record(50);
+    stream.tls_record(20);
+    stream.body(100);
+    send(2, stream.take(210));
+    send(2, stream.take(64));
+    wait_quiet();
+    entry_read(2, 100);
+
+    phase("framing error across a word boundary");
+    stream = add_stream(2, 101, PROTOCOL_NVME);
+    setup_stream(stream);
+    stream.nvme_record(60);
+    stream.nvme_record(23);
+    stream.body(100);
+    send(2, stream.take(183));
+    wait_quiet();
+    entry_read(2, 101);
+
+    phase("framing error across a segment boundary");
+    stream = add_stream(2, 102, PROTOCOL_TLS);
+    setup_stream(stream);
+    stream.tls_record(50);
+    stream.tls_record(15);
+    stream.body(60);
+    send(2, stream.take(52));
+    send(2, stream.take(73));
+    wait_quiet();
+    entry_read(2, 102);
+
+    phase("framing error in a last word, then the next segment");
+    stream = add_stream(1, 103, PROTOCOL_NVME);
+    setup_stream(stream);
+    stream.nvme_record(64);
+    stream.nvme_record(0);
+    stream.body(200);
+    send(1, stream.take(82));
+    send(1, stream.take(100));
+    framing_in_short_segments();
+    wait_quiet();
+    entry_read(1, 103);
+    entry_read(1, 104);
+    entry_read(1, 105);
+  endtask
+
+  task automatic framing_in_short_segments();
+    connection_stream stream;
+    stream = add_stream(1, 104, PROTOCOL_TLS);
+    setup_stream(stream);
+    stream.tls_record(15);
+    stream.body(100);
+    send(1, stream.take(30));
+    send(1, stream.take(40));
+    stream = add_stream(1, 105, PROTOCOL_TLS);
+    setup_stream(stream);
+    stream.tls_record(21);
+    stream.tls_record(20);
+    stream.body(100);
+    send(1, stream.take(90));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One-word segments at full rate, with and without stalls
+
+  task automatic short_burst(int l, connection_stream streams[$], int count, bit full_words);
+    for (int n = 0; n < count; n++) begin
+      send(l, streams[n % streams.size()].take(full_words ? 32 : random.range(1, 32)));
+    end
+  endtask
+
+  task automatic test_short_segments();
+    connection_stream groups[4][$];
+    connection_stream stream;
+    int conn;
+    start_up();
+
+    phase("setup");
+    conn = 1;
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < l + 1; c++) begin
+        stream = add_stream(l, conn, (conn % 3) + 1);
+        stream.shortest = 64;
+        stream.longest = 200;
+        setup_stream(stream);
+        groups[l].push_back(stream);
+        conn++;
+      end
+    end
+
+    phase("one-word segments, outputs ready");
+    strict_ready = 4'hf;
+    exact_timing = 4'hf;
+    for (int l = 0; l < 4; l++) short_burst(l, groups[l], 150, l == 2);
+    wait_quiet();
+    strict_ready = 0;
+    for (int l = 0; l < 4; l++) entry_read(l, groups[l][0].conn);
+
+    phase("one-word segments, random back-pressure");
+    for (int l = 0; l < 4; l++) pay_ready_percent[l] = 50;
+    desc_ready_percent = 70;
+    for (int l = 0; l < 4; l++) short_burst(l, groups[l], 150, 0);
+    wait_quiet();
+    for (int l = 0; l < 4; l++) pay_ready_percent[l] = 100;
+    desc_ready_percent = 100;
+    for (int l = 0; l < 4; l++) begin
+      foreach (groups[l][i]) entry_read(l, groups[l][i].conn);
+    end
+
+    phase("single-cycle stalls at every phase");
+    for (int offset = 1; offset <= 24; offset++) begin
+      for (int l = 0; l < 4; l++) begin
+        short_burst(l, groups[l], 8, 0);
+        pay_stall_cycle[l] = cycle + offset + l;
+      end
+      wait_quiet();
+    end
+    for (int l = 0; l < 4; l++) begin
+      foreach (groups[l][i]) entry_read(l, groups[l][i].conn);
+    end
+
+    phase("descriptor stalls between one-word segments");
+    for (int offset = 0; offset < 12; offset++) begin
+      for (int l = 0; l < 4; l++) short_burst(l, groups[l], 10, 0);
+      wait_cycles(offset + 4);
+      exact_timing = 0;
+      desc_hold = 1;
+      wait_cycles(1 + offset % 3);
+      desc_hold = 0;
+      wait_quiet();
+    end
+    for (int l = 0; l < 4; l++) begin
+      foreach (groups[l][i]) entry_read(l, groups[l][i].conn);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random traffic with faults and back-pressure everywhere
+
+  task automatic test_backpressure();
+    connection_stream stream;
+    int protocol;
+    longint finish_at;
+    start_up();
+
+    phase("setup");
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 4; c++) begin
+        protocol = random.range(1, 3);
+        stream = add_stream(l, random.range(0, 63) * 4 + c, protocol, random.chance(50), random.chance(50));
+        stream.shortest = random.chance(30) ? 21 : 64;
+        stream.longest = random.range(100, 1500);
+        setup_stream(stream);
+      end
+      pay_ready_percent[l] = random.range(30, 95);
+    end
+    desc_ready_percent = random.range(40, 90);
+
+    phase("traffic");
+    size_low = 1;
+    size_high = 1500;
+    small_percent = 25;
+    retransmit_percent = 6;
+    bad_csum_percent = 6;
+    gap_percent = 3;
+    feeding = 4'hf;
+    finish_at = cycle + 7000;
+    while (cycle < finish_at && !finishing) begin
+      wait_cycles(random.range(100, 400));
+      if (random.chance(20)) begin
+        desc_hold = 1;
+        wait_cycles(random.range(50, 400));
+        desc_hold = 0;
+      end
+      service_connections(4);
+      $display("PROGRESS cycle %0d words in %0d %0d %0d %0d, descriptors %0d", cycle, words_in[0], words_in[1],
+               words_in[2], words_in[3], descriptors_out);
+    end
+    stop_feeders();
+    service_connections(0);
+    wait_quiet();
+
+    phase("entries");
+    read_all_entries();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Commands ordered with segments, and one racing a connection's segments
+
+  task automatic test_commands();
+    connection_stream stream;
+    connection_stream racer;
+    segment seg;
+    int l;
+    int pick;
+    int outcome;
+    bit [31:0] far;
+    start_up();
+    exact_timing = 4'hf;
+
+    phase("setup");
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int c = 0; c < 3; c++) begin
+        stream = add_stream(lane, 17 * c + lane + 2, c + 1);
+        stream.shortest = 64;
+        stream.longest = 400;
+        setup_stream(stream);
+      end
+    end
+
+    phase("commands between segments");
+    size_low = 1;
+    size_high = 300;
+    small_percent = 50;
+    feeding = 4'hf;
+    for (int n = 0; n < 36; n++) begin
+      l = random.range(0, 3);
+      pick = random.range(0, lane_streams[l].size() - 1);
+      stream = lane_streams[l][pick];
+      paused[l][stream.conn] = 1;
+      seg = stream.take(random.range(1, 32));
+      send(l, seg);
+      wait_connection_idle(l, stream.conn);
+      case (n % 3)
+        0: entry_read(l, stream.conn);
+        1: begin
+          stream.drop_pending();
+          stream.next_seq = random.next();
+          setup_stream(stream);
+        end
+        default: resync_stream(stream);
+      endcase
+      paused[l][stream.conn] = 0;
+    end
+    stop_feeders();
+    read_all_entries();
+
+    phase("resync racing the connection's segments");
+    racer = add_stream(2, 200, PROTOCOL_NVME);
+    setup_stream(racer);
+    racer.nvme_record(200000);
+    send(2, racer.take(100));
+    wait_quiet();
+    for (int i = 0; i < 40; i++) send(2, racer.take(random.range(1, 300)));
+    far = racer.next_seq + 32'h0100_0000;
+    models[2].race_conn = 8'(racer.conn);
+    models[2].race_armed = 1;
+    wait_cycles(30);
+    command(OP_RESYNC, 2, racer.conn, far, 0, 0, 0, outcome);
+    models[2].race_armed = 0;
+    if (outcome != OUTCOME_DONE) fail($sformatf("racing resync ended with outcome %0d", outcome));
+    else models[2].resync(8'(racer.conn), far);
+    wait_quiet();
+    $display("PROGRESS racing resync took effect %0s", race_unparsed_seen[2] ? "among the segments" : "after them");
+    entry_read(2, racer.conn);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset alone
+
+  task automatic core_reset_mid_traffic(real width_ns, connection_stream probe);
+    segment seg;
+    bit [31:0] data;
+    bit error;
+    int waits;
+    longint asserted;
+    wait_cycles(random.range(60, 300));
+    #(period_ns * random.range(1, 9) / 10.0);
+    phase($sformatf("core reset of %0.1f ns", width_ns));
+    feeding = 0;
+    core_reset_pulse(width_ns);
+    after_core_reset();
+
+    // Offer a word from the first cycle after the reset ends
+    seg = probe.take(random.range(1, 100));
+    traffic.send_first(3, seg);
+
+    // Access APB in its first cycle after the reset ends
+    while (!core_rst_n) @(posedge core_clk);
+    apb_access(0, ADDRESS_STATUS, 0, data, error, waits);
+    if (error) fail("STATUS read after a core reset answered pslverr");
+    if (data[0]) fail("STATUS busy after a core reset with no command");
+
+    wait_cycles(30);
+    for (int l = 0; l < 4; l++) wait_sent(l);
+    wait_quiet();
+    recover_streams();
+    entry_read(3, probe.conn);
+    void'(probe.rewind_to(models[3].state[probe.conn].expected_seq));
+    feeding = 4'hf;
+  endtask
+
+  task automatic test_core_reset();
+    connection_stream stream;
+    connection_stream probe;
+    connection_stream filler;
+    connection_stream target;
+    bit [31:0] status;
+    bit [31:0] data;
+    bit [31:0] word;
+    bit error;
+    int waits;
+    int outcome;
+    real widths[6];
+    widths = '{40.0, 1.5, 4.0, 8.0, 2.2, 25.0};
+    start_up();
+    exact_timing = 4'hf;
+
+    phase("setup");
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 3; c++) begin
+        stream = add_stream(l, 11 * c + 3 * l + 20, c + 1);
+        stream.shortest = 64;
+        stream.longest = 800;
+        setup_stream(stream);
+      end
+    end
+    probe = new(3, 250, PROTOCOL_TLS, random.next(), random);
+    probe.shortest = 64;
+    probe.longest = 300;
+    setup_stream(probe);
+    size_low = 1;
+    size_high = 600;
+    small_percent = 20;
+    feeding = 4'hf;
+
+    foreach (widths[i]) core_reset_mid_traffic(widths[i], probe);
+
+    phase("no replay of a finished command");
+    stream = lane_streams[1][0];
+    paused[1][stream.conn] = 1;
+    wait_connection_idle(1, stream.conn);
+    stream.drop_pending();
+    stream.next_seq = random.next();
+    setup_stream(stream);
+    for (int n = 0; n < 6; n++) send(1, stream.take(random.range(40, 300)));
+    wait_connection_idle(1, stream.conn);
+    wait_cycles(200);
+    feeding = 0;
+    #(period_ns * 0.3);
+    core_reset_pulse(2.0);
+    after_core_reset();
+    wait_quiet();
+    recover_streams();
+    entry_read(1, stream.conn);
+    paused[1][stream.conn] = 0;
+
+    phase("core reset with a command waiting for its slot");
+    filler = add_stream(0, 77, PROTOCOL_TLS);
+    filler.shortest = 32;
+    filler.longest = 32;
+    setup_stream(filler);
+    paused[0][filler.conn] = 1;
+    target = lane_streams[0][0];
+    exact_timing = 0;
+    desc_hold = 1;
+    for (int n = 0; n < 8; n++) send(0, filler.take(1024));
+    wait_stalled(0, 100);
+    schedule_core_reset(120.0, 3.0);
+    command(OP_SETUP, 0, target.conn, 32'hc0de_0001, PROTOCOL_TLS, 0, 0, outcome);
+    after_core_reset();
+    if (outcome != OUTCOME_DROPPED) fail($sformatf("command cut by a core reset ended with outcome %0d, expected dropped", outcome));
+    begin
+      connection_state after = models[0].state[target.conn].copy();
+      after.setup(32'hc0de_0001, PROTOCOL_TLS, 0, 0);
+      models[0].doubt(8'(target.conn), after);
+    end
+    desc_hold = 0;
+    wait_quiet();
+    exact_timing = 4'hf;
+    forget_stream(0, filler.conn);
+    entry_read(0, target.conn);
+    if (models[0].state[target.conn].expected_seq == 32'hc0de_0001) begin
+      target.drop_pending();
+      target.next_seq = 32'hc0de_0001;
+      target.protocol = PROTOCOL_TLS;
+      target.header_digest = 0;
+      target.data_digest = 0;
+    end
+    recover_streams();
+
+    phase("registers during a long core reset");
+    core_rst_n = 0;
+    core_resets++;
+    wait_apb_cycles(6);
+    read_status(status);
+    if (!status[4]) fail("STATUS.core_reset clear while the core is in reset");
+    if (status[0]) fail("STATUS busy during a core reset with no command");
+    word = command_word(OP_ENTRY_READ, 1, 3, 0, 0, 0);
+    apb_write(ADDRESS_CMD, word, 1);
+    apb_expect(ADDRESS_CMD, reg_cmd);
+    read_status(data);
+    if (data[0]) fail("a refused command left STATUS busy");
+    #2.5;
+    core_rst_n = 1;
+    after_core_reset();
+
+    // Start a command in the first APB cycle after the core reset
+    @(negedge apb_clk);
+    apb_access(1, ADDRESS_CMD, command_word(OP_ENTRY_READ, 3, probe.conn, 0, 0, 0), data, error, waits);
+    if (!error) begin
+      reg_cmd = command_word(OP_ENTRY_READ, 3, probe.conn, 0, 0, 0);
+      do read_status(status); while (status[0] && !finishing);
+      if (!status[1] && !status[3]) fail($sformatf("command after the core reset ended with STATUS %08h", status));
+    end
+    $display("PROGRESS command in the first APB cycle after the core reset: %0s", error ? "refused" : "taken");
+    wait_quiet();
+    recover_streams();
+    for (int k = 0; k < 8; k++) begin
+      apb_read(ADDRESS_STATUS, status, 0);
+      if (!status[4]) break;
+    end
+    if (status[4]) fail("STATUS.core_reset still set long after the core reset ended");
+
+    phase("entries");
+    read_all_entries();
+    entry_read(3, probe.conn);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB reset alone
+
+  // Access APB in the first cycle after its reset, and accept a refusal or a wait but never a lost write
+  task automatic apb_first_access(bit [31:0] value);
+    bit [31:0] data;
+    bit error;
+    int waits;
+    apb_wait_allowed = 1;
+    apb_access(1, ADDRESS_CMD_SEQ, value, data, error, waits);
+    apb_wait_allowed = 0;
+    wait_apb_cycles(4);
+    apb_read(ADDRESS_CMD_SEQ, data, 0);
+    if (!error && data !== value) fail($sformatf("CMD_SEQ write in the first cycle after the APB reset was lost: read %08h", data));
+    if (error && data !== 32'h0) fail($sformatf("CMD_SEQ write refused after the APB reset but read %08h", data));
+    $display("PROGRESS first access after the APB reset: %0s, %0d wait states", error ? "refused" : "taken", waits);
+    reg_cmd_seq = data;
+  endtask
+
+  task automatic apb_reset_then_access(real width_ns);
+    bit [31:0] status;
+    @(posedge apb_clk);
+    #(10.0 - width_ns / 2.0);
+    apb_reset_pulse(width_ns);
+    apb_first_access(random.next());
+    read_status(status);
+    if (status[3:0] != 0) fail($sformatf("STATUS %08h after an APB reset", status));
+    apb_expect(ADDRESS_CMD, 0);
+  endtask
+
+  task automatic test_apb_reset();
+    connection_stream stream;
+    connection_stream filler;
+    connection_stream target;
+    connection_stream fresh;
+    connection_stream watched;
+    bit [31:0] status;
+    int outcome;
+    start_up();
+    exact_timing = 4'hf;
+
+    phase("setup");
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 3; c++) begin
+        stream = add_stream(l, 13 * c + 5 * l + 30, c + 1);
+        stream.shortest = 64;
+        stream.longest = 800;
+        setup_stream(stream);
+      end
+    end
+    size_low = 1;
+    size_high = 800;
+    feeding = 4'hf;
+
+    phase("APB resets under traffic");
+    wait_cycles(200);
+    @(posedge apb_clk);
+    #1.0;
+    apb_reset_pulse(35.0);
+    apb_first_access(32'h5a5a_0001);
+    read_status(status);
+    if (status[3:0] != 0) fail($sformatf("STATUS %08h after an APB reset", status));
+    apb_expect(ADDRESS_CMD, 0);
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(random.range(50, 200));
+      apb_reset_then_access(6.0 + i);
+    end
+    stop_feeders();
+    read_all_entries();
+
+    phase("APB reset while a command waits for its slot");
+    filler = add_stream(0, 77, PROTOCOL_TLS);
+    filler.shortest = 32;
+    filler.longest = 32;
+    setup_stream(filler);
+    target = lane_streams[0][0];
+    exact_timing = 0;
+    desc_hold = 1;
+    for (int n = 0; n < 8; n++) send(0, filler.take(1024));
+    wait_stalled(0, 100);
+    apb_write(ADDRESS_CMD_SEQ, 32'hdead_0001, 0);
+    apb_write(ADDRESS_CMD, command_word(OP_SETUP, 0, target.conn, PROTOCOL_NVME, 0, 0), 0);
+    read_status(status);
+    if (!status[0]) fail($sformatf("setup on a stalled lane not busy: STATUS %08h", status));
+    wait_apb_cycles(10);
+    apb_reset_then_access(6.0);
+    fresh = add_stream(1, 99, PROTOCOL_ISCSI);
+    setup_stream(fresh);
+    entry_read(1, fresh.conn);
+    desc_hold = 0;
+    wait_quiet();
+    exact_timing = 4'hf;
+    forget_stream(0, filler.conn);
+    entry_read(0, target.conn);
+
+    phase("APB reset during commands on an idle lane");
+    watched = lane_streams[2][1];
+    for (int i = 0; i < 6; i++) begin
+      bit [31:0] start;
+      connection_state after;
+      start = random.next();
+      after = models[2].state[watched.conn].copy();
+      after.setup(start, watched.protocol, watched.header_digest, watched.data_digest);
+      apb_write(ADDRESS_CMD_SEQ, start, 0);
+      apb_write(ADDRESS_CMD, command_word(OP_SETUP, 2, watched.conn, watched.protocol, watched.header_digest, watched.data_digest), 0);
+      #(random.range(0, 60) * 1.0);
+      apb_reset_pulse(4.0 + i);
+      models[2].doubt(8'(watched.conn), after);
+      wait_apb_cycles(3);
+      entry_read(2, lane_streams[2][0].conn);
+      entry_read(2, watched.conn);
+    end
+    if (watched.next_seq != models[2].state[watched.conn].expected_seq) begin
+      watched.drop_pending();
+      watched.next_seq = models[2].state[watched.conn].expected_seq;
+    end
+
+    phase("no replay of a finished command");
+    stream = lane_streams[3][2];
+    stream.drop_pending();
+    stream.next_seq = random.next();
+    setup_stream(stream);
+    for (int n = 0; n < 6; n++) send(3, stream.take(random.range(40, 300)));
+    wait_quiet();
+    wait_cycles(100);
+    apb_reset_then_access(5.0);
+    wait_apb_cycles(20);
+    entry_read(3, stream.conn);
+
+    phase("traffic after the APB resets");
+    feeding = 4'hf;
+    wait_cycles(800);
+    stop_feeders();
+    read_all_entries();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers, pslverr rules and command timeout
+
+  task automatic test_registers();
+    connection_stream filler;
+    bit [31:0] status;
+    bit [31:0] data;
+    bit [31:0] setup_word;
+    bit [255:0] entry;
+    int outcome;
+    bit [11:0] unlisted[12];
+    unlisted = '{12'h00c, 12'h010, 12'h014, 12'h018, 12'h01c, 12'h040, 12'h044, 12'h100, 12'h400, 12'h7fc, 12'h800, 12'hffc};
+    start_up();
+
+    phase("values after reset");
+    apb_expect(ADDRESS_STATUS, 0);
+    apb_expect(ADDRESS_CMD, 0);
+    apb_expect(ADDRESS_CMD_SEQ, 0);
+
+    phase("read and write");
+    foreach (unlisted[i]) begin
+      apb_read(unlisted[i], data, 1);
+      if (data !== 0) fail($sformatf("unlisted offset %03h read %08h", unlisted[i], data));
+    end
+    apb_write(ADDRESS_CMD_SEQ, 32'hffff_ffff, 0);
+    apb_expect(ADDRESS_CMD_SEQ, 32'hffff_ffff);
+    apb_write(ADDRESS_CMD_SEQ | 12'h1, 32'ha5a5_5a5a, 0);
+    apb_expect(ADDRESS_CMD_SEQ | 12'h3, 32'ha5a5_5a5a);
+    apb_write(ADDRESS_CMD_SEQ | 12'h2, 32'h0000_0000, 0);
+    apb_expect(ADDRESS_CMD_SEQ, 32'h0000_0000);
+    apb_write(ADDRESS_STATUS, 32'hffff_ffff, 1);
+    for (int k = 0; k < 8; k++) apb_write(ADDRESS_ENTRY + 12'(4 * k), 32'hffff_ffff, 1);
+    foreach (unlisted[i]) apb_write(unlisted[i], 32'hffff_ffff, 1);
+    apb_expect(ADDRESS_STATUS, 0);
+    apb_expect(ADDRESS_CMD, 0);
+    apb_expect(ADDRESS_CMD_SEQ, 32'h0000_0000);
+    apb_write(ADDRESS_CMD, command_word(0, 1, 2, 3, 1, 1), 1);
+    apb_expect(ADDRESS_CMD, 0);
+    apb_expect(ADDRESS_STATUS, 0);
+
+    phase("setup, resync and entry read");
+    setup(0, 1, 32'h0102_0304, PROTOCOL_TLS, 1, 1);
+    entry_read(0, 1);
+    setup(1, 2, 32'h8000_0000, PROTOCOL_NONE, 0, 0);
+    entry_read(1, 2);
+    resync(1, 2, 32'h7fff_ffff, PROTOCOL_ISCSI);
+    entry_read(1, 2);
+    setup(2, 3, 32'hffff_ffff, PROTOCOL_ISCSI, 1, 0);
+    command(OP_RESYNC, 2, 3, 32'h0000_0001, PROTOCOL_TLS, 0, 1, outcome);
+    if (outcome != OUTCOME_DONE) fail("resync did not complete");
+    else models[2].resync(3, 32'h0000_0001);
+    entry_read(2, 3);
+    entry = reg_entry;
+    setup(3, 4, 32'h5555_aaaa, PROTOCOL_NVME, 0, 1);
+    read_entry_registers(entry);
+    if (entry !== reg_entry) fail("ENTRY registers changed without an entry read");
+    apb_write(ADDRESS_CMD, command_word(0, 3, 4, 0, 0, 0), 1);
+    apb_expect(ADDRESS_CMD, reg_cmd);
+    read_status(status);
+    if (status[1:0] != 2'b10) fail($sformatf("STATUS %08h after a refused op 0, expected done", status));
+    for (int p = 0; p < 4; p++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        setup(lane, 100 + 16 * p + lane, random.next(), p, lane[0], lane[1]);
+        entry_read(lane, 100 + 16 * p + lane);
+      end
+    end
+
+    phase("busy refusal and timeout");
+    filler = add_stream(0, 77, PROTOCOL_TLS);
+    filler.shortest = 32;
+    filler.longest = 32;
+    setup_stream(filler);
+    desc_hold = 1;
+    for (int n = 0; n < 8; n++) send(0, filler.take(1024));
+    wait_stalled(0, 100);
+    setup_word = command_word(OP_SETUP, 0, 1, PROTOCOL_NVME, 0, 0);
+    apb_write(ADDRESS_CMD_SEQ, 32'h0bad_0bad, 0);
+    apb_write(ADDRESS_CMD, setup_word, 0);
+    reg_cmd = setup_word;
+    read_status(status);
+    if (!status[0]) fail($sformatf("setup on a stalled lane not busy: STATUS %08h", status));
+    apb_write(ADDRESS_CMD, command_word(OP_ENTRY_READ, 1, 2, 0, 0, 0), 1);
+    apb_write(ADDRESS_CMD, command_word(0, 1, 2, 0, 0, 0), 1);
+    apb_expect(ADDRESS_CMD, setup_word);
+    apb_write(ADDRESS_CMD_SEQ, 32'h1357_9bdf, 0);
+    apb_expect(ADDRESS_CMD_SEQ, 32'h1357_9bdf);
+    do begin
+      read_status(status);
+    end while (status[0] && !finishing && stall_run[0] < 3000);
+    if (status[2:0] != 3'b100) fail($sformatf("setup on the stalled lane ended with STATUS %08h, expected timeout", status));
+    if (stall_run[0] < SLOT_CYCLES) fail($sformatf("command timed out after %0d stalled cycles", stall_run[0]));
+    entry_read(2, 3);
+    desc_hold = 0;
+    wait_quiet();
+    entry_read(0, 1);
+  endtask
