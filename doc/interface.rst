@@ -182,7 +182,7 @@ Ports of the top
      - out
      - 1
      - apb
-     - Always high; no access has a wait state
+     - Completes an access; see `Registers`_
    * - ``apb_pslverr``
      - out
      - 1
@@ -430,8 +430,11 @@ leaves every cycle.
 Registers
 ---------
 
-The APB slave completes every access in two cycles with ``apb_pready`` high.
-Writes are posted. A command is started by a write to ``CMD``; you poll
+The APB slave completes every access in two cycles, with ``apb_pready`` high in
+the access phase. The one exception is an access that starts while the APB
+domain is in reset or in the two cycles after ``apb_rst_n`` rises: its access
+phase waits with ``apb_pready`` low until the domain is out of reset, and then
+completes as usual. Writes are posted. A command is started by a write to ``CMD``; you poll
 ``STATUS`` until ``busy`` is 0.
 
 .. list-table::

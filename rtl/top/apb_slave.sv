@@ -34,7 +34,6 @@ module apb_slave (
   logic         core_running_sync;
   logic         core_reset;
   logic         acknowledge_sync;
-  logic         setup;
   logic         access;
   logic         at_cmd;
   logic         at_seq;
@@ -60,8 +59,7 @@ module apb_slave (
   logic         seq_clk;
   logic         command_clk;
   logic         entry_clk;
-
-  assign pready = 1'b1;
+  logic         ready;
 
   // Synchronizers from the core domain
   // Neither is reset by the APB reset. Right after that reset they must show
@@ -78,7 +76,6 @@ module apb_slave (
   assign core_reset = !core_running_sync;
 
   // Address decode
-  assign setup = psel & !penable;
   assign access = psel & penable;
   assign at_cmd = paddr[11:2] == 10'h000;
   assign at_seq = paddr[11:2] == 10'h001;
@@ -86,12 +83,26 @@ module apb_slave (
   assign at_entry = paddr[11:5] == 7'h01;
 
   // Refusal and read data
-  // Register both in the setup phase and drive them in the access phase. The
-  // 5 ns budgets on the bus inputs and outputs leave no time for a path through.
+  // Register both while the slave is selected and drive them in the access
+  // phase. The 5 ns budgets on the bus inputs and outputs leave no time for a
+  // path through.
   assign write_refused = !(at_cmd | at_seq) | (at_cmd & (busy | core_reset | pwdata[1:0] == OP_NONE));
   assign read_refused = !(at_cmd | at_seq | at_status | at_entry);
   assign refused = pwrite ? write_refused : read_refused;
   assign entry_word = entry[32 * paddr[4:2] +: 32];
+
+  // Ready one cycle after the slave is selected out of reset
+  // An access that starts during the reset waits until the registers above
+  // have been evaluated, so it is neither refused nor lost.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= psel & !(access & ready);
+    end
+  end
+
+  assign pready = ready;
 
   always_comb begin
     read_value = '0;
@@ -114,14 +125,14 @@ module apb_slave (
       prdata <= '0;
       pslverr <= 1'b0;
     end else begin
-      prdata <= (setup & !pwrite) ? read_value : '0;
-      pslverr <= setup & refused;
+      prdata <= (psel & !pwrite) ? read_value : '0;
+      pslverr <= psel & refused;
     end
   end
 
-  // Writes in the access phase, unless refused in the setup phase
-  assign write_cmd = access & pwrite & !pslverr & at_cmd;
-  assign write_seq = access & pwrite & !pslverr & at_seq;
+  // Writes as the access completes, unless refused
+  assign write_cmd = access & ready & pwrite & !pslverr & at_cmd;
+  assign write_seq = access & ready & pwrite & !pslverr & at_seq;
 
   clock_gate u_gate_cmd (
     .clk         (clk),
