@@ -240,7 +240,9 @@ With ``payi_ready`` held high the latency is exactly 9 cycles: a word accepted o
 ``rxi`` at rising edge ``n`` is accepted on ``payi`` at edge ``n + 9``. A lane that
 must take two record starts from one word at ``RECORD_STARTS_PER_WORD`` = 1, or
 whose descriptor buffer is full, holds its input for a cycle, which delays that
-word and the words behind it. Back-pressure on ``payi_ready`` stops the lane, and so ``rxi_ready`` falls
+word and the words behind it. With both output ports ready, the buffer fills
+only when record starts come faster than one every other cycle, which takes
+records shorter than 64 bytes on average. Back-pressure on ``payi_ready`` stops the lane, and so ``rxi_ready`` falls
 within two cycles. No word is lost or repeated.
 
 ``payi_mark`` bit ``b`` is high where byte ``b`` of a parsed word is the first byte
@@ -335,7 +337,9 @@ A parsed segment whose word count disagrees with its length (its ``rxi_eop``
 comes before or after word ``ceil(L / 32)``, or ``L`` is 0) keeps the marks and
 descriptors already sent, sends no truncated descriptor, and leaves ``sync`` = 2.
 So does a framing error (`Record rules`_): the record at fault gets no mark and
-no descriptor, the rest of the segment passes unmarked, and ``sync`` = 2.
+no descriptor, the rest of the segment passes unmarked, and ``sync`` = 2. In
+both cases ``expected_seq`` still advances to ``E + L``, and the record fields
+of the entry are undefined until the next resync.
 
 A segment of the same connection that follows a segment which ends out of sync
 (by gap, overlap, length disagreement or framing error) sees ``sync`` = 2 and
