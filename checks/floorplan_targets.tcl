@@ -170,6 +170,48 @@ proc check_keepouts {halo_x halo_y} {
   }
 }
 
+# Next stop of a scan chain after a net: a scan flop's SI, a partition's scan_in
+# or a scan_out port, looking through buffers and inverters that repair added
+proc chain_next {net} {
+  set waiting [list $net]
+  set seen [dict create]
+  while {[llength $waiting] > 0} {
+    set net [lindex $waiting 0]
+    set waiting [lrange $waiting 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [string match SDF* [$master getName]]} {
+        return [list flop $inst]
+      }
+      if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> inner]} {
+        return [list partition $inst $inner]
+      }
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend waiting [$output getNet]
+          }
+        }
+      }
+    }
+    foreach port [$net getBTerms] {
+      if {[string match scan_out* [$port getName]]} {
+        return [list port $port]
+      }
+    }
+  }
+  return [list none]
+}
+
 # Chains: follow each scan_in port through SI and QN to a scan_out port
 proc check_chains {limit} {
   set block [ord::get_db_block]
@@ -185,34 +227,23 @@ proc check_chains {limit} {
     set ended 0
     set visited [dict create]
     while {$net ne "NULL"} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
-          if {[dict exists $visited [$inst getName]]} {
-            break
-          }
-          dict set visited [$inst getName] 1
-          incr length
-          set next [[$inst findITerm QN] getNet]
+      set stop [chain_next $net]
+      set kind [lindex $stop 0]
+      if {$kind eq "flop"} {
+        set inst [lindex $stop 1]
+        if {[dict exists $visited [$inst getName]]} {
           break
         }
-        if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> inner]} {
-          # A partition continues the chain to its scan_out of the same index
-          set next [[$inst findITerm "scan_out\[$inner\]"] getNet]
-          break
-        }
-      }
-      if {$next eq "NULL"} {
-        foreach port [$net getBTerms] {
-          if {[string match scan_out* [$port getName]]} {
-            set ended 1
-          }
-        }
+        dict set visited [$inst getName] 1
+        incr length
+        set net [[$inst findITerm QN] getNet]
+      } elseif {$kind eq "partition"} {
+        set inst [lindex $stop 1]
+        set net [[$inst findITerm "scan_out\[[lindex $stop 2]\]"] getNet]
+      } else {
+        set ended [expr {$kind eq "port"}]
         break
       }
-      set net $next
     }
     incr chains
     incr flops_in_chains $length
@@ -298,11 +329,13 @@ switch $level {
       }
       set logic_west [um [[$west getBBox] xMax]]
       set logic_east [um [[$east getBBox] xMin]]
+      # Allow the 2 um row halo beside each macro at the cuts between thirds
       set third [expr {($logic_east - $logic_west) / 3.0}]
-      check_pins rx_* {north south} $logic_west [expr {$logic_west + $third + 0.5}]
-      check_pins pay_* {north south} [expr {$logic_east - $third - 0.5}] $logic_east
-      check_pins desc_* {north south} [expr {$logic_east - $third - 0.5}] $logic_east
-      check_pins cmd_* {north south} [expr {$logic_west + $third - 0.5}] [expr {$logic_east - $third + 0.5}]
+      set slack 2.0
+      check_pins rx_* {north south} $logic_west [expr {$logic_west + $third + $slack}]
+      check_pins pay_* {north south} [expr {$logic_east - $third - $slack}] $logic_east
+      check_pins desc_* {north south} [expr {$logic_east - $third - $slack}] $logic_east
+      check_pins cmd_* {north south} [expr {$logic_west + $third - $slack}] [expr {$logic_east - $third + $slack}]
       check_pins core_clk {south} [expr {$logic_east - 10.0}] $logic_east
     }
     check_keepouts 1.0 0.5
