@@ -9,61 +9,58 @@ module lane_descriptor_buffer (
   input  logic [463:0] push0_data,
   input  logic         push1,
   input  logic [463:0] push1_data,
-  output logic [1:0]   count,
+  output logic [2:0]   count,
 
   output logic         desc_valid,
   input  logic         desc_ready,
   output logic [511:0] desc_data
 );
 
-  logic [463:0] head;
-  logic [463:0] second;
+  localparam int DEPTH = 4;
+
+  logic [463:0] entry [DEPTH];
   logic         pop;
-  logic [1:0]   remaining;
-  logic [1:0]   pushed;
-  logic [1:0]   count_next;
-  logic         head_enable;
-  logic         second_enable;
+  logic [2:0]   remaining;
+  logic [2:0]   count_next;
 
   assign pop = desc_valid && desc_ready;
-  assign remaining = count - 2'(pop);
-  assign pushed = 2'(push0) + 2'(push1);
-  assign count_next = remaining + pushed;
+  assign remaining = count - 3'(pop);
+  assign count_next = remaining + 3'(push0) + 3'(push1);
 
-  // Shift down on a pop, fill from the pushes
-  assign head_enable = pop || (count == 2'd0 && push0);
-  assign second_enable = push0 || pop;
+  // Shift down on a pop, fill above the remaining entries
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         fill0;
+    logic         fill1;
+    logic         shift;
+    logic         entry_clk;
+    logic [463:0] value;
 
-  logic head_clk;
-  clock_gate u_gate_head (
-    .clk         (clk),
-    .enable      (head_enable),
-    .test_enable (scan_enable),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (remaining != 2'd0) begin
-      head <= second;
-    end else begin
-      head <= push0_data;
+    assign fill0 = push0 && remaining == 3'(i);
+    assign fill1 = push1 && remaining + 3'd1 == 3'(i);
+    if (i < DEPTH - 1) begin : g_shift
+      assign shift = pop && 3'(i) < remaining;
+    end else begin : g_top
+      assign shift = 1'b0;
     end
-  end
 
-  logic second_clk;
-  clock_gate u_gate_second (
-    .clk         (clk),
-    .enable      (second_enable),
-    .test_enable (scan_enable),
-    .gated_clk   (second_clk)
-  );
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill0 || fill1 || shift),
+      .test_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
 
-  always_ff @(posedge second_clk) begin
-    if (remaining != 2'd0) begin
-      second <= push0_data;
-    end else begin
-      second <= push1_data;
+    always_ff @(posedge entry_clk) begin
+      if (fill0) begin
+        value <= push0_data;
+      end else if (fill1) begin
+        value <= push1_data;
+      end else begin
+        value <= entry[(i + 1) % DEPTH];
+      end
     end
+
+    assign entry[i] = value;
   end
 
   // Valid drops for one cycle after every transfer
@@ -73,12 +70,19 @@ module lane_descriptor_buffer (
       desc_valid <= 1'b0;
     end else begin
       count <= count_next;
-      desc_valid <= count_next != 2'd0 && !pop;
+      desc_valid <= count_next != 3'd0 && !pop;
+    end
+  end
+
+  // The stall in the lane keeps the pushes within the depth
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (count_next <= 3'(DEPTH));
     end
   end
 
   // Descriptor layout, lane bits left at 0
-  assign desc_data = {head[463:80], 38'd0, head[79:74], head[73:42], head[87:80], head[41:40], head[39:8], 2'b00,
-                      head[7:0]};
+  assign desc_data = {entry[0][463:80], 38'd0, entry[0][79:74], entry[0][73:42], entry[0][87:80], entry[0][41:40],
+                      entry[0][39:8], 2'b00, entry[0][7:0]};
 
 endmodule

@@ -30,6 +30,7 @@ module lane_input (
   output logic         slot_sop,
   output logic         slot_eop,
   output logic         slot_command,
+  output logic [7:0]   slot_conn,
   output logic         slot_tag,
   output logic [5:0]   slot_bytes,
   output logic         slot_length_fault,
@@ -53,6 +54,11 @@ module lane_input (
   logic         open;
   logic         gap_due;
   logic         token;
+  logic         command_pending;
+  logic         open_next;
+  logic         gap_due_next;
+  logic         command_pending_next;
+  logic         cmd_ready_next;
 
   logic         skid_valid;
   logic [255:0] skid_data;
@@ -75,6 +81,7 @@ module lane_input (
 
   logic         insert_end;
   logic         insert_token;
+  logic         command_transfer;
   logic         take_command;
   logic         take_word;
   logic         discard;
@@ -98,12 +105,34 @@ module lane_input (
   // so the idle cycle between segments survives any stall.
   assign insert_end = gap_due;
   assign insert_token = !gap_due && source_valid && source_sop && open;
-  assign cmd_ready = running && advance && !gap_due && !open;
-  assign take_command = cmd_ready && cmd_valid;
+  assign command_transfer = cmd_valid && cmd_ready;
+  assign take_command = command_transfer || command_pending;
   assign take_word = !gap_due && !take_command && source_valid && (open != source_sop);
   assign discard = !gap_due && !take_command && source_valid && !open && !source_sop;
   assign consumed = advance && (take_word || discard);
   assign skid_valid_next = source_valid && !consumed;
+
+  // Segment state after this cycle
+  always_comb begin
+    open_next = open;
+    gap_due_next = gap_due;
+    if (advance) begin
+      if (insert_end || insert_token) begin
+        open_next = 1'b0;
+        gap_due_next = 1'b0;
+      end else if (take_command) begin
+        gap_due_next = 1'b1;
+      end else if (take_word) begin
+        open_next = !source_eop;
+        gap_due_next = source_eop;
+      end
+    end
+  end
+
+  // Offer the command slot one cycle ahead, so that cmd_ready and rx_ready
+  // are flops. A command that meets a stall waits at L0 for the next advance.
+  assign command_pending_next = take_command && !advance;
+  assign cmd_ready_next = running && cmd_valid && advance && !open_next && !gap_due_next;
 
   // Skid register, so that rx_ready is a flop
   logic skid_clk;
@@ -127,7 +156,7 @@ module lane_input (
   // Segment sideband, or the command words
   logic segment_clk;
   logic segment_start;
-  assign segment_start = advance && (take_command || (take_word && source_sop));
+  assign segment_start = command_transfer || (advance && take_word && source_sop);
 
   clock_gate u_gate_segment (
     .clk         (clk),
@@ -137,7 +166,7 @@ module lane_input (
   );
 
   always_ff @(posedge segment_clk) begin
-    if (take_command) begin
+    if (command_transfer) begin
       segment_conn <= cmd_conn;
       segment_seq <= cmd_seq;
       segment_length <= '0;
@@ -162,8 +191,22 @@ module lane_input (
   logic         l0_sop;
   logic         l0_eop;
   logic         l0_command;
+  logic [7:0]   l0_conn;
   logic         l0_tag;
   logic [255:0] l0_data;
+  logic [7:0]   conn_next;
+
+  // Keep the connection of each slot in L0, because a command accepted in a
+  // stall loads the sideband while the end slot before it still waits there
+  always_comb begin
+    if (command_transfer) begin
+      conn_next = cmd_conn;
+    end else if (take_word && source_sop) begin
+      conn_next = source_conn;
+    end else begin
+      conn_next = segment_conn;
+    end
+  end
 
   logic data_clk;
   clock_gate u_gate_data (
@@ -183,6 +226,8 @@ module lane_input (
       open <= 1'b0;
       gap_due <= 1'b0;
       token <= 1'b0;
+      command_pending <= 1'b0;
+      cmd_ready <= 1'b0;
       skid_valid <= 1'b0;
       rx_ready <= 1'b0;
       l0_valid <= 1'b0;
@@ -190,12 +235,21 @@ module lane_input (
       l0_sop <= 1'b0;
       l0_eop <= 1'b0;
       l0_command <= 1'b0;
+      l0_conn <= '0;
       l0_tag <= 1'b0;
       words_seen <= '0;
     end else begin
       running <= 1'b1;
+      open <= open_next;
+      gap_due <= gap_due_next;
+      command_pending <= command_pending_next;
+      cmd_ready <= cmd_ready_next;
       skid_valid <= skid_valid_next;
-      rx_ready <= !skid_valid_next;
+
+      // Hold the port while L0 is due for an end slot or a command, so that
+      // every accepted word enters L0 in the cycle it is accepted
+      rx_ready <= !skid_valid_next && !gap_due_next && !cmd_ready_next && !command_pending_next;
+
       if (advance) begin
         l0_valid <= insert_end || insert_token || take_command || take_word;
         l0_sop <= take_command || (take_word && source_sop);
@@ -203,17 +257,14 @@ module lane_input (
         token <= insert_token;
         if (insert_end || insert_token) begin
           l0_kind <= KIND_END;
-          gap_due <= 1'b0;
-          open <= 1'b0;
         end else if (take_command) begin
           l0_kind <= KIND_COMMAND;
           l0_command <= 1'b1;
+          l0_conn <= conn_next;
           l0_tag <= !l0_tag;
-          gap_due <= 1'b1;
         end else if (take_word) begin
           l0_kind <= KIND_WORD;
-          open <= !source_eop;
-          gap_due <= source_eop;
+          l0_conn <= conn_next;
           if (source_sop) begin
             l0_command <= 1'b0;
             l0_tag <= !l0_tag;
@@ -253,6 +304,7 @@ module lane_input (
   assign slot_sop = l0_sop;
   assign slot_eop = l0_eop;
   assign slot_command = l0_command;
+  assign slot_conn = l0_conn;
   assign slot_tag = l0_tag;
   assign slot_data = l0_data;
 

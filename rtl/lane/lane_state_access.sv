@@ -149,9 +149,15 @@ module lane_state_access (
     end
   end
 
+  // A write-back in the read cycle reaches neither the macro nor the snoop in
+  // time, so take the entry from the buffer that it loads
   always_ff @(posedge clk) begin
     read_late_tag <= read_tag;
-    read_from_buffer <= buffer_valid && buffer_conn == read_conn;
+    if (write_back) begin
+      read_from_buffer <= write_conn == read_conn;
+    end else begin
+      read_from_buffer <= buffer_valid && buffer_conn == read_conn;
+    end
   end
 
 endmodule

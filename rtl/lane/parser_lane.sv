@@ -124,6 +124,7 @@ module parser_lane #(
     .slot_sop          (next_sop[1]),
     .slot_eop          (next_eop[1]),
     .slot_command      (next_command[1]),
+    .slot_conn         (next_conn[1]),
     .slot_tag          (next_tag[1]),
     .slot_bytes        (next_bytes[1]),
     .slot_length_fault (next_length_fault[1]),
@@ -136,8 +137,6 @@ module parser_lane #(
     .segment_protocol  (l0_protocol),
     .segment_options   (l0_options)
   );
-
-  assign next_conn[1] = l0_conn;
 
   // Register the stages
   for (genvar k = 1; k <= 5; k++) begin : g_stage
@@ -587,7 +586,7 @@ module parser_lane #(
   logic         push1;
   logic [463:0] push1_data;
   logic [175:0] saved_after;
-  logic [1:0]   descriptor_count;
+  logic [2:0]   descriptor_count;
 
   lane_header_capture u_capture (
     .clk               (clk),
@@ -647,8 +646,9 @@ module parser_lane #(
     end
   end
 
-  // Stall on a full output, a full descriptor buffer or a held word
-  assign descriptor_stop = 3'(descriptor_count) + 3'(push0) + 3'(push1) + 3'(descriptor_bound) > 3'd2;
+  // Stall on a full output, a full descriptor buffer or a held word. The
+  // buffer check counts no pop, because desc_ready must stay off the enables.
+  assign descriptor_stop = 4'(descriptor_count) + 4'(push0) + 4'(push1) + 4'(descriptor_bound) > 4'd4;
   assign advance = (!pay_valid || pay_ready) && !descriptor_stop && !hold;
 
 endmodule
