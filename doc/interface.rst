@@ -435,10 +435,10 @@ Registers
 ---------
 
 The APB slave completes every access in two cycles, with ``apb_pready`` high in
-the access phase. The one exception is an access that starts while the APB
-domain is in reset or in the two cycles after ``apb_rst_n`` rises: its access
-phase waits with ``apb_pready`` low until the domain is out of reset, and then
-completes as usual. Writes are posted. A command is started by a write to ``CMD``; you poll
+the access phase. The one exception is an access that meets the APB reset,
+including the two cycles that the synchronizer takes after each edge of
+``apb_rst_n``. Its access phase waits with ``apb_pready`` low until the domain
+is out of reset, and then completes as usual. Writes are posted. A command is started by a write to ``CMD``; you poll
 ``STATUS`` until ``busy`` is 0.
 
 .. list-table::
@@ -502,7 +502,9 @@ A write to ``CMD`` sets ``busy`` and clears ``done``, ``timeout`` and
 
 A command enters its lane between two segments, after the idle cycle of the
 segment before it, as a one-word pseudo-segment with its own idle cycle, so it
-costs the receive port at most two cycles. It is ordered with the segments of
+costs the receive port at most two cycles. The receive port holds
+``rxi_ready`` low between segments while a command waits for its lane, so the
+command never delays a word that the port has already taken. It is ordered with the segments of
 the same lane: a segment accepted on ``rxi`` before the command enters sees the
 entry as it was before the command, and one accepted after sees the command's
 result. Which segment is first is free, and you learn it only from the entry.

@@ -102,7 +102,9 @@ module apb_slave (
     end
   end
 
-  assign pready = ready;
+  // Drop ready while the synchronized reset is asserted. An access that began
+  // just before the reset reached the registers must not complete into it.
+  assign pready = ready & rst_n;
 
   always_comb begin
     read_value = '0;
@@ -131,8 +133,8 @@ module apb_slave (
   end
 
   // Writes as the access completes, unless refused
-  assign write_cmd = access & ready & pwrite & !pslverr & at_cmd;
-  assign write_seq = access & ready & pwrite & !pslverr & at_seq;
+  assign write_cmd = access & pready & pwrite & !pslverr & at_cmd;
+  assign write_seq = access & pready & pwrite & !pslverr & at_seq;
 
   clock_gate u_gate_cmd (
     .clk         (clk),

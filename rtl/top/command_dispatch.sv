@@ -12,6 +12,7 @@ module command_dispatch (
   output logic [255:0] result_entry,
 
   output logic [3:0]   cmd_valid,
+  output logic [3:0]   offered,
   input  logic [3:0]   cmd_ready,
   output logic [1:0]   cmd_op,
   output logic [7:0]   cmd_conn,
@@ -81,6 +82,17 @@ module command_dispatch (
 
   // Lane handshake
   assign taken = |(cmd_valid & cmd_ready);
+
+  // Tell the receive slice a cycle ahead which lane will be offered a command
+  always_comb begin
+    offered = '0;
+    if (rst_n && state == IDLE && request_sync) begin
+      offered = 4'b0001 << command[3:2];
+    end
+    if (rst_n && state == OFFER && !taken && request_sync && timer != 10'(TIMEOUT_CYCLES - 1)) begin
+      offered = cmd_valid;
+    end
+  end
   assign response = rsp_valid[lane];
 
   always_ff @(posedge clk) begin

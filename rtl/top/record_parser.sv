@@ -167,6 +167,7 @@ module record_parser #(
   logic [1:0]           result_code;
   logic [255:0]         result_entry;
   logic [3:0]           cmd_valid;
+  logic [3:0]           command_offered;
   logic [3:0]           cmd_ready;
   logic [1:0]           cmd_op;
   logic [7:0]           cmd_conn;
@@ -195,7 +196,7 @@ module record_parser #(
   assign scan_out[SCAN_CHAINS-1:TOP_SCAN_BASE] = '0;
 
   // Receive slices, with the idle cycle after every eop
-  skid_buffer #(
+  receive_slice #(
     .WIDTH (RX_WIDTH)
   ) u_rx_slice0 (
     .clk         (core_clk),
@@ -203,14 +204,15 @@ module record_parser #(
     .scan_enable (scan_enable),
     .in_valid    (rx0_valid),
     .in_ready    (rx0_ready),
-    .in_last     (rx0_eop),
+    .command_offered (command_offered[0]),
+    .in_eop      (rx0_eop),
     .in_data     ({rx0_csum_ok, rx0_len, rx0_seq, rx0_conn, rx0_eop, rx0_sop, rx0_data}),
     .out_valid   (lane_rx_valid[0]),
     .out_ready   (lane_rx_ready[0]),
     .out_data    (lane_rx_word[0])
   );
 
-  skid_buffer #(
+  receive_slice #(
     .WIDTH (RX_WIDTH)
   ) u_rx_slice1 (
     .clk         (core_clk),
@@ -218,14 +220,15 @@ module record_parser #(
     .scan_enable (scan_enable),
     .in_valid    (rx1_valid),
     .in_ready    (rx1_ready),
-    .in_last     (rx1_eop),
+    .command_offered (command_offered[1]),
+    .in_eop      (rx1_eop),
     .in_data     ({rx1_csum_ok, rx1_len, rx1_seq, rx1_conn, rx1_eop, rx1_sop, rx1_data}),
     .out_valid   (lane_rx_valid[1]),
     .out_ready   (lane_rx_ready[1]),
     .out_data    (lane_rx_word[1])
   );
 
-  skid_buffer #(
+  receive_slice #(
     .WIDTH (RX_WIDTH)
   ) u_rx_slice2 (
     .clk         (core_clk),
@@ -233,14 +236,15 @@ module record_parser #(
     .scan_enable (scan_enable),
     .in_valid    (rx2_valid),
     .in_ready    (rx2_ready),
-    .in_last     (rx2_eop),
+    .command_offered (command_offered[2]),
+    .in_eop      (rx2_eop),
     .in_data     ({rx2_csum_ok, rx2_len, rx2_seq, rx2_conn, rx2_eop, rx2_sop, rx2_data}),
     .out_valid   (lane_rx_valid[2]),
     .out_ready   (lane_rx_ready[2]),
     .out_data    (lane_rx_word[2])
   );
 
-  skid_buffer #(
+  receive_slice #(
     .WIDTH (RX_WIDTH)
   ) u_rx_slice3 (
     .clk         (core_clk),
@@ -248,7 +252,8 @@ module record_parser #(
     .scan_enable (scan_enable),
     .in_valid    (rx3_valid),
     .in_ready    (rx3_ready),
-    .in_last     (rx3_eop),
+    .command_offered (command_offered[3]),
+    .in_eop      (rx3_eop),
     .in_data     ({rx3_csum_ok, rx3_len, rx3_seq, rx3_conn, rx3_eop, rx3_sop, rx3_data}),
     .out_valid   (lane_rx_valid[3]),
     .out_ready   (lane_rx_ready[3]),
@@ -430,6 +435,7 @@ module record_parser #(
     .in_valid    (lane_pay_valid[0]),
     .in_ready    (lane_pay_ready[0]),
     .in_last     (1'b0),
+    .in_hold     (1'b0),
     .in_data     ({lane_pay_mark[0], lane_pay_first_byte[0], lane_pay_parsed[0], lane_pay_conn[0], lane_pay_bytes[0], lane_pay_eop[0], lane_pay_sop[0], lane_pay_data[0]}),
     .out_valid   (pay0_valid),
     .out_ready   (pay0_ready),
@@ -445,6 +451,7 @@ module record_parser #(
     .in_valid    (lane_pay_valid[1]),
     .in_ready    (lane_pay_ready[1]),
     .in_last     (1'b0),
+    .in_hold     (1'b0),
     .in_data     ({lane_pay_mark[1], lane_pay_first_byte[1], lane_pay_parsed[1], lane_pay_conn[1], lane_pay_bytes[1], lane_pay_eop[1], lane_pay_sop[1], lane_pay_data[1]}),
     .out_valid   (pay1_valid),
     .out_ready   (pay1_ready),
@@ -460,6 +467,7 @@ module record_parser #(
     .in_valid    (lane_pay_valid[2]),
     .in_ready    (lane_pay_ready[2]),
     .in_last     (1'b0),
+    .in_hold     (1'b0),
     .in_data     ({lane_pay_mark[2], lane_pay_first_byte[2], lane_pay_parsed[2], lane_pay_conn[2], lane_pay_bytes[2], lane_pay_eop[2], lane_pay_sop[2], lane_pay_data[2]}),
     .out_valid   (pay2_valid),
     .out_ready   (pay2_ready),
@@ -475,6 +483,7 @@ module record_parser #(
     .in_valid    (lane_pay_valid[3]),
     .in_ready    (lane_pay_ready[3]),
     .in_last     (1'b0),
+    .in_hold     (1'b0),
     .in_data     ({lane_pay_mark[3], lane_pay_first_byte[3], lane_pay_parsed[3], lane_pay_conn[3], lane_pay_bytes[3], lane_pay_eop[3], lane_pay_sop[3], lane_pay_data[3]}),
     .out_valid   (pay3_valid),
     .out_ready   (pay3_ready),
@@ -516,6 +525,7 @@ module record_parser #(
     .in_valid    (merge_valid),
     .in_ready    (merge_ready),
     .in_last     (1'b0),
+    .in_hold     (1'b0),
     .in_data     ({merge_data[511:128], merge_data[89:0]}),
     .out_valid   (desc_valid),
     .out_ready   (desc_ready),
@@ -556,6 +566,7 @@ module record_parser #(
     .result_code  (result_code),
     .result_entry (result_entry),
     .cmd_valid    (cmd_valid),
+    .offered      (command_offered),
     .cmd_ready    (cmd_ready),
     .cmd_op       (cmd_op),
     .cmd_conn     (cmd_conn),

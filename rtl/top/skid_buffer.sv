@@ -9,6 +9,7 @@ module skid_buffer #(
   input  logic             in_valid,
   output logic             in_ready,
   input  logic             in_last,
+  input  logic             in_hold,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
@@ -37,7 +38,7 @@ module skid_buffer #(
 
   // Valid flags and ready
   // Ready also drops for the cycle after a transfer with in_last high, which
-  // gives every receive segment its idle cycle.
+  // gives every receive segment its idle cycle, and while in_hold is high.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -46,7 +47,7 @@ module skid_buffer #(
     end else begin
       out_valid <= in_fire | spare_valid | (out_valid & !out_fire);
       spare_valid <= spare_valid_next;
-      in_ready <= !spare_valid_next & !(in_fire & in_last);
+      in_ready <= !spare_valid_next & !(in_fire & in_last) & !in_hold;
     end
   end
 
