@@ -180,9 +180,9 @@ Scan and test
      - Both at 100 MHz
 
 Tie ``scan_enable`` and ``test_mode`` low in functional use. The block has
-``C`` scan chains on ``scan_in[C-1:0]`` and ``scan_out[C-1:0]``, about 130,
+``C`` = 141 scan chains on ``scan_in[C-1:0]`` and ``scan_out[C-1:0]``,
 fixed with the pins at RTL freeze. Each chain holds at most 300 flops of one
-clock domain, and only one chain belongs to ``apb_clk``. ``test_mode`` bypasses
+clock domain, and the last two chains belong to ``apb_clk``. ``test_mode`` bypasses
 the reset synchronizers so that the tester drives the resets directly, and
 ``scan_enable`` is the test enable of the clock gates. The first stages of the
 synchronizers are not scanned.

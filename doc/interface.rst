@@ -576,7 +576,7 @@ fixed with the pins.
      - One-cycle pulse when a command completes, with the entry it read or wrote
    * - ``scan_enable``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
-     - 1, 1, 20, 20
+     - 1, 1, 23, 23
      - Scan
 
 ``record_queue``:

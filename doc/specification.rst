@@ -605,23 +605,29 @@ rounded up, from the first synthesis.
    :header-rows: 1
 
    * - Level
-     - Chains (planned)
+     - Flops (first synthesis)
+     - Chains
      - Clock domain
    * - ``parser_lane``, each
-     - 20
+     - 6,315
+     - 23
      - ``core_clk``
    * - ``record_queue``
+     - 5,330
      - 24
      - ``core_clk``
    * - ``record_parser``, top flops
-     - 21 to 26
+     - about 6,310
+     - 23
      - ``core_clk``
    * - ``record_parser``, top flops
-     - 1
+     - about 395
+     - 2
      - ``apb_clk``
 
-This gives about 130 chains at the top (``C``). The counts are fixed with the
-pins at RTL freeze.
+This gives 141 chains at the top (``C``). The queue keeps the 24 ports that
+the plan gave it, although 20 would hold its flops. The counts are fixed with
+the pins at RTL freeze.
 
 Clock gates and synchronizers are instantiated through wrappers. Each register
 group with an enable is clock-gated, and the test enable of the clock gates is

@@ -43,8 +43,8 @@ module parser_lane #(
 
   input  logic         scan_enable,
   input  logic         test_mode,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [22:0]  scan_in,
+  output logic [22:0]  scan_out
 );
 
   localparam logic [1:0] KIND_WORD = 2'd0;

@@ -2,7 +2,7 @@
 
 module record_parser #(
   // Scan chains per level and clock domain, from the synthesized flop counts
-  localparam int LANE_CHAINS = 20,
+  localparam int LANE_CHAINS = 23,
   localparam int QUEUE_CHAINS = 24,
   localparam int CORE_CHAINS = 23,
   localparam int APB_CHAINS = 2,
