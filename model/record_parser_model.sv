@@ -80,6 +80,7 @@ package record_parser_model;
     bit           parsed_racing;
     bit [31:0]    mark;
     bit [31:0]    mark_care;
+    bit           may_be_late;
     longint       accept_cycle;
     longint       compared_cycle;
     int           segment;
@@ -95,6 +96,7 @@ package record_parser_model;
       parsed_racing = 0;
       mark = 0;
       mark_care = '1;
+      may_be_late = 0;
       accept_cycle = 0;
       compared_cycle = -1;
       segment = 0;
@@ -517,7 +519,14 @@ package record_parser_model;
     function void take_word(logic [255:0] data, bit sop, bit eop, bit [7:0] new_conn, bit [31:0] new_seq,
                             bit [15:0] new_length, bit csum_ok, longint cycle);
       payload_word word;
+      bit late;
       int valid;
+
+      // Allow a cycle of slip from a sop that closes an open segment until the next cycle without intake,
+      // because the lane takes that word a cycle late to keep the idle cycle between segments
+      late = sop && open;
+      if (previous_word != null && previous_word.may_be_late && previous_word.accept_cycle + 1 == cycle) late = 1;
+
       if (sop && open) begin
         if (previous_word != null) begin
           previous_word.bytes_other = last_word_bytes(length);
@@ -540,6 +549,7 @@ package record_parser_model;
       word.conn = conn;
       word.parsed = parsed;
       word.parsed_racing = racing;
+      word.may_be_late = late;
       word.accept_cycle = cycle;
       word.segment = segment_count;
       open_words.push_back(word);

@@ -414,6 +414,7 @@ module record_parser_tb;
     bit desc_transfer;
     rx_beat beat;
     payload_word head;
+    int slip;
     logic [309:0] pay_now;
 
     cycle = cycle + 1;
@@ -457,6 +458,7 @@ module record_parser_tb;
                    beat.eop, beat.seq, beat.length, beat.csum_ok, settling ? " dropped" : "");
         end
         if (verbose != 0 && rx_valid[l] && !rx_ready[l]) $display("TRACE %0d rx%0d held", cycle, l);
+        if (verbose != 0 && pay_valid[l] && !pay_ready[l]) $display("TRACE %0d pay%0d held", cycle, l);
         if (verbose != 0 && pay_transfer) begin
           $display("TRACE %0d pay%0d conn %0d sop %0b eop %0b bytes %0d parsed %0b mark %08h", cycle, l, pay_conn[l],
                    pay_sop[l], pay_eop[l], pay_bytes[l], pay_parsed[l], pay_mark[l]);
@@ -479,19 +481,25 @@ module record_parser_tb;
         if (!settling && pay_held[l] && (pay_valid[l] !== 1'b1 || pay_now !== pay_snapshot[l])) begin
           fail($sformatf("lane %0d: payload word dropped or changed before its transfer", l));
         end
+
+        // Note the stall before the timing check, so that a word held in its exit cycle is exempt
+        if (!pay_ready[l]) pay_ready_low[l] = cycle;
         if (!settling && exact_timing[l] && models[l].words.size() != 0) begin
           head = models[l].words[0];
+          slip = head.may_be_late ? 1 : 0;
           // Words that met a stall on their way, or queued behind one, take longer
           if (head.sop && pay_transfer) timing_reported[l] = 0;
           if (pay_ready_low[l] + WORDS_IN_FLIGHT < head.accept_cycle && release_edge + WORDS_IN_FLIGHT < head.accept_cycle &&
               !timing_reported[l]) begin
-            if (!pay_transfer && head.accept_cycle + LATENCY == cycle) begin
+            if (!pay_transfer && head.accept_cycle + LATENCY + slip == cycle) begin
               fail($sformatf("lane %0d: word of conn %0d accepted at cycle %0d not on pay at cycle %0d", l, head.conn,
                              head.accept_cycle, cycle));
               timing_reported[l] = 1;
             end
-            if (pay_transfer && cycle - head.accept_cycle != LATENCY) begin
-              fail($sformatf("lane %0d: latency %0d cycles, expected %0d", l, cycle - head.accept_cycle, LATENCY));
+            if (pay_transfer && (cycle - head.accept_cycle < LATENCY || cycle - head.accept_cycle > LATENCY + slip)) begin
+              if (slip != 0) fail($sformatf("lane %0d: latency %0d cycles, expected %0d or %0d", l, cycle - head.accept_cycle,
+                                            LATENCY, LATENCY + slip));
+              else fail($sformatf("lane %0d: latency %0d cycles, expected %0d", l, cycle - head.accept_cycle, LATENCY));
               timing_reported[l] = 1;
             end
           end
@@ -503,7 +511,6 @@ module record_parser_tb;
         end
         pay_held[l] = pay_valid[l] && !pay_ready[l];
         pay_snapshot[l] = pay_now;
-        if (!pay_ready[l]) pay_ready_low[l] = cycle;
       end
 
       if (rx_transfer && beat != null) traffic.retire(l, beat);
