@@ -45,7 +45,7 @@ levels="parser_lane record_queue record_parser"
 # Sign-off of the sources and the bench at every level, side by side
 for level in $levels; do
   (step_log=$out/bench-$level.signoff.log
-   signoff_step "$step_log" signoff/$level.toml --only lock,design,bench \
+   signoff_step "$step_log" signoff/$level.toml --only lock,design,bench,mutants \
      --out "$build/signoff-ci/$level.bench" >"$out/bench-$level.log" 2>&1
    echo $? >"$out/bench-$level.status") &
 done

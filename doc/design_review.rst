@@ -27,7 +27,7 @@ added here.
      - Every segment costs its words plus one idle cycle, made by the receive
        slice. Each macro has a one-entry write buffer that writes in the next
        cycle without a read and takes part in the L1 compare.
-     - ``make model``, ``test=back_to_back``
+     - ``make model``, ``test=short_segments``
    * - DR-2
      - A TLS header starts 3 bytes before the end of a segment. With the entry
        written at the first word, the next segment finds no header bytes seen,
@@ -39,7 +39,7 @@ added here.
        fields are forwarded to the stage that uses them. The field budget is
        32 + 8 + 32 + 6 + 176 bits. A segment cut by a core reset writes
        nothing.
-     - ``test=protocols`` (splits at every offset from 1 to 47 bytes),
+     - ``test=split_headers`` (cuts at every offset from 1 to 47 bytes),
        ``test=core_reset``, ``make model``
    * - DR-3
      - Back-to-back 24-byte NVMe-TCP responses put two record starts in one
@@ -49,8 +49,8 @@ added here.
      - ``payi_mark`` has one bit per byte whatever K is. A record below the
        minimum of its protocol is a framing error, so a word holds at most two
        starts.
-     - ``test=protocols`` (24-byte NVMe-TCP and 22-byte TLS records),
-       ``test=verdicts``
+     - ``test=dense_records`` (24-byte NVMe-TCP and 21- and 22-byte TLS
+       records, framing errors)
    * - DR-4
      - A one-word segment is accepted while ``rxi_ready`` stays high. The lane
        makes its idle cycle at L0, and the next words leave after 11 cycles
@@ -58,7 +58,7 @@ added here.
      - Medium
      - The receive slice drops ``ready`` for the cycle after an ``eop``. The
        lane has 7 stages, for a latency of exactly 9 cycles.
-     - ``test=back_to_back`` (latency of every word), ``test=workload``
+     - ``test=short_segments`` (latency of every word), ``test=workload``
    * - DR-5
      - A toggle handshake that has completed sits at request = acknowledge = 1.
        A core reset shorter than one APB cycle clears the acknowledge, and the
@@ -86,23 +86,23 @@ added here.
      - APB writes are posted and software polls ``STATUS``. A command enters
        L0 at a segment boundary, and one without a slot within 1,024 core
        cycles is withdrawn with a timeout.
-     - ``test=commands``
+     - ``test=descriptor_rate``
    * - DR-8
      - The slices of the top alone hold about 5,800 to 6,900 flops, more than
        20 chains of 280, and the queue is near its allowance too.
      - Medium
      - The chain count of each level and clock domain is its flop count over
        280, rounded up, from the first synthesis.
-     - Scan target script (chains of at most 300), scan shift simulation of
-       every chain
+     - Floorplan target script (chains of at most 280). The scan shift
+       simulation is not written yet.
    * - DR-9
      - A lane clock pin at the middle of the channel-side edge lands on the
        east macro, which blocks M1 to M4, so no horizontal pin layer is free.
      - Medium
      - The clock pin is on the south edge of the lane just west of the east
        macro, fed through the horizontal channel.
-     - Floorplan target script (pin sides), insertion-delay and skew script,
-       ``signoff`` clocks
+     - Floorplan target script (pin sides). Insertion delay and skew wait for
+       the clock tree.
    * - DR-10
      - Bumps taken as points on a 50 um grid give 2.7 % drop at 1.6 W/mm² in
        ASAP7. The top's share of 1.5 % then allows only about 0.9 W/mm²,
@@ -111,7 +111,8 @@ added here.
      - Each bump is modelled as its pad, about 16 um, on the M9 straps. The
        model is stated in the *Integration notes*, and the split is checked
        against the first power estimate.
-     - ``signoff`` ir at every level, IR split script
+     - ``signoff`` ir at every level and an IR split script, both waiting for
+       the routed levels
    * - SR-1
      - One-word segments at full rate with a one-cycle stall. The receive slice
        holds two segments, and when the lane resumes the ``eop`` and the next
@@ -120,7 +121,7 @@ added here.
      - High
      - After an ``eop`` enters L0, L0 accepts nothing in the next advancing
        cycle.
-     - ``make model``, ``test=backpressure``
+     - ``make model``, ``test=short_segments``
    * - SR-2
      - The last word of segment A holds a framing error, found in L5 while
        segment B of the same connection is already in L3. B is parsed and its
@@ -129,7 +130,7 @@ added here.
      - The error is forwarded to B, which cancels its parse and forces out of
        sync into its write-back. A length disagreement and a gap or overlap
        verdict are forwarded the same way.
-     - ``make model``, ``test=verdicts``
+     - ``make model``, ``test=dense_records``
    * - SR-3
      - The lane stalls in the cycle after a state read while another
        connection's write is buffered. The buffered write uses the macro during
@@ -137,7 +138,7 @@ added here.
      - High
      - The read data is captured in the cycle after the read even during a
        stall, and held until L2 advances.
-     - ``make model``, ``test=backpressure``
+     - ``make model``, ``test=short_segments``
    * - SR-4
      - An APB reset while a command waits for its slot. The next command raises
        its request, the old command finishes and its acknowledge is taken for

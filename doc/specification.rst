@@ -679,7 +679,7 @@ values are in the run records.
        no back-pressure
      - At most 10 (9 by design)
    * - ``desc_per_kilocycle``
-     - ``test=desc_rate``
+     - ``test=descriptor_rate``
      - Descriptors sent in the 1,000 cycles after ``desc_ready`` rises, with two
        lanes holding full FIFOs and two idle
      - At least 1,000
