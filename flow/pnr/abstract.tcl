@@ -1,0 +1,89 @@
+# Partition views for the top
+
+source [file dirname [info script]]/common.tcl
+set corner [string toupper $::env(CORNER)]
+step "views at $corner"
+
+# Write the views of the placed partition in a session of one corner. With both
+# corners loaded, the fast view gets the slow clock-to-output and hides hold.
+read_db $build_dir/[env_or ABSTRACT_SOURCE 4_place.odb]
+read_corner_libraries $corner
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# Time the model from an SDC without driving cells, which write_timing_model
+# would count into every arc
+set model_sdc $build_dir/${level}_model.sdc
+set source [open [env_or SDC_FUNC $root_dir/flow/constraints/${level}_func.sdc]]
+set target [open $model_sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_constraints $model_sdc
+
+set suffix [string tolower $corner]
+set model $build_dir/${level}_$suffix.lib
+write_timing_model -library_name ${level}_$suffix $model
+
+# Give each output that a tie cell drives, through buffers, its constant. The model leaves such
+# ports without an arc, and the top then counts the registers they feed as
+# unconstrained endpoints.
+proc tie_value {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^TIE(HI|LO)x} $master -> tie]} {
+      return [expr {($tie eq "HI") ^ $inverted}]
+    }
+    if {![regexp {^(BUF|INV)x} $master -> kind]} {
+      return ""
+    }
+    set inverted [expr {$inverted ^ ($kind eq "INV")}]
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set constants {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [set value [tie_value [$bterm getNet]]] ne ""} {
+    dict set constants [$bterm getName] $value
+  }
+}
+set handle [open $model]
+set text [read $handle]
+close $handle
+dict for {name value} $constants {
+  set pattern "pin(\"$name\") \{\n      direction : output;"
+  if {[string first $pattern $text] < 0} {
+    error "$model has no output pin $name"
+  }
+  set text [string map [list $pattern "$pattern\n      function : \"$value\";"] $text]
+}
+set open_outputs [regexp -all -inline {pin\("[^"]+"\) \{\n      direction : output;\n      capacitance : [0-9.]+;\n    \}} $text]
+if {[llength $open_outputs] > 0} {
+  error "$model has outputs without an arc or a constant: [lindex $open_outputs 0]"
+}
+set handle [open $model w]
+puts -nonewline $handle $text
+close $handle
+puts "wrote $model, [dict size $constants] constant outputs"
+
+# Write the abstract once, from the slow session
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  puts "wrote $build_dir/$level.lef"
+}

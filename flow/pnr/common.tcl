@@ -1,0 +1,257 @@
+# Place-and-route set-up
+
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file normalize $flow_dir/../..]
+set level $::env(LEVEL)
+set build_dir [file normalize $::env(BUILD_DIR)]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+source $root_dir/flow/tools/check_constraints.tcl
+
+# Kit geometry in um
+set row_height 0.27
+set site_width 0.054
+set m4_pitch 0.048
+
+# Core inset from the die, which holds the M4 and M5 supply ring
+set ring_margin_x 0.432
+set ring_margin_y 0.54
+
+# Hardened partitions and the macros of each level
+set partitions {parser_lane record_queue}
+array set level_macros {
+  parser_lane   {fakeram_256x128}
+  record_queue  {fakeram7_64x256}
+  record_parser {parser_lane record_queue}
+}
+set vt_suffixes {L R SL}
+
+# Signal and pin layers, with M6 and up left to the top over the partitions
+set min_signal_layer M2
+if {$level in $partitions} {
+  set max_signal_layer M5
+  set pin_layers_horizontal {M4}
+  set pin_layers_vertical {M3 M5}
+} else {
+  set max_signal_layer M7
+  set pin_layers_horizontal {M4 M6}
+  set pin_layers_vertical {M5 M7}
+}
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc find_macro {block pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro query $pattern found [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+# Width and height of a kit macro from its LEF
+proc lef_size {macro} {
+  set handle [open $::platform_dir/lef/$macro.lef]
+  set text [read $handle]
+  close $handle
+  if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
+    error "no SIZE in $macro.lef"
+  }
+  return [list $width $height]
+}
+
+# Lane core height, the state macros with half a micron to spare at each end
+proc lane_core_height {} {
+  lassign [lef_size fakeram_256x128] width height
+  return [snap_up [expr {$height + 1.0}] [expr {2 * $::row_height}]]
+}
+
+proc lane_die_height {} {
+  return [expr {[lane_core_height] + 2 * $::ring_margin_y}]
+}
+
+# Channel between partitions at the top
+set channel_width 12.0
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# West and east ends of the placement rows in um
+proc row_extent {block} {
+  set west {}
+  set east {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$west eq "" || [$box xMin] < $west} {
+      set west [$box xMin]
+    }
+    if {$east eq "" || [$box xMax] > $east} {
+      set east [$box xMax]
+    }
+  }
+  return [list [ord::dbu_to_microns $west] [ord::dbu_to_microns $east]]
+}
+
+# Constrain ports to one stretch of both the north and the south edge, alternating by name
+proc pin_region_north_south {ports west east} {
+  set names [lsort -dictionary [lmap port $ports {get_name $port}]]
+  set north {}
+  set south {}
+  foreach name $names {
+    if {[llength $north] <= [llength $south]} {
+      lappend north $name
+    } else {
+      lappend south $name
+    }
+  }
+  set range [format "%.3f-%.3f" $west $east]
+  set_io_pin_constraint -pin_names $north -region top:$range
+  set_io_pin_constraint -pin_names $south -region bottom:$range
+}
+
+# Fail on a supply pin off its net or a grid that is not whole
+proc check_supply {stage} {
+  set floating 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr floating
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {$floating > 0} {
+    error "$floating supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::build_dir/${stage}_$net.rpt
+  }
+}
+
+# Fail on a macro that is unplaced, off the grid, outside the core or over another.
+# check_placement looks at standard cells only.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      lappend faults "$name is not placed"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name is outside the core"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "illegal macro placement: [join $faults {; }]"
+  }
+  puts "[llength $macros] macros placed legally"
+}
+
+set start_seconds [clock seconds]
+
+proc step {text} {
+  puts [format "\n== %s: %s (%d s)" $::level $text [expr {[clock seconds] - $::start_seconds}]]
+}
+
+# Read the technology, every threshold flavour's cells and the level's macros
+proc read_physical {} {
+  read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $::vt_suffixes {
+    read_lef $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $::level_macros($::level) {
+    if {$macro in $::partitions} {
+      read_lef $::build_dir/../$macro/$macro.lef
+    } else {
+      read_lef $::platform_dir/lef/$macro.lef
+    }
+  }
+}
+
+# Read one corner's Liberty
+proc read_corner_libraries {corner} {
+  foreach vt $::vt_suffixes {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set files [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*]]
+      read_liberty [lindex $files 0]
+    }
+  }
+  set suffix [string tolower $corner]
+  foreach macro $::level_macros($::level) {
+    if {$macro in $::partitions} {
+      read_liberty $::build_dir/../$macro/${macro}_$suffix.lib
+    } else {
+      read_liberty $::lib_dir/$macro.lib
+    }
+  }
+}
+
+# Keep thin cells, flops without scan and clock gates out of repair
+proc set_repair_cells {} {
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DFFASRHQN* ICG* TIE*}]
+}
+
+# Print each threshold flavour's share of the standard cells
+proc report_flavours {} {
+  array set count {L 0 R 0 SL 0}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+      incr count($vt)
+      incr total
+    }
+  }
+  foreach vt {L R SL} {
+    puts [format "%sVT cells %d (%.1f%%)" $vt $count($vt) [expr {100.0 * $count($vt) / max($total, 1)}]]
+  }
+}
+
+# Read a saved stage with SS Liberty, estimated parasitics and the checked SDC
+proc load_stage {odb} {
+  read_db $::build_dir/$odb
+  read_corner_libraries SS
+  source $::platform_dir/setRC.tcl
+  read_constraints [env_or SDC_FUNC $::root_dir/flow/constraints/${::level}_func.sdc]
+}
+
+proc save_stage {odb} {
+  write_db $::build_dir/$odb
+  puts "saved $::build_dir/$odb"
+}
