@@ -46,7 +46,8 @@
   "spec": "doc/specification.rst",
   "model": "model/record_parser_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {

@@ -46,7 +46,8 @@
   "spec": "doc/specification.rst",
   "model": "model/record_parser_model.sv",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {

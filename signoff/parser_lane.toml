@@ -94,6 +94,11 @@ load_ff = 5
 [[macro]]
 name = "fakeram_256x128"
 
+# The rest of the design around the lane in the bench
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

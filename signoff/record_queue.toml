@@ -64,6 +64,10 @@ load_ff = 5
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# The rest of the design around the queue in the bench
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
