@@ -52,13 +52,16 @@ $(BUILD)/$(1)/1_synth.stamp: FORCE
 
 $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/1_synth_stat.txt &: $(BUILD)/$(1)/1_synth.stamp
 	@echo "synth: $(1)"
-	@rm -rf $(BUILD)/$(1)/yosys_tmp $(BUILD)/$(1)/lib
-	@mkdir -p $(BUILD)/$(1)/yosys_tmp
+	@rm -rf $(BUILD)/$(1)/lib
+	@# yosys-abc hangs with a long TMPDIR when TERM is unset, as it is in CI,
+	@# so each run gets a short folder of its own under /tmp
+	scratch=$$$$(mktemp -d /tmp/ys.XXXXXX) && \
 	env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
 	  PLAN_CELLS=$(SYNTH_PLAN_$(1)) ABC_DELAY_PS=$(SYNTH_ABC_DELAY_PS) RTL_FILES="$(SYNTH_RTL_$(1))" \
-	  TMPDIR=$(abspath $(BUILD)/$(1)/yosys_tmp) \
-	  $(YOSYS) -c flow/synth/synth.tcl > $(BUILD)/$(1)/1_synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/1_synth.log; exit 1; }
-	@rm -rf $(BUILD)/$(1)/yosys_tmp $(BUILD)/$(1)/lib
+	  TMPDIR=$$$$scratch TERM=xterm \
+	  $(YOSYS) -c flow/synth/synth.tcl > $(BUILD)/$(1)/1_synth.log 2>&1 || { rm -rf $$$$scratch; tail -20 $(BUILD)/$(1)/1_synth.log; exit 1; }; \
+	  rm -rf $$$$scratch
+	@rm -rf $(BUILD)/$(1)/lib
 	@sed "/^Run time/q" $(BUILD)/$(1)/1_synth_stat.txt
 endef
 
