@@ -4,7 +4,10 @@ set -uo pipefail
 
 build=${BUILD:-build}
 threads=${THREADS:-4}
-out=$build/ci
+case $build in
+  /*) out=$build/ci ;;
+  *) out=$(pwd)/$build/ci ;;
+esac
 mkdir -p "$out"
 passed=0
 failed=0

@@ -1,0 +1,67 @@
+# Garua-ULP record parser
+
+Garua-ULP is the receive-path record parser of a storage-offload NIC, built in
+ASAP7 at 937.5 MHz. Four `parser_lane` partitions take in-order TCP payload from
+the NIC's four 200GbE receive ports, check each segment's sequence number
+against its connection's state, find the record boundaries of iSCSI, NVMe-TCP
+and TLS, and pass the payload on with per-byte record marks. One
+`record_queue` partition merges the lanes' record descriptors onto a single
+512-bit port, and the `record_parser` top holds the port slices and an APB
+slave for connection setup. The block has 16 SRAM macros.
+
+![Placed top level, run first_placement](runs/first_placement/record_parser.png)
+
+The design is **not signed off**. It has been placed at every level; clock
+trees, routing, GDS and the full sign-off run are still to come. The open
+items stand in `signoff/pending` and `tb/pending`.
+
+## Targets and results
+
+Figures come from the runs named; `runs/index.rst` lists them with their
+commits. Timing figures rest on the SRAMs' typical-only model and are
+estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | placed, estimated parasitics: lane +4.1 ps, queue +39.6 ps, top -5.2 ps (top and queue on the lane before its fixes) | lane_fixes_placement, first_placement |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | not measured: no clock tree yet | |
+| Hold at SS and FF | >= 0 | not measured: no clock tree yet | |
+| SLVT share of cells | <= 35% | lane 6.4%, queue 5.7%, top 3.8% | lane_fixes_placement, first_placement |
+| Starting utilization | 52% lanes, 54% queue | 52.0%, 54.0% | lane_fixes_placement, first_placement |
+| Channels between partitions | <= 12 um | 12 um by construction | first_placement |
+| Scan chains | <= 300 flops (280 planned) | lane 23 chains, queue 24, top 141 in all; longest lane chain 275 | lane_fixes_placement |
+| Static IR drop | 0.5% per partition, 1.5% top | not measured | |
+| Payload latency | <= 10 cycles | 9 | bench, test=workload |
+| Idle cycles per segment | <= 1 | 1 | bench, test=workload |
+| Descriptors per 1,000 cycles | >= 1,000 | 1,000 | bench, test=descriptor_rate |
+| Cells (estimate) | about 120,000: lane 22,000, queue 20,000, top 12,000 | synthesized 210,439: lane 43,883, queue 13,814, top 21,093 | CI synthesis at `6663b84` |
+
+## Using the repository
+
+You need the tools that this machine carries: Yosys with `read_slang`,
+OpenROAD and OpenSTA, Verilator, the ASAP7 platform of
+OpenROAD-flow-scripts (`$FLOW_HOME`), and the `signoff` command, which is the
+project's sign-off. `make model` also needs Debian's `rumur`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: what CI runs (sign-off of sources and bench at every level, lane placement, early sign-off of every level, floorplan targets) |
+| `make synth-LEVEL` | synthesis of `parser_lane`, `record_queue` or `record_parser` |
+| `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
+| `make bench` | the testbench through `signoff` at every level |
+| `make model` | the two Murphi models, outside CI |
+
+`build/` holds every result and is not committed; point it at a cache folder
+with a link if you like. `.ci/run` installs what it needs and calls `make ci`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` wrappers for SRAMs, clock gates and synchronizers, `lane/`, `queue/`, `top/` |
+| `tb/`, `model/` | the top-level testbench, its reference model and the Murphi models |
+| `flow/` | synthesis, constraints by mode, floorplan, power grid, scan and placement scripts |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `checks/` | the project's own checks and the CI script |
+| `doc/` | specification, interface, design review, models and integration notes |
+| `runs/` | the run table, run records and layout pictures |
