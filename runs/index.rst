@@ -60,6 +60,27 @@ typical-only model, so all of them are estimates.
      - not run
      - 8,544
 
+   * - merge_spread_placement
+     - ``878d36e``
+     - ``record_queue``
+     - placement
+     - +7.7
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 15,374 with macros
+   * - merge_spread_placement
+     - ``878d36e``
+     - ``record_parser``
+     - placement
+     - +36.5
+     - 0
+     - not timed
+     - 23,444
+     - not run
+     - 98,591 with partitions
+
 Records
 -------
 
@@ -67,3 +88,4 @@ Records
 
    first_placement
    lane_fixes_placement
+   merge_spread_placement

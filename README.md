@@ -9,7 +9,7 @@ and TLS, and pass the payload on with per-byte record marks. One
 512-bit port, and the `record_parser` top holds the port slices and an APB
 slave for connection setup. The block has 16 SRAM macros.
 
-![Placed top level, run first_placement](runs/first_placement/record_parser.png)
+![Placed top level, run merge_spread_placement](runs/merge_spread_placement/record_parser.png)
 
 The design is **not signed off**. It has been placed at every level; clock
 trees, routing, GDS and the full sign-off run are still to come. The open
@@ -23,12 +23,12 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | placed, estimated parasitics: lane +4.1 ps, queue +39.6 ps, top -5.2 ps (top and queue on the lane before its fixes) | lane_fixes_placement, first_placement |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | placed, estimated parasitics: lane +4.1 ps, queue +7.7 ps, top +36.5 ps | lane_fixes_placement, merge_spread_placement |
 | Clock insertion delay, skew | <= 600 ps, <= 100 ps | not measured: no clock tree yet | |
 | Hold at SS and FF | >= 0 | not measured: no clock tree yet | |
-| SLVT share of cells | <= 35% | lane 6.4%, queue 5.7%, top 3.8% | lane_fixes_placement, first_placement |
-| Starting utilization | 52% lanes, 54% queue | 52.0%, 54.0% | lane_fixes_placement, first_placement |
-| Channels between partitions | <= 12 um | 12 um by construction | first_placement |
+| SLVT share of cells | <= 35% | lane 6.4%, queue 5.7%, top 12.1% | lane_fixes_placement, merge_spread_placement |
+| Starting utilization | 52% lanes, 54% queue | 52.0%, 54.0% | lane_fixes_placement, merge_spread_placement |
+| Channels between partitions | <= 12 um | 12 um by construction; the top's global route still overflows (23,444) in them and on M6 | merge_spread_placement |
 | Scan chains | <= 300 flops (280 planned) | lane 23 chains, queue 24, top 141 in all; longest lane chain 275 | lane_fixes_placement |
 | Static IR drop | 0.5% per partition, 1.5% top | not measured | |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
