@@ -146,7 +146,9 @@ added here.
      - High
      - The core side copies the words when the request arrives. A request that
        falls before its acknowledge cancels the command, or lets it finish
-       without an acknowledge if a lane already has it.
+       without an acknowledge if a lane already has it. The bench also showed
+       an access completing in the cycle that the synchronized APB reset
+       asserted, so ``apb_pready`` now waits while that reset is asserted.
      - ``make model``, ``test=apb_reset``
    * - SR-5
      - A core reset in mid-segment, followed by the rest of the segment's words
