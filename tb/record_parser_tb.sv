@@ -621,7 +621,7 @@ module record_parser_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus tasks
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
