@@ -77,7 +77,7 @@ typical-only model, so all of them are estimates.
      - +36.5
      - 0
      - not timed
-     - 23,444
+     - 0
      - not run
      - 98,591 with partitions
 

@@ -43,26 +43,31 @@ Results
      - -2.4 / +36.5
      - 0
      - 12.1%
-     - 23,444
+     - 0 (23,444 with five rip-up rounds)
 
 Every level now meets setup at placement with the fixed lane. The wider lane
 widened the top to 294.6 um, and the 3:2 outline then made it 442.3 um tall
 against 391.6 um of partitions and strips, so about 50 um of the die's north
 end is empty.
 
-The top still overflows, and more than before::
+The congestion estimate after placement first stopped at five rip-up
+rounds and reported 23,444 overflow on M4 in the channels and M6 over the
+lanes::
 
    M4             1251799        263735           21.07%             9 /  0 / 15249
    M6             2034300        435741           21.42%             7 /  0 / 7794
 
-Spreading the descriptor bus moved its M6 demand into the lane bands, where
-the payload buses already run, so M6 overflow rose from 6,630 to 7,794. M4
-overflow in the channels rose with the wider lanes. Both point at the same
-cause: every lane's 256-bit payload and 512-bit descriptor pins sit over the
-lane's eastern third on its north and south edges, and all of them turn east
-in the 12 um channels. The next change is to put the lanes' payload pins on
-M5 over the lane itself and route them east on M6 and M7 above the lanes,
-leaving the channels to the descriptor bus.
+That figure was the cap, not the placement. The same placement routed
+globally with the router's full rip-up ends with no overflow after ten
+rounds (560 s), and the estimate now runs without the cap::
+
+   M4             1251799        238454           19.05%             0 /  0 /  0
+   M6             2034300        419378           20.62%             0 /  0 /  0
+   Total         10812319       1542346           14.26%             0 /  0 /  0
+
+M4 and M6 remain the busiest layers of the top, because every lane's payload
+and descriptor buses turn east in the 12 um channels and cross the queue on
+M6, so they are the layers to watch at detailed routing.
 
 .. image:: merge_spread_placement/record_parser.png
 

@@ -65,10 +65,9 @@ report_design_area
 report_flavours
 save_stage 4_place.odb
 
-# Estimate congestion with a global route that is not kept. Five rip-up rounds
-# bound its run time, so an overflow here is an estimate.
+# Estimate congestion with a global route that is not kept. Let it run its full
+# rip-up rounds, since the top still overflowed after five and was clean within twelve.
 step "congestion estimate"
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-global_route -allow_congestion -verbose -congestion_iterations 5 \
-  -congestion_report_file $build_dir/4_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/4_place_congestion.rpt
 step "done"

@@ -28,7 +28,7 @@ estimates.
 | Hold at SS and FF | >= 0 | not measured: no clock tree yet | |
 | SLVT share of cells | <= 35% | lane 6.4%, queue 5.7%, top 12.1% | lane_fixes_placement, merge_spread_placement |
 | Starting utilization | 52% lanes, 54% queue | 52.0%, 54.0% | lane_fixes_placement, merge_spread_placement |
-| Channels between partitions | <= 12 um | 12 um by construction; the top's global route still overflows (23,444) in them and on M6 | merge_spread_placement |
+| Channels between partitions | <= 12 um | 12 um by construction; the top's global route has no overflow | merge_spread_placement |
 | Scan chains | <= 300 flops (280 planned) | lane 23 chains, queue 24, top 141 in all; longest lane chain 275 | lane_fixes_placement |
 | Static IR drop | 0.5% per partition, 1.5% top | not measured | |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
