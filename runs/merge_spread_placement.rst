@@ -70,5 +70,6 @@ and descriptor buses turn east in the 12 um channels and cross the queue on
 M6, so they are the layers to watch at detailed routing.
 
 .. image:: merge_spread_placement/record_parser.png
+.. image:: merge_spread_placement/record_queue.png
 
 Not checked in this run: clock trees, hold, routing, IR drop.
