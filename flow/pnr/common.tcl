@@ -83,6 +83,26 @@ proc lane_die_height {} {
   return [expr {[lane_core_height] + 2 * $::ring_margin_y}]
 }
 
+# Placer target density and cell padding (sites on each side) of each level. The
+# first full pass placed the lane at 0.6, where its logic formed one dense block
+# whose detailed routing still had 5,570 violations after three iterations, and
+# the queue at 0.6, where its logic gathered mid-west and left its two northern
+# SRAMs without logic beside them. PLACE_DENSITY and PLACE_PADDING override these.
+array set level_place_density {parser_lane 0.50 record_queue 0.40 record_parser 0.60}
+array set level_place_padding {parser_lane 0 record_queue 0 record_parser 0}
+
+proc place_density {} {
+  return [env_or PLACE_DENSITY $::level_place_density($::level)]
+}
+
+proc apply_place_padding {} {
+  set sites [env_or PLACE_PADDING $::level_place_padding($::level)]
+  if {$sites > 0} {
+    set_placement_padding -global -left $sites -right $sites
+  }
+  puts "placement padding $sites sites on each side"
+}
+
 # Channel between partitions at the top
 set channel_width 12.0
 
@@ -228,6 +248,18 @@ proc read_corner_libraries {corner {scene ""}} {
 # Keep thin cells, flops without scan and clock gates out of repair
 proc set_repair_cells {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DFFASRHQN* ICG* TIE*}]
+}
+
+# Hold repair with the scan enable's constant lifted, so that the shift paths
+# between neighbouring flops are repaired too, and the hold buffers free. The
+# margin covers the step from estimated to extracted wires, which cost the
+# queue's first routed run 21 ps of hold.
+proc repair_hold {margin} {
+  unset_case_analysis [get_ports scan_enable]
+  unset_dont_use [get_lib_cells {HB*_ASAP7*}]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 100
+  set_case_analysis 0 [get_ports scan_enable]
+  set_repair_cells
 }
 
 # Print each threshold flavour's share of the standard cells

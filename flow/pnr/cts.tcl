@@ -133,7 +133,20 @@ detailed_placement
 estimate_parasitics -placement
 
 # Feed each SRAM buffer from the level of the tree that brings its clock closest to
-# the target, going up from the leaf until it arrives early
+# the target, going up from the leaf until it arrives early. The buffer stands
+# beside the driver of the net that feeds it, so that the tree's net gains no
+# long branch: in the first routed queue a register on a net stretched to an
+# SRAM buffer had a clock slew of 90 ps and arrived 70 ps after the mean.
+proc net_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list $x $y]
+    }
+  }
+  error "tree net [$net getName] has no driver"
+}
+
 sta::worst_slack_cmd max
 set arrivals {}
 foreach pin [sta::all_registers -clock_pins] {
@@ -159,6 +172,7 @@ foreach entry $sram_buffers {
   foreach net $nets {
     $input disconnect
     $input connect $net
+    $buffer setLocation {*}[net_driver_xy $net]
     estimate_parasitics -placement
     set arrival [late_clock_arrival $iterm]
     set error [expr {abs($arrival - $target)}]
@@ -172,11 +186,15 @@ foreach entry $sram_buffers {
   }
   $input disconnect
   $input connect $best
+  $buffer setLocation {*}[net_driver_xy $best]
   estimate_parasitics -placement
   puts [format "clock tree: %s/clk by %s from %s, %.1f ps, nearest register %s" \
     [[$iterm getInst] getName] [$buffer getName] [$best getName] [late_clock_arrival $iterm] \
     [[$register getInst] getName]]
 }
+
+detailed_placement
+estimate_parasitics -placement
 
 step "clock tree reports"
 report_clock_skew -setup -digits 1
@@ -193,14 +211,8 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 estimate_parasitics -placement
 
-# Free the scan enable and the hold buffers for hold repair, so that the shift
-# paths between neighbouring flops are repaired too
 step "hold repair"
-unset_case_analysis [get_ports scan_enable]
-unset_dont_use [get_lib_cells {HB*_ASAP7*}]
-repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10] -max_buffer_percent 100
-set_case_analysis 0 [get_ports scan_enable]
-set_repair_cells
+repair_hold [env_or HOLD_MARGIN 20]
 detailed_placement
 estimate_parasitics -placement
 

@@ -7,7 +7,9 @@ step "load the power grid stage"
 load_stage 3_pdn.odb
 set block [ord::get_db_block]
 set_repair_cells
-set density [env_or PLACE_DENSITY 0.60]
+set density [place_density]
+puts "placement density $density"
+apply_place_padding
 
 # Place cells without the pins to find where the ports are used
 step "global placement without pins"
@@ -23,6 +25,14 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
 # pass removes tie cells under the resizer, and repair_design then crashed.
 step "scan stitching"
 stitch_scan_chains $block
+
+# A buffer at every port that switches, which sign-off requires. The queue's first
+# routed run had five scan_out ports driven straight from a flop. buffer_ports
+# skips inputs under case analysis, so the scan enable and test mode are freed.
+step "port buffers"
+unset_case_analysis [get_ports {scan_enable test_mode}]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
 
 step "timing-driven global placement"
 global_placement -timing_driven -routability_driven -density $density

@@ -30,7 +30,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set macro_master [[lindex $pairs 0 0] getMaster]
 set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
 set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
-set pair_height [expr {2 * $macro_height}]
+# Leave a gap inside each pair. Abutted, the router left an M4 spacing violation at
+# the lowest read pin of each upper macro, against the lower macro's obstruction.
+set pair_gap [snap_up 1.0 $m4_pitch]
+set pair_height [expr {2 * $macro_height + $pair_gap}]
 set lowest [snap_up [expr {$ring_margin_y + $edge_gap}] $m4_pitch]
 set highest [snap_down [expr {$core_top - $edge_gap - $pair_height}] $m4_pitch]
 
@@ -38,7 +41,7 @@ set highest [snap_down [expr {$core_top - $edge_gap - $pair_height}] $m4_pitch]
 set bottoms {}
 for {set lane 0} {$lane < 4} {incr lane} {
   set lane_centre [expr {$die_height - $lane_height / 2 - $lane * ($lane_height + $channel_width)}]
-  set bottom [snap_down [expr {$lane_centre - $macro_height}] $m4_pitch]
+  set bottom [snap_down [expr {$lane_centre - $pair_height / 2}] $m4_pitch]
   lappend bottoms [expr {min(max($bottom, $lowest), $highest)}]
 }
 for {set lane 1} {$lane < 4} {incr lane} {
@@ -54,7 +57,7 @@ set widest_gap 0.0
 for {set lane 0} {$lane < 4} {incr lane} {
   lassign [lindex $pairs $lane] low high
   set bottom [lindex $bottoms $lane]
-  place_macro -macro_name [$low getName] -orientation R0 -location [list $x [expr {$bottom + $macro_height}]]
+  place_macro -macro_name [$low getName] -orientation R0 -location [list $x [expr {$bottom + $macro_height + $pair_gap}]]
   place_macro -macro_name [$high getName] -orientation R0 -location [list $x $bottom]
   if {$lane > 0} {
     set widest_gap [expr {max($widest_gap, [lindex $bottoms [expr {$lane - 1}]] - $bottom - $pair_height)}]

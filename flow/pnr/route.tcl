@@ -11,14 +11,15 @@ set_repair_cells
 set_wire_rc -clock -layer M5
 
 # Route clocks from M4 up, and leave each layer a margin for the detailed router.
-# M2 and M3 get the widest margins: with 0.15 on every layer the lane's global
-# route put 55% on M2 and 11% on M5, and its detailed routing still had 5,570
-# violations after three iterations.
+# M2 and M3 get the widest margins, for the cells' pin access: with 0.15 on every
+# layer the lane's global route put 55% on M2 and 11% on M5, and its detailed
+# routing still had 5,570 violations after three iterations. With 0.5 and 0.3 on
+# the lane placed at a density of 0.6, the global route did not converge.
 set clock_bottom_layer M4
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_bottom_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.15
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M2 [env_or M2_ADJUSTMENT 0.4]
+set_global_routing_layer_adjustment M3 [env_or M3_ADJUSTMENT 0.25]
 
 step "global routing"
 global_route -congestion_iterations 100 -verbose \
@@ -31,11 +32,7 @@ step "repair after global routing"
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
-unset_case_analysis [get_ports scan_enable]
-unset_dont_use [get_lib_cells {HB*_ASAP7*}]
-repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10] -max_buffer_percent 100
-set_case_analysis 0 [get_ports scan_enable]
-set_repair_cells
+repair_hold [env_or HOLD_MARGIN 20]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
