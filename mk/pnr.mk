@@ -9,7 +9,7 @@ RUN ?= placement
 PICTURE_SIZE ?= 600
 
 .PHONY: FORCE pnr-all $(foreach level,$(PNR_LEVELS),floorplan-$(level) pdn-$(level) place-$(level) picture-$(level) \
-  cts-$(level) route-$(level) final-$(level) gds-$(level)) $(foreach level,$(PNR_PARTITIONS),abstract-$(level))
+  cts-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level)) $(foreach level,$(PNR_PARTITIONS),abstract-$(level))
 
 pnr-all: $(addprefix gds-,$(PNR_LEVELS))
 
@@ -47,6 +47,7 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp $(BUILD)/$(1)/3_pdn.odb
 
 cts-$(1): $(BUILD)/$(1)/5_cts.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
+eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
 final-$(1): $(BUILD)/$(1)/6_final.odb
 gds-$(1): $(BUILD)/$(1)/6_final.gds
 
@@ -60,9 +61,14 @@ $(BUILD)/$(1)/5_2_route.stamp: $(BUILD)/$(1)/5_cts.stamp FORCE
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.stamp $(BUILD)/$(1)/5_cts.odb
 	$$(call pnr_stage,$(1),route)
 
-$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/5_2_route.stamp FORCE
+$(BUILD)/$(1)/5_3_eco.stamp: $(BUILD)/$(1)/5_2_route.stamp FORCE
+	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco.tcl
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.stamp $(BUILD)/$(1)/5_2_route.odb
+	$$(call pnr_stage,$(1),eco)
+
+$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/5_3_eco.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/final.tcl
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp $(BUILD)/$(1)/5_2_route.odb
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp $(BUILD)/$(1)/5_3_eco.odb
 	$$(call pnr_stage,$(1),final)
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/pnr/stream.py $(4)

@@ -2,8 +2,8 @@
 
 source [file dirname [info script]]/common.tcl
 
-step "load the routed stage"
-read_db $build_dir/5_2_route.odb
+step "load the routed stage after its timing ECO"
+read_db $build_dir/5_3_eco.odb
 set block [ord::get_db_block]
 
 step "fill"
@@ -37,7 +37,10 @@ define_corners SS FF
 read_corner_libraries SS SS
 read_corner_libraries FF FF
 set ::clock_tree_built 1
-read_spef $build_dir/6_final.spef
+# One read per corner: read once, the fast corner's hold was 6 ps off sign-off's
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
 read_constraints [env_or SDC_FUNC $root_dir/flow/constraints/${level}_func.sdc]
 set_propagated_clock [all_clocks]
 report_corner_slack
