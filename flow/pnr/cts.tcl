@@ -92,10 +92,12 @@ proc tree_ancestors {net root} {
   return $nets
 }
 
+# Rising-edge arrival at a clock pin: the worst arrival of either edge is the
+# falling one, half a period later
 proc late_clock_arrival {iterm} {
   sta::worst_slack_cmd max
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   return [expr {1e12 * [$path arrival]}]
 }
 
@@ -144,13 +146,19 @@ proc net_driver_xy {net} {
       return [list $x $y]
     }
   }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
   error "tree net [$net getName] has no driver"
 }
 
 sta::worst_slack_cmd max
 set arrivals {}
 foreach pin [sta::all_registers -clock_pins] {
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path ne "NULL"} {
     lappend arrivals [expr {1e12 * [$path arrival]}]
   }
