@@ -136,9 +136,14 @@ estimate_parasitics -placement
 
 # Feed each SRAM buffer from the level of the tree that brings its clock closest to
 # the target, going up from the leaf until it arrives early. The buffer stands
-# beside the driver of the net that feeds it, so that the tree's net gains no
-# long branch: in the first routed queue a register on a net stretched to an
-# SRAM buffer had a clock slew of 90 ps and arrived 70 ps after the mean.
+# between the driver of the tree net and the SRAM pin, at most sram_reach from
+# the pin, and a level whose driver would leave a branch longer than
+# sram_branch on the tree's net is passed over. In the first routed queue a
+# register on a leaf net stretched to an SRAM buffer had a clock slew of 90 ps
+# and arrived 70 ps after the mean; with the buffer at the root port instead, an
+# SRAM's clock wire ran 200 um and arrived 40 ps late.
+set sram_reach 40.0
+set sram_branch 40.0
 proc net_driver_xy {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -153,6 +158,21 @@ proc net_driver_xy {net} {
     }
   }
   error "tree net [$net getName] has no driver"
+}
+
+# Place for an SRAM's clock buffer fed by a tree net: at the net's driver, or
+# sram_reach from the pin on the way to it. Returns x, y in database units and
+# the branch that the tree's net gains, in um.
+proc buffer_spot {net pin_x pin_y} {
+  lassign [net_driver_xy $net] driver_x driver_y
+  set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
+  if {$distance <= $::sram_reach} {
+    return [list $driver_x $driver_y 0.0]
+  }
+  set share [expr {$::sram_reach / $distance}]
+  set x [expr {round($pin_x + ($driver_x - $pin_x) * $share)}]
+  set y [expr {round($pin_y + ($driver_y - $pin_y) * $share)}]
+  return [list $x $y [expr {$distance - $::sram_reach}]]
 }
 
 sta::worst_slack_cmd max
@@ -177,10 +197,17 @@ foreach entry $sram_buffers {
   set input [$buffer findITerm A]
   set best ""
   set best_error 0
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set first 1
   foreach net $nets {
+    lassign [buffer_spot $net $pin_x $pin_y] x y branch
+    if {!$first && $branch > $sram_branch} {
+      continue
+    }
+    set first 0
     $input disconnect
     $input connect $net
-    $buffer setLocation {*}[net_driver_xy $net]
+    $buffer setLocation $x $y
     estimate_parasitics -placement
     set arrival [late_clock_arrival $iterm]
     set error [expr {abs($arrival - $target)}]
@@ -194,7 +221,7 @@ foreach entry $sram_buffers {
   }
   $input disconnect
   $input connect $best
-  $buffer setLocation {*}[net_driver_xy $best]
+  $buffer setLocation {*}[lrange [buffer_spot $best $pin_x $pin_y] 0 1]
   estimate_parasitics -placement
   puts [format "clock tree: %s/clk by %s from %s, %.1f ps, nearest register %s" \
     [[$iterm getInst] getName] [$buffer getName] [$best getName] [late_clock_arrival $iterm] \
@@ -219,8 +246,10 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 estimate_parasitics -placement
 
+# A 20 ps margin here took the queue 9,900 hold buffers against 7,092 at 10 ps.
+# The routing stage and the ECO on extracted wires close the rest.
 step "hold repair"
-repair_hold [env_or HOLD_MARGIN 20]
+repair_hold [env_or HOLD_MARGIN 10]
 detailed_placement
 estimate_parasitics -placement
 

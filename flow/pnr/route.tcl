@@ -32,7 +32,7 @@ step "repair after global routing"
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_hold [env_or HOLD_MARGIN 20]
+repair_hold [env_or HOLD_MARGIN 15]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
