@@ -39,26 +39,48 @@ set ::clock_tree_built 1
 read_constraints [env_or SDC_FUNC $root_dir/flow/constraints/${level}_func.sdc]
 set_propagated_clock [all_clocks]
 
-# Give each SRAM a clock buffer of its own beside its pin. A leaf net stretched to
-# the SRAM instead had a wire delay of 270 ps.
-proc is_register {inst} {
-  return [regexp {^(SDF|DFF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
+# Clock each SRAM through a chain of buffers of its own, from the ungated net of
+# the tree whose driver is nearest to it. The chain runs straight from that
+# driver to the SRAM pin, and gets buffers until the SRAM's clock arrives at its
+# target, a little ahead of the registers' median. Tapping a register's leaf net
+# instead stretched that net by up to 150 um, which gave a register on it a clock
+# slew of 90 ps; the registers' own leaves are mostly behind clock gates, and an
+# SRAM's clock must not be gated.
+proc pin_arrival {pin} {
+  if {$pin eq ""} {
+    return 0.0
+  }
+  sta::worst_slack_cmd max
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] end] rise max]
+  if {$path eq "NULL"} {
+    return 0.0
+  }
+  return [expr {1e12 * [$path arrival]}]
 }
 
-proc register_clock_pins {root} {
-  set pins {}
+proc clock_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {1e12 * [$path arrival]}]
+}
+
+# Nets reachable from the root through buffers alone, each with its driver's place
+proc ungated_nets {root} {
+  set nets {}
   set pending [list $root]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    set place ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set place [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
         continue
       }
       set inst [$iterm getInst]
-      if {[is_register $inst]} {
-        lappend pins $iterm
-      } elseif {[regexp {^BUFx} [[$inst getMaster] getName]]} {
+      if {[regexp {^BUFx} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
@@ -66,115 +88,20 @@ proc register_clock_pins {root} {
         }
       }
     }
-  }
-  return $pins
-}
-
-# Nets from a leaf up to the root, through the tree's buffers
-proc tree_ancestors {net root} {
-  set nets [list $net]
-  while {$net ne $root} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set input [[$iterm getInst] findITerm A]
-        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-          set next [$input getNet]
-        }
+    if {$place eq ""} {
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        set place [list $x $y ""]
       }
     }
-    if {$next eq ""} {
-      break
+    if {$place ne ""} {
+      lappend nets [list $net {*}$place]
     }
-    set net $next
-    lappend nets $net
   }
   return $nets
 }
 
-# Rising-edge arrival at a clock pin: the worst arrival of either edge is the
-# falling one, half a period later
-proc late_clock_arrival {iterm} {
-  sta::worst_slack_cmd max
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr {1e12 * [$path arrival]}]
-}
-
-set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set sram_buffers {}
-set sram_index 0
-foreach entry $sram_clocks {
-  lassign $entry iterm root
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach register [register_clock_pins $root] {
-    lassign [$register getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $register
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no register on the tree of [$root getName] for [[$iterm getInst] getName]"
-  }
-  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$sram_index]
-  set net [odb::dbNet_create $block clknet_sram_$sram_index]
-  $net setSigType CLOCK
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [$best getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  lappend sram_buffers [list $iterm $buffer [tree_ancestors [$best getNet] $root] $best]
-  incr sram_index
-}
-detailed_placement
 estimate_parasitics -placement
-
-# Feed each SRAM buffer from the level of the tree that brings its clock closest to
-# the target, going up from the leaf until it arrives early. The buffer stands
-# between the driver of the tree net and the SRAM pin, at most sram_reach from
-# the pin, and a level whose driver would leave a branch longer than
-# sram_branch on the tree's net is passed over. In the first routed queue a
-# register on a leaf net stretched to an SRAM buffer had a clock slew of 90 ps
-# and arrived 70 ps after the mean; with the buffer at the root port instead, an
-# SRAM's clock wire ran 200 um and arrived 40 ps late.
-set sram_reach 40.0
-set sram_branch 40.0
-proc net_driver_xy {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      return [list $x $y]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    lassign [$bterm getFirstPinLocation] found x y
-    if {$found} {
-      return [list $x $y]
-    }
-  }
-  error "tree net [$net getName] has no driver"
-}
-
-# Place for an SRAM's clock buffer fed by a tree net: at the net's driver, or
-# sram_reach from the pin on the way to it. Returns x, y in database units and
-# the branch that the tree's net gains, in um.
-proc buffer_spot {net pin_x pin_y} {
-  lassign [net_driver_xy $net] driver_x driver_y
-  set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
-  if {$distance <= $::sram_reach} {
-    return [list $driver_x $driver_y 0.0]
-  }
-  set share [expr {$::sram_reach / $distance}]
-  set x [expr {round($pin_x + ($driver_x - $pin_x) * $share)}]
-  set y [expr {round($pin_y + ($driver_y - $pin_y) * $share)}]
-  return [list $x $y [expr {$distance - $::sram_reach}]]
-}
-
 sta::worst_slack_cmd max
 set arrivals {}
 foreach pin [sta::all_registers -clock_pins] {
@@ -192,44 +119,118 @@ puts [format "clock tree: register arrival median %.1f ps, range %.1f to %.1f ps
 # hold, and the queue's first tree took 7,290 hold buffers with the SRAMs on time.
 set sram_lead [env_or SRAM_CLOCK_LEAD 30]
 set target [expr {$median - $sram_lead}]
-foreach entry $sram_buffers {
-  lassign $entry iterm buffer nets register
-  set input [$buffer findITerm A]
-  set best ""
-  set best_error 0
+set max_chain 16
+set chain_spacing 40.0
+set chain_delay 50.0
+set db [ord::get_db]
+set final_master [$db findMaster BUFx8_ASAP7_75t_L]
+set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
+set taps [dict create]
+set sram_index 0
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  if {![dict exists $taps [$root getName]]} {
+    dict set taps [$root getName] [ungated_nets $root]
+  }
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set first 1
-  foreach net $nets {
-    lassign [buffer_spot $net $pin_x $pin_y] x y branch
-    if {!$first && $branch > $sram_branch} {
-      continue
+  # The nearest net that leaves time for a chain with a buffer every
+  # chain_spacing, at about chain_delay a buffer; else the earliest
+  set tap ""
+  set earliest ""
+  foreach candidate [dict get $taps [$root getName]] {
+    lassign $candidate net x y pin
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set buffers [expr {max(0, int(ceil([ord::dbu_to_microns $distance] / $chain_spacing)) - 1)}]
+    set arrival [pin_arrival $pin]
+    if {$earliest eq "" || $arrival < $earliest_arrival} {
+      set earliest $candidate
+      set earliest_arrival $arrival
+      set earliest_distance $distance
     }
-    set first 0
-    $input disconnect
-    $input connect $net
-    $buffer setLocation $x $y
-    estimate_parasitics -placement
-    set arrival [late_clock_arrival $iterm]
-    set error [expr {abs($arrival - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-    if {$arrival < $target} {
-      break
+    if {$arrival + ($buffers + 1) * $chain_delay <= $target && ($tap eq "" || $distance < $tap_distance)} {
+      set tap $candidate
+      set tap_distance $distance
     }
   }
-  $input disconnect
-  $input connect $best
-  $buffer setLocation {*}[lrange [buffer_spot $best $pin_x $pin_y] 0 1]
-  estimate_parasitics -placement
-  puts [format "clock tree: %s/clk by %s from %s, %.1f ps, nearest register %s" \
-    [[$iterm getInst] getName] [$buffer getName] [$best getName] [late_clock_arrival $iterm] \
-    [[$register getInst] getName]]
-}
+  if {$tap eq ""} {
+    set tap $earliest
+    set tap_distance $earliest_distance
+  }
+  set min_chain [expr {max(0, int(ceil([ord::dbu_to_microns $tap_distance] / $chain_spacing)) - 1)}]
+  lassign $tap tap_net tap_x tap_y
 
+  # The last buffer stands at the pin, the chain's others evenly between
+  set name clk_sram_$sram_index
+  set final [odb::dbInst_create $block $final_master ${name}_buf]
+  set final_net [odb::dbNet_create $block ${name}_net]
+  $final_net setSigType CLOCK
+  $final setLocation $pin_x $pin_y
+  $final setPlacementStatus PLACED
+  [$final findITerm Y] connect $final_net
+  $iterm connect $final_net
+  [$final findITerm A] connect $tap_net
+  estimate_parasitics -placement
+  set chain {}
+  set best_length 0
+  set best_error [expr {abs([clock_arrival $iterm] - $target)}]
+  while {[llength $chain] < $max_chain && ([llength $chain] < $min_chain || [clock_arrival $iterm] < $target)} {
+    set index [llength $chain]
+    set buffer [odb::dbInst_create $block $chain_master ${name}_delay_$index]
+    set net [odb::dbNet_create $block ${name}_delay_net_$index]
+    $net setSigType CLOCK
+    $buffer setPlacementStatus PLACED
+    # Put the new buffer in ahead of the last one
+    set input [$final findITerm A]
+    set previous [$input getNet]
+    $input disconnect
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    lappend chain $buffer
+    set count [llength $chain]
+    for {set i 0} {$i < $count} {incr i} {
+      set share [expr {double($i) / $count}]
+      [lindex $chain $i] setLocation [expr {round($tap_x + ($pin_x - $tap_x) * $share)}] \
+        [expr {round($tap_y + ($pin_y - $tap_y) * $share)}]
+    }
+    estimate_parasitics -placement
+    set error [expr {abs([clock_arrival $iterm] - $target)}]
+    if {[llength $chain] <= $min_chain || $error < $best_error} {
+      set best_error $error
+      set best_length $count
+    }
+  }
+  # Take the last buffer off where the chain one shorter came closer
+  if {[llength $chain] > $best_length} {
+    set last [lindex $chain end]
+    set into [[$last findITerm A] getNet]
+    set out [[$last findITerm Y] getNet]
+    [$final findITerm A] disconnect
+    [$last findITerm A] disconnect
+    [$last findITerm Y] disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $out
+    [$final findITerm A] connect $into
+    set chain [lrange $chain 0 end-1]
+    set count [llength $chain]
+    for {set i 0} {$i < $count} {incr i} {
+      set share [expr {double($i) / $count}]
+      [lindex $chain $i] setLocation [expr {round($tap_x + ($pin_x - $tap_x) * $share)}] \
+        [expr {round($tap_y + ($pin_y - $tap_y) * $share)}]
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "clock tree: %s/clk from %s, %.1f um away, %d delay buffers, %.1f ps against %.1f" \
+    [[$iterm getInst] getName] [$tap_net getName] [ord::dbu_to_microns $tap_distance] [llength $chain] \
+    [clock_arrival $iterm] $target]
+  incr sram_index
+}
 detailed_placement
 estimate_parasitics -placement
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  puts [format "clock tree: %s/clk at %.1f ps after legalization" [[$iterm getInst] getName] [clock_arrival $iterm]]
+}
 
 step "clock tree reports"
 report_clock_skew -setup -digits 1
