@@ -1,4 +1,4 @@
-include = "signoff/record_parser.limits.toml"
+include = ["signoff/record_parser.limits.toml", "signoff/record_parser_power.toml"]
 design = "designs/record_parser.json"
 
 [files]
