@@ -30,7 +30,10 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin * 1e-12} {
+# Repair only a real miss. On the routed queue (hold +0.6 ps) a repair to the
+# margin added 10 hold buffers, and the router then stopped on 3,640 nets whose
+# pins its guides did not reach, and crashed.
+if {$setup_slack >= 0 && $hold_slack >= 0} {
   step "nothing to repair"
   save_stage 5_3_eco.odb
   step "done"
