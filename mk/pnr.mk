@@ -75,8 +75,8 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/pnr/stream.py $(4)
 	@echo "gds: $(1)"
 	klayout -zz -r flow/pnr/stream.py -rd def_file=$(BUILD)/$(1)/6_final.def -rd top=$(1) \
 	  -rd lefs="$(PNR_LEFS) $(5)" -rd gds_files="$(PNR_GDS) $(4)" -rd allow_empty="fakeram.*" \
-	  -rd out_file=$$@.part > $(BUILD)/$(1)/stream.log 2>&1 || { tail -20 $(BUILD)/$(1)/stream.log; exit 1; }
-	mv $$@.part $$@
+	  -rd out_file=$(BUILD)/$(1)/6_final_part.gds > $(BUILD)/$(1)/stream.log 2>&1 || { tail -20 $(BUILD)/$(1)/stream.log; exit 1; }
+	mv $(BUILD)/$(1)/6_final_part.gds $$@
 
 picture-$(1): $(BUILD)/$(1)/4_place.odb
 	$$(call pnr_stage,$(1),picture)
