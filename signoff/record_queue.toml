@@ -74,6 +74,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched by the placement flow"
 
+# Ports that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["merge_data[90]", "merge_data[91]", "merge_data[92]", "merge_data[93]", "merge_data[94]",
+  "merge_data[95]", "merge_data[96]", "merge_data[97]", "merge_data[98]", "merge_data[99]",
+  "merge_data[100]", "merge_data[101]", "merge_data[102]", "merge_data[103]", "merge_data[104]",
+  "merge_data[105]", "merge_data[106]", "merge_data[107]", "merge_data[108]", "merge_data[109]",
+  "merge_data[110]", "merge_data[111]", "merge_data[112]", "merge_data[113]", "merge_data[114]",
+  "merge_data[115]", "merge_data[116]", "merge_data[117]", "merge_data[118]", "merge_data[119]",
+  "merge_data[120]", "merge_data[121]", "merge_data[122]", "merge_data[123]", "merge_data[124]",
+  "merge_data[125]", "merge_data[126]", "merge_data[127]"]
+reason = "Bits 127:90 of a descriptor are reserved and 0, as the interface specification's descriptor format gives them."
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode selects the bypass of a reset synchronizer, and the queue has none: it takes core_rst_n already synchronized by the top. The port stands in the queue's port list in the interface specification."
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "sync_2ff"

@@ -33,6 +33,12 @@ puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" \
 # Repair only a real miss. On the routed queue (hold +0.6 ps) a repair to the
 # margin added 10 hold buffers, and the router then stopped on 3,640 nets whose
 # pins its guides did not reach, and crashed.
+if {[env_or ECO_SKIP 0]} {
+  step "repair skipped (ECO_SKIP)"
+  save_stage 5_3_eco.odb
+  step "done"
+  exit
+}
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   step "nothing to repair"
   save_stage 5_3_eco.odb
