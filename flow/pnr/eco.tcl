@@ -7,17 +7,18 @@
 
 source [file dirname [info script]]/common.tcl
 
+# Extract in a session of its own: extraction drops the router's patches from the
+# database in memory, and a stage saved after it lost every min-area patch
+step "extraction"
+exec env STAGE=5_2_route openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+  $flow_dir/extract.tcl > $build_dir/5_2_route_extract.log 2>@1
+
 step "load the routed stage at both corners"
 set ::clock_tree_built 1
 load_stage_corners 5_2_route.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_repair_cells
-
-step "extraction"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_route.spef
 # One read per corner: read once, the fast corner's hold was 6 ps off sign-off's
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/5_2_route.spef
@@ -35,13 +36,13 @@ puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" \
 # pins its guides did not reach, and crashed.
 if {[env_or ECO_SKIP 0]} {
   step "repair skipped (ECO_SKIP)"
-  save_stage 5_3_eco.odb
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   step "done"
   exit
 }
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   step "nothing to repair"
-  save_stage 5_3_eco.odb
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   step "done"
   exit
 }
