@@ -142,6 +142,66 @@ typical-only model, so all of them are estimates.
      - not run
      - 98,574 with partitions
 
+   * - second_full_pass
+     - ``70065bc``
+     - ``parser_lane``
+     - placement
+     - +0.1
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 8,704
+   * - second_full_pass
+     - ``70065bc``
+     - ``record_queue``
+     - placement
+     - +63.7
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 15,512 with macros
+   * - second_full_pass
+     - ``6da7476``
+     - ``parser_lane``
+     - clock tree
+     - +0.3
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 9,278
+   * - second_full_pass
+     - ``6da7476``
+     - ``record_queue``
+     - clock tree
+     - +14.5
+     - 0
+     - +9.6
+     - not run
+     - not run
+     - 16,326 with macros
+   * - second_full_pass
+     - ``856cc83``
+     - ``parser_lane``
+     - global route, repaired
+     - -26.6
+     - not read
+     - +12.1
+     - 0
+     - not run
+     - not read
+   * - second_full_pass
+     - ``2fa51ca``
+     - ``record_queue``
+     - routed, extracted, sign-off run
+     - +4.9
+     - 0
+     - +5.9
+     - 0
+     - 5 router violations
+     - 16,451 with macros
 
 Records
 -------
@@ -152,3 +212,4 @@ Records
    lane_fixes_placement
    merge_spread_placement
    first_full_pass
+   second_full_pass

@@ -11,13 +11,15 @@ slave for connection setup. The block has 16 SRAM macros.
 
 ![Placed top level, run merge_spread_placement, before the outline was derived](runs/merge_spread_placement/record_parser.png)
 
-The design is **not signed off**. Both partitions have been placed, given
-their clock trees and globally routed. The queue has been routed to 4 router
-violations, extracted and streamed to GDS, and a partial sign-off run of its
-layout and timing found setup -38.9 ps and hold -10.3 ps. The lane's detailed
-routing has not finished, and the top has been placed only in a scratch run on
-views from the partitions' clock tree stage. The full sign-off runs are still
-open, and so are the items in `signoff/pending`.
+The design is **not signed off**. In the second full pass both partitions
+were placed, given their clock trees and routed. The queue is routed to 5
+router violations at one SRAM pin column, filled, extracted, streamed to GDS
+and given its views, and its full sign-off run is recorded: all but gate-level
+simulation, routing, LVS, clock slew and signal slew pass. The lane's detailed
+routing stood at 18 violations and was still running when this was written,
+and the top has been placed and given a clock tree only in a scratch run on
+early views. The items still open are in `signoff/pending`, and the run
+record `runs/second_full_pass.rst` gives the figures.
 
 ## RTL freeze and outline
 
@@ -39,9 +41,9 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | queue routed, sign-off's extraction: -38.9 ps; lane after the clock tree, estimated parasitics: +0.1 ps; top placed on early views +47.5 ps | first_full_pass |
-| Clock insertion delay, skew | <= 600 ps, <= 100 ps | not measured on a routed level; the script runs on the sign-off outputs | |
-| Hold at SS and FF | >= 0 | queue routed: -10.3 ps at FF; lane after the clock tree, estimated parasitics: +8.2 ps | first_full_pass |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | queue routed, sign-off run: met (flow report +4.9 ps); lane after global routing and repair, estimated: -26.6 ps | second_full_pass |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | queue routed, sign-off run: both pass; clock slew 144 ps at TT at one register against 60 | second_full_pass |
+| Hold at SS and FF | >= 0 | queue routed, sign-off run: met (flow report +5.9 ps at FF) | second_full_pass |
 | SLVT share of cells | <= 35% | lane 6.0%, queue 4.0% after the clock tree | first_full_pass |
 | Starting utilization | 52% lanes, 54% queue | 52.0%, 54.0% | first_full_pass |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
@@ -64,7 +66,7 @@ project's sign-off. `make model` also needs Debian's `rumur`.
 | `make ci` | the test command: what CI runs (sign-off of sources and bench at every level, lane placement, early sign-off of every level, floorplan targets) |
 | `make synth-LEVEL` | synthesis of `parser_lane`, `record_queue` or `record_parser` |
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
-| `make cts-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, routing, fill and extraction, and the GDS of one level; the top first builds the partitions' views |
+| `make cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, routing, the timing ECO on extracted wires (only on a miss), fill and extraction, and the GDS of one level; the top first builds the partitions' views |
 | `make abstract-PARTITION` | the partition's abstract LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
 | `make signoff` | every level from the sources to GDS, `signoff run` at every level and the project's own checks; it takes hours and runs outside CI |
 | `make checks` | the project's own scan shift, four-state reset, SLVT, utilization and channel checks on the built levels |
