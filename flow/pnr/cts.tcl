@@ -11,19 +11,30 @@ set_repair_cells
 # figure assumes thin layers and more than doubles the estimated insertion delay.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off their nets before the tree is built. The tree
-# builder would otherwise give the SRAMs a macro tree of their own, clocked well
-# ahead of the flops.
-set sram_clocks {}
+# Take the SRAM clock pins and the partitions' clock pins off their nets before
+# the tree is built. The tree builder would otherwise give them a macro tree of
+# their own: SRAMs were clocked well ahead of the flops, and at the top it
+# balanced the partitions' internal latency with chains of delay buffers that put
+# the top's registers at 930 ps.
+set held_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [string match fakeram* [$master getName]]} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
+  if {![$master isBlock]} {
+    continue
   }
+  if {[string match fakeram* [$master getName]]} {
+    set iterm [$inst findITerm clk]
+    set kind sram
+  } elseif {[$master getName] in $partitions} {
+    set iterm [$inst findITerm core_clk]
+    set kind partition
+  } else {
+    continue
+  }
+  lappend held_clocks [list $iterm [$iterm getNet] $kind]
+  $iterm disconnect
 }
-puts "clock tree: [llength $sram_clocks] SRAM clock pins held back"
+puts "clock tree: [llength $held_clocks] macro clock pins held back"
 
 step "clock tree synthesis"
 clock_tree_synthesis \
@@ -101,135 +112,289 @@ proc ungated_nets {root} {
   return $nets
 }
 
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set arrivals {}
-foreach pin [sta::all_registers -clock_pins] {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path ne "NULL"} {
-    lappend arrivals [expr {1e12 * [$path arrival]}]
+# Rising-edge arrival of the registers of one clock, sorted
+proc register_arrivals {clock} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL"} {
+      lappend arrivals [expr {1e12 * [$path arrival]}]
+    }
   }
+  return [lsort -real $arrivals]
 }
-set arrivals [lsort -real $arrivals]
-set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-puts [format "clock tree: register arrival median %.1f ps, range %.1f to %.1f ps" $median \
-  [lindex $arrivals 0] [lindex $arrivals end]]
 
-# Clock the SRAMs a little ahead of the registers. Each SRAM input needs 50 ps of
-# hold, and the queue's first tree took 7,290 hold buffers with the SRAMs on time.
-set sram_lead [env_or SRAM_CLOCK_LEAD 30]
-set target [expr {$median - $sram_lead}]
-set max_chain 16
+proc median {values} {
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# A clock chain: a buffer at the pin, fed from a tree net through buffers spaced
+# evenly on the straight line from the net's driver
 set chain_spacing 40.0
 set chain_delay 50.0
-set db [ord::get_db]
-set final_master [$db findMaster BUFx8_ASAP7_75t_L]
-set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
-set taps [dict create]
-set sram_index 0
-foreach entry $sram_clocks {
-  lassign $entry iterm root
-  if {![dict exists $taps [$root getName]]} {
-    dict set taps [$root getName] [ungated_nets $root]
-  }
+set max_chain 16
+set final_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+proc chain_create {name iterm tap {spacing 40.0} {master BUFx4_ASAP7_75t_L}} {
+  lassign $tap tap_net tap_x tap_y
   lassign [$iterm getAvgXY] found pin_x pin_y
-  # The nearest net that leaves time for a chain with a buffer every
-  # chain_spacing, at about chain_delay a buffer; else the earliest
+  set final [odb::dbInst_create $::block $::final_master ${name}_buf]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  $final setLocation $pin_x $pin_y
+  $final setPlacementStatus PLACED
+  [$final findITerm Y] connect $net
+  $iterm connect $net
+  [$final findITerm A] connect $tap_net
+  set ::chains($name) [dict create iterm $iterm final $final buffers {} tap_net $tap_net \
+    tap_x $tap_x tap_y $tap_y pin_x $pin_x pin_y $pin_y spacing $spacing master $master]
+}
+
+proc chain_space {name} {
+  set chain $::chains($name)
+  set buffers [dict get $chain buffers]
+  set count [llength $buffers]
+  dict with chain {
+    for {set i 0} {$i < $count} {incr i} {
+      set share [expr {double($i) / $count}]
+      [lindex $buffers $i] setLocation [expr {round($tap_x + ($pin_x - $tap_x) * $share)}] \
+        [expr {round($tap_y + ($pin_y - $tap_y) * $share)}]
+    }
+  }
+}
+
+proc chain_grow {name} {
+  set chain $::chains($name)
+  set index [llength [dict get $chain buffers]]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster [dict get $chain master]] ${name}_delay_$index]
+  set net [odb::dbNet_create $::block ${name}_delay_net_$index]
+  $net setSigType CLOCK
+  $buffer setPlacementStatus PLACED
+  set input [[dict get $chain final] findITerm A]
+  set previous [$input getNet]
+  $input disconnect
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  dict lappend ::chains($name) buffers $buffer
+  chain_space $name
+  estimate_parasitics -placement
+}
+
+proc chain_shrink {name} {
+  set chain $::chains($name)
+  set last [lindex [dict get $chain buffers] end]
+  set into [[$last findITerm A] getNet]
+  set out [[$last findITerm Y] getNet]
+  set input [[dict get $chain final] findITerm A]
+  $input disconnect
+  [$last findITerm A] disconnect
+  [$last findITerm Y] disconnect
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $out
+  $input connect $into
+  dict set ::chains($name) buffers [lrange [dict get $chain buffers] 0 end-1]
+  chain_space $name
+  estimate_parasitics -placement
+}
+
+proc chain_length {name} {
+  return [llength [dict get $::chains($name) buffers]]
+}
+
+proc chain_arrival {name} {
+  return [clock_arrival [dict get $::chains($name) iterm]]
+}
+
+# Buffers for a straight run from the tap to the pin, one every chain_spacing
+proc chain_minimum {name} {
+  dict with ::chains($name) {
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]]
+  }
+  return [expr {max(0, int(ceil($distance / [dict get $::chains($name) spacing])) - 1)}]
+}
+
+# Grow a chain to its minimum, then until its arrival reaches the target, and keep
+# the length that came closest
+proc chain_fit {name target} {
+  set minimum [chain_minimum $name]
+  while {[chain_length $name] < $minimum} {
+    chain_grow $name
+  }
+  set best_length [chain_length $name]
+  set best_error [expr {abs([chain_arrival $name] - $target)}]
+  while {[chain_length $name] < $::max_chain && [chain_arrival $name] < $target} {
+    chain_grow $name
+    set error [expr {abs([chain_arrival $name] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_length [chain_length $name]
+    }
+  }
+  while {[chain_length $name] > $best_length} {
+    chain_shrink $name
+  }
+}
+
+# The nearest ungated net that leaves time for a chain at about chain_delay a
+# buffer, else the earliest
+proc choose_tap {candidates iterm target} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
   set tap ""
   set earliest ""
-  foreach candidate [dict get $taps [$root getName]] {
+  foreach candidate $candidates {
     lassign $candidate net x y pin
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set buffers [expr {max(0, int(ceil([ord::dbu_to_microns $distance] / $chain_spacing)) - 1)}]
+    set buffers [expr {max(0, int(ceil([ord::dbu_to_microns $distance] / $::chain_spacing)) - 1)}]
     set arrival [pin_arrival $pin]
     if {$earliest eq "" || $arrival < $earliest_arrival} {
       set earliest $candidate
       set earliest_arrival $arrival
-      set earliest_distance $distance
     }
-    if {$arrival + ($buffers + 1) * $chain_delay <= $target && ($tap eq "" || $distance < $tap_distance)} {
+    if {$arrival + ($buffers + 1) * $::chain_delay <= $target && ($tap eq "" || $distance < $tap_distance)} {
       set tap $candidate
       set tap_distance $distance
     }
   }
-  if {$tap eq ""} {
-    set tap $earliest
-    set tap_distance $earliest_distance
-  }
-  set min_chain [expr {max(0, int(ceil([ord::dbu_to_microns $tap_distance] / $chain_spacing)) - 1)}]
-  lassign $tap tap_net tap_x tap_y
+  return [expr {$tap eq "" ? $earliest : $tap}]
+}
 
-  # The last buffer stands at the pin, the chain's others evenly between
-  set name clk_sram_$sram_index
-  set final [odb::dbInst_create $block $final_master ${name}_buf]
-  set final_net [odb::dbNet_create $block ${name}_net]
-  $final_net setSigType CLOCK
-  $final setLocation $pin_x $pin_y
-  $final setPlacementStatus PLACED
-  [$final findITerm Y] connect $final_net
-  $iterm connect $final_net
-  [$final findITerm A] connect $tap_net
-  estimate_parasitics -placement
-  set chain {}
-  set best_length 0
-  set best_error [expr {abs([clock_arrival $iterm] - $target)}]
-  while {[llength $chain] < $max_chain && ([llength $chain] < $min_chain || [clock_arrival $iterm] < $target)} {
-    set index [llength $chain]
-    set buffer [odb::dbInst_create $block $chain_master ${name}_delay_$index]
-    set net [odb::dbNet_create $block ${name}_delay_net_$index]
+# A partition's internal clock latency: the middle of its view's clock tree
+# paths at SS
+proc partition_latency {master} {
+  set handle [open $::build_dir/../$master/${master}_ss.lib]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+        $text -> value]} {
+      error "${master}_ss.lib has no ${kind}_clock_tree_path"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+estimate_parasitics -placement
+set arrivals [register_arrivals core_clk]
+set median [median $arrivals]
+puts [format "clock tree: register arrival median %.1f ps, range %.1f to %.1f ps" $median \
+  [lindex $arrivals 0] [lindex $arrivals end]]
+
+# Partitions: each clock pin through a chain from the root, then the top's own
+# registers delayed at the root until they meet the partitions' registers, and
+# each chain fitted to that arrival less the partition's internal latency
+set partition_entries {}
+foreach entry $held_clocks {
+  if {[lindex $entry 2] eq "partition"} {
+    lappend partition_entries $entry
+  }
+}
+if {[llength $partition_entries] > 0} {
+  set latest 0
+  set index 0
+  foreach entry $partition_entries {
+    lassign $entry iterm root
+    set inst [$iterm getInst]
+    set latency([$inst getName]) [partition_latency [[$inst getMaster] getName]]
+    set root_tap [lindex [ungated_nets $root] 0]
+    # Across the top: strong buffers far apart, as a trunk
+    chain_create clk_part_$index $iterm $root_tap 100.0 BUFx12_ASAP7_75t_L
+    set part_chain([$inst getName]) clk_part_$index
+    while {[chain_length clk_part_$index] < [chain_minimum clk_part_$index]} {
+      chain_grow clk_part_$index
+    }
+    set reach [expr {[chain_arrival clk_part_$index] + $latency([$inst getName])}]
+    set latest [expr {max($latest, $reach)}]
+    puts [format "clock tree: %s internal latency %.1f ps, earliest reach %.1f ps" [$inst getName] \
+      $latency([$inst getName]) $reach]
+    incr index
+  }
+
+  # Delay the top's registers at the root: every load of the root net but the
+  # partitions' chains moves behind a chain of buffers at the port
+  set root [lindex [lindex $partition_entries 0] 1]
+  set keep {}
+  foreach name [array names part_chain] {
+    set chain $chains($part_chain($name))
+    set first [expr {[llength [dict get $chain buffers]] ? [lindex [dict get $chain buffers] 0] : [dict get $chain final]}]
+    lappend keep [$first getName]
+  }
+  lassign [ungated_nets $root] root_entry
+  lassign $root_entry root_net port_x port_y
+  set root_delays {}
+  while {$median < $latest && [llength $root_delays] < 24} {
+    set buffer [odb::dbInst_create $block $chain_master clk_root_delay_[llength $root_delays]]
+    set net [odb::dbNet_create $block clk_root_delay_net_[llength $root_delays]]
     $net setSigType CLOCK
+    $buffer setLocation $port_x $port_y
     $buffer setPlacementStatus PLACED
-    # Put the new buffer in ahead of the last one
-    set input [$final findITerm A]
-    set previous [$input getNet]
-    $input disconnect
-    [$buffer findITerm A] connect $previous
+    if {[llength $root_delays] == 0} {
+      foreach iterm [$root_net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ni $keep} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      [$buffer findITerm A] connect $root_net
+    } else {
+      set first [lindex $root_delays 0]
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $net
+      [$buffer findITerm A] connect $root_net
+      set root_delays [linsert $root_delays 0 $buffer]
+      [$buffer findITerm Y] connect $net
+      estimate_parasitics -placement
+      set median [median [register_arrivals core_clk]]
+      continue
+    }
     [$buffer findITerm Y] connect $net
-    $input connect $net
-    lappend chain $buffer
-    set count [llength $chain]
-    for {set i 0} {$i < $count} {incr i} {
-      set share [expr {double($i) / $count}]
-      [lindex $chain $i] setLocation [expr {round($tap_x + ($pin_x - $tap_x) * $share)}] \
-        [expr {round($tap_y + ($pin_y - $tap_y) * $share)}]
-    }
+    lappend root_delays $buffer
     estimate_parasitics -placement
-    set error [expr {abs([clock_arrival $iterm] - $target)}]
-    if {[llength $chain] <= $min_chain || $error < $best_error} {
-      set best_error $error
-      set best_length $count
-    }
+    set median [median [register_arrivals core_clk]]
   }
-  # Take the last buffer off where the chain one shorter came closer
-  if {[llength $chain] > $best_length} {
-    set last [lindex $chain end]
-    set into [[$last findITerm A] getNet]
-    set out [[$last findITerm Y] getNet]
-    [$final findITerm A] disconnect
-    [$last findITerm A] disconnect
-    [$last findITerm Y] disconnect
-    odb::dbInst_destroy $last
-    odb::dbNet_destroy $out
-    [$final findITerm A] connect $into
-    set chain [lrange $chain 0 end-1]
-    set count [llength $chain]
-    for {set i 0} {$i < $count} {incr i} {
-      set share [expr {double($i) / $count}]
-      [lindex $chain $i] setLocation [expr {round($tap_x + ($pin_x - $tap_x) * $share)}] \
-        [expr {round($tap_y + ($pin_y - $tap_y) * $share)}]
-    }
+  puts [format "clock tree: %d delay buffers at the root, register median %.1f ps, partitions reach %.1f ps" \
+    [llength $root_delays] $median $latest]
+
+  foreach name [array names part_chain] {
+    chain_fit $part_chain($name) [expr {$median - $latency($name)}]
+    puts [format "clock tree: %s/core_clk with %d delay buffers at %.1f ps, its registers at %.1f ps" $name \
+      [chain_length $part_chain($name)] [chain_arrival $part_chain($name)] \
+      [expr {[chain_arrival $part_chain($name)] + $latency($name)}]]
   }
-  estimate_parasitics -placement
-  puts [format "clock tree: %s/clk from %s, %.1f um away, %d delay buffers, %.1f ps against %.1f" \
-    [[$iterm getInst] getName] [$tap_net getName] [ord::dbu_to_microns $tap_distance] [llength $chain] \
-    [clock_arrival $iterm] $target]
-  incr sram_index
+}
+
+# SRAMs: a little ahead of the registers. Each SRAM input needs 50 ps of hold, and
+# the queue's first tree took 7,290 hold buffers with the SRAMs on time.
+set sram_lead [env_or SRAM_CLOCK_LEAD 30]
+set target [expr {$median - $sram_lead}]
+set taps [dict create]
+set index 0
+foreach entry $held_clocks {
+  lassign $entry iterm root kind
+  if {$kind ne "sram"} {
+    continue
+  }
+  if {![dict exists $taps [$root getName]]} {
+    dict set taps [$root getName] [ungated_nets $root]
+  }
+  set tap [choose_tap [dict get $taps [$root getName]] $iterm $target]
+  chain_create clk_sram_$index $iterm $tap
+  chain_fit clk_sram_$index $target
+  puts [format "clock tree: %s/clk from %s, %d delay buffers, %.1f ps against %.1f" \
+    [[$iterm getInst] getName] [[lindex $tap 0] getName] [chain_length clk_sram_$index] \
+    [chain_arrival clk_sram_$index] $target]
+  incr index
 }
 detailed_placement
 estimate_parasitics -placement
-foreach entry $sram_clocks {
-  lassign $entry iterm root
-  puts [format "clock tree: %s/clk at %.1f ps after legalization" [[$iterm getInst] getName] [clock_arrival $iterm]]
+foreach name [lsort [array names chains]] {
+  set iterm [dict get $chains($name) iterm]
+  puts [format "clock tree: %s/%s at %.1f ps after legalization" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [clock_arrival $iterm]]
 }
 
 step "clock tree reports"
