@@ -305,6 +305,15 @@ proc report_corner_slack {} {
   }
 }
 
+# Detailed routing with the layers of set_routing_layers, which detailed_route
+# no longer takes as flags (DRT-0509), and its fault report in the build folder
+proc route_details {report} {
+  detailed_route \
+    -output_drc $::build_dir/$report \
+    -droute_end_iter [env_or ROUTE_END_ITERATION 64] \
+    -verbose 1
+}
+
 proc save_stage {odb} {
   write_db $::build_dir/$odb
   puts "saved $::build_dir/$odb"

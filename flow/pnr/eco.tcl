@@ -173,9 +173,6 @@ check_placement -verbose
 report_corner_slack
 
 step "detailed routing of the changed nets"
-detailed_route \
-  -output_drc $build_dir/5_3_eco_drc.rpt \
-  -droute_end_iter [env_or ROUTE_END_ITERATION 64] \
-  -verbose 1
+route_details 5_3_eco_drc.rpt
 save_stage 5_3_eco.odb
 step "done"

@@ -46,10 +46,7 @@ check_placement -verbose
 save_stage 5_1_grt.odb
 
 step "detailed routing"
-detailed_route \
-  -output_drc $build_dir/5_2_route_drc.rpt \
-  -droute_end_iter [env_or ROUTE_END_ITERATION 64] \
-  -verbose 1
+route_details 5_2_route_drc.rpt
 save_stage 5_2_route.odb
 
 step "done"
