@@ -169,7 +169,36 @@ cores:
 
 Every check under failed passed its items and failed only because a pending
 row from the first full pass still stood over it; those rows are gone and the
-run was repeated with ``--record``. What stays open:
+run was repeated with ``--record`` (23 minutes):
+
+::
+
+   SIGNOFF OPEN record_queue (not signed off): 22 passed; open: gatesim, routing, lvs, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its main figures, from ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``record_queue``
+   * - Setup slack, func, SS / TT / FF
+     - +4.8 / +74.9 / +106.9 ps
+   * - Hold slack, func, SS / TT / FF
+     - +11.0 / +7.9 / +5.9 ps
+   * - Clock insertion delay at SS, skew, port skew
+     - 316 ps, 74.6 ps, 49.8 ps
+   * - Static IR drop
+     - 0.17% (1.2 mV), against a share of 0.5%
+   * - Power at TT, workload
+     - 34.9 mW, 33.4 mW of it in the SRAMs' typical-only views (estimate)
+   * - Placed cells, utilization
+     - 24,796, 58.4%
+   * - Mutants caught, all and control
+     - 96.7%, 95.0%
+
+What stays open:
 
 .. list-table::
    :header-rows: 1

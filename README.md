@@ -41,14 +41,14 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | queue routed, sign-off run: met (flow report +4.9 ps); lane after global routing and repair, estimated: -26.6 ps | second_full_pass |
-| Clock insertion delay, skew | <= 600 ps, <= 100 ps | queue routed, sign-off run: both pass; clock slew 144 ps at TT at one register against 60 | second_full_pass |
-| Hold at SS and FF | >= 0 | queue routed, sign-off run: met (flow report +5.9 ps at FF) | second_full_pass |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | queue routed, sign-off run: +4.8 ps; lane after global routing and repair, estimated: -26.6 ps | second_full_pass |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | queue routed, sign-off run: 316 ps, 74.6 ps; clock slew 144 ps at TT at one register against 60 | second_full_pass |
+| Hold at SS and FF | >= 0 | queue routed, sign-off run: +11.0 ps at SS, +5.9 ps at FF | second_full_pass |
 | SLVT share of cells | <= 35% | lane 6.0%, queue 4.0% after the clock tree | first_full_pass |
 | Starting utilization | 52% lanes, 54% queue | 52.0%, 54.0% | first_full_pass |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
 | Scan chains | <= 300 flops (280 planned) | lane 23 chains, queue 24, top 141 in all; longest lane chain 275; shift simulation passes on the placed levels | lane_fixes_placement |
-| Static IR drop | 0.5% per partition, 1.5% top | not measured | |
+| Static IR drop | 0.5% per partition, 1.5% top | queue 0.17% (sign-off run, over its M5 pins) | second_full_pass |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
 | Descriptors per 1,000 cycles | >= 1,000 | 1,000 | bench, test=descriptor_rate |
