@@ -206,9 +206,12 @@ What stays open:
    * - Check
      - Finding
    * - gatesim
-     - the synthesized queue in the top bench fails all 24 runs, failures from
-       seeds 1 and 3: the lane's descriptor-buffer assertion (count within
-       depth) fires at 1000 ps. Not yet traced.
+     - the synthesized queue in the top bench fails all 24 runs, each at
+       1000 ps in the runs with random flop start values (seeds 1 and 3): the
+       lane's descriptor-buffer assertion (count within depth) samples the
+       lane's count before the reset has passed the top's reset synchronizer,
+       which starts released in those runs. From the logs, the assertion's
+       missing guard for the first cycles is the likely fault; not yet changed.
    * - routing, lvs
      - the router's short of ``u_fifo1.read_data[41]`` to ``read_data[92]``
        at the SRAM's pin column, with 3 end-of-line faults around it
