@@ -206,8 +206,9 @@ What stays open:
    * - Check
      - Finding
    * - gatesim
-     - the synthesized queue in the top bench fails all 24 runs, each at
-       1000 ps in the runs with random flop start values (seeds 1 and 3): the
+     - the synthesized queue in the top bench fails all 24 items, each in its
+       runs with random flop start values from seeds 1 and 3, at 1000 ps (the
+       runs with ones and seed 2 pass): the
        lane's descriptor-buffer assertion (count within depth) samples the
        lane's count before the reset has passed the top's reset synchronizer,
        which starts released in those runs. From the logs, the assertion's
