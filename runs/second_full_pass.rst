@@ -42,13 +42,15 @@ Changes from the first full pass
 Clock tree
 ----------
 
-The first version of the chain scheme read each register's worst arrival,
-which is the falling edge's, and printed a median of 889 ps; the rising
-edge's is about 340 ps. It now reads the rising edge. A buffer at the root
-port instead of a chain gave one SRAM clock wire of 200 um that arrived 40 ps
-late, and a chain limited to nets near the SRAM tapped register leaves that
-were already late, so the tap is now the nearest net that leaves time for a
-buffer every 40 um at about 50 ps each.
+The clock stage had read each register's worst arrival, which is the falling
+edge's, and printed a median of 889 ps; the rising edge's is about 340 ps. It
+now reads the rising edge. Two intermediate versions failed on the placed
+databases: a single buffer fed from the root port gave SRAM clock wires of up
+to about 200 um that arrived 35 to 40 ps late, and one that kept buffer and
+tap within 40 um of the SRAM tapped register leaves that were already late
+(up to 522 ps against a target of 352 ps in the lane). The tap is now the
+nearest ungated net that leaves time for a buffer every 40 um at about 50 ps
+each.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +72,9 @@ buffer every 40 um at about 50 ps each.
      - +14.5 / +9.6
 
 The queue's hold buffers stand in front of the SRAM inputs, which need 50 ps
-of hold at every corner. With a 20 ps hold margin at the tree the queue took
-9,900 of them, so the tree keeps 10 ps and the later stages close the rest.
+of hold at every corner. With a 20 ps hold margin at the tree, and some SRAM
+clocks late, the queue took 9,900 and 10,655 of them in two runs, so the tree
+keeps 10 ps and the later stages close the rest.
 
 Routing
 -------
@@ -89,9 +92,9 @@ extra rounds and reached 23,227 violations after the router's first
 iteration, against 23,532 for the committed settings. It was stopped to free
 memory (each lane routing took 13 to 17 GB) and is not a sign-off input.
 
-The lane's first detailed-routing iteration left these violations, almost
-all on M2 and at the cells' pins; the lower density did not change the count
-(24,299 in the first full pass):
+The lane's first detailed-routing iteration left these violations, 13,122 of
+them on M2; the lower density did not change the count (24,299 in the first
+full pass):
 
 ::
 
@@ -107,8 +110,8 @@ The lane's detailed routing was restarted from its saved global route with
 10 threads in place of 4, which took the first iteration from 30 to 17
 minutes with the same result.
 
-The router's violations after each iteration (the lane's at 10 threads from
-its 1st iteration on):
+The router's violations after each iteration (the lane's from the restart at
+10 threads):
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +135,7 @@ its 1st iteration on):
      - 252
      - 35
    * - 5 to the end
-     - 133, 75, 51, then between 18 and 36 from the 12th on
+     - 133, 75, 51, 51, 26, 24, 24, then between 18 and 36 from the 12th on
      - 19, then between 5 and 13; 5 at the 64th
 
 The queue's routing took 84 minutes at 4 threads. Its 5 violations lie at one
