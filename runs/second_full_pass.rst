@@ -261,3 +261,15 @@ pin, at the far end of the die from the clock port, arrived at 278 ps, and the
 top's registers at 645 ps, still over the target. The chain's wire estimate
 and buffers, and the place of the clock port, are what the next pass
 changes.
+
+Not run
+-------
+
+- The lane's detailed routing was still in its last iterations when this
+  record was written, so the lane has no routed database, extraction, ECO,
+  GDS, views or sign-off run from this pass.
+- The top was not built on routed views; its clock tree, routing, GDS and
+  sign-off run wait for the lane.
+- The project's own scripts (scan shift, four-state reset, SLVT share,
+  utilization, channels, flat timing, clock skew and IR split) were not run on
+  this pass's outputs. Flat timing of the hierarchy needs the top.
