@@ -71,6 +71,7 @@ project's sign-off. `make model` also needs Debian's `rumur`.
 | `make signoff` | every level from the sources to GDS, `signoff run` at every level and the project's own checks; it takes hours and runs outside CI |
 | `make checks` | the project's own scan shift, four-state reset, SLVT, utilization and channel checks on the built levels |
 | `make flat-timing`, `clock-skew`, `ir-split` | flat timing of the hierarchy, clock insertion delay and skew over every flop and macro, and the drop of each level against its share, from the sign-off runs' outputs |
+| `make bumps` | the top's bump feed points for the drop analysis, written to `signoff/record_parser_power.toml` from the top's power grid |
 | `make bench` | the testbench through `signoff` at every level |
 | `make model` | the two Murphi models, outside CI |
 
