@@ -39,6 +39,18 @@ Changes from the first full pass
      - the lane's global route put 55% of M2 in use; with 0.4 and 0.25 it was
        still removing overflow after 24 extra rounds
 
+Placement
+---------
+
+At 0.5 the lane's logic fills the space between its macros; at 0.4 the queue's
+still gathers on the middle of its west side and leaves the northern SRAM
+pair without logic beside it. Placement gave +0.1 ps in the lane and +63.7 ps
+in the queue at SS with ideal clocks.
+
+.. image:: second_full_pass/parser_lane_placed.png
+
+.. image:: second_full_pass/record_queue_placed.png
+
 Clock tree
 ----------
 
