@@ -9,7 +9,7 @@ RUN ?= placement
 PICTURE_SIZE ?= 600
 
 .PHONY: FORCE pnr-all $(foreach level,$(PNR_LEVELS),floorplan-$(level) pdn-$(level) place-$(level) picture-$(level) \
-  cts-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level)) $(foreach level,$(PNR_PARTITIONS),abstract-$(level))
+  cts-$(level) grt-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level)) $(foreach level,$(PNR_PARTITIONS),abstract-$(level))
 
 pnr-all: $(addprefix gds-,$(PNR_LEVELS))
 
@@ -46,6 +46,7 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp $(BUILD)/$(1)/3_pdn.odb
 	$$(call pnr_stage,$(1),place)
 
 cts-$(1): $(BUILD)/$(1)/5_cts.odb
+grt-$(1): $(BUILD)/$(1)/5_1_grt.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
 eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
 final-$(1): $(BUILD)/$(1)/6_final.odb
@@ -56,9 +57,14 @@ $(BUILD)/$(1)/5_cts.stamp: $(BUILD)/$(1)/4_place.stamp FORCE
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp $(BUILD)/$(1)/4_place.odb
 	$$(call pnr_stage,$(1),cts)
 
-$(BUILD)/$(1)/5_2_route.stamp: $(BUILD)/$(1)/5_cts.stamp FORCE
+$(BUILD)/$(1)/5_1_grt.stamp: $(BUILD)/$(1)/5_cts.stamp FORCE
+	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/grt.tcl
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.stamp $(BUILD)/$(1)/5_cts.odb
+	$$(call pnr_stage,$(1),grt)
+
+$(BUILD)/$(1)/5_2_route.stamp: $(BUILD)/$(1)/5_1_grt.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/route.tcl
-$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.stamp $(BUILD)/$(1)/5_cts.odb
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.stamp $(BUILD)/$(1)/5_1_grt.odb
 	$$(call pnr_stage,$(1),route)
 
 $(BUILD)/$(1)/5_3_eco.stamp: $(BUILD)/$(1)/5_2_route.stamp FORCE

@@ -43,7 +43,10 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -dont_use_dummy_load \
   -balance_levels
-repair_clock_nets
+# Buffer every clock net longer than 60 um. At the default length a queue leaf
+# net kept one register 125 um from its driver and its other 11 sinks, and that
+# register's clock slew read 144 ps at TT against the 60 ps limit.
+repair_clock_nets -max_wire_length 60
 
 # Time the tree from here on, with port budgets from the registers' mean clock arrival
 set ::clock_tree_built 1

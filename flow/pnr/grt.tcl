@@ -1,0 +1,94 @@
+# Global routing stage: global route, repair on its wires, and the saved global route
+
+source [file dirname [info script]]/common.tcl
+
+step "load the clock tree stage at both corners"
+set ::clock_tree_built 1
+load_stage_corners 5_cts.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_repair_cells
+set_wire_rc -clock -layer M5
+
+# Route clocks from M4 up, and leave each layer a margin for the detailed router.
+# M2 and M3 get the widest margins, for the cells' pin access: with 0.15 on every
+# layer the lane's global route put 55% on M2 and 11% on M5, and its detailed
+# routing still had 5,570 violations after three iterations. The lane's pins
+# alone ask for about as much M2 as a margin of 0.4 leaves, and with 0.4 on M2
+# and 0.25 on M3 its global route was still in its extra rounds after 24 of them
+# (about 10 minutes), while the queue's converged at once.
+array set m2_adjustment {parser_lane 0.3 record_queue 0.4 record_parser 0.4}
+array set m3_adjustment {parser_lane 0.2 record_queue 0.25 record_parser 0.25}
+set clock_bottom_layer M4
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_bottom_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.15
+set_global_routing_layer_adjustment M2 [env_or M2_ADJUSTMENT $m2_adjustment($level)]
+set_global_routing_layer_adjustment M3 [env_or M3_ADJUSTMENT $m3_adjustment($level)]
+
+# Keep M5 off each SRAM's pin edge. The SRAMs' pins sit on every M4 track of
+# that edge and their obstruction leaves M5 free above them, so the router
+# reached a pin by an M5 wire over the macro and an M4 stub along another pin's
+# track: the queue's routing ended on such a short (read_data[41] over the pin
+# of read_data[92]). With M5 blocked there, each pin is entered on its own M4
+# track from outside the macro.
+proc block_sram_pin_edges {block} {
+  set m5 [[[$block getDataBase] getTech] findLayer M5]
+  set depth [ord::microns_to_dbu 0.5]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pins_x0 [$box xMax]; set pins_x1 [$box xMin]
+    set pins_y0 [$box yMax]; set pins_y1 [$box yMin]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set pins_x0 [expr {min($pins_x0, [$pin xMin])}]
+      set pins_x1 [expr {max($pins_x1, [$pin xMax])}]
+      set pins_y0 [expr {min($pins_y0, [$pin yMin])}]
+      set pins_y1 [expr {max($pins_y1, [$pin yMax])}]
+    }
+    if {$pins_x0 == [$box xMin]} {
+      set x0 [$box xMin]
+      set x1 [expr {min($pins_x1 + $depth, [$box xMax])}]
+    } elseif {$pins_x1 == [$box xMax]} {
+      set x0 [expr {max($pins_x0 - $depth, [$box xMin])}]
+      set x1 [$box xMax]
+    } else {
+      error "[$inst getName]: pins on neither the west nor the east edge"
+    }
+    odb::dbObstruction_create $block $m5 $x0 [expr {max($pins_y0 - $depth, [$box yMin])}] \
+      $x1 [expr {min($pins_y1 + $depth, [$box yMax])}]
+    incr count
+  }
+  puts "M5 kept off the pin edges of $count SRAMs"
+}
+block_sram_pin_edges $block
+
+step "global routing"
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $build_dir/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_corner_slack
+
+# Repair what the routed wires break, and route the changes
+step "repair after global routing"
+global_route -start_incremental
+# Slew and capacitance with margins: the routed queue had 53 pins over the
+# 320 ps limit, up to 418 ps, where the global route's estimate had none
+repair_design -slew_margin 25 -cap_margin 15
+repair_timing -setup -skip_last_gasp
+repair_hold [env_or HOLD_MARGIN 15]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corner_slack
+global_connect
+check_placement -verbose
+save_stage 5_1_grt.odb
+
+step "done"
