@@ -282,6 +282,89 @@ proc partition_latency {master} {
 }
 
 estimate_parasitics -placement
+
+# Balance the clock gates' groups. The tree builder balances gated branches only
+# coarsely: on the lane's second pass its groups' medians ran from 200 ps (three
+# buffer levels behind one gate) to 263 ps (two levels), 94 ps of skew at the
+# tree stage. Each gate whose registers arrive more than gate_slack early gets a
+# chain of buffers ahead of its clock pin, fitted to bring its group's median to
+# the latest group's.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc gate_group_medians {clock} {
+  sta::worst_slack_cmd max
+  set groups [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+    set key [expr {$gate eq "" ? "" : [$gate getName]}]
+    dict lappend groups $key [expr {1e12 * [$path arrival]}]
+  }
+  set medians [dict create]
+  dict for {key values} $groups {
+    dict set medians $key [median [lsort -real $values]]
+  }
+  return $medians
+}
+
+set gate_slack [env_or GATE_BALANCE_SLACK 15]
+set medians [gate_group_medians core_clk]
+set latest_group [tcl::mathfunc::max {*}[dict values $medians]]
+set gate_index 0
+dict for {key group_median} $medians {
+  if {$key eq "" || $group_median >= $latest_group - $gate_slack} {
+    continue
+  }
+  set gate [$block findInst $key]
+  set clock_pin [$gate findITerm CLK]
+  set feed [$clock_pin getNet]
+  set driver_place ""
+  foreach candidate [$feed getITerms] {
+    if {[$candidate isOutputSignal]} {
+      lassign [$candidate getAvgXY] found x y
+      set driver_place [list $x $y]
+    }
+  }
+  if {$driver_place eq ""} {
+    lassign [$clock_pin getAvgXY] found x y
+    set driver_place [list $x $y]
+  }
+  set pin_before [clock_arrival $clock_pin]
+  chain_create clk_gate_$gate_index $clock_pin [list $feed {*}$driver_place] 40.0
+  chain_fit clk_gate_$gate_index [expr {$pin_before + $latest_group - $group_median}]
+  puts [format "clock tree: gate %s group median %.1f ps, %d delay buffers, gate clock %.1f to %.1f ps" \
+    $key $group_median [chain_length clk_gate_$gate_index] $pin_before [chain_arrival clk_gate_$gate_index]]
+  incr gate_index
+}
+puts "clock tree: $gate_index clock gates delayed toward the latest group's median [format %.1f $latest_group] ps"
+
 set arrivals [register_arrivals core_clk]
 set median [median $arrivals]
 puts [format "clock tree: register arrival median %.1f ps, range %.1f to %.1f ps" $median \
