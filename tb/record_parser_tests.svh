@@ -92,10 +92,21 @@
     send(2, idle2.take(700));
     wait_quiet();
 
-    phase("fill the queues of lanes 0 and 1");
+    // Stall the port behind three descriptors of lane 0, which fill the descriptor slice and the queue's
+    // output register. The queue must still load lane 1's first descriptor into the register between its
+    // mux levels, or the rate window below starts with a gap.
+    phase("three descriptors into the stalled port");
     desc_hold = 1;
-    for (int i = 0; i < 24; i++) send(0, busy0.take(1024));
+    send(0, busy0.take(96));
+    wait_sent(0);
+    wait_cycles(40);
+    $display("PROGRESS lane 0 holds %0d descriptors behind the stalled port", models[0].descriptors.size());
+    if (models[0].descriptors.size() != 3) fail("stimulus: lane 0 does not hold exactly three descriptors");
+
+    phase("fill the queues of lanes 1 and 0");
     for (int i = 0; i < 40; i++) send(1, busy1.take(1008));
+    wait_cycles(40);
+    for (int i = 0; i < 24; i++) send(0, busy0.take(1024));
     wait_stalled(0, 200);
     wait_stalled(1, 200);
     for (int l = 0; l < 2; l++) begin
