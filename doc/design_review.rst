@@ -177,6 +177,15 @@ the short-record prediction, where ``plen >= 24 && plen < room`` gives the same
 result at every value. The other holds ``snooped`` of the state access at 0,
 but a read of the same tag always clears it before the capture that uses it.
 
+One mutant of the queue's draw survives as well: ``ram_enable`` of a
+descriptor FIFO held at 1. An extra write in a write slot lands only in a free
+slot of the SRAM pair, because every write slot follows a read slot that leaves
+at least one entry in the prefetch registers, and an extra read is never
+captured. A lockstep simulation of the FIFO and its mutant, two million cycles
+of random writes, pops, resets and stalls with the FIFO full half of the time,
+gave no difference at its outputs. The four survivors of the lane's draw have
+not been analysed.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80

@@ -9,7 +9,9 @@ set_repair_cells
 
 # Estimate clock wires on M5, where the tree is routed. The platform's clock
 # figure assumes thin layers and more than doubles the estimated insertion delay.
-set_wire_rc -clock -layer M5
+# The top's trunk crosses the partitions, which leave it only M6 and M7.
+array set clock_layer {parser_lane M5 record_queue M5 record_parser M6}
+set_wire_rc -clock -layer $clock_layer($level)
 
 # Take the SRAM clock pins and the partitions' clock pins off their nets before
 # the tree is built. The tree builder would otherwise give them a macro tree of
@@ -36,13 +38,84 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $held_clocks] macro clock pins held back"
 
+# Top: gather the core clock's loads into tiles, each behind a tap buffer at its
+# centre, and build trees below the taps only. From the port on the south edge,
+# the tree builder's own tree put the top's clock gates at 350 to 500 ps on early
+# views, since its trunk crossed the die unbuffered and was then padded to match
+# its slowest branch. The taps are fed after the tree by a trunk of their own.
+set trunk_taps {}
+set tree_nets {}
+if {$level eq "record_parser"} {
+  set clock_port [$block findBTerm core_clk]
+  set port_net [$clock_port getNet]
+  set tile [ord::microns_to_dbu [env_or TRUNK_TILE 100]]
+  set tiles [dict create]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+  }
+  set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+  # Drive each gated tree from a stronger clock gate. The top's gates sit up to
+  # 50 um from their registers, and through ICGx1 its gated trees took 200 ps.
+  set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+      $inst swapMaster $strong_gate
+    }
+  }
+  detailed_placement
+  set load_count [llength [$port_net getITerms]]
+  dict for {key members} $tiles {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set index [llength $trunk_taps]
+    set tap [odb::dbInst_create $block $tap_master clk_tap_$index]
+    set net [odb::dbNet_create $block clk_tap_net_$index]
+    $net setSigType CLOCK
+    $tap setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $tap setPlacementStatus PLACED
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$tap findITerm A] connect $port_net
+    [$tap findITerm Y] connect $net
+    lappend trunk_taps $tap
+    lappend tree_nets [$net getName]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend tree_nets [$gated getName]
+      }
+    }
+  }
+  lappend tree_nets [[[$block findBTerm apb_clk] getNet] getName]
+  puts "clock tree: [llength $trunk_taps] tap buffers for the core clock's $load_count loads"
+}
+
 step "clock tree synthesis"
+set tree_options {}
+if {[llength $tree_nets] > 0} {
+  set tree_options [list -clk_nets $tree_nets]
+}
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -dont_use_dummy_load \
-  -balance_levels
+  -balance_levels \
+  {*}$tree_options
 # Buffer every clock net longer than 60 um. At the default length a queue leaf
 # net kept one register 125 um from its driver and its other 11 sinks, and that
 # register's clock slew read 144 ps at TT against the 60 ps limit.
@@ -282,6 +355,26 @@ proc partition_latency {master} {
 }
 
 estimate_parasitics -placement
+
+# Feed each tap from the port by a chain of strong buffers, every chain fitted to
+# the arrival of the farthest tap's shortest chain
+if {[llength $trunk_taps] > 0} {
+  lassign [$clock_port getFirstPinLocation] found port_x port_y
+  set tap_target 0.0
+  foreach tap $trunk_taps {
+    set name [$tap getName]_trunk
+    chain_create $name [$tap findITerm A] [list $port_net $port_x $port_y] 130.0 BUFx16f_ASAP7_75t_L
+    while {[chain_length $name] < [chain_minimum $name]} {
+      chain_grow $name
+    }
+    set tap_target [expr {max($tap_target, [chain_arrival $name])}]
+  }
+  foreach tap $trunk_taps {
+    chain_fit [$tap getName]_trunk $tap_target
+    puts [format "clock tree: %s with %d trunk buffers at %.1f ps against %.1f" [$tap getName] \
+      [chain_length [$tap getName]_trunk] [chain_arrival [$tap getName]_trunk] $tap_target]
+  }
+}
 
 # Balance the clock gates' groups. The tree builder balances gated branches only
 # coarsely: on the lane's second pass its groups' medians ran from 200 ps (three
