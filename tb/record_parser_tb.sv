@@ -286,6 +286,15 @@ module record_parser_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // Hold the design's assertions off until the core reset has reached every lane.
+  // In gate-level runs with random start values, the top's reset synchronizer can
+  // start released, and the lanes then run their first cycles on random state.
+  initial begin
+    $assertoff;
+    repeat (8) @(posedge core_clk);
+    $asserton;
+  end
+
   // Start the APB clock out of phase with the core clock
   initial begin
     #3.3;

@@ -76,8 +76,11 @@ report_flavours
 save_stage 4_place.odb
 
 # Estimate congestion with a global route that is not kept. Let it run its full
-# rip-up rounds, since the top still overflowed after five and was clean within twelve.
-step "congestion estimate"
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-global_route -allow_congestion -verbose -congestion_report_file $build_dir/4_place_congestion.rpt
+# rip-up rounds. The top skips it: its estimate ran over 20 minutes of extra
+# rounds, and its global routing stage gives the same picture.
+if {$level ne "record_parser"} {
+  step "congestion estimate"
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+  global_route -allow_congestion -verbose -congestion_report_file $build_dir/4_place_congestion.rpt
+}
 step "done"
