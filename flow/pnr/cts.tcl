@@ -480,8 +480,8 @@ if {[llength $partition_entries] > 0} {
     set inst [$iterm getInst]
     set latency([$inst getName]) [partition_latency [[$inst getMaster] getName]]
     set root_tap [lindex [ungated_nets $root] 0]
-    # Across the top: strong buffers far apart, as a trunk
-    chain_create clk_part_$index $iterm $root_tap 100.0 BUFx12_ASAP7_75t_L
+    # Across the top: strong buffers far apart, as in the taps' trunk
+    chain_create clk_part_$index $iterm $root_tap 130.0 BUFx16f_ASAP7_75t_L
     set part_chain([$inst getName]) clk_part_$index
     while {[chain_length clk_part_$index] < [chain_minimum clk_part_$index]} {
       chain_grow clk_part_$index
@@ -505,7 +505,10 @@ if {[llength $partition_entries] > 0} {
   lassign [ungated_nets $root] root_entry
   lassign $root_entry root_net port_x port_y
   set root_delays {}
-  while {$median < $latest && [llength $root_delays] < 24} {
+  # A root delay buffer costs about 40 ps, so a partition that reaches its
+  # registers less than 20 ps after the top's median is left that close
+  set root_tolerance 20.0
+  while {$median < $latest - $root_tolerance && [llength $root_delays] < 24} {
     set buffer [odb::dbInst_create $block $chain_master clk_root_delay_[llength $root_delays]]
     set net [odb::dbNet_create $block clk_root_delay_net_[llength $root_delays]]
     $net setSigType CLOCK
