@@ -59,12 +59,29 @@ if {$level eq "record_parser"} {
   }
   set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
-  # Drive each gated tree from a stronger clock gate. The top's gates sit up to
-  # 50 um from their registers, and through ICGx1 its gated trees took 200 ps.
+  # Drive each gated tree from a stronger clock gate at the middle of its
+  # registers. Through ICGx1 the top's gated trees took 200 ps, and the placer
+  # put the dispatch entries' gate 50 um from them: that group arrived last.
   set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-      $inst swapMaster $strong_gate
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+      continue
+    }
+    $inst swapMaster $strong_gate
+    set gated [[$inst findITerm GCLK] getNet]
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     }
   }
   detailed_placement
@@ -384,6 +401,7 @@ if {[llength $trunk_taps] > 0} {
 # the latest group's.
 proc clock_gate_of {iterm} {
   set net [$iterm getNet]
+  set leaf ""
   while {$net ne "NULL"} {
     set driver ""
     foreach candidate [$net getITerms] {
@@ -392,11 +410,14 @@ proc clock_gate_of {iterm} {
       }
     }
     if {$driver eq ""} {
-      return ""
+      break
     }
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       return $inst
+    }
+    if {$leaf eq ""} {
+      set leaf $inst
     }
     set net "NULL"
     foreach input [$inst getITerms] {
@@ -404,6 +425,11 @@ proc clock_gate_of {iterm} {
         set net [$input getNet]
       }
     }
+  }
+  # At the top, ungated registers group by their leaf buffer, whose tap may be
+  # far nearer the port than the others
+  if {$::level eq "record_parser" && $leaf ne "" && ![string match clk_tap_* [$leaf getName]]} {
+    return $leaf
   }
   return ""
 }
@@ -436,7 +462,7 @@ dict for {key group_median} $medians {
     continue
   }
   set gate [$block findInst $key]
-  set clock_pin [$gate findITerm CLK]
+  set clock_pin [$gate findITerm [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]]
   set feed [$clock_pin getNet]
   set driver_place ""
   foreach candidate [$feed getITerms] {
