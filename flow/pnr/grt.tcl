@@ -21,7 +21,9 @@ array set m2_adjustment {parser_lane 0.3 record_queue 0.4 record_parser 0.4}
 array set m3_adjustment {parser_lane 0.2 record_queue 0.25 record_parser 0.25}
 set clock_bottom_layer M4
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_bottom_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.15
+# The top's M6 and M7 run over the partitions, where little else blocks them
+array set upper_adjustment {parser_lane 0.15 record_queue 0.15 record_parser 0.05}
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $upper_adjustment($level)
 set_global_routing_layer_adjustment M2 [env_or M2_ADJUSTMENT $m2_adjustment($level)]
 set_global_routing_layer_adjustment M3 [env_or M3_ADJUSTMENT $m3_adjustment($level)]
 
@@ -69,9 +71,16 @@ proc block_sram_pin_edges {block} {
 }
 block_sram_pin_edges $block
 
+# The top's global route went on for over ten extra rounds on early views.
+# It stops after 40 and keeps what overflows, for the detailed router to clear.
 step "global routing"
-global_route -congestion_iterations 100 -verbose \
-  -congestion_report_file $build_dir/5_1_congestion.rpt
+if {$level eq "record_parser"} {
+  global_route -congestion_iterations 40 -allow_congestion -verbose \
+    -congestion_report_file $build_dir/5_1_congestion.rpt
+} else {
+  global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $build_dir/5_1_congestion.rpt
+}
 estimate_parasitics -global_routing
 report_corner_slack
 
