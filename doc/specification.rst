@@ -572,6 +572,21 @@ leaves of the partitions, and the clock pins of the macros are balanced with
 the flops, for a skew within 100 ps everywhere. The clock gates are part of the
 tree. The measured insertion delay and skew are in the run records.
 
+The flow builds the trees in this order. In each partition the tree builder
+clocks the registers while the SRAM clock pins are held back. Each clock gate
+whose registers arrive more than 15 ps before the latest group then gets a
+chain of buffers ahead of its clock pin, and each SRAM is clocked through a
+chain of its own from the nearest ungated tree net, 30 ps ahead of the
+registers' median. At the top the core clock's loads are gathered in tiles of
+100 um, each behind a tap buffer, and the tree builder builds only below the
+taps and the clock gates. The taps are fed from the port by BUFx16f chains, a
+buffer every 130 um, fitted to one arrival. The clock gates of the top are
+ICGx4 cells placed at the middle of their registers. The partitions' clock
+pins are fed by chains of the same kind, fitted so that each partition's
+registers meet the top's median, given the partition's internal latency from
+its timing view. Clock wires are estimated on M5 in the partitions and on M6
+at the top, where the trunk crosses the partitions.
+
 Power grid and IR drop
 ----------------------
 
