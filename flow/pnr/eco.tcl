@@ -96,7 +96,7 @@ if {$setup_slack < 0} {
   puts [format "after swaps: worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
   report_corner_slack
-  if {$setup_slack >= 0 && $hold_slack >= 0} {
+  if {($setup_slack >= 0 && $hold_slack >= 0) || [env_or ECO_SWAPS_ONLY 0]} {
     report_flavours
     save_stage 5_3_eco.odb
     step "done"
