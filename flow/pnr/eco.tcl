@@ -96,7 +96,9 @@ if {$setup_slack < 0} {
   puts [format "after swaps: worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
   report_corner_slack
-  if {($setup_slack >= 0 && $hold_slack >= 0) || [env_or ECO_SWAPS_ONLY 0]} {
+  # The repair below stops with RSZ-0074 on a loaded routed database (the
+  # resizer finds no global route for its nets), so it runs only on request
+  if {($setup_slack >= 0 && $hold_slack >= 0) || [env_or ECO_SWAPS_ONLY 1]} {
     report_flavours
     save_stage 5_3_eco.odb
     step "done"
