@@ -88,22 +88,23 @@ proc swap_to_slvt {rounds} {
 }
 
 # Try threshold swaps first, which need no routing
+step "threshold swaps"
 if {$setup_slack < 0} {
-  step "threshold swaps"
   swap_to_slvt [env_or ECO_SWAP_ROUNDS 10]
-  set setup_slack [sta::worst_slack_cmd max]
-  set hold_slack [sta::worst_slack_cmd min]
-  puts [format "after swaps: worst setup slack %.1f ps, worst hold slack %.1f ps" \
-    [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
-  report_corner_slack
-  # The repair below stops with RSZ-0074 on a loaded routed database (the
-  # resizer finds no global route for its nets), so it runs only on request
-  if {($setup_slack >= 0 && $hold_slack >= 0) || [env_or ECO_SWAPS_ONLY 1]} {
-    report_flavours
-    save_stage 5_3_eco.odb
-    step "done"
-    exit
-  }
+}
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "after swaps: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+  [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
+report_corner_slack
+
+# The repair below stops with RSZ-0074 on a loaded routed database (the
+# resizer finds no global route for its nets), so it runs only on request
+if {($setup_slack >= 0 && $hold_slack >= 0) || [env_or ECO_SWAPS_ONLY 1]} {
+  report_flavours
+  save_stage 5_3_eco.odb
+  step "done"
+  exit
 }
 
 # Each cell's master, place and nets before the repair
