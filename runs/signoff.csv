@@ -1,4 +1,21 @@
 name,figure,value
+parser_lane,bench_desc_per_kilocycle,1000
+parser_lane,bench_max_idle_per_segment,1
+parser_lane,bench_payload_latency_cycles,9
+parser_lane,bench_traffic_end_ns,7734.4
+parser_lane,bench_traffic_start_ns,3208.3
+parser_lane,cell_area_um2,6612.99
+parser_lane,core_area_um2,16188.6
+parser_lane,die_area_um2,16460
+parser_lane,excepted_endpoints,0
+parser_lane,exceptions,2
+parser_lane,hold_slack_ns,0.00886
+parser_lane,period_ns,1.0666
+parser_lane,power_mw,21.09
+parser_lane,setup_slack_ns,-0.024564
+parser_lane,synth_cells,43881
+parser_lane,timed_endpoints,27970
+parser_lane,wire_length_um,445672
 record_queue,bench_desc_per_kilocycle,1000
 record_queue,bench_max_idle_per_segment,1
 record_queue,bench_payload_latency_cycles,9

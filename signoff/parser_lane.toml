@@ -121,6 +121,11 @@ names = ["pay_first_byte[0]", "pay_first_byte[1]", "pay_first_byte[2]", "pay_fir
 reason = "pay_first_byte is 0 on every word in this revision, the lane leaves a descriptor's lane field (bits 9:8) at 0 for the queue to fill, and descriptor bits 127:90 are reserved and 0, as the interface specification gives them."
 
 [[allow]]
+what = "constant_output"
+names = ["rsp_entry[38]", "rsp_entry[39]", "rsp_entry[166]", "rsp_entry[167]"]
+reason = "Bits 39:38 and 167:166 of a connection entry are reserved and written 0, as the interface specification's entry format gives them."
+
+[[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode selects the bypass of a reset synchronizer, and the lane has none: it takes core_rst_n already synchronized by the top. The port stands in the lane's port list in the interface specification."

@@ -1,0 +1,106 @@
+Third full pass
+===============
+
+This pass rebuilt both partitions from the frozen RTL with the fixes that the
+second pass called for, took both to GDS with views, and built the top on the
+routed partitions' views. Every timing figure rests on the SRAMs'
+typical-only model and is an estimate. The partitions ran at fixed thread
+counts (lane 10, queue 4, top 8). Commits are given in the run table.
+
+Changes from the second full pass
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - M5 kept off a 0.5 um strip along each SRAM's pin edge, before global
+       routing
+     - the queue's routing ended on a short at an SRAM pin column: an M5 wire
+       over the macro dropped to an M4 stub along another pin's track
+   * - ``repair_design`` with 25% slew and 15% capacitance margins at global
+       routing
+     - the routed queue had 53 pins over the 320 ps slew limit, up to 418 ps
+   * - ``repair_clock_nets -max_wire_length 60`` after the tree
+     - one queue register sat 125 um from its leaf net's other sinks, with a
+       clock slew of 144 ps at TT against 60
+   * - Each clock gate whose registers arrive more than 15 ps before the latest
+       gate group gets a buffer chain ahead of its clock pin
+     - the lane's gate groups ranged over 63 ps at the tree stage, from the
+       depth of their trees alone
+   * - Global routing and detailed routing as stages of their own, the lane's
+       detailed routing ended at its 24th iteration
+     - the lane's router kept 18 violations from its 12th iteration on and
+       then ran one iteration single-threaded for over an hour
+   * - ECO stage: SLVT swaps on the worst setup paths, which change no wire
+     - the ECO's own routing crashed on the queue, and its resizer stops with
+       RSZ-0074 on a loaded routed database
+   * - The design's assertions held off for the first eight core cycles in the
+       testbench
+     - with random flop start values the top's reset synchronizer can start
+       released, and the lane's descriptor-buffer assertion fired on random
+       state
+   * - Top clock: an own trunk to 100 um tiles of loads, ICGx4 clock gates at
+       the middle of their registers, BUFx16f chains to the partitions
+     - the tree builder's own top tree put the top's clock gates at 350 to
+       500 ps from the port
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``parser_lane``
+     - ``record_queue``
+   * - Placement, WNS at SS, ideal clocks
+     - +0.1 ps
+     - +63.7 ps
+   * - Clock tree: gate groups delayed, register median and range
+     - 13, 388.1 ps, 351.3 to 439.6 ps
+     - 6, 352.3 ps, 330.9 to 426.9 ps
+   * - Clock tree: setup and hold after repair
+     - +1.1 ps, +9.9 ps (145 hold buffers)
+     - +12.1 ps, +9.9 ps (6,773 hold buffers)
+   * - Global route: overflow, setup and hold after repair
+     - 0, -20.5 ps, +12.1 ps
+     - 0, +19.6 ps, +14.8 ps
+   * - Detailed routing: violations by iteration
+     - 22,983, 5,545, 5,081, 490 ... 17 from the 22nd to the 24th
+     - 8,330, 2,023, 1,689, 142, 16, 1, 1, 0
+   * - Detailed routing time
+     - 74 min at 10 threads
+     - 64 min at 4 threads
+   * - Routed and extracted: setup at SS, hold at FF
+     - -49.1 ps, +8.9 ps
+     - +4.2 ps, +5.1 ps
+   * - ECO
+     - 686 cells swapped to SLVT, setup -26.0 ps
+     - nothing to repair
+   * - Final, setup and hold
+     - -24.6 ps, +8.9 ps
+     - +2.4 ps, +5.1 ps
+
+.. image:: third_full_pass/parser_lane_routed.png
+
+.. image:: third_full_pass/record_queue_routed.png
+
+The queue routed clean. Its sign-off run passes every check (below). The
+M5 strips over the SRAM pin edges removed the pin-column short, the slew
+margins removed every signal slew miss, and the clock net repair brought the
+worst clock slew from 144 ps to 38.7 ps at TT.
+
+The lane's router kept 17 violations, all where a port pin on the north or
+south edge meets the power grid: spacing and shorts on M4 and M5 between
+``VDD`` or ``VSS`` and ``pay_data[250]``, ``pay_data[185]``, ``pay_data[97]``,
+``desc_data[136]`` and ``rsp_entry[119]``, within 0.35 um of the die edge. The
+pin placer put those pins against the M5 straps. Excluding the straps' spans
+from the pin regions is the fix for the next pass; it changes the pin
+placement of every level and was not made in this one.
+
+The lane's worst setup path ends at ``u_descriptors.g_entry[2].value[56]``.
+Global routing estimated -20.5 ps, and extraction of the routed wires read
+-49.1 ps. The swaps took it to -26.0 ps and then found no more cells to
+swap on it.
