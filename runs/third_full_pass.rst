@@ -104,3 +104,68 @@ The lane's worst setup path ends at ``u_descriptors.g_entry[2].value[56]``.
 Global routing estimated -20.5 ps, and extraction of the routed wires read
 -49.1 ps. The swaps took it to -26.0 ps and then found no more cells to
 swap on it.
+
+Partition sign-off
+------------------
+
+Both runs are full ``signoff run`` runs with ``--record``. The queue's gives
+``SIGNOFF PASS record_queue: 27 passed``. The lane's gives ``SIGNOFF OPEN
+parser_lane``, 21 passed, open on the items below, each in ``signoff/pending``
+with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``parser_lane``
+     - ``record_queue``
+   * - Setup at SS, hold at FF
+     - -24.6 ps, +8.9 ps
+     - +1.7 ps, +5.1 ps
+   * - Clock insertion at SS, skew, port skew
+     - 352.6 ps, 96.6 ps, 57.7 ps
+     - 334.8 ps, 80.6 ps, 50.9 ps
+   * - Worst clock slew at TT
+     - 34.0 ps
+     - 38.7 ps
+   * - Router violations
+     - 17
+     - 0
+   * - Power (SRAMs from their Liberty, an estimate)
+     - 21.1 mW
+     - 34.9 mW
+   * - Static IR drop
+     - 0.39%
+     - 0.17%
+   * - Open checks
+     - routing, DRC and LVS (the edge pins), slack, clocks (port skew 57.7
+       ps), electrical (8 pins over 320 ps at SS)
+     - none
+
+The lane's gate-level simulation now passes, as does the queue's: the bench
+holds the design's assertions off for the first eight core cycles. Two
+mutants survive at the lane besides those listed in the design review, and
+one at the queue, which no bench can catch (the design review gives why). The
+queue's stage-register mutant is caught by the rate test since this pass.
+
+Project checks on the partitions
+--------------------------------
+
+``make check-scan-LEVEL check-slvt-LEVEL check-utilization-LEVEL`` on the final
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``parser_lane``
+     - ``record_queue``
+   * - Scan shift through every chain
+     - PASS, 23 chains, longest 275 flops
+     - PASS, 24 chains
+   * - SLVT share
+     - PASS, 7.3% of 52,148 cells
+     - PASS, 4.1% of 24,703 cells
+   * - Utilization of the core
+     - PASS, 52.3% at the power grid stage, 58.5% final
+     - PASS, 54.3% at the power grid stage, 58.4% final
