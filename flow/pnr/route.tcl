@@ -10,8 +10,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_si
 # 12th iteration (about 75 minutes at 10 threads) and kept them through the
 # 52nd; its 53rd ran single-threaded for over an hour without an end. What the
 # iterations cannot clear is left in the report. The top starts from a global
-# route that may overflow, and stops at its 6th.
-array set end_iteration {parser_lane 24 record_queue 64 record_parser 6}
+# route that may overflow, and stops at its 3rd.
+array set end_iteration {parser_lane 24 record_queue 64 record_parser 3}
 
 step "detailed routing"
 detailed_route \
