@@ -71,11 +71,12 @@ proc block_sram_pin_edges {block} {
 }
 block_sram_pin_edges $block
 
-# The top's global route went on for over ten extra rounds on early views.
-# It stops after 40 and keeps what overflows, for the detailed router to clear.
+# The top's global route was still in its extra rounds after 17 of them (31
+# minutes at 8 threads), each slower than the last. It stops after 10 and
+# keeps what overflows, for the detailed router to clear.
 step "global routing"
 if {$level eq "record_parser"} {
-  global_route -congestion_iterations 40 -allow_congestion -verbose \
+  global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $build_dir/5_1_congestion.rpt
 } else {
   global_route -congestion_iterations 100 -verbose \
