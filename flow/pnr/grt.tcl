@@ -76,6 +76,14 @@ block_sram_pin_edges $block
 # keeps what overflows, for the detailed router to clear.
 step "global routing"
 if {$level eq "record_parser"} {
+  # Take the tree's double-spacing rules off its nets first. With them, global
+  # routing relaxed them one net per ten extra rounds, and was in its third ten
+  # after 22 minutes.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $build_dir/5_1_congestion.rpt
 } else {
