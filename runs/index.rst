@@ -202,6 +202,26 @@ typical-only model, so all of them are estimates.
      - 0
      - 5 router violations
      - 16,451 with macros
+   * - third_full_pass
+     - ``36924e0``
+     - ``parser_lane``
+     - routed, extracted, sign-off run
+     - -24.6
+     - -397
+     - +8.9
+     - 0
+     - 17 router violations
+     - 9,422 with macros
+   * - third_full_pass
+     - ``36924e0``
+     - ``record_queue``
+     - routed, extracted, sign-off run (PASS)
+     - +1.7
+     - 0
+     - +5.1
+     - 0
+     - 0 router violations, DRC passes
+     - 16,334 with macros
 
 Records
 -------
@@ -213,3 +233,4 @@ Records
    merge_spread_placement
    first_full_pass
    second_full_pass
+   third_full_pass

@@ -169,3 +169,43 @@ databases:
    * - Utilization of the core
      - PASS, 52.3% at the power grid stage, 58.5% final
      - PASS, 54.3% at the power grid stage, 58.4% final
+
+Top
+---
+
+The top was floorplanned, placed and given its clock tree on the routed
+partitions' views, with the die of 277.776 x 416.88 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Placement, WNS at SS, ideal clocks
+     - +62.1 ps, 86% of the core in use with the partitions
+   * - Trunk
+     - 6 tap buffers for the core clock's 79 loads, taps at 280 to 300 ps
+   * - Clock gate groups
+     - 33 delayed toward the latest group's median (603.4 ps); the top's
+       registers at 557.6 to 665.1 ps, median 604.8 ps
+   * - Partition clock pins
+     - 238 to 271 ps after legalization; with the views' internal latency
+       (lanes 340.9 ps, queue 306.7 ps) their registers at about 580 to
+       616 ps
+   * - Clock tree stage, setup and hold after repair
+     - -117.6 ps (``scan_in[139]`` to ``u_apb.entry[115]_reg/SI``), +9.8 ps,
+       3,350 hold buffers
+   * - Global route after 10 extra rounds, overflow kept
+     - 14,396 overflows, 8,089 on M4 and 6,075 on M6, 14 at most on one edge
+
+The clock figures are estimates on placement parasitics at SS. The top's own
+registers reach 665 ps, beyond the 600 ps limit, and the spread of its gate
+groups' trees (about 250 ps from a tap to a group's registers) is the cause:
+the trunk reaches every tap within 300 ps. The tree builder's own top tree had
+put them at 221 to 740 ps on early views.
+
+The overflow lies east of the lane column and along the queue's west edge,
+where the lanes' 2,048 descriptor bits and 1,024 payload bits cross the
+channel horizontally on M4 and M6. Its global route took 13 minutes. An
+earlier run with the clock tree's non-default rules still on the nets relaxed
+them one net per ten extra rounds and was stopped in its third ten.

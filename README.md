@@ -11,15 +11,18 @@ slave for connection setup. The block has 16 SRAM macros.
 
 ![Placed top level, run merge_spread_placement, before the outline was derived](runs/merge_spread_placement/record_parser.png)
 
-The design is **not signed off**. In the second full pass both partitions
-were placed, given their clock trees and routed. The queue is routed to 5
-router violations at one SRAM pin column, filled, extracted, streamed to GDS
-and given its views, and its full sign-off run is recorded: all but gate-level
-simulation, routing, LVS, clock slew and signal slew pass. The lane's detailed
-routing stood at 18 violations and was still running when this was written,
-and the top has been placed and given a clock tree only in a scratch run on
-early views. The items still open are in `signoff/pending`, and the run
-record `runs/second_full_pass.rst` gives the figures.
+The design is **not signed off**. In the third full pass both partitions
+were routed, filled, extracted, streamed to GDS and given their views, and
+each has a recorded full `signoff run`. The queue passes every check
+(`SIGNOFF PASS`). The lane is open on 17 router violations where port pins on
+its north and south edges meet the power grid (also seen by DRC and LVS),
+setup at SS (-24.6 ps from `desc_ready`), port skew (57.7 ps against 53.3)
+and signal slew at 8 pins. The top was placed and given its clock tree on the
+routed partitions' views and reached global routing with 14,396 overflows,
+east of the lane column where the lanes' buses cross to the queue; it has no
+routed database, GDS or sign-off run yet, and flat timing of the hierarchy
+waits for it. The items still open are in `signoff/pending`, and the run
+record `runs/third_full_pass.rst` gives the figures.
 
 ## RTL freeze and outline
 
@@ -41,14 +44,14 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | queue routed, sign-off run: +4.8 ps; lane after global routing and repair, estimated: -26.6 ps | second_full_pass |
-| Clock insertion delay, skew | <= 600 ps, <= 100 ps | queue routed, sign-off run: 316 ps, 74.6 ps; clock slew 144 ps at TT at one register against 60 | second_full_pass |
-| Hold at SS and FF | >= 0 | queue routed, sign-off run: +11.0 ps at SS, +5.9 ps at FF | second_full_pass |
-| SLVT share of cells | <= 35% | lane 6.0%, queue 4.0% after the clock tree | first_full_pass |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: queue +1.7 ps, lane -24.6 ps; top -117.6 ps at the clock tree stage, estimated | third_full_pass |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | sign-off runs at SS: queue 334.8 ps and 80.6 ps, lane 352.6 ps and 96.6 ps; top's registers 557.6 to 665.1 ps at the clock tree stage, estimated | third_full_pass |
+| Hold at SS and FF | >= 0 | sign-off runs: queue +5.1 ps, lane +8.9 ps | third_full_pass |
+| SLVT share of cells | <= 35% | final lane 7.3%, final queue 4.1% | third_full_pass |
 | Starting utilization | 52% lanes, 54% queue | 52.0%, 54.0% | first_full_pass |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
-| Scan chains | <= 300 flops (280 planned) | lane 23 chains, queue 24, top 141 in all; longest lane chain 275; shift simulation passes on the placed levels | lane_fixes_placement |
-| Static IR drop | 0.5% per partition, 1.5% top | queue 0.17% (sign-off run, over its M5 pins) | second_full_pass |
+| Scan chains | <= 300 flops (280 planned) | lane 23 chains, queue 24, top 141 in all; longest lane chain 275; shift simulation passes on the final lane and queue | third_full_pass |
+| Static IR drop | 0.5% per partition, 1.5% top | lane 0.39%, queue 0.17% (sign-off runs, over their M5 pins); top not run | third_full_pass |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
 | Descriptors per 1,000 cycles | >= 1,000 | 1,000 | bench, test=descriptor_rate |
@@ -66,7 +69,7 @@ project's sign-off. `make model` also needs Debian's `rumur`.
 | `make ci` | the test command: what CI runs (sign-off of sources and bench at every level, lane placement, early sign-off of every level, floorplan targets) |
 | `make synth-LEVEL` | synthesis of `parser_lane`, `record_queue` or `record_parser` |
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
-| `make cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, routing, the timing ECO on extracted wires (only on a miss), fill and extraction, and the GDS of one level; the top first builds the partitions' views |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global routing with repair, detailed routing, the timing ECO on extracted wires (SLVT swaps, only on a miss), fill and extraction, and the GDS of one level; the top first builds the partitions' views |
 | `make abstract-PARTITION` | the partition's abstract LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
 | `make signoff` | every level from the sources to GDS, `signoff run` at every level and the project's own checks; it takes hours and runs outside CI |
 | `make checks` | the project's own scan shift, four-state reset, SLVT, utilization and channel checks on the built levels |
