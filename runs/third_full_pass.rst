@@ -209,3 +209,28 @@ where the lanes' 2,048 descriptor bits and 1,024 payload bits cross the
 channel horizontally on M4 and M6. Its global route took 13 minutes. An
 earlier run with the clock tree's non-default rules still on the nets relaxed
 them one net per ten extra rounds and was stopped in its third ten.
+
+The repair after global routing (``repair_design`` on the global route's
+parasitics, single-threaded) had not finished its first iteration over the
+top's 37,601 nets after 15 minutes, and the pass was recorded with the top at
+that step. The top therefore has no detailed route, final netlist, GDS or
+sign-off run from this pass, and flat timing of the hierarchy, the clock
+insertion and skew over the hierarchy, the IR split and the channel check,
+which read the top's final outputs, were not run. For the next pass, the
+partitions' buses need room where they cross to the queue (pins spread along
+the lanes' east edges, or the queue's west pins spread over its full height),
+and the top's gate groups need shorter trees.
+
+What was not run or not checked
+-------------------------------
+
+- ``make signoff`` from a clean checkout was not run on this pass's flow. The
+  partitions' stages ran from ``make`` targets, and several flow scripts
+  changed while they ran. Where a change touched only the top (the trunk, the
+  top's global and detailed routing settings, the placement congestion
+  estimate) or only an ECO path that the partition did not take, the
+  partitions' content stamps were renewed instead of rerunning their stages.
+- The lane's edge-pin violations were not repaired. Excluding the M5 straps'
+  spans from the pin regions changes every level's pin placement.
+- The ECO's buffering repair, which would need routing, was not run: on the
+  routed lane it stops with RSZ-0074.
