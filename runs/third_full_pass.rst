@@ -103,7 +103,19 @@ placement of every level and was not made in this one.
 The lane's worst setup path ends at ``u_descriptors.g_entry[2].value[56]``.
 Global routing estimated -20.5 ps, and extraction of the routed wires read
 -49.1 ps. The swaps took it to -26.0 ps and then found no more cells to
-swap on it.
+swap on it. The sign-off run's worst path (-24.6 ps) starts at ``desc_ready``,
+whose budget leaves it 380 ps after the registers' mean clock, and spends 288
+ps in the last two of three placement buffers on the pop fan-out:
+
+.. code-block:: text
+
+     38   64.7914    0.0556    0.0306    1.0151 v place5987/Y (BUFx10_ASAP7_75t_SL)
+     35   44.6807    0.0669    0.1315    1.1466 v place5983/Y (BUFx6f_ASAP7_75t_SL)
+     23   34.2374    0.0768    0.1560    1.3026 v place5982/Y (BUFx5_ASAP7_75t_SL)
+      1    0.6094    0.0468    0.0532    1.3558 ^ _54655_/Y (AOI21x1_ASAP7_75t_SL)
+
+Stronger buffers there change their footprint and so their wires, which the
+ECO stage cannot route yet.
 
 Partition sign-off
 ------------------
