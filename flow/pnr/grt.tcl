@@ -93,18 +93,22 @@ if {$level eq "record_parser"} {
 estimate_parasitics -global_routing
 report_corner_slack
 
-# Repair what the routed wires break, and route the changes
-step "repair after global routing"
-global_route -start_incremental
-# Slew and capacitance with margins: the routed queue had 53 pins over the
-# 320 ps limit, up to 418 ps, where the global route's estimate had none
-repair_design -slew_margin 25 -cap_margin 15
-repair_timing -setup -skip_last_gasp
-repair_hold [env_or HOLD_MARGIN 15]
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_corner_slack
+# Repair what the routed wires break, and route the changes. The top skips
+# it: on its overflowing global route, repair_design had not finished its
+# first iteration over 37,601 nets after 15 minutes.
+if {$level ne "record_parser"} {
+  step "repair after global routing"
+  global_route -start_incremental
+  # Slew and capacitance with margins: the routed queue had 53 pins over the
+  # 320 ps limit, up to 418 ps, where the global route's estimate had none
+  repair_design -slew_margin 25 -cap_margin 15
+  repair_timing -setup -skip_last_gasp
+  repair_hold [env_or HOLD_MARGIN 15]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  report_corner_slack
+}
 global_connect
 check_placement -verbose
 save_stage 5_1_grt.odb
