@@ -222,6 +222,16 @@ typical-only model, so all of them are estimates.
      - 0
      - 0 router violations, DRC passes
      - 16,334 with macros
+   * - third_full_pass
+     - ``8e44dfc``
+     - ``record_parser``
+     - routed, final, GDS; no sign-off run
+     - -59.9
+     - not read
+     - -52.4
+     - 14,396 (kept)
+     - 642 router violations
+     - not read
 
 Records
 -------

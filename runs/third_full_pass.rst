@@ -224,14 +224,36 @@ them one net per ten extra rounds and was stopped in its third ten.
 
 The repair after global routing (``repair_design`` on the global route's
 parasitics, single-threaded) had not finished its first iteration over the
-top's 37,601 nets after 15 minutes, and the pass was recorded with the top at
-that step. The top therefore has no detailed route, final netlist, GDS or
-sign-off run from this pass, and flat timing of the hierarchy, the clock
-insertion and skew over the hierarchy, the IR split and the channel check,
-which read the top's final outputs, were not run. For the next pass, the
-partitions' buses need room where they cross to the queue (pins spread along
-the lanes' east edges, or the queue's west pins spread over its full height),
-and the top's gate groups need shorter trees.
+top's 37,601 nets after 15 minutes. The top now skips that repair, keeping the
+clock tree stage's. Its detailed routing, which ends after the 3rd
+optimization iteration, went from 18,673 violations after the 0th to 3,572,
+3,146 and 642, in 30 minutes at 14 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Routed and extracted: setup at SS, hold
+     - -171.0 ps, -52.4 ps (at SS, ``u_pay_slice0.spare_data[203]_reg/SI``)
+   * - ECO, 285 cells swapped to SLVT
+     - setup -135.1 ps at SS (``u_apb.entry[115]_reg/SI``), -127.1 ps at FF
+       (``u_pay_slice3.out_data[132]_reg/D``), hold -52.4 ps
+   * - Final and GDS
+     - 6_final.gds of 178 MB with the partitions' layouts; the final stage's
+       extraction reads setup -59.9 ps at SS (``u_apb.entry[115]_reg/SI``) and
+       -63.2 ps at FF (``desc_data[490]``), hold -52.4 ps
+
+.. image:: third_full_pass/record_parser_routed.png
+
+The top's routed database and GDS are from this pass, but no sign-off run of
+the top was made: there was no time left in the pass for one. Flat timing of
+the hierarchy, the clock insertion and skew over the hierarchy and the IR
+split read the top's sign-off outputs and were not run either. For the next
+pass, the partitions' buses need room where they cross to the queue (pins
+spread along the lanes' east edges, or the queue's west pins spread over its
+full height), the top's gate groups need shorter trees, and the top's repair
+after global routing needs a route without overflow.
 
 What was not run or not checked
 -------------------------------

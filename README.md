@@ -17,11 +17,12 @@ each has a recorded full `signoff run`. The queue passes every check
 (`SIGNOFF PASS`). The lane is open on 17 router violations where port pins on
 its north and south edges meet the power grid (also seen by DRC and LVS),
 setup at SS (-24.6 ps from `desc_ready`), port skew (57.7 ps against 53.3)
-and signal slew at 8 pins. The top was placed and given its clock tree on the
-routed partitions' views and reached global routing with 14,396 overflows,
-east of the lane column where the lanes' buses cross to the queue; it has no
-routed database, GDS or sign-off run yet, and flat timing of the hierarchy
-waits for it. The items still open are in `signoff/pending`, and the run
+and signal slew at 8 pins. The top was built on the routed partitions' views: its global route kept
+14,396 overflows east of the lane column, where the lanes' buses cross to the
+queue, and its detailed routing ended at 642 violations, with setup -63.2 ps
+and hold -52.4 ps from the flow's final extraction. It was filled and
+streamed to GDS, but no sign-off run of the top was made, and flat timing of
+the hierarchy waits for one. The items still open are in `signoff/pending`, and the run
 record `runs/third_full_pass.rst` gives the figures.
 
 ## RTL freeze and outline
@@ -44,9 +45,9 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: queue +1.7 ps, lane -24.6 ps; top -117.6 ps at the clock tree stage, estimated | third_full_pass |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: queue +1.7 ps, lane -24.6 ps; top routed, flow's final extraction: -59.9 ps (-63.2 ps at FF) | third_full_pass |
 | Clock insertion delay, skew | <= 600 ps, <= 100 ps | sign-off runs at SS: queue 334.8 ps and 80.6 ps, lane 352.6 ps and 96.6 ps; top's registers 557.6 to 665.1 ps at the clock tree stage, estimated | third_full_pass |
-| Hold at SS and FF | >= 0 | sign-off runs: queue +5.1 ps, lane +8.9 ps | third_full_pass |
+| Hold at SS and FF | >= 0 | sign-off runs: queue +5.1 ps, lane +8.9 ps; top routed, flow's final extraction: -52.4 ps | third_full_pass |
 | SLVT share of cells | <= 35% | final lane 7.3%, final queue 4.1% | third_full_pass |
 | Starting utilization | 52% lanes, 54% queue | 52.0%, 54.0% | first_full_pass |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
