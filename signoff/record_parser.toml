@@ -70,12 +70,7 @@ reason = "state_t has six codes in three bits and state is only ever assigned on
 # Ports that the specification fixes
 [[allow]]
 what = "constant_output"
-names = ["pay0_first_byte[0]", "pay0_first_byte[1]", "pay0_first_byte[2]", "pay0_first_byte[3]",
-  "pay0_first_byte[4]", "pay1_first_byte[0]", "pay1_first_byte[1]", "pay1_first_byte[2]",
-  "pay1_first_byte[3]", "pay1_first_byte[4]", "pay2_first_byte[0]", "pay2_first_byte[1]",
-  "pay2_first_byte[2]", "pay2_first_byte[3]", "pay2_first_byte[4]", "pay3_first_byte[0]",
-  "pay3_first_byte[1]", "pay3_first_byte[2]", "pay3_first_byte[3]", "pay3_first_byte[4]",
-  "desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]", "desc_data[94]",
+names = ["desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]", "desc_data[94]",
   "desc_data[95]", "desc_data[96]", "desc_data[97]", "desc_data[98]", "desc_data[99]",
   "desc_data[100]", "desc_data[101]", "desc_data[102]", "desc_data[103]", "desc_data[104]",
   "desc_data[105]", "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]",
@@ -83,4 +78,9 @@ names = ["pay0_first_byte[0]", "pay0_first_byte[1]", "pay0_first_byte[2]", "pay0
   "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]",
   "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]",
   "desc_data[125]", "desc_data[126]", "desc_data[127]"]
-reason = "payi_first_byte is 0 on every word in this revision, and descriptor bits 127:90 are reserved and 0, as the interface specification gives them."
+reason = "Descriptor bits 127:90 are reserved and 0, as the interface specification's descriptor format gives them."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address whose bits 1:0 are ignored, as the interface specification's port table gives it: every register is a 32-bit word."
