@@ -11,19 +11,19 @@ slave for connection setup. The block has 16 SRAM macros.
 
 ![Placed top level, run merge_spread_placement, before the outline was derived](runs/merge_spread_placement/record_parser.png)
 
-The design is **not signed off**. In the third full pass both partitions
-were routed, filled, extracted, streamed to GDS and given their views, and
-each has a recorded full `signoff run`. The queue passes every check
-(`SIGNOFF PASS`). The lane is open on 17 router violations where port pins on
-its north and south edges meet the power grid (also seen by DRC and LVS),
-setup at SS (-24.6 ps from `desc_ready`), port skew (57.7 ps against 53.3)
-and signal slew at 8 pins. The top was built on the routed partitions' views: its global route kept
+The design is **not signed off**. In the third full pass both partitions were
+routed, filled, extracted, streamed to GDS and given their views, and each has
+a recorded full `signoff run`. The queue passes every check (`SIGNOFF PASS`).
+The lane is open on 17 router violations where port pins on its north and
+south edges meet the power grid (also seen by DRC and LVS), setup at SS (-24.6
+ps from `desc_ready`), port skew (57.7 ps against 53.3) and signal slew at 8
+pins. The top was built on the routed partitions' views: its global route kept
 14,396 overflows east of the lane column, where the lanes' buses cross to the
 queue, and its detailed routing ended at 642 violations, with setup -63.2 ps
-and hold -52.4 ps from the flow's final extraction. It was filled and
-streamed to GDS, but no sign-off run of the top was made, and flat timing of
-the hierarchy waits for one. The items still open are in `signoff/pending`, and the run
-record `runs/third_full_pass.rst` gives the figures.
+and hold -52.4 ps from the flow's final extraction. It was filled and streamed
+to GDS, but no sign-off run of the top was made, and flat timing of the
+hierarchy waits for one. The items still open are in `signoff/pending`, and
+the run record `runs/third_full_pass.rst` gives the figures.
 
 ## RTL freeze and outline
 
