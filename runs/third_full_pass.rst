@@ -246,10 +246,40 @@ optimization iteration, went from 18,673 violations after the 0th to 3,572,
 
 .. image:: third_full_pass/record_parser_routed.png
 
-The top's routed database and GDS are from this pass, but no sign-off run of
-the top was made: there was no time left in the pass for one. Flat timing of
-the hierarchy, the clock insertion and skew over the hierarchy and the IR
-split read the top's sign-off outputs and were not run either. For the next
+A full ``signoff run`` of the top was started at the end of the pass, with
+the partitions as black boxes over their own runs. These checks had ended
+when the pass was recorded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, size, grid, design, bench, coverage, structure, equiv,
+       rtl, parasitics, corners, macros, gatesim, mutants, exceptions,
+       constrained, sdc
+     - pass (structure with the ignored ``apb_paddr[1:0]`` and the reserved
+       descriptor bits listed)
+   * - crossings
+     - 547 crossings with no ``[[crossing]]`` entry: the top's configuration
+       lists none yet
+   * - slack
+     - setup -58.6 ps at SS (109 endpoints), output setup -64.5 ps, hold
+       -52.4 ps (46 endpoints)
+   * - clocks
+     - port skew 66.5 ps at SS against 53.3; the other 13 items pass
+   * - electrical
+     - 260 pins over the slew limit at SS, worst 1.107 ns
+   * - routing, lvs
+     - the router's violations; 37 shorts in the traced top metal
+   * - ir
+     - 18.8% on VDD and 16.9% on VSS at the queue, against 1.5%
+
+The drop at the queue is far beyond both partitions' own (0.39% and 0.17%),
+so the top's grid reaches the queue's M5 supply pins through a path of high
+resistance; it has not been traced yet. Flat timing of the hierarchy, the
+clock insertion and skew over the hierarchy and the IR split read the top's
+sign-off outputs and were not run in the pass. For the next
 pass, the partitions' buses need room where they cross to the queue (pins
 spread along the lanes' east edges, or the queue's west pins spread over its
 full height), the top's gate groups need shorter trees, and the top's repair

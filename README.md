@@ -21,9 +21,12 @@ pins. The top was built on the routed partitions' views: its global route kept
 14,396 overflows east of the lane column, where the lanes' buses cross to the
 queue, and its detailed routing ended at 642 violations, with setup -63.2 ps
 and hold -52.4 ps from the flow's final extraction. It was filled and streamed
-to GDS, but no sign-off run of the top was made, and flat timing of the
-hierarchy waits for one. The items still open are in `signoff/pending`, and
-the run record `runs/third_full_pass.rst` gives the figures.
+to GDS. Its sign-off run, started at the end of the pass, had found it open on
+crossings (none listed yet), slack, port skew, slew, routing, LVS and IR drop
+(18.8% at the queue) when the pass was recorded, and flat timing of the
+hierarchy waits for that run's outputs. The items still open are in
+`signoff/pending`, and the run record `runs/third_full_pass.rst` gives the
+figures.
 
 ## RTL freeze and outline
 
@@ -52,7 +55,7 @@ estimates.
 | Starting utilization | 52% lanes, 54% queue | 52.0%, 54.0% | first_full_pass |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
 | Scan chains | <= 300 flops (280 planned) | lane 23 chains, queue 24, top 141 in all; longest lane chain 275; shift simulation passes on the final lane and queue | third_full_pass |
-| Static IR drop | 0.5% per partition, 1.5% top | lane 0.39%, queue 0.17% (sign-off runs, over their M5 pins); top not run | third_full_pass |
+| Static IR drop | 0.5% per partition, 1.5% top | lane 0.39%, queue 0.17% (sign-off runs, over their M5 pins); top 18.8% at the queue from its bumps | third_full_pass |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
 | Descriptors per 1,000 cycles | >= 1,000 | 1,000 | bench, test=descriptor_rate |
