@@ -279,7 +279,10 @@ The drop at the queue is far beyond both partitions' own (0.39% and 0.17%),
 so the top's grid reaches the queue's M5 supply pins through a path of high
 resistance; it has not been traced yet. Flat timing of the hierarchy, the
 clock insertion and skew over the hierarchy and the IR split read the top's
-sign-off outputs and were not run in the pass. For the next
+sign-off outputs and were not run in the pass. On the top's final database
+the SLVT share is 9.3% of 31,173 cells and no channel is wider than 12 um
+(``make check-slvt-record_parser check-channels``, both PASS); its scan shift
+simulation was not run. For the next
 pass, the partitions' buses need room where they cross to the queue (pins
 spread along the lanes' east edges, or the queue's west pins spread over its
 full height), the top's gate groups need shorter trees, and the top's repair
