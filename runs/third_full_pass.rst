@@ -277,9 +277,28 @@ when the pass was recorded:
 
 The drop at the queue is far beyond both partitions' own (0.39% and 0.17%),
 so the top's grid reaches the queue's M5 supply pins through a path of high
-resistance; it has not been traced yet. Flat timing of the hierarchy, the
-clock insertion and skew over the hierarchy and the IR split read the top's
-sign-off outputs and were not run in the pass. On the top's final database
+resistance; it has not been traced yet. With the top's extracted
+parasitics written by its run, flat timing and the clock tree over the
+whole hierarchy ran at SS (``make flat-timing``, ``make clock-skew``, each
+on every level's final netlist and SPEF), and both fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Result
+   * - Flat setup, worst path
+     - -154.3 ps, ``u_lane3`` descriptor entry to ``u_queue`` FIFO 3's SRAM
+   * - Flat hold, worst path
+     - -69.9 ps, ``u_lane0`` ``pay_mark[11]`` to the payload slice
+   * - ``core_clk`` insertion over 36,917 sinks
+     - 566.3 to 794.9 ps (limit 600 ps), skew 228.6 ps (limit 100 ps)
+   * - by level
+     - lanes 575.6 to 705.4 ps, queue 572.4 to 688.2 ps, top 566.3 to
+       794.9 ps (latest ``u_dispatch.lane[0]_reg``)
+
+The IR split waits for the top run's report, which is written at its end.
+On the top's final database
 the SLVT share is 9.3% of 31,173 cells and no channel is wider than 12 um
 (``make check-slvt-record_parser check-channels``, both PASS); its scan shift
 simulation was not run. For the next
