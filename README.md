@@ -23,10 +23,11 @@ queue, and its detailed routing ended at 642 violations, with setup -63.2 ps
 and hold -52.4 ps from the flow's final extraction. It was filled and streamed
 to GDS. Its sign-off run, started at the end of the pass, had found it open on
 crossings (none listed yet), slack, port skew, slew, routing, LVS and IR drop
-(18.8% at the queue) when the pass was recorded, and flat timing of the
-hierarchy waits for that run's outputs. The items still open are in
-`signoff/pending`, and the run record `runs/third_full_pass.rst` gives the
-figures.
+(18.8% at the queue) when the pass was recorded, Flat timing of the whole
+hierarchy on those outputs reads setup -154.3 ps and hold -69.9 ps at SS, and
+the core clock reaches its 36,917 sinks at 566.3 to 794.9 ps (skew 228.6 ps).
+The items still open are in `signoff/pending`, and the run record
+`runs/third_full_pass.rst` gives the figures.
 
 ## RTL freeze and outline
 
@@ -49,7 +50,7 @@ estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: queue +1.7 ps, lane -24.6 ps; top routed, flow's final extraction: -59.9 ps (-63.2 ps at FF) | third_full_pass |
-| Clock insertion delay, skew | <= 600 ps, <= 100 ps | sign-off runs at SS: queue 334.8 ps and 80.6 ps, lane 352.6 ps and 96.6 ps; top's registers 557.6 to 665.1 ps at the clock tree stage, estimated | third_full_pass |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | sign-off runs at SS: queue 334.8 ps and 80.6 ps, lane 352.6 ps and 96.6 ps; whole hierarchy at SS (`make clock-skew`): 566.3 to 794.9 ps, skew 228.6 ps | third_full_pass |
 | Hold at SS and FF | >= 0 | sign-off runs: queue +5.1 ps, lane +8.9 ps; top routed, flow's final extraction: -52.4 ps | third_full_pass |
 | SLVT share of cells | <= 35% | final lane 7.3%, final queue 4.1% | third_full_pass |
 | Starting utilization | 52% lanes, 54% queue | 52.0%, 54.0% | first_full_pass |
