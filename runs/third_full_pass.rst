@@ -246,9 +246,8 @@ optimization iteration, went from 18,673 violations after the 0th to 3,572,
 
 .. image:: third_full_pass/record_parser_routed.png
 
-A full ``signoff run`` of the top was started at the end of the pass, with
-the partitions as black boxes over their own runs. These checks had ended
-when the pass was recorded:
+A full ``signoff run`` of the top, with the partitions as black boxes over
+their own runs, gave:
 
 .. list-table::
    :header-rows: 1
@@ -270,8 +269,9 @@ when the pass was recorded:
      - port skew 66.5 ps at SS against 53.3; the other 13 items pass
    * - electrical
      - 260 pins over the slew limit at SS, worst 1.107 ns
-   * - routing, lvs
-     - the router's violations; 37 shorts in the traced top metal
+   * - routing, lvs, drc
+     - the router's violations; 37 shorts in the traced top metal; spacing
+       and bend rules on M4 and M5 where the buses cross
    * - ir
      - 18.8% on VDD and 16.9% on VSS at the queue, against 1.5%
 
@@ -297,7 +297,17 @@ on every level's final netlist and SPEF), and both fail:
      - lanes 575.6 to 705.4 ps, queue 572.4 to 688.2 ps, top 566.3 to
        794.9 ps (latest ``u_dispatch.lane[0]_reg``)
 
-The IR split waits for the top run's report, which is written at its end.
+At TT flat setup is +71.7 ps and at FF +138.8 ps; hold is -56.0 ps at TT and
+-53.0 ps at FF, into the payload slices' scan inputs. The clock spans 419.4 to
+587.6 ps at TT and 331.3 to 473.6 ps at FF. The IR split (``make ir-split``)
+fails on the top's 18.8%.
+
+The top's full run ended ``SIGNOFF FAIL record_parser``, 12 passed, and is
+recorded in ``runs/signoff.csv``. It failed only where a pending row written
+before the run had outlived its miss (gate-level simulation, equivalence, RTL,
+structure, macros, antenna, power, corners, parasitics); those rows are gone.
+It is open on crossings, routing, IR drop, DRC, LVS, slack, clocks,
+electrical and levels (the lane's run is open).
 On the top's final database
 the SLVT share is 9.3% of 31,173 cells and no channel is wider than 12 um
 (``make check-slvt-record_parser check-channels``, both PASS); its scan shift
