@@ -225,7 +225,7 @@ typical-only model, so all of them are estimates.
    * - third_full_pass
      - ``8e44dfc``
      - ``record_parser``
-     - routed, final, GDS; no sign-off run
+     - routed, final, GDS, sign-off run
      - -59.9
      - not read
      - -52.4

@@ -21,13 +21,13 @@ pins. The top was built on the routed partitions' views: its global route kept
 14,396 overflows east of the lane column, where the lanes' buses cross to the
 queue, and its detailed routing ended at 642 violations, with setup -63.2 ps
 and hold -52.4 ps from the flow's final extraction. It was filled and streamed
-to GDS. Its sign-off run, started at the end of the pass, had found it open on
-crossings (none listed yet), slack, port skew, slew, routing, LVS and IR drop
-(18.8% at the queue) when the pass was recorded, Flat timing of the whole
-hierarchy on those outputs reads setup -154.3 ps and hold -69.9 ps at SS, and
-the core clock reaches its 36,917 sinks at 566.3 to 794.9 ps (skew 228.6 ps).
-The items still open are in `signoff/pending`, and the run record
-`runs/third_full_pass.rst` gives the figures.
+to GDS. Its full sign-off run is recorded and open on crossings (none listed
+yet), slack, port skew, slew, routing, DRC, LVS and IR drop (18.8% at the
+queue). Flat timing of the whole hierarchy on the runs' outputs reads setup
+-154.3 ps and hold -69.9 ps at SS, and the core clock reaches its 36,917 sinks
+at 566.3 to 794.9 ps (skew 228.6 ps). The items still open are in
+`signoff/pending`, and the run record `runs/third_full_pass.rst` gives the
+figures.
 
 ## RTL freeze and outline
 
