@@ -24,8 +24,22 @@ step() {
   fi
 }
 
-# Build the partitions side by side, then their views and the top
-step layout-partitions make --no-print-directory -j2 gds-parser_lane gds-record_queue THREADS=$threads
+# Build the partitions side by side, then their views and the top. Each level
+# runs at a fixed thread count (lane 6, queue 4 unless set), since the router
+# and the resizer repeat a result exactly only at the same count.
+lane_threads=${LANE_THREADS:-6}
+queue_threads=${QUEUE_THREADS:-4}
+partitions() {
+  make --no-print-directory gds-parser_lane THREADS=$lane_threads > "$out/layout-parser_lane.log" 2>&1 &
+  local lane=$!
+  make --no-print-directory gds-record_queue THREADS=$queue_threads > "$out/layout-record_queue.log" 2>&1 &
+  local queue=$!
+  local status=0
+  wait $lane || { echo "parser_lane failed"; tail -15 "$out/layout-parser_lane.log"; status=1; }
+  wait $queue || { echo "record_queue failed"; tail -15 "$out/layout-record_queue.log"; status=1; }
+  return $status
+}
+step layout-partitions partitions
 step views make --no-print-directory abstract-parser_lane abstract-record_queue THREADS=4
 step layout-record_parser make --no-print-directory gds-record_parser THREADS=$threads
 

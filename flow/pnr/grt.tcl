@@ -110,8 +110,12 @@ global_route -start_incremental
 # Slew and capacitance with margins: the routed queue had 53 pins over the
 # 320 ps limit, up to 418 ps, where the global route's estimate had none
 repair_design -slew_margin 25 -cap_margin 15
-repair_timing -setup -skip_last_gasp
-repair_hold [env_or HOLD_MARGIN 15]
+# Setup and hold margins for the step from the global route's estimate to the
+# extracted wires: in the fourth pass that step cost the lane 16.9 ps of setup
+# (-1.1 to -18.0 ps at SS) and the queue 13.1 ps (+4.6 to -8.5 ps), and the
+# queue 16.7 ps of hold (+15.0 to -1.7 ps at FF).
+repair_timing -setup -skip_last_gasp -setup_margin [env_or SETUP_MARGIN 20]
+repair_hold [env_or HOLD_MARGIN 20]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
