@@ -53,7 +53,7 @@ final-$(1): $(BUILD)/$(1)/6_final.odb
 gds-$(1): $(BUILD)/$(1)/6_final.gds
 
 $(BUILD)/$(1)/5_cts.stamp: $(BUILD)/$(1)/4_place.stamp FORCE
-	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/cts.tcl
+	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/cts.tcl $(wildcard flow/pnr/cts_$(1).tcl)
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp $(BUILD)/$(1)/4_place.odb
 	$$(call pnr_stage,$(1),cts)
 
