@@ -225,11 +225,11 @@ Hand-off views
      - Abstract with pins, obstructions and the M5 (partitions) or M9 (top)
        supply straps
    * - Liberty
-     - Timing model at SS and at FF
+     - Timing model at SS, TT and FF
    * - Netlist
      - Final gate-level Verilog. The top's netlist instantiates the partitions.
    * - SPEF
-     - Parasitics extracted from the final layout, at maximum and minimum RC
+     - Parasitics extracted from the final layout, one extraction under the name of each corner
    * - SDC
      - Constraints of the ``func`` and ``shift`` modes
 
@@ -240,6 +240,70 @@ clock-latency and IR reports.
 The Verilog model of ``fakeram_256x128`` in the ASAP7 platform ORs the write
 data into the stored word. Simulate the netlists with a model that writes the
 data as given.
+
+Building the hand-off
+---------------------
+
+``make handoff`` collects the views of both revisions into
+``$(BUILD)/handoff/REVISION/LEVEL``, where ``REVISION`` is ``base`` or
+``revision_b``. ``make handoff-base`` and ``make handoff-revision-b`` collect
+one revision, and ``make handoff-base-LEVEL`` or ``make
+handoff-revision-b-LEVEL`` one level. Each target depends on the flow's stages,
+so make first builds any view that is missing or older than its sources, and it
+stops on a view that it can neither build nor find. Set ``HANDOFF_DIR`` to
+collect them elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Source
+   * - ``LEVEL.gds``
+     - GDS of the final stage, ``6_final.gds``
+   * - ``LEVEL.lef``, ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - ``flow/pnr/abstract.tcl`` on the final database, in one session for
+       each corner
+   * - ``LEVEL.v``
+     - Netlist of the final stage, ``6_final.v``
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Extraction of the final stage, ``6_final.spef``
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode from ``flow/constraints``
+
+The top's abstract and timing model are written by the same script as the
+partitions'. Its model times the paths through the partitions with their own
+models of the same corner. ASAP7 has one set of extraction rules, so the three
+SPEF files hold the same extraction. The SDC files source ``sdc.tcl`` of the
+installed sign-off tool, which places each port delay at the mean clock arrival
+of the layout, so read them where that tool is installed.
+
+Revision B's lane and top are read from ``$(BUILD)/revision_b/LEVEL``, where
+its ECO flow writes them under the base revision's file names. Its queue is the
+base queue. The top's timing model reads the queue's models from
+``$(BUILD)/revision_b/record_queue``, so the ECO flow must put them there too.
+The hand-off targets do not run the ECO flow, so ``make handoff-revision-b``
+stops with the name of the first file that the flow has not written yet.
+
+The hand-off reports are committed in ``reports/REVISION/LEVEL.rst``, while the
+views are not. ``make reports`` writes them from the output folder of each
+level's sign-off run, ``build/signoff/LEVEL`` for the base revision and
+``build/signoff/revision_b/LEVEL`` for revision B's lane and top. Revision B's
+queue report comes from the base queue's run. Set ``SIGNOFF_RUNS`` and
+``REVISION_B_SIGNOFF_RUNS`` to read other folders, and ``REPORTS_DIR`` to write
+elsewhere. Each report names its run and the database that the run read, and
+contains:
+
+- setup and hold slack in every mode at SS, TT and FF, with TNS and the
+  number of failing endpoints
+- the insertion delay and skew of each clock at the level's own registers
+- the static IR drop of each rail
+- the port delays of each mode by group of ports, with the share of the path
+  that the level keeps
+
+Run the whole sign-off of a level before its report. The report fails, and
+nothing is written, when the run folder is missing, when it comes from a run
+with ``--only`` or ``--early``, or when a file of the run cannot be read. Use
+``make -k reports`` to write the reports whose runs exist.
 
 Project checks
 --------------

@@ -90,7 +90,8 @@ picture-$(1): $(BUILD)/$(1)/4_place.odb
 	python3 flow/pnr/picture.py $(BUILD)/$(1)/4_place_boxes.txt runs/$(RUN)/$(1).png $(PICTURE_SIZE)
 endef
 
-# Partition views of the routed block at SS, TT and FF, one session a corner
+# Partition views of the routed block at SS, TT and FF, one session a corner,
+# one after another, since each session rewrites the level's model SDC
 define pnr_views
 abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib
 
@@ -98,9 +99,9 @@ $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/6_final.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/abstract.tcl
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib &: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/6_final.odb
 	$$(call pnr_stage,$(1),abstract,CORNER=SS,_ss)
-$(BUILD)/$(1)/$(1)_tt.lib: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/6_final.odb
+$(BUILD)/$(1)/$(1)_tt.lib: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/6_final.odb | $(BUILD)/$(1)/$(1)_ss.lib
 	$$(call pnr_stage,$(1),abstract,CORNER=TT,_tt)
-$(BUILD)/$(1)/$(1)_ff.lib: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/6_final.odb
+$(BUILD)/$(1)/$(1)_ff.lib: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/6_final.odb | $(BUILD)/$(1)/$(1)_tt.lib
 	$$(call pnr_stage,$(1),abstract,CORNER=FF,_ff)
 endef
 
