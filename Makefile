@@ -18,7 +18,7 @@ help:
 	@echo "make place-LEVEL    floorplan, grid and placement of one level"
 	@echo "make signoff        every level to GDS, its sign-off run and the own checks (hours)"
 	@echo "make model          Murphi models (outside CI)"
-	@echo "make handoff        hand-off views of both revisions in $$(BUILD)/handoff"
+	@echo "make handoff        hand-off views of both revisions in $(BUILD)/handoff"
 	@echo "make reports        hand-off reports in reports/ from the sign-off runs"
 
 include $(wildcard mk/*.mk)
