@@ -39,10 +39,13 @@
       "tb/record_parser_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=descriptor_rate",
-      "+test=sequence",
+      "+test=sequence +cases=tests/cases",
       "+test=split_headers",
       "+test=dense_records",
       "+test=short_segments",

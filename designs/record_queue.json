@@ -27,11 +27,14 @@
       "tb/record_parser_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_queue",
     "plusargs": [
       "+test=workload",
       "+test=descriptor_rate",
-      "+test=sequence",
+      "+test=sequence +cases=tests/cases",
       "+test=split_headers",
       "+test=dense_records",
       "+test=short_segments",

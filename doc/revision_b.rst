@@ -196,6 +196,26 @@ directed test of the same name in ``tests/cases``.
      - unparsed, ``sync`` = 2
      - word ``floor(k / 32)`` parsed from byte ``k mod 32``, the record start
        marked where it falls
+   * - Overlaps of thousands of bytes (``overlap_long_skip``)
+     - ``k`` = 4,096, 10,922, 21,845, 32,801 and 65,534, the last with
+       ``L`` = 65,535 and one parsed byte, ``E`` at a record start or inside
+       a long record, and one connection across the sequence wrap
+     - unparsed, ``sync`` = 2
+     - word ``floor(k / 32)`` parsed from byte ``k mod 32``, the record
+       fields carried over the skipped words
+   * - Skipped word that holds a short record's header, ahead of a cut
+       header (``overlap_skipped_header``)
+     - TLS header cut after 4 and 3 bytes, ``k`` = 33 and 34, a 32-byte
+       record starting 3 and 1 bytes before ``S``
+     - unparsed, ``sync`` = 2
+     - the skipped word holds nothing up, and word 1 is parsed from byte 1
+       and 2
+   * - Short records at every byte of a word (``short_records``)
+     - in-order TLS records of 21 to 45 bytes and NVMe-TCP records of 24 to
+       47 bytes, each length starting at every byte of a word, the segments
+       ending at record ends
+     - every record marked and described
+     - the same
 
 Lane pipeline
 -------------
@@ -251,7 +271,8 @@ to a copy.
      - Result
    * - ``make revision-b``
      - ``rtl`` copied to ``$(BUILD)/revision_b/rtl`` and patched, failing on
-       any rejected or fuzzy hunk
+       any rejected or fuzzy hunk, and the design files of revision B's
+       sign-off written beside it
    * - ``make revision-b-elaborate``
      - the patched ``record_parser`` elaborated with the kit's cells as black
        boxes
@@ -260,6 +281,13 @@ to a copy.
        flop counts compared with the base lane's
    * - ``make revision-b-cases``
      - the directed cases run through the reference model in both revisions
+   * - ``make revision-b-bench``
+     - the testbench built on the RTL of each revision and run with the
+       directed cases, which each revision must pass with its own outcomes
+       and fail with the other's
+   * - ``make revision-b-bench-all``
+     - every other test of the testbench on revision B's RTL, with revision
+       B's reference model
 
 The patch changes four modules of the lane.
 
@@ -336,6 +364,10 @@ start sequence, and segments are numbered from 1 in file order.
    * - ``idle CYCLES``
      - Idle cycles before the next segment, on top of the one that the lane
        enforces
+   * - ``stalls``
+     - The case holds the lane with two record starts in a word or with
+       descriptors faster than its link to the queue, so the testbench does
+       not hold it to the exact payload latency
    * - ``segment CONN OFFSET LENGTH [bad_checksum]``
      - Send the stream's bytes from ``OFFSET`` as one segment, sequence
        ``START_SEQ + OFFSET``, one idle cycle behind the segment before it
@@ -369,7 +401,7 @@ Verification
 ``make revision-b-cases`` reads the case files and runs each through the
 reference model, whose ``+revision=B`` plusarg (or its ``revision_b`` field)
 selects revision B. The base revision is the default, so the base testbench
-keeps its behaviour. All 12 cases pass in both revisions, 24 runs in all.
+keeps its behaviour. All 15 cases pass in both revisions, 30 runs in all.
 
 The lane pipeline model has a ``REVISION`` constant. In revision B the sender
 may also start a segment one below the expected sequence, which overlaps it
@@ -408,7 +440,176 @@ the first word enters L3. The last word of the segment ahead, then in L5, sees
 the new segment's overlap, and the check "order: a segment's words see another
 segment's overlap" fails.
 
-The testbench has not yet run revision B. It needs the cases driven through
-its lanes, ``payi_first_byte`` compared with the model's value in place of 0,
-and overlapping stimulus that repeats the stream's bytes. Gate-level
-simulation, mutants, equivalence and sign-off of revision B have not been run.
+Testbench on both revisions
+---------------------------
+
+The testbench runs the directed cases on the RTL with ``+test=cases``, and the
+sequence test runs them after its own phases when you give it
+``+cases=tests/cases``. Case ``n`` of the index runs on lane ``n mod 4``. For
+each case the testbench sets up the connections, sends the segments and
+compares every payload word, descriptor and entry read with the reference
+model of the revision that ``+revision`` selects. ``payi_first_byte`` is
+compared with the model on every word. The testbench then judges each expect
+line of its revision against the words and descriptors that the lane gave.
+Entry lines are judged on the model's entry after the segment, and the entry
+read of every connection at the end of the case checks the last of them
+against the RTL. Unless a case has a ``stalls`` line, the lane is also held to
+the exact latency of 9 cycles and to ``rxi_ready`` low only after an ``eop``.
+
+In revision B the random tests send their overlapping segments with the
+stream's own bytes, as the rules above require. In the base revision they keep
+the random bytes that they always sent, so the base runs see the same stimulus
+as before.
+
+Run the cases on both revisions with ``make revision-b-bench``. It builds the
+testbench on the frozen RTL and on the patched copy with Verilator, taking
+models of the kit's SRAM and clock gate from ``tb/models``, and runs the cases
+four times. The two
+crossed runs, in which a revision's RTL is judged by the other revision's
+model and outcomes, must fail, so the target shows that the check can fail.
+
+.. list-table:: ``make revision-b-bench BUILD=... THREADS=3``
+   :header-rows: 1
+
+   * - RTL
+     - Model and outcomes
+     - Result
+   * - base
+     - base
+     - 15 of 15 cases as expected, BENCH PASS, 62,935 cycles
+   * - revision B
+     - revision B
+     - 15 of 15 cases as expected, BENCH PASS, 62,972 cycles
+   * - base
+     - revision B
+     - BENCH FAIL, first at ``overlap_one_byte`` segment 2 (``payi_parsed``
+       low where the model parses from byte 8)
+   * - revision B
+     - base
+     - BENCH FAIL, first at ``overlap_one_byte`` segment 2 (parsed from
+       byte 8 where the model leaves it unparsed, and two descriptors that no
+       record explains)
+
+``make revision-b-bench-all`` runs the other tests on revision B. All eleven
+pass, and so do the same tests on the base RTL with the changed testbench.
+
+Sign-off of revision B
+----------------------
+
+Revision B has its own sign-off configurations in ``signoff/revision_b``, one
+for the lane and one for the top. The queue's revision B is its base. Each
+includes the same locked limits file as its base and runs as the variant
+``revision_b`` of its level (``parser_lane-revision_b``,
+``record_parser-revision_b``). Its RTL is the patched copy, and its design
+file is written by ``make revision-b`` from the template of the same name,
+because it names that copy. A run in a build folder other than ``build``
+names it with ``-D build=FOLDER``. Every bench run adds ``+revision=B``, and
+the sequence run adds the directed cases, so the configuration keeps twelve
+runs.
+
+The layout files are the ECO stage's outputs under
+``build/revision_b/parser_lane`` and ``build/revision_b/record_parser``, with
+the base level's file names. The ``[frozen]`` table starts from the base
+level's ``6_final.odb`` and keeps the ports, pin shapes, pin order, outline
+and clock tree. The goal ``eco_cells_changed``, the cells added and moved,
+must stay at or below 300. The ``[frozen]`` table has no item for macros
+alone, so the macros' places are not checked on their own. Because the new
+flops join existing clock leaves, the clock tree gains about 21 sinks, and the
+``clock_tree`` item may need these flops named in an ``except`` entry once the
+ECO database exists.
+
+The lane's mutants are drawn from the four modules that the patch changes. The
+other modules are kept as written, because the base configuration draws its
+mutants from them with the same testbench.
+
+.. list-table:: ``signoff run signoff/revision_b/parser_lane.toml -D build=... -j 3``
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench
+     - PASS, 12 runs in 7.1 s, 15 of 15 cases as expected
+   * - coverage
+     - PASS, 100% of lines and branches, 2 of 301 points excluded as in the
+       base configuration
+   * - mutants, default draw
+     - PASS, 96.7% of all (29 of 30) and 90.0% in control logic (18 of 20)
+   * - mutants, ``--seed 1``
+     - PASS, 96.7% of all and 100% in control logic, five mutants proved
+       equivalent and replaced
+   * - mutants, ``--seed 2``
+     - PASS, 90.0% of all and 95.0% in control logic, one mutant proved
+       equivalent and replaced
+
+The top's configuration passes lock, design and bench with the same twelve
+runs (``signoff run signoff/revision_b/record_parser.toml --only
+lock,design,bench``).
+
+The first draws left survivors that led to new tests. Each of these mutants is
+now caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Test that catches it
+   * - ``segment_valid`` of the locator stuck at 1, or its reset lost
+     - ``test=core_reset``, the first segment after a core reset, of
+       connection 0 inside a record, behind another connection's segment
+   * - ``slot_valid`` stuck at 1 in the locator's ``word_slot``
+     - ``test=dense_records``, idle cycles between the words of a segment
+   * - ``l6_event0_length[25]`` stuck at 0
+     - ``test=split_headers``, NVMe-TCP lengths with every bit set
+   * - ``active && !slot_skip`` stuck at 1 in the locator's ``hold``
+     - the case ``overlap_skipped_header``, held to the exact latency
+   * - ``next_start[31:6] == 0`` stuck at 1 in ``may_start``
+     - the directed cases, held to the exact latency
+
+These mutants survive every test, and each is listed with what is known of it.
+None of them was proved equivalent by the check within its time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Finding
+   * - ``slot_sop`` stuck at 1, or ``slot_valid`` stuck at 0, in the clear
+       of the locator's ``saved_pending``
+     - Every sop slot loads the locator in L4, and the first advance after
+       that load moves the same slot out of L5, where the header capture
+       reads ``saved_pending``. The register therefore holds the loaded value
+       at its only read, whether it is cleared earlier or not at all. No test
+       can tell these apart.
+   * - ``stage_valid[4]`` stuck at 1 in the clear of ``owner``
+     - As for the inverted form in the *Design review* (section Bench runs),
+       a slot that is not valid carries ``sop`` low except in the cycles after
+       a core reset.
+   * - ``tail[27]`` of the locator stuck at 0, ``previous_tail[18]`` of the
+       prep stuck at 1
+     - These are bytes 4 and 5 before the word. A length field is read from
+       bytes 3 to 7 of a record that starts 7 bytes before the word at the
+       earliest, so byte 5 is never read and byte 4 only as the TLS length's
+       high byte, whose header would then lie wholly in the bytes before the
+       word with its length already known. No input found reaches either.
+   * - bit 2 of ``tls_field + 5`` stuck at 1 in the short-record flag for
+       byte 3
+     - ``short_records`` places TLS records of 21 to 45 bytes at every byte
+       of a word, those of 25 to 27 bytes at byte 3 among them. The lane gives
+       the same words, descriptors and cycle count with or without the
+       mutant, and holds its input for each second start in both. The reason
+       was not found.
+   * - bit 3 of ``event1_start`` stuck at 0 where ``candidate1`` is not
+       valid
+     - The event is a header cut at a segment's end behind a third
+       candidate. ``test=split_headers`` cuts headers at every offset without
+       reaching it with bit 3 set. Not analysed further.
+   * - ``!final_fault`` stuck at 1 in ``capture_continues``
+     - After a framing error the lane parses no further bytes of the
+       segment, and the entry's record fields are undefined. In the framing
+       tests of ``test=dense_records`` and ``test=short_segments`` the capture
+       that continues made no descriptor and changed no entry bit that the
+       testbench checks.
+
+Gate-level simulation, equivalence, the layout checks and the top's sign-off
+of revision B have not been run, because the ECO database does not exist yet.

@@ -70,6 +70,7 @@ package record_parser_stimulus;
     bit [7:0]  bytes[$];
     int        word_count;
     int        idle_after;
+    int        idle_inside;
     bit        no_eop;
 
     function new();
@@ -79,6 +80,7 @@ package record_parser_stimulus;
       csum_ok = 1;
       word_count = 0;
       idle_after = 0;
+      idle_inside = 0;
       no_eop = 0;
     endfunction
 
@@ -285,6 +287,36 @@ package record_parser_stimulus;
       result.word_count = words_for_length(count);
       return result;
     endfunction
+
+    // A stray segment that repeats the stream's bytes wherever the stream knows them, as a TCP
+    // retransmission does. The random bytes are drawn all the same, so the rest of a run keeps its stimulus.
+    function segment repeated_stray(bit [31:0] start, int count);
+      segment result;
+      segment earlier;
+      bit [31:0] position;
+      bit [31:0] ahead;
+      bit [31:0] offset;
+      int index;
+      result = stray(start, count);
+      ahead = start + 32'(count) - next_seq;
+      if (ahead[31] == 1'b0 && ahead != 0) fill(int'(ahead));
+      for (int i = 0; i < count; i++) begin
+        position = start + 32'(i);
+        ahead = position - next_seq;
+        if (ahead[31] == 1'b0) begin
+          index = int'(ahead);
+          if (ahead < 32'(pending.size())) result.bytes[i] = pending[index];
+        end else begin
+          foreach (recent[k]) begin
+            earlier = recent[k];
+            offset = position - earlier.seq;
+            index = int'(offset);
+            if (offset < 32'(earlier.length)) result.bytes[i] = earlier.bytes[index];
+          end
+        end
+      end
+      return result;
+    endfunction
   endclass
 
   // Receive words queued per lane, and the word each lane offers
@@ -328,6 +360,7 @@ package record_parser_stimulus;
         beat.csum_ok = seg.csum_ok;
         beat.owner = seg.conn;
         beats[l].push_back(beat);
+        if (w != words.size() - 1) push_idle(l, seg.idle_inside);
       end
       if (words.size() != 0 && !seg.no_eop) queued_segments[l][seg.conn]++;
       push_idle(l, seg.idle_after);
@@ -443,5 +476,403 @@ package record_parser_stimulus;
       done = 0;
     endfunction
   endclass
+
+  // ---------------------------------------------------------------------------
+  // Directed cases
+
+  // Payload bytes depend on their stream offset only, so a retransmission
+  // repeats the bytes it overlaps
+  function automatic bit [7:0] stream_byte(longint offset);
+    return 8'((offset * 13 + 90) % 256);
+  endfunction
+
+  function automatic longint parse_number(string text);
+    if (text.len() > 2 && text.substr(0, 1) == "0x") return longint'(text.substr(2, text.len() - 1).atohex());
+    return longint'(text.atoi());
+  endfunction
+
+  function automatic void split_words(string line, ref string words[$]);
+    string word;
+    words.delete();
+    word = "";
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == "#") break;
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+        if (word.len() != 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(line[i])};
+      end
+    end
+    if (word.len() != 0) words.push_back(word);
+  endfunction
+
+  class case_connection;
+    bit [7:0]  conn;
+    int        protocol;
+    bit [31:0] start_seq;
+    bit [7:0]  stream[$];
+  endclass
+
+  class case_segment;
+    int        number;
+    bit [7:0]  conn;
+    longint    offset;
+    bit [31:0] seq;
+    bit [15:0] length;
+    bit        csum_ok;
+    int        idle_before;
+    bit [7:0]  bytes[$];
+
+    function int word_count();
+      return (length == 0) ? 1 : (int'(length) + 31) / 32;
+    endfunction
+
+    // Pack the bytes into words, with a fixed filler above the last valid byte
+    function void pack(ref logic [255:0] words[$]);
+      logic [255:0] word;
+      words.delete();
+      for (int w = 0; w < word_count(); w++) begin
+        word = {32{8'hee}};
+        for (int b = 0; b < 32; b++) begin
+          if (32 * w + b < bytes.size()) word[8 * b +: 8] = bytes[32 * w + b];
+        end
+        words.push_back(word);
+      end
+    endfunction
+
+    // The same segment for the receive drivers
+    function segment stimulus();
+      segment result = new();
+      result.conn = conn;
+      result.seq = seq;
+      result.length = length;
+      result.csum_ok = csum_ok;
+      result.bytes = bytes;
+      result.word_count = word_count();
+      return result;
+    endfunction
+  endclass
+
+  // One expected outcome of one segment in one revision ("A", "B" or "both")
+  class case_expect;
+    string  revision;
+    int     segment;
+    string  kind;
+    string  words[$];
+    int     line;
+  endclass
+
+  class case_file;
+    string          path;
+    string          title;
+    case_connection connections[int];
+    case_segment    segments[$];
+    case_expect     expects[$];
+    bit             stalls;
+    string          error;
+
+    function new(string file_path);
+      path = file_path;
+      title = "";
+      stalls = 0;
+      error = "";
+    endfunction
+
+    function void add_record(case_connection c, longint record_type, longint length);
+      longint base;
+      bit [7:0] header[8];
+      int size;
+      base = c.stream.size();
+      size = 0;
+      case (c.protocol)
+        PROTOCOL_TLS: begin
+          header[0] = 8'(record_type);
+          header[1] = 8'h03;
+          header[2] = 8'h03;
+          header[3] = 8'((length - 5) >> 8);
+          header[4] = 8'(length - 5);
+          size = 5;
+        end
+        PROTOCOL_NVME: begin
+          header[0] = 8'(record_type);
+          header[1] = 8'h00;
+          header[2] = 8'd24;
+          header[3] = 8'h00;
+          header[4] = 8'(length);
+          header[5] = 8'(length >> 8);
+          header[6] = 8'(length >> 16);
+          header[7] = 8'(length >> 24);
+          size = 8;
+        end
+        default: begin
+          header[0] = 8'(record_type);
+          header[1] = stream_byte(base + 1);
+          header[2] = stream_byte(base + 2);
+          header[3] = stream_byte(base + 3);
+          header[4] = 8'h00;
+          header[5] = 8'((length - 48) >> 16);
+          header[6] = 8'((length - 48) >> 8);
+          header[7] = 8'(length - 48);
+          size = 8;
+        end
+      endcase
+      for (longint i = 0; i < length; i++) begin
+        c.stream.push_back((i < size) ? header[i] : stream_byte(base + i));
+      end
+    endfunction
+
+    function bit fail(int line, string text);
+      error = $sformatf("%s line %0d: %s", path, line, text);
+      return 0;
+    endfunction
+
+    function bit read();
+      int handle;
+      int line;
+      int idle;
+      string text;
+      string words[$];
+      handle = $fopen(path, "r");
+      if (handle == 0) return fail(0, "cannot open");
+      line = 0;
+      idle = 0;
+      while (!$feof(handle)) begin
+        text = "";
+        if ($fgets(text, handle) == 0) break;
+        line++;
+        if (line == 1 && text.len() > 2 && text.substr(0, 1) == "# ") title = text.substr(2, text.len() - 2);
+        split_words(text, words);
+        if (words.size() == 0) continue;
+        case (words[0])
+          "connection": begin
+            case_connection c = new();
+            if (words.size() != 4) return fail(line, "connection CONN PROTOCOL START_SEQ");
+            c.conn = 8'(parse_number(words[1]));
+            case (words[2])
+              "tls": c.protocol = PROTOCOL_TLS;
+              "nvme": c.protocol = PROTOCOL_NVME;
+              "iscsi": c.protocol = PROTOCOL_ISCSI;
+              default: return fail(line, {"unknown protocol ", words[2]});
+            endcase
+            c.start_seq = 32'(parse_number(words[3]));
+            connections[int'(c.conn)] = c;
+          end
+          "record": begin
+            if (words.size() != 4) return fail(line, "record CONN TYPE LENGTH");
+            if (!connections.exists(int'(parse_number(words[1])))) return fail(line, "record before its connection");
+            add_record(connections[int'(parse_number(words[1]))], parse_number(words[2]), parse_number(words[3]));
+          end
+          "stalls": begin
+            if (words.size() != 1) return fail(line, "stalls");
+            stalls = 1;
+          end
+          "idle": begin
+            if (words.size() != 2) return fail(line, "idle CYCLES");
+            idle += int'(parse_number(words[1]));
+          end
+          "segment": begin
+            case_segment s = new();
+            case_connection c;
+            if (words.size() < 4 || words.size() > 5) return fail(line, "segment CONN OFFSET LENGTH [bad_checksum]");
+            if (!connections.exists(int'(parse_number(words[1])))) return fail(line, "segment before its connection");
+            c = connections[int'(parse_number(words[1]))];
+            s.number = segments.size() + 1;
+            s.conn = c.conn;
+            s.offset = parse_number(words[2]);
+            s.seq = c.start_seq + 32'(s.offset);
+            s.length = 16'(parse_number(words[3]));
+            s.csum_ok = 1;
+            if (words.size() == 5) begin
+              if (words[4] != "bad_checksum") return fail(line, {"unknown flag ", words[4]});
+              s.csum_ok = 0;
+            end
+            if (s.offset < 0 || s.offset + s.length > c.stream.size()) return fail(line, "segment outside the records");
+            for (longint i = 0; i < s.length; i++) s.bytes.push_back(c.stream[s.offset + i]);
+            s.idle_before = idle;
+            idle = 0;
+            segments.push_back(s);
+          end
+          "expect": begin
+            case_expect e = new();
+            if (words.size() < 4) return fail(line, "expect REVISION SEGMENT KIND ...");
+            if (words[1] != "A" && words[1] != "B" && words[1] != "both") return fail(line, "revision A, B or both");
+            e.revision = words[1];
+            e.segment = int'(parse_number(words[2]));
+            e.kind = words[3];
+            e.line = line;
+            for (int i = 4; i < words.size(); i++) e.words.push_back(words[i]);
+            if (e.segment < 1 || e.segment > segments.size()) return fail(line, "expect names no segment above it");
+            expects.push_back(e);
+          end
+          default: return fail(line, {"unknown keyword ", words[0]});
+        endcase
+      end
+      $fclose(handle);
+      return 1;
+    endfunction
+  endclass
+
+  // Case files named one a line in an index, relative to its folder
+  function automatic bit read_case_index(string folder, ref string paths[$]);
+    int handle;
+    string text;
+    string words[$];
+    paths.delete();
+    handle = $fopen({folder, "/index"}, "r");
+    if (handle == 0) return 0;
+    while (!$feof(handle)) begin
+      text = "";
+      if ($fgets(text, handle) == 0) break;
+      split_words(text, words);
+      if (words.size() != 0) paths.push_back({folder, "/", words[0]});
+    end
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  // Outcome of one segment: its payload words, the descriptors made while it
+  // passed, and its connection's entry after it
+  class case_result;
+    payload_word words[$];
+    descriptor   descriptors[$];
+    bit [31:0]   expected_seq;
+    bit [1:0]    sync;
+    bit          finished;
+
+    function new();
+      expected_seq = 0;
+      sync = 0;
+      finished = 0;
+    endfunction
+
+    function string show_words();
+      string text;
+      text = "";
+      foreach (words[w]) text = {text, $sformatf(" %0d:%0b/%0d", w, words[w].parsed, words[w].first_byte)};
+      return text;
+    endfunction
+  endclass
+
+  // Compare one expect line with an outcome, and return what differs
+  function automatic string judge_expect(case_file c, case_expect e, case_result r);
+    case_segment s;
+    bit [31:0] start_seq;
+    s = c.segments[e.segment - 1];
+    start_seq = c.connections[int'(s.conn)].start_seq;
+    if (r.words.size() != s.word_count()) return $sformatf("%0d payload words seen, %0d sent", r.words.size(), s.word_count());
+    case (e.kind)
+      "verdict": begin
+        int first_word;
+        int first_byte;
+        if (e.words.size() == 1 && e.words[0] == "unparsed") begin
+          foreach (r.words[w]) begin
+            if (r.words[w].parsed || r.words[w].first_byte != 0) return {"parsed words:", r.show_words()};
+          end
+          return "";
+        end
+        if (e.words.size() != 3 || e.words[0] != "parsed") return "verdict unparsed, or verdict parsed WORD BYTE";
+        first_word = int'(parse_number(e.words[1]));
+        first_byte = int'(parse_number(e.words[2]));
+        if (first_word >= r.words.size()) return {"no such word:", r.show_words()};
+        foreach (r.words[w]) begin
+          if (w < first_word && (r.words[w].parsed || r.words[w].first_byte != 0)) return {"words:", r.show_words()};
+          if (w == first_word && (!r.words[w].parsed || r.words[w].first_byte != 5'(first_byte))) return {"words:", r.show_words()};
+          if (w > first_word && (!r.words[w].parsed || r.words[w].first_byte != 0)) return {"words:", r.show_words()};
+        end
+        return "";
+      end
+      "marks": begin
+        bit [31:0] wanted[$];
+        string seen;
+        foreach (r.words[w]) wanted.push_back('0);
+        if (!(e.words.size() == 1 && e.words[0] == "none")) begin
+          foreach (e.words[i]) begin
+            int colon;
+            int w;
+            colon = -1;
+            for (int k = 0; k < e.words[i].len(); k++) if (e.words[i][k] == ":") colon = k;
+            if (colon < 1) return "marks none, or marks WORD:BYTE ...";
+            w = int'(parse_number(e.words[i].substr(0, colon - 1)));
+            if (w >= wanted.size()) return $sformatf("mark on word %0d of %0d", w, wanted.size());
+            wanted[w][parse_number(e.words[i].substr(colon + 1, e.words[i].len() - 1))] = 1'b1;
+          end
+        end
+        seen = "";
+        foreach (r.words[w]) begin
+          for (int b = 0; b < 32; b++) if (r.words[w].mark[b]) seen = {seen, $sformatf(" %0d:%0d", w, b)};
+        end
+        foreach (r.words[w]) begin
+          if (((r.words[w].mark ^ wanted[w]) & r.words[w].mark_care) != 0) return {"marks seen:", seen};
+        end
+        return "";
+      end
+      "descriptors": begin
+        if (!(e.words.size() == 1 && e.words[0] == "none")) return "descriptors none";
+        if (r.descriptors.size() != 0) return {"descriptor seen: ", r.descriptors[0].show()};
+        return "";
+      end
+      "descriptor": begin
+        descriptor d;
+        bit [31:0] wanted_start;
+        if (e.words.size() != 3) return "descriptor START_OFFSET LENGTH HEADER_COUNT";
+        if (r.descriptors.size() == 0) return "no descriptor left for it";
+        d = r.descriptors.pop_front();
+        wanted_start = start_seq + 32'(parse_number(e.words[0]));
+        if (d.data[41:10] != wanted_start || d.data[83:52] != 32'(parse_number(e.words[1])) ||
+            d.data[89:84] != 6'(parse_number(e.words[2])) || d.data[7:0] != s.conn) begin
+          return {"descriptor seen: ", d.show()};
+        end
+        return "";
+      end
+      "entry": begin
+        bit [1:0] wanted_sync;
+        if (e.words.size() != 2 || (e.words[1] != "in" && e.words[1] != "out")) return "entry OFFSET in|out";
+        if (!r.finished) return "the segment never ended";
+        wanted_sync = (e.words[1] == "in") ? 2'd1 : 2'd2;
+        if (r.expected_seq != start_seq + 32'(parse_number(e.words[0])) || r.sync != wanted_sync) begin
+          return $sformatf("entry seen: expected offset %0d sync %0d", r.expected_seq - start_seq, r.sync);
+        end
+        return "";
+      end
+      default: return {"unknown outcome ", e.kind};
+    endcase
+  endfunction
+
+  // Judge every expect line of one revision, then require every descriptor
+  // to be expected. Returns the number of faults and prints each.
+  function automatic int judge_case(case_file c, string revision, case_result results[$], output int checked);
+    int faults;
+    faults = 0;
+    checked = 0;
+    if (results.size() != c.segments.size()) begin
+      $display("case %s revision %s: %0d segment outcomes for %0d segments", c.path, revision, results.size(),
+               c.segments.size());
+      return 1;
+    end
+    foreach (c.expects[i]) begin
+      string wrong;
+      case_expect e = c.expects[i];
+      if (e.revision != "both" && e.revision != revision) continue;
+      checked++;
+      wrong = judge_expect(c, e, results[e.segment - 1]);
+      if (wrong != "") begin
+        $display("case %s revision %s: line %0d, segment %0d %s: %s", c.path, revision, e.line, e.segment, e.kind, wrong);
+        faults++;
+      end
+    end
+    foreach (results[i]) begin
+      if (results[i].descriptors.size() != 0) begin
+        $display("case %s revision %s: segment %0d made an unexpected descriptor: %s", c.path, revision, i + 1,
+                 results[i].descriptors[0].show());
+        faults++;
+      end
+    end
+    if (checked == 0) begin
+      $display("case %s revision %s: no outcome given", c.path, revision);
+      faults++;
+    end
+    return faults;
+  endfunction
 
 endpackage

@@ -272,6 +272,34 @@ module record_parser_tb;
   bit            paused[4][256];
   bit            needs_resync[4][256];
 
+  // Directed cases: outcomes by the model's segment number on each lane, and the
+  // segment of each descriptor that the model has made but the port not yet shown
+  string         case_folder = "tests/cases";
+  bit [3:0]      recording = 0;
+  case_result    case_outcomes[4][int];
+  int            descriptor_segments[4][$];
+  int            descriptors_noted[4];
+
+  function automatic case_result case_outcome(int l, int number);
+    if (!case_outcomes[l].exists(number)) case_outcomes[l][number] = new();
+    return case_outcomes[l][number];
+  endfunction
+
+  // Note what the model made for the word just taken
+  function automatic void note_case_word(int l, bit eop);
+    case_result outcome;
+    outcome = case_outcome(l, models[l].segment_count);
+    while (descriptors_noted[l] < models[l].descriptor_count) begin
+      descriptor_segments[l].push_back(models[l].segment_count);
+      descriptors_noted[l]++;
+    end
+    if (eop) begin
+      outcome.expected_seq = models[l].state[models[l].conn].expected_seq;
+      outcome.sync = models[l].state[models[l].conn].sync;
+      outcome.finished = 1;
+    end
+  endfunction
+
   // Reporting
   function automatic void fail(string text);
     errors++;
@@ -359,6 +387,9 @@ module record_parser_tb;
   // Payload word comparison
   function automatic void compare_payload(int l);
     payload_word expected;
+    payload_word seen;
+    case_result outcome;
+    bit [4:0] wanted_first;
     string wrong;
     if (models[l].words.size() == 0) begin
       fail($sformatf("lane %0d: payload word that no accepted word explains (conn %0d sop %0b eop %0b)",
@@ -374,7 +405,8 @@ module record_parser_tb;
     if (pay_eop[l] !== expected.eop) wrong = {wrong, " eop"};
     if (pay_bytes[l] !== expected.bytes && pay_bytes[l] !== expected.bytes_other) wrong = {wrong, " bytes"};
     if (pay_conn[l] !== expected.conn) wrong = {wrong, " conn"};
-    if (pay_first_byte[l] !== 5'd0) wrong = {wrong, " first_byte"};
+    wanted_first = (expected.parsed_racing && pay_parsed[l] !== 1'b1) ? 5'd0 : expected.first_byte;
+    if (pay_first_byte[l] !== wanted_first) wrong = {wrong, " first_byte"};
     if ($isunknown(pay_mark[l]) || ((pay_mark[l] ^ expected.mark) & expected.mark_care) != 0) wrong = {wrong, " mark"};
     if (expected.parsed_racing) begin
       if (expected.sop) begin
@@ -393,6 +425,18 @@ module record_parser_tb;
                      pay_mark[l], pay_first_byte[l], expected.accept_cycle));
     end
     if (measure && cycle - expected.accept_cycle > max_latency) max_latency = cycle - expected.accept_cycle;
+
+    // Keep the word as the lane gave it for the directed cases
+    if (recording[l]) begin
+      seen = new();
+      seen.parsed = pay_parsed[l];
+      seen.first_byte = pay_first_byte[l];
+      seen.mark = pay_mark[l];
+      seen.mark_care = expected.mark_care;
+      seen.segment = expected.segment;
+      outcome = case_outcome(l, expected.segment);
+      outcome.words.push_back(seen);
+    end
   endfunction
 
   function automatic void compare_descriptor();
@@ -410,6 +454,11 @@ module record_parser_tb;
       descriptor seen = new(desc_data, cycle);
       fail($sformatf("descriptor mismatch on lane %0d: expected %s; seen %s; header expected %0h seen %0h",
                      l, expected.show(), seen.show(), expected.data[511:128], desc_data[511:128]));
+    end
+    if (recording[l] && descriptor_segments[l].size() != 0) begin
+      descriptor seen = new(desc_data, cycle);
+      case_result outcome = case_outcome(l, descriptor_segments[l].pop_front());
+      outcome.descriptors.push_back(seen);
     end
   endfunction
 
@@ -507,6 +556,7 @@ module record_parser_tb;
             measured_segments[l]++;
           end
           models[l].take_word(beat.data, beat.sop, beat.eop, beat.conn, beat.seq, beat.length, beat.csum_ok, cycle);
+          if (recording[l]) note_case_word(l, beat.eop);
           if (beat.sop) last_sop_cycle[l][beat.conn] = cycle;
           if (beat.eop) last_eop_cycle[l] = cycle;
           words_in[l]++;
@@ -583,6 +633,7 @@ module record_parser_tb;
     if (!flushed && cycle >= reset_edge + 2) begin
       for (int l = 0; l < 4; l++) begin
         models[l].core_reset(reset_edge);
+        descriptor_segments[l].delete();
         traffic.drop_queued(l);
         charge[l] = 0;
       end
@@ -1058,6 +1109,13 @@ module record_parser_tb;
     entry = request.entry;
   endtask
 
+  // A segment that starts below the stream's next byte. Revision B parses its bytes beyond the expected
+  // sequence, and takes the header bytes of a cut record from either copy, so there it repeats the stream.
+  function automatic segment overlap(connection_stream stream, bit [31:0] start, int count);
+    if (models[0].revision_b) return stream.repeated_stray(start, count);
+    return stream.stray(start, count);
+  endfunction
+
   function automatic connection_stream add_stream(int l, int conn, int protocol, bit header_digest = 0, bit data_digest = 0);
     connection_stream stream;
     stream = new(l, 8'(conn), 2'(protocol), random.next(), random);
@@ -1111,7 +1169,7 @@ module record_parser_tb;
         void'(stream.rewind_to(seg.seq));
       end else if (roll < retransmit_percent + bad_csum_percent + gap_percent) begin
         if (random.chance(50)) seg = stream.stray(stream.next_seq + 32'(random.range(1, 3000)), segment_size());
-        else seg = stream.stray(stream.next_seq - 32'(random.range(1, 20)), random.range(21, 200));
+        else seg = overlap(stream, stream.next_seq - 32'(random.range(1, 20)), random.range(21, 200));
         needs_resync[l][stream.conn] = 1;
       end else begin
         seg = stream.take(segment_size());
@@ -1385,10 +1443,18 @@ module record_parser_tb;
   end
 
   initial begin
-    string known[11];
+    wait (configured);
+    if (test_name == "cases") begin
+      test_cases();
+      finish_run();
+    end
+  end
+
+  initial begin
+    string known[12];
     bit found;
     known = '{"workload", "descriptor_rate", "sequence", "split_headers", "dense_records", "short_segments",
-              "backpressure", "commands", "core_reset", "apb_reset", "registers"};
+              "backpressure", "commands", "core_reset", "apb_reset", "registers", "cases"};
     wait (configured);
     found = 0;
     foreach (known[i]) if (known[i] == test_name) found = 1;

@@ -222,7 +222,7 @@
     stream.longest = 300;
     setup_stream(stream);
     send(1, stream.take(500));
-    send(1, stream.stray(stream.next_seq - 10, 100));
+    send(1, overlap(stream, stream.next_seq - 10, 100));
     send(1, stream.take(300));
     wait_quiet();
     entry_read(1, 20);
@@ -274,7 +274,7 @@
     send(3, stream.take(200));
     wait_quiet();
     entry_read(3, 41);
-    send(3, stream.stray(stream.next_seq - 99, 100));
+    send(3, overlap(stream, stream.next_seq - 99, 100));
     wait_quiet();
     entry_read(3, 41);
     resync_stream(stream);
@@ -456,6 +456,84 @@
     send(2, stream.stray(32'h0bad_cafe, 100));
     wait_quiet();
     entry_read(2, 90);
+
+    if ($value$plusargs("cases=%s", case_folder)) run_cases();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed cases of tests/cases on the lanes in turn
+
+  // Run one case on one lane and judge the lane's outcome against the case's expectations
+  task automatic run_case(case_file c, int l, output bit passed);
+    case_result results[$];
+    int first_number;
+    bit timed;
+    int faults;
+    int checked;
+    string revision;
+    revision = models[l].revision_b ? "B" : "A";
+    phase($sformatf("case %s on lane %0d, revision %s", c.path, l, revision));
+
+    // Set up every connection of the case
+    foreach (c.connections[conn]) setup(l, conn, c.connections[conn].start_seq, c.connections[conn].protocol);
+    wait_quiet();
+
+    // Send the segments one idle cycle apart, or further where the case says
+    first_number = models[l].segment_count + 1;
+    descriptors_noted[l] = models[l].descriptor_count;
+    descriptor_segments[l].delete();
+    case_outcomes[l].delete();
+    // Hold the lane to its exact latency, and rxi_ready low only after an eop, unless the case's records
+    // stall it on its descriptor link or with two starts in a word
+    timed = exact_timing[l];
+    exact_timing[l] = !c.stalls;
+    strict_ready[l] = !c.stalls;
+    recording[l] = 1;
+    foreach (c.segments[i]) begin
+      if (c.segments[i].idle_before > 0) traffic.push_idle(l, c.segments[i].idle_before + 1);
+      send(l, c.segments[i].stimulus());
+    end
+    wait_quiet();
+    recording[l] = 0;
+    exact_timing[l] = timed;
+    strict_ready[l] = 0;
+
+    // Judge the words and descriptors that the lane gave, and the model's entries, which the reads below check
+    foreach (c.segments[i]) results.push_back(case_outcome(l, first_number + i));
+    faults = judge_case(c, revision, results, checked);
+    foreach (c.connections[conn]) entry_read(l, conn);
+    passed = faults == 0;
+    if (!passed) fail($sformatf("case %s revision %s on lane %0d: %0d outcomes differ", c.path, revision, l, faults));
+    else $display("PROGRESS case %s revision %s on lane %0d: %0d segments, %0d outcomes as expected", c.path, revision, l,
+                  c.segments.size(), checked);
+  endtask
+
+  task automatic run_cases();
+    string paths[$];
+    int passed;
+    bit case_passed;
+    passed = 0;
+    if (!read_case_index(case_folder, paths) || paths.size() == 0) begin
+      fail($sformatf("no case index in %s", case_folder));
+      return;
+    end
+    foreach (paths[i]) begin
+      case_file c = new(paths[i]);
+      if (!c.read()) begin
+        fail($sformatf("case %s: %s", paths[i], c.error));
+        continue;
+      end
+      run_case(c, i % 4, case_passed);
+      if (case_passed) passed++;
+    end
+    $display("FIGURE cases_passed %0d", passed);
+    $display("FIGURE cases_run %0d", paths.size());
+  endtask
+
+  task automatic test_cases();
+    void'($value$plusargs("cases=%s", case_folder));
+    start_up();
+    run_cases();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -514,6 +592,32 @@
     end
     wait_quiet();
     for (int i = 0; i < 5; i++) entry_read(lanes[i], streams[i].conn);
+
+    phase("NVMe-TCP lengths with every bit set");
+    long_nvme_headers();
+  endtask
+
+  // Only NVMe-TCP gives lengths past 24 bits. Each record is sent as its header and a little of its body, and
+  // the connection is then resynced, so every bit of the length reaches the descriptor and the entry.
+  task automatic long_nvme_headers();
+    connection_stream stream;
+    bit [31:0] lengths[4];
+    lengths = '{32'h5555_5555, 32'haaaa_aaaa, 32'hffff_ffff, 32'h0100_0018};
+    stream = add_stream(1, 90, PROTOCOL_NVME);
+    setup_stream(stream);
+    foreach (lengths[i]) begin
+      stream.note_start();
+      stream.pending.push_back(8'h05);
+      stream.pending.push_back(8'h00);
+      stream.pending.push_back(8'd24);
+      stream.pending.push_back(8'h00);
+      for (int b = 0; b < 4; b++) stream.pending.push_back(lengths[i][8 * b +: 8]);
+      stream.body(92);
+      send(1, stream.take(100));
+      wait_quiet();
+      entry_read(1, stream.conn);
+      resync_stream(stream);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -608,6 +712,19 @@
 
     starts_at_every_byte();
     short_framing_records();
+
+    // The source may drop rxi_valid between the words of a segment. Runs without a core reset only, because
+    // the reset's flush takes an idle cycle for the end of a segment.
+    phase("idle cycles between the words of a segment");
+    for (int n = 0; n < 12; n++) begin
+      for (int i = 0; i < 6; i++) begin
+        seg = streams[i].take(random.range(33, 200));
+        seg.idle_inside = 1 + n % 3;
+        send(lanes[i], seg);
+      end
+    end
+    wait_quiet();
+    for (int i = 0; i < 6; i++) entry_read(lanes[i], streams[i].conn);
   endtask
 
   // Records below the smallest length must not hold the lane as a second start in their word would. The
@@ -1122,10 +1239,51 @@
     open_segment_at_reset(probe);
     resets_in_test_mode();
     write_back_at_reset();
+    first_segment_after_reset();
 
     phase("entries");
     read_all_entries();
     entry_read(3, probe.conn);
+  endtask
+
+  // The locator's reset state names connection 0, so the first segment of a lane after a core reset must
+  // still load connection 0's entry. No command may reach the lane between the reset and that segment.
+  task automatic first_segment_after_reset();
+    connection_stream streams[4];
+    connection_stream others[4];
+    phase("first segment after a core reset, of connection 0 inside a record");
+    feeding = 0;
+    wait_quiet();
+    for (int l = 0; l < 4; l++) begin
+      streams[l] = add_stream(l, 0, l % 3 + 1);
+      streams[l].shortest = 600;
+      streams[l].longest = 900;
+      setup_stream(streams[l]);
+      send(l, streams[l].take(100 + 7 * l));
+      others[l] = add_stream(l, 1, l % 3 + 1);
+      others[l].shortest = 600;
+      others[l].longest = 900;
+      setup_stream(others[l]);
+    end
+    wait_quiet();
+
+    // Leave another connection's state in the locator, so that a kept state shows
+    for (int l = 0; l < 4; l++) send(l, others[l].take(150 + 5 * l));
+    wait_quiet();
+
+    // Let the write-backs age out of the reset's window, so that no entry is in doubt after it
+    wait_cycles(2 * COMMIT_WINDOW);
+    core_reset_pulse(4.0);
+    after_core_reset();
+    for (int l = 0; l < 4; l++) begin
+      if (!models[l].resolved(0)) fail($sformatf("stimulus: lane %0d conn 0 is in doubt after the reset", l));
+      send(l, streams[l].take(300));
+    end
+    wait_quiet();
+    for (int l = 0; l < 4; l++) begin
+      entry_read(l, 0);
+      entry_read(l, 1);
+    end
   endtask
 
   // A segment that a core reset leaves open at the port, and that its source then gives up
