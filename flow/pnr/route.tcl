@@ -9,9 +9,10 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_si
 # Last iteration per level. The lane's routing reached 18 violations in its
 # 12th iteration (about 75 minutes at 10 threads) and kept them through the
 # 52nd; its 53rd ran single-threaded for over an hour without an end. What the
-# iterations cannot clear is left in the report. The top starts from a global
-# route that may overflow, and stops at its 3rd.
-array set end_iteration {parser_lane 24 record_queue 64 record_parser 3}
+# iterations cannot clear is left in the report. The top stopped at its 3rd
+# while its global route overflowed; on the pin plan it had 29 violations left
+# there, so it now runs on like the queue.
+array set end_iteration {parser_lane 24 record_queue 64 record_parser 64}
 
 step "detailed routing"
 detailed_route \
