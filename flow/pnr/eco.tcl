@@ -85,10 +85,60 @@ proc swap_to_slvt {rounds} {
   return $total
 }
 
+# Drivers of the pins over the slew limit, from the checks' own report
+proc slew_drivers {} {
+  set drivers [dict create]
+  foreach line [split [tee -quiet -variable text {report_check_types -max_slew -violators}; set text] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        dict set drivers [[$candidate getInst] getName] [$candidate getInst]
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+# Swap the drivers of nets over the slew limit to SLVT, whose stronger
+# output needs no new wires. A few routed nets read up to 8% over the limit
+# where the global route's estimate had them 25% under it.
+proc swap_slew_drivers {rounds} {
+  set total 0
+  for {set round 0} {$round < $rounds && [sta::max_slew_violation_count] > 0} {incr round} {
+    set swapped 0
+    foreach inst [slew_drivers] {
+      if {[regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} {
+        set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$faster ne "NULL"} {
+          $inst swapMaster $faster
+          incr swapped
+        }
+      }
+    }
+    puts [format "slew swap round %d: %d drivers to SLVT, %d slew misses" $round $swapped \
+      [sta::max_slew_violation_count]]
+    incr total $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $total
+}
+
 # Try threshold swaps first, which need no routing
 step "threshold swaps"
 if {$setup_slack < 0} {
   swap_to_slvt [env_or ECO_SWAP_ROUNDS 10]
+}
+if {[sta::max_slew_violation_count] > 0} {
+  swap_slew_drivers [env_or ECO_SWAP_ROUNDS 10]
 }
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
