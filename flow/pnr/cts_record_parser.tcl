@@ -2,39 +2,112 @@
 # Each step runs at the stage's global level, with its variables.
 
 # Gather the core clock's loads into tiles, each behind a tap buffer at its
-# centre, and build trees below the taps only. From the port on the south edge,
-# the tree builder's own tree put the top's clock gates at 350 to 500 ps on early
-# views, since its trunk crossed the die unbuffered and was then padded to match
-# its slowest branch. The taps are fed after the tree by a trunk of their own.
+# centre, and build trees below the taps only. The taps are fed after the tree
+# by a trunk of their own. In tiles of 100 um the densest tap needed four
+# buffer levels to reach its clock gates, and the top's latest group sat about
+# 60 ps behind the others; tiles of 60 um keep every tap within two.
 proc top_clock_taps {} {
   uplevel #0 {
     set clock_port [$block findBTerm core_clk]
     set port_net [$clock_port getNet]
-    set tile [ord::microns_to_dbu [env_or TRUNK_TILE 100]]
-    set tiles [dict create]
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
-    }
+    set tile [ord::microns_to_dbu [env_or TRUNK_TILE 60]]
     set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
-    # Drive each gated tree from a stronger clock gate at the middle of its
-    # registers. Through ICGx1 the top's gated trees took 200 ps, and the placer
-    # put the dispatch entries' gate 50 um from them: that group arrived last.
+    # Split each clock gate into copies of ICGx4, one for each run of at most
+    # 32 registers within a tile. One gate a group put the descriptor slice's
+    # 474 registers, 340 um tall, four buffer levels below their gate, and the
+    # top's gated groups 180 to 280 ps behind their gates' clock pins.
     set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+    set gate_sinks [env_or GATE_SINKS 32]
+    set smallest_run [env_or GATE_SINKS_MINIMUM 16]
+    set clone_count 0
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
         continue
       }
       $inst swapMaster $strong_gate
       set gated [[$inst findITerm GCLK] getNet]
+      set groups [dict create]
+      foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          dict lappend groups "[expr {$x / $tile}] [expr {$y / $tile}]" [list $iterm $x $y]
+        }
+      }
+
+      # Cut each tile's registers into runs along the tile group's longer side
+      set runs {}
+      set small {}
+      dict for {key members} $groups {
+        set xs [lmap entry $members {lindex $entry 1}]
+        set ys [lmap entry $members {lindex $entry 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $members]
+        set count [llength $sorted]
+        set size [expr {($count + ($count + $gate_sinks - 1) / $gate_sinks - 1) / (($count + $gate_sinks - 1) / $gate_sinks)}]
+        for {set first 0} {$first < $count} {incr first $size} {
+          set run [lrange $sorted $first [expr {$first + $size - 1}]]
+          if {[llength $run] < $smallest_run} {
+            lappend small {*}$run
+          } else {
+            lappend runs $run
+          }
+        }
+      }
+      if {[llength $runs] == 0} {
+        continue
+      }
+
+      # Join stray registers to the nearest run
+      foreach entry $small {
+        lassign $entry iterm x y
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach run $runs {
+          lassign [lindex $run 0] first_iterm run_x run_y
+          set distance [expr {abs($x - $run_x) + abs($y - $run_y)}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        lset runs $best [linsert [lindex $runs $best] end $entry]
+      }
+
+      # Keep the largest run on the gate and give every other run a copy
+      set runs [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $runs]
+      foreach run [lrange $runs 1 end] {
+        incr clone_count
+        set clone [odb::dbInst_create $block $strong_gate [$inst getName]_clone_$clone_count]
+        foreach pin {CLK ENA SE} {
+          set source [[$inst findITerm $pin] getNet]
+          if {$source ne "NULL"} {
+            [$clone findITerm $pin] connect $source
+          }
+        }
+        set net [odb::dbNet_create $block [$gated getName]_clone_$clone_count]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach entry $run {
+          set iterm [lindex $entry 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+    }
+
+    # Place every gate at the middle of its registers
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "ICGx4_ASAP7_75t_R"} {
+        continue
+      }
       set count 0
       set sum_x 0
       set sum_y 0
-      foreach iterm [$gated getITerms] {
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {![$iterm isOutputSignal]} {
           lassign [$iterm getAvgXY] found x y
           incr sum_x $x
@@ -44,9 +117,21 @@ proc top_clock_taps {} {
       }
       if {$count > 0} {
         $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $inst setPlacementStatus PLACED
       }
     }
     detailed_placement
+    puts "clock tree: $clone_count clock gate copies added"
+
+    # Gather the core clock's loads into tiles behind taps
+    set tiles [dict create]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+    }
     set load_count [llength [$port_net getITerms]]
     dict for {key members} $tiles {
       set sum_x 0
@@ -89,6 +174,29 @@ proc top_clock_taps {} {
 proc top_clock_trunk {} {
   uplevel #0 {
     lassign [$clock_port getFirstPinLocation] found port_x port_y
+
+    # Drive every chain from one root buffer at the port. The port's driving
+    # cell (a BUFx4) took 56 ps to the chains' first buffers with all of them
+    # on its net.
+    set clock_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clk_root]
+    set clock_root_net [odb::dbNet_create $block clk_root_net]
+    $clock_root_net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $clock_root_net
+      }
+    }
+    [$clock_root findITerm A] connect $port_net
+    [$clock_root findITerm Y] connect $clock_root_net
+    $clock_root setLocation $port_x $port_y
+    $clock_root setPlacementStatus PLACED
+    set held_clocks [lmap entry $held_clocks {
+      expr {[lindex $entry 1] eq $port_net ? [lreplace $entry 1 1 $clock_root_net] : $entry}
+    }]
+    set port_net $clock_root_net
+    estimate_parasitics -placement
+
     set tap_target 0.0
     foreach tap $trunk_taps {
       set name [$tap getName]_trunk
@@ -184,6 +292,91 @@ proc top_clock_partitions {} {
       puts [format "clock tree: %s/core_clk with %d delay buffers at %.1f ps, its registers at %.1f ps" $name \
         [chain_length $part_chain($name)] [chain_arrival $part_chain($name)] \
         [expr {[chain_arrival $part_chain($name)] + $latency($name)}]]
+    }
+  }
+}
+
+# Balance the top's clock gate groups with the medians taken once. No gate of
+# the top sits below another, so one gate's chain moves no other group, and with
+# about 240 groups a fresh median and estimate for every buffer took hours.
+proc top_clock_chain_add {name count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set chain $::chains($name)
+    set number [llength [dict get $chain buffers]]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster [dict get $chain master]] ${name}_delay_$number]
+    set net [odb::dbNet_create $::block ${name}_delay_net_$number]
+    $net setSigType CLOCK
+    $buffer setPlacementStatus PLACED
+    set input [[dict get $chain final] findITerm A]
+    set previous [$input getNet]
+    $input disconnect
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    dict lappend ::chains($name) buffers $buffer
+  }
+  chain_space $name
+}
+
+proc top_clock_balance {} {
+  uplevel #0 {
+    set gate_slack [env_or GATE_BALANCE_SLACK 15]
+    set step_delay [env_or GATE_CHAIN_STEP 22.0]
+    set medians [gate_group_medians core_clk]
+    set latest_group [tcl::mathfunc::max {*}[dict values $medians]]
+    set targets [dict create]
+    set gate_index 0
+
+    # Give every early gate a chain of the estimated length
+    dict for {key group_median} $medians {
+      if {$key eq "" || $group_median >= $latest_group - $gate_slack} {
+        continue
+      }
+      set gate [$block findInst $key]
+      set clock_pin [$gate findITerm [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]]
+      set feed [$clock_pin getNet]
+      lassign [$clock_pin getAvgXY] found x y
+      foreach candidate [$feed getITerms] {
+        if {[$candidate isOutputSignal]} {
+          lassign [$candidate getAvgXY] found x y
+        }
+      }
+      set name clk_gate_$gate_index
+      set pin_before [clock_arrival $clock_pin]
+      chain_create $name $clock_pin [list $feed $x $y] 40.0
+      top_clock_chain_add $name [expr {max([chain_minimum $name], int(($latest_group - $group_median) / $step_delay - 0.5))}]
+      dict set targets $name [list $key [expr {$pin_before + $latest_group - $group_median}]]
+      incr gate_index
+    }
+    estimate_parasitics -placement
+
+    # Trim each chain by a buffer where that lands nearer its target
+    dict for {name entry} $targets {
+      lassign $entry key target
+      set error [expr {[chain_arrival $name] - $target}]
+      if {$error > $step_delay / 2 && [chain_length $name] > [chain_minimum $name]} {
+        chain_shrink $name
+      } elseif {$error < -$step_delay / 2 && [chain_length $name] < $::max_chain} {
+        chain_grow $name
+      }
+    }
+    set medians [gate_group_medians core_clk]
+    set values [lsort -real [dict values $medians]]
+    puts [format "clock tree: %d clock gates delayed toward the latest group's median %.1f ps, group medians now %.1f to %.1f ps" \
+      $gate_index $latest_group [lindex $values 0] [lindex $values end]]
+  }
+}
+
+# Judge a tree without balancing it: list the group medians and stop
+if {[env_or TOP_CLOCK_JUDGE 0]} {
+  proc top_clock_balance {} {
+    uplevel #0 {
+      set medians [gate_group_medians core_clk]
+      foreach {key value} [lsort -stride 2 -index 1 -real -decreasing $medians] {
+        puts [format "clock tree: group %s median %.1f ps" [expr {$key eq "" ? "(taps)" : $key}] $value]
+      }
+      save_stage 5_cts_judge.odb
+      exit
     }
   }
 }

@@ -38,3 +38,25 @@ set_io_pin_constraint -pin_names [get_ports core_clk] \
   -region [format "left:%.3f-%.3f" [expr {$middle - 0.5}] [expr {$middle + 0.5}]]
 set keepouts [strap_keepouts $level $die_width]
 set pin_excludes [concat [exclude_spans top $keepouts] [exclude_spans bottom $keepouts]]
+
+# Keep pins off the top's M6 and M7 straps where they reach the die edge. On
+# the fourth pass the router left 15 spacing faults and 2 shorts between them
+# and west and south ports placed on M6 and M7.
+set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M6" && [$box xMin] == 0} {
+        set span [list [expr {[ord::dbu_to_microns [$box yMin]] - 0.25}] [expr {[ord::dbu_to_microns [$box yMax]] + 0.25}]]
+        lappend pin_excludes {*}[exclude_spans left [list $span]] {*}[exclude_spans right [list $span]]
+      } elseif {$layer eq "M7" && [$box yMin] == 0} {
+        set span [list [expr {[ord::dbu_to_microns [$box xMin]] - 0.25}] [expr {[ord::dbu_to_microns [$box xMax]] + 0.25}]]
+        lappend pin_excludes {*}[exclude_spans bottom [list $span]] {*}[exclude_spans top [list $span]]
+      }
+    }
+  }
+}
