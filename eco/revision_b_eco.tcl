@@ -1,0 +1,607 @@
+# Revision B ECO on the routed lane
+
+source [file dirname [file normalize [info script]]]/../flow/pnr/common.tcl
+set base_dir [file normalize $::env(BASE_DIR)]
+set revision_netlist [file normalize $::env(REVISION_NETLIST)]
+
+# The specification's longest chain, and the new flops that one clock leaf may take
+set max_chain_length 300
+set leaf_room 4
+
+step "load the routed lane"
+read_db $base_dir/6_final.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find the changed cones and write the patch
+step "compare the cones of the database and revision B"
+write_verilog $build_dir/eco_base.v
+exec python3 $root_dir/eco/revision_b_cones.py --base $build_dir/eco_base.v --revision $revision_netlist \
+  --liberty $lib_dir --work $build_dir/cones --patch $build_dir/eco_patch.txt > $build_dir/cones.log 2>@1
+foreach line [split [exec grep -v "not proven:" $build_dir/cones.log] "\n"] {
+  puts $line
+}
+
+# Names as the database keeps them, with the brackets of a bit escaped
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Read the patch
+set new_cells {}
+set cell_pins {}
+set rewires {}
+set removals {}
+set new_flops {}
+set handle [open $build_dir/eco_patch.txt]
+foreach line [split [read $handle] "\n"] {
+  set fields [split $line "\t"]
+  switch [lindex $fields 0] {
+    cell { lappend new_cells [list [db_name [lindex $fields 1]] [lindex $fields 2]] }
+    pin { lappend cell_pins [list [db_name [lindex $fields 1]] {*}[lrange $fields 2 end]] }
+    rewire { lappend rewires [list [db_name [lindex $fields 1]] {*}[lrange $fields 2 end]] }
+    remove { lappend removals [db_name [lindex $fields 1]] }
+    flop { dict set new_flops [db_name [lindex $fields 1]] [lmap name [lrange $fields 2 end] {db_name $name}] }
+  }
+}
+close $handle
+
+# Record every cell's place and master, to count the cells that move or change
+step "open the placement"
+remove_fillers
+set places [dict create]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Net of a patch reference: a pin of a database cell, a port or a new net
+proc reference_net {block reference} {
+  lassign $reference kind name pin
+  switch $kind {
+    pin {
+      set inst [$block findInst [db_name $name]]
+      if {$inst eq "NULL"} {
+        error "patch names a missing cell $name"
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "patch names an unconnected pin $name/$pin"
+      }
+      return [$iterm getNet]
+    }
+    port {
+      set net [[$block findBTerm $name] getNet]
+      if {$net eq "NULL"} {
+        error "port $name has no net"
+      }
+      return $net
+    }
+    new {
+      set net [$block findNet [db_name $name]]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [db_name $name]]
+      }
+      return $net
+    }
+  }
+  error "unknown patch reference $reference"
+}
+
+proc mark_net {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set ::changed_nets [$net getName] 1
+  }
+}
+
+step "apply the patch"
+set changed_nets [dict create]
+set added {}
+foreach entry $new_cells {
+  lassign $entry name master_name
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  lappend added [odb::dbInst_create $block $master $name]
+}
+set new_names [dict create]
+foreach inst $added {
+  dict set new_names [$inst getName] 1
+}
+foreach entry $cell_pins {
+  lassign $entry name pin
+  set net [reference_net $block [lrange $entry 2 end]]
+  [[$block findInst $name] findITerm $pin] connect $net
+  mark_net $net
+}
+
+# Reconnect the changed endpoints and the cells that feed them
+set reconnected [dict create]
+foreach entry $rewires {
+  lassign $entry name pin
+  set net [reference_net $block [lrange $entry 2 end]]
+  set iterm [[$block findInst $name] findITerm $pin]
+  mark_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  mark_net $net
+  dict set reconnected $name 1
+}
+
+# Remove the cells that now drive nothing
+foreach name $removals {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    mark_net [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+}
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset changed_nets $name
+  }
+}
+global_connect
+puts "eco: [llength $added] cells added, [dict size $reconnected] cells reconnected, [llength $removals] cells removed"
+
+# Start each new cell at the middle of the placed cells it connects to, and
+# a cell that reaches only new cells at the middle of those
+step "place the new cells"
+set pending $added
+for {set pass 0} {$pass < 20 && [llength $pending] > 0} {incr pass} {
+  set left {}
+  foreach inst $pending {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst && [$other_inst isPlaced]} {
+          lassign [$other_inst getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      lappend left $inst
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setOrient R0
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set pending $left
+}
+if {[llength $pending] > 0} {
+  error "[llength $pending] new cells reach no placed cell"
+}
+
+# Legalize the given cells with every other cell held in place
+proc legalize {block instances} {
+  set free [dict create]
+  foreach inst $instances {
+    dict set free [$inst getName] 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+legalize $block $added
+
+# Driver of a net: a cell's output pin, or a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
+# Flop or scan port behind a net, past hold buffers
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [list port [$driver getName]]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Chains from their scan inputs, as lists of flops
+proc trace_chains {block} {
+  set next [dict create]
+  set first [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set source [scan_source [[$inst findITerm SI] getNet]]
+    if {[lindex $source 0] eq "port"} {
+      dict set first [lindex $source 1] $inst
+    } elseif {[lindex $source 0] eq "flop"} {
+      dict set next [[lindex $source 1] getName] $inst
+    }
+  }
+  set chains [dict create]
+  dict for {port inst} $first {
+    set members {}
+    while {$inst ne ""} {
+      lappend members $inst
+      set name [$inst getName]
+      set inst [expr {[dict exists $next $name] ? [dict get $next $name] : ""}]
+    }
+    dict set chains $port $members
+  }
+  return $chains
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {first second} {
+  lassign $first x0 y0
+  lassign $second x1 y1
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+# A leaf of the clock tree drives only flops
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Hang each new flop on the nearest clock leaf among those of the flops
+# that share its clock in revision B
+step "clock and scan for the new flops"
+set leaf_use [dict create]
+set flop_leaf [dict create]
+dict for {name siblings} $new_flops {
+  set inst [$block findInst $name]
+  set place [centre $inst]
+  set best ""
+  set best_distance 0
+  foreach sibling $siblings {
+    set other [$block findInst $sibling]
+    if {$other eq "NULL"} {
+      continue
+    }
+    set leaf [[$other findITerm CLK] getNet]
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver] || ![is_leaf $leaf]} {
+      continue
+    }
+    set leaf_name [$leaf getName]
+    if {[dict exists $leaf_use $leaf_name] && [dict get $leaf_use $leaf_name] >= $leaf_room} {
+      continue
+    }
+    set reach [distance $place [centre [$driver getInst]]]
+    if {$best eq "" || $reach < $best_distance} {
+      set best $leaf
+      set best_distance $reach
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf for $name"
+  }
+  [$inst findITerm CLK] connect $best
+  mark_net $best
+  dict incr leaf_use [$best getName]
+  dict set flop_leaf $name [list [$best getName] [format %.1f [ord::dbu_to_microns $best_distance]]]
+}
+
+# Insert each new flop into the chain of its nearest flop, behind that flop,
+# where the chain has room
+set chains [trace_chains $block]
+set chain_of [dict create]
+dict for {port members} $chains {
+  foreach member $members {
+    dict set chain_of [$member getName] $port
+  }
+}
+dict for {name siblings} $new_flops {
+  set inst [$block findInst $name]
+  set place [centre $inst]
+  set best ""
+  set best_distance 0
+  dict for {port members} $chains {
+    if {[llength $members] >= $max_chain_length} {
+      continue
+    }
+    foreach member [lrange $members 0 end-1] {
+      set reach [distance $place [centre $member]]
+      if {$best eq "" || $reach < $best_distance} {
+        set best $member
+        set best_distance $reach
+        set best_port $port
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no scan chain has room for $name"
+  }
+  set members [dict get $chains $best_port]
+  set index [lsearch -exact $members $best]
+  set following [lindex $members [expr {$index + 1}]]
+  set scan_in [$following findITerm SI]
+  set shift_net [$scan_in getNet]
+  $scan_in disconnect
+  [$inst findITerm SI] connect $shift_net
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  $scan_in connect [[$inst findITerm QN] getNet]
+  foreach pin {SI SE QN} {
+    mark_net [[$inst findITerm $pin] getNet]
+  }
+  dict set chains $best_port [linsert $members [expr {$index + 1}] $inst]
+}
+
+# Report each new flop's leaf and its place in its chain
+set chains [trace_chains $block]
+set flop_lines {}
+dict for {port members} $chains {
+  set position 0
+  foreach member $members {
+    incr position
+    set name [$member getName]
+    if {[dict exists $new_flops $name]} {
+      lassign [dict get $flop_leaf $name] leaf reach
+      lappend flop_lines [format "%-36s leaf %-44s %6s um  chain %-14s position %3d of %3d" \
+        $name $leaf $reach $port $position [llength $members]]
+    }
+  }
+}
+foreach line $flop_lines {
+  puts $line
+}
+set chained [llength $flop_lines]
+if {$chained != [dict size $new_flops]} {
+  error "[dict size $new_flops] new flops, $chained found in the chains"
+}
+set longest [tcl::mathfunc::max {*}[lmap {port members} $chains {llength $members}]]
+puts "scan: [dict size $chains] chains, longest $longest flops"
+
+# Each chain must still end at the scan output of its index
+dict for {port members} $chains {
+  set output [string map {scan_in scan_out} $port]
+  set source [scan_source [[$block findBTerm $output] getNet]]
+  if {[lindex $source 0] ne "flop" || [lindex $source 1] ne [lindex $members end]} {
+    error "chain $port does not end at $output"
+  }
+}
+
+# Nets of the pins that the detailed router found no access point for (DRT-1231)
+proc pins_without_access {block log} {
+  set nets {}
+  foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    set cut [string last / $pin]
+    set owner [string range $pin 0 [expr {$cut - 1}]]
+    set term [string range $pin [expr {$cut + 1}] end]
+    if {$owner eq "PIN"} {
+      set bterm [$block findBTerm $term]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+      set inst [$block findInst $owner]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term]}]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Buffer and size the new logic for slew and capacitance on estimated
+# wires. Copied cones come from the synthesized netlist, whose nets carry
+# their full fanout unbuffered.
+step "repair slew and capacitance"
+define_corners SS FF
+read_corner_libraries SS SS
+read_corner_libraries FF FF
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+read_constraints [env_or SDC_FUNC $root_dir/flow/constraints/${level}_func.sdc]
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set_repair_cells
+estimate_parasitics -placement
+puts "before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+repair_design
+set repaired {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] && ![dict exists $new_names $name]} {
+    lappend repaired $inst
+  } elseif {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  }
+}
+foreach inst [concat $repaired $resized] {
+  foreach iterm [$inst getITerms] {
+    mark_net [$iterm getNet]
+  }
+}
+lappend added {*}$repaired
+legalize $block [concat $added $resized]
+puts "eco: [llength $repaired] buffers added and [llength $resized] cells resized by repair"
+
+# Count the existing cells that moved
+set moved 0
+dict for {name place} $places {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne $place} {
+    incr moved
+    foreach iterm [$inst getITerms] {
+      mark_net [$iterm getNet]
+    }
+  }
+}
+puts "eco: $moved existing cells moved"
+
+# Keep the placed patch for timing estimates and routing trials
+write_db $build_dir/eco_placed.odb
+
+# Remove the wires of every changed net and route them again, on the
+# global routing stage's layers and margins. The global router keeps the
+# wires of every other net and routes only the nets without any.
+step "routing"
+set rerouted 0
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.15
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.2
+global_route -congestion_report_file $build_dir/eco_congestion.rpt
+
+# The lane's routing stops at its routing stage's last iteration
+if {[env_or ROUTE_END_ITERATION ""] eq ""} {
+  set ::env(ROUTE_END_ITERATION) 24
+}
+
+# The router can stop with DRT-1231 on a net that no edit touched. Remove
+# that net's wires too and route again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_log [list route_details eco_drc.rpt]} message options]} {
+    break
+  }
+  set blocked [pins_without_access $block $route_log]
+  if {[llength $blocked] == 0 || $attempt == 3} {
+    return -options $options $message
+  }
+  foreach net $blocked {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: no access to the pins of [llength $blocked] nets, their wires removed, routing again"
+}
+set violations 0
+if {[file exists $build_dir/eco_drc.rpt]} {
+  set violations [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/eco_drc.rpt]]]
+}
+puts "eco: $violations routing violations"
+
+step "fill"
+set fillers {}
+foreach vt $vt_suffixes {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+step "write the final views"
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+puts "saved $build_dir/6_final.odb"
+
+# Prove the written netlist against revision B once more
+exec python3 $root_dir/eco/revision_b_cones.py --check --base $build_dir/6_final.v --revision $revision_netlist \
+  --liberty $lib_dir --work $build_dir/cones_check --patch $build_dir/eco_check.txt > $build_dir/cones_check.log 2>@1
+puts [exec grep "check:" $build_dir/cones_check.log]
+
+# Extract in a session of its own, as the base's timing ECO does
+step "extraction"
+exec env STAGE=6_final openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+  $flow_dir/extract.tcl > $build_dir/6_final_extract.log 2>@1
+
+step "reports"
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+report_corner_slack
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build_dir/6_final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build_dir/6_final_hold.rpt
+report_tns -digits 1
+report_design_area
+report_flavours
+
+# Summary of the ECO
+set handle [open $build_dir/revision_b_eco.rpt w]
+puts $handle "Revision B ECO on $base_dir/6_final.odb\n"
+puts $handle [format "%-28s %6d" "Cells added" [llength $added]]
+puts $handle [format "%-28s %6d" "  of them repair buffers" [llength $repaired]]
+puts $handle [format "%-28s %6d" "Existing cells resized" [llength $resized]]
+puts $handle [format "%-28s %6d" "Existing cells moved" $moved]
+puts $handle [format "%-28s %6d" "Cells removed" [llength $removals]]
+puts $handle [format "%-28s %6d" "Cells reconnected" [dict size $reconnected]]
+puts $handle [format "%-28s %6d" "Nets routed again" $rerouted]
+puts $handle [format "%-28s %6d" "Routing violations" $violations]
+puts $handle [format "%-28s %6d" "Longest scan chain" $longest]
+puts $handle "\nNew flops\n"
+foreach line $flop_lines {
+  puts $handle $line
+}
+puts $handle "\nTiming on extracted wires, ps\n"
+foreach corner {SS FF} {
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+    puts $handle [format "%s %-6s worst slack %7.1f at %s" $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
+      [get_property $path slack] [get_property [get_property $path endpoint] full_name]]
+  }
+}
+close $handle
+puts [exec cat $build_dir/revision_b_eco.rpt]
+step "done"

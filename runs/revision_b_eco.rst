@@ -1,0 +1,295 @@
+Revision B ECO on the routed lane
+=================================
+
+The revision B stage (``make eco-revision-b``) was run on a copy of the fourth
+pass's routed lane: its ``6_final.odb`` and, for comparison, the netlist of its
+synthesis. ``make revision-b`` and ``make synth-revision-b`` ran first with the
+same build folder. OpenROAD ran at 4 threads and Yosys at 1.
+
+Synthesis of the patched lane gave 43,546 cells against the base's 43,024 in
+the same script (522 more), 21 more flops and no new clock gate.
+
+Cones
+-----
+
+The stage writes the routed database's netlist and compares it with revision
+B's synthesized netlist, register by register. Both netlists are simulated
+from the same values on registers, ports and SRAM outputs, and an endpoint
+(a register's data pin, a clock gate's enable, an SRAM input or an output
+port) that differs is patched by copying its cone from revision B. The copy
+stops at registers and ports, found by name, and at any database net that
+carries the same function or its inverse. ABC then proves every endpoint of
+the patched netlist and every reused net against revision B, and a round
+that leaves one unproven copies more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Endpoints compared (scan outputs left out)
+     - 7,493
+   * - Different in 2,048 simulated patterns
+     - 573, the 21 new flops among them
+   * - Found different only by the proof
+     - 475, in six more rounds
+   * - Revision B's logic nets found in the database
+     - 25,026 as they are, 2,641 inverted, 9,514 not at all
+   * - Proof of the final patch
+     - 9,787 pairs, none unproven
+
+The endpoints that the simulation missed differ in rare cases. In repeated
+simulations the stage valid flags and their clock gate enables differed in
+one or two patterns of 2,048, and the data of L4 only in the patterns with
+few bits set, where sequence numbers lie close together.
+
+Patch
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Cells
+   * - Added from the cones (21 flops and 283 inverters among them)
+     - 6,993
+   * - Added by slew and capacitance repair
+     - 285
+   * - Existing cells resized by that repair
+     - 7
+   * - Removed, left without a load
+     - 7,116
+   * - Existing cells reconnected
+     - 1,027
+   * - Existing cells moved, in the legalization after that repair
+     - 4
+
+The patch misses the limit of 300 cells added or moved by a factor of 24
+(7,278 added and 4 moved). The cause is the second synthesis rather than the
+change: ABC maps the whole lane anew, and 9,514 of revision B's logic nets
+exist nowhere in the database, so every register behind the locator's new byte
+count (``valid_bytes``), the hold term or the new verdict needs its whole cone
+down to a net that exists. The header capture registers (384), the locator's
+state and held records and the stage data of L4 make up most of the 1,048
+changed endpoints. A trial that first moved 507 loads of database nets onto
+revision B nets that agree with them whenever the new registers are zero
+needed 1,526 cells before the proof. Each round of the proof then found rare
+cases that the moves broke: with 2,048 patterns the trial passed 4,500 cells
+within seven rounds, and with 16,384 it stopped unproven at 5,456 cells. It is
+not part of the stage. A patch within the limit needs the change made where it
+starts, with the loads of the slot's byte count that see the overlap rewired
+by hand, and the rest of the locator left as it is.
+
+New flops
+---------
+
+Each new flop takes the clock leaf nearest to it among the leaves of the
+flops that share its clock in revision B. ``skip_left`` shares the ungated
+register clock, whose leaves are the eight level-3 nets of that tree, and
+``pay_first_byte`` the output stage's gated clock. Each flop is inserted in
+the chain of its nearest flop, right behind it, and the stage checks that every
+chain still ends at its own scan output. The longest chain has 283 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Clock leaf
+     - Distance to the leaf's buffer (um)
+     - Chain
+     - Position
+   * - ``pay_first_byte[0]_reg``
+     - ``clknet_leaf_47_output_clk``
+     - 3.3
+     - ``scan_in[22]``
+     - 89 of 283
+   * - ``pay_first_byte[1]_reg``
+     - ``clknet_leaf_47_output_clk``
+     - 1.8
+     - ``scan_in[18]``
+     - 77 of 282
+   * - ``pay_first_byte[2]_reg``
+     - ``clknet_leaf_46_output_clk``
+     - 3.9
+     - ``scan_in[18]``
+     - 83 of 282
+   * - ``pay_first_byte[3]_reg``
+     - ``clknet_leaf_47_output_clk``
+     - 4.2
+     - ``scan_in[18]``
+     - 85 of 282
+   * - ``pay_first_byte[4]_reg``
+     - ``clknet_leaf_46_output_clk``
+     - 3.7
+     - ``scan_in[18]``
+     - 84 of 282
+   * - ``u_seq_check.skip_left[0]_reg``
+     - ``clknet_3_4_0_core_clk_regs``
+     - 14.7
+     - ``scan_in[22]``
+     - 45 of 283
+   * - ``u_seq_check.skip_left[1]_reg``
+     - ``clknet_3_5_0_core_clk_regs``
+     - 17.5
+     - ``scan_in[22]``
+     - 47 of 283
+   * - ``u_seq_check.skip_left[2]_reg``
+     - ``clknet_3_5_0_core_clk_regs``
+     - 19.5
+     - ``scan_in[18]``
+     - 36 of 282
+   * - ``u_seq_check.skip_left[3]_reg``
+     - ``clknet_3_6_0_core_clk_regs``
+     - 24.9
+     - ``scan_in[22]``
+     - 48 of 283
+   * - ``u_seq_check.skip_left[4]_reg``
+     - ``clknet_3_6_0_core_clk_regs``
+     - 21.4
+     - ``scan_in[22]``
+     - 44 of 283
+   * - ``u_seq_check.skip_left[5]_reg``
+     - ``clknet_3_6_0_core_clk_regs``
+     - 20.5
+     - ``scan_in[18]``
+     - 55 of 282
+   * - ``u_seq_check.skip_left[6]_reg``
+     - ``clknet_3_6_0_core_clk_regs``
+     - 23.8
+     - ``scan_in[18]``
+     - 40 of 282
+   * - ``u_seq_check.skip_left[7]_reg``
+     - ``clknet_3_7_0_core_clk_regs``
+     - 22.8
+     - ``scan_in[12]``
+     - 41 of 277
+   * - ``u_seq_check.skip_left[8]_reg``
+     - ``clknet_3_7_0_core_clk_regs``
+     - 23.6
+     - ``scan_in[12]``
+     - 42 of 277
+   * - ``u_seq_check.skip_left[9]_reg``
+     - ``clknet_3_7_0_core_clk_regs``
+     - 20.9
+     - ``scan_in[4]``
+     - 92 of 278
+   * - ``u_seq_check.skip_left[10]_reg``
+     - ``clknet_3_4_0_core_clk_regs``
+     - 10.8
+     - ``scan_in[22]``
+     - 76 of 283
+   * - ``u_seq_check.skip_left[11]_reg``
+     - ``clknet_3_5_0_core_clk_regs``
+     - 10.9
+     - ``scan_in[22]``
+     - 75 of 283
+   * - ``u_seq_check.skip_left[12]_reg``
+     - ``clknet_3_4_0_core_clk_regs``
+     - 12.4
+     - ``scan_in[4]``
+     - 93 of 278
+   * - ``u_seq_check.skip_left[13]_reg``
+     - ``clknet_3_4_0_core_clk_regs``
+     - 10.6
+     - ``scan_in[22]``
+     - 70 of 283
+   * - ``u_seq_check.skip_left[14]_reg``
+     - ``clknet_3_5_0_core_clk_regs``
+     - 15.1
+     - ``scan_in[4]``
+     - 87 of 278
+   * - ``u_seq_check.skip_left[15]_reg``
+     - ``clknet_3_7_0_core_clk_regs``
+     - 16.8
+     - ``scan_in[21]``
+     - 176 of 276
+
+Timing
+------
+
+The base figures are those of the fourth pass's final stage, read again on
+its extracted wires. The revision B estimates were taken on the placed patch
+in a session of its own, before and after the stage's repair commands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base, extracted
+     - Revision B, estimate before repair
+     - Revision B, estimate after repair
+   * - Setup at SS (ps)
+     - -9.7 (``desc_data[88]``)
+     - -5,038.3 (``u_capture.header[0][118]_reg/D``)
+     - -874.2 (``u_capture.header[1][46]_reg/D``)
+   * - Hold at SS (ps)
+     - +14.0
+     - -237.1
+     - -237.1
+   * - Setup at FF (ps)
+     - +55.5
+     - -2,383.3 (``u_locator.tail[5]_reg/D``)
+     - -65.6 (``desc_data[251]``)
+   * - Hold at FF (ps)
+     - +8.7
+     - -142.2
+     - -142.2
+   * - Slew and capacitance misses
+     - 0
+     - 4,931 and 31
+     - 0 and 0
+
+The estimates take every net from placement, with the clock's wires at M5's
+resistance as in the global routing stage, and they are not calibrated. The
+base lane, estimated from placement with the platform's own clock wire
+resistance, read -288.2 ps of setup and -244.8 ps of hold at SS against -9.7
+and +14.0 ps extracted, and its worst paths lay away from the changed logic.
+The hold figures of both revision B columns belong to an unchanged input
+register (``u_input.skid_len[7]_reg``). What the estimates show is the size
+of the step: the copied cones come from a synthesized netlist whose nets
+carry their full fanout unbuffered, which the stage's repair mends for slew
+and capacitance, and the header capture's cones still miss setup by far
+more than the base's worst path. The stage repairs slew and capacitance
+only, because a setup repair on these estimates would chase their error
+through the whole lane.
+
+Checks seen to fail
+-------------------
+
+The proof fails when the patch is short: with one round allowed, 1,442 of
+9,458 pairs were unproven and the cone script stopped with an error. The same
+script run on the unpatched database against revision B fails with 1,048
+differing endpoints, which is how the stage proves its written netlist. The
+first patch tied the scan outputs low, as synthesis does, which cut every
+chain from its output. The chain-end check was added then, and it finds such a
+cut (a copy of the base lane with one scan output moved to a tie cell gave one
+chain off its output, and none without the cut).
+
+Open items
+----------
+
+- The limit of 300 cells added or moved is missed: 6,993 cells come from
+  the cones and 285 from the repair, 7 existing cells are resized and 4
+  moved.
+- Routing did not finish, so there is no routed revision B lane yet: no
+  ``6_final`` views, SPEF or GDS, no routing violation count, no extracted
+  timing and no picture of the routed region (the picture below shows the
+  placed and repaired patch). The global router keeps the wires of the nets
+  that the ECO leaves alone (on the base lane alone it routed no net, in 4 s),
+  so it routes only the 10,827 changed nets, across the room that the kept
+  wires leave. Run incrementally it was still in its maze routing after 25
+  minutes, and run whole after 58 minutes, when it was stopped. Three earlier
+  runs were stopped when free memory fell below 3 GB while the partitions'
+  rebuild was routing beside them (its lane took 16.7 GB at 6 threads).
+- Setup at SS misses by far on the estimates, and the stage repairs neither
+  setup nor hold.
+- ``signoff run`` of revision B's lane was not run, since there is no routed
+  database or GDS for it to judge.
+- The proof is combinational, with registers matched by name and the SRAMs'
+  and clock gates' outputs as free inputs. It covers the patched netlist as
+  the cone script builds it. The stage proves its written netlist once more after
+  routing, and that step has not run.
+- The scan shift simulation was not run on the patched chains, and the effect
+  of the new clock loads on skew was not measured.
+
+.. image:: revision_b_eco/parser_lane_placed.png
