@@ -733,11 +733,13 @@ clocks the registers while the SRAM clock pins are held back. Each clock gate
 whose registers arrive more than 15 ps before the latest group then gets a
 chain of buffers ahead of its clock pin, and each SRAM is clocked through a
 chain of its own from the nearest ungated tree net, 30 ps ahead of the
-registers' median. At the top the core clock's loads are gathered in tiles of
-100 um, each behind a tap buffer, and the tree builder builds only below the
-taps and the clock gates. The taps are fed from the port by BUFx16f chains, a
-buffer every 130 um, fitted to one arrival. The clock gates of the top are
-ICGx4 cells placed at the middle of their registers. The partitions' clock
+registers' median. At the top each clock gate is copied, as an ICGx4, for
+every run of at most 32 of its registers within a tile of 60 um, and each copy
+is placed at the middle of its registers, so that no gated tree is more than two
+buffer levels deep. The core clock's loads, the copies included, are gathered in
+the same tiles, each behind a tap buffer, and the tree builder builds only below
+the taps and the clock gates. One root buffer at the port drives BUFx16f chains
+to the taps, a buffer every 130 um, fitted to one arrival. The partitions' clock
 pins are fed by chains of the same kind, fitted so that each partition's
 registers meet the top's median, given the partition's internal latency from
 its timing view. Clock wires are estimated on M5 in the partitions and on M6

@@ -294,6 +294,47 @@ typical-only model, so all of them are estimates.
      - not run
      - not read
 
+   * - fifth_pass
+     - ``c835a9c``
+     - ``parser_lane``
+     - routed, final, GDS, sign-off run (PASS)
+     - +0.9
+     - 0
+     - +14.2
+     - 0
+     - 0 router violations, DRC passes
+     - 6,669.8
+   * - fifth_pass
+     - ``c835a9c``
+     - ``record_queue``
+     - routed, final, GDS, sign-off run (OPEN)
+     - -4.6
+     - -4.6
+     - +10.8
+     - 0
+     - 0 router violations, DRC passes
+     - 4,229.0
+   * - revision_b_eco
+     - ``3ac157b``
+     - ``parser_lane``, revision B
+     - ECO placed and repaired, global route stopped
+     - -874.2 (placement estimate)
+     - not read
+     - -142.2 (placement estimate)
+     - not read
+     - not run
+     - not read
+   * - top_clock_judge
+     - ``f25ac7e``
+     - ``record_parser``
+     - clock tree before balancing, fourth-pass views
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+
 Records
 -------
 
@@ -307,3 +348,6 @@ Records
    third_full_pass
    routability_judge
    fourth_pass
+   top_clock_judge
+   fifth_pass
+   revision_b_eco
