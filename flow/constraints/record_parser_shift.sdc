@@ -26,18 +26,51 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
 
+# The last two chains hold the apb_clk flops, so their ends are timed on apb_clk
+set chain_count [llength [get_ports {scan_in[*]}]]
+set core_scan {}
+set apb_scan {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set ends [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  if {$chain < $chain_count - 2} {
+    lappend core_scan {*}$ends
+  } else {
+    lappend apb_scan {*}$ends
+  }
+}
+
 # Core ports
-set core_inputs [get_ports {core_rst_n rx*_valid rx*_data[*] rx*_sop rx*_eop rx*_conn[*] rx*_seq[*] rx*_len[*] rx*_csum_ok pay*_ready desc_ready scan_enable test_mode scan_in[*]}]
+set core_inputs [get_ports {core_rst_n rx*_valid rx*_data[*] rx*_sop rx*_eop rx*_conn[*] rx*_seq[*] rx*_len[*] rx*_csum_ok pay*_ready desc_ready scan_enable test_mode}]
+set core_scan_in [get_ports [lsearch -all -inline $core_scan scan_in*]]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set core_outputs [get_ports {rx*_ready pay*_valid pay*_data[*] pay*_sop pay*_eop pay*_bytes[*] pay*_conn[*] pay*_parsed pay*_first_byte[*] pay*_mark[*] desc_valid desc_data[*] scan_out[*]}]
+set_input_delay {*}$core_outside -max 3000 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set core_outputs [get_ports {rx*_ready pay*_valid pay*_data[*] pay*_sop pay*_eop pay*_bytes[*] pay*_conn[*] pay*_parsed pay*_first_byte[*] pay*_mark[*] desc_valid desc_data[*]}]
+set core_scan_out [get_ports [lsearch -all -inline $core_scan scan_out*]]
 set_output_delay {*}$core_outside -max 3000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+set_output_delay {*}$core_outside -max 3000 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 # APB ports
 set apb_inputs [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_scan_in [get_ports [lsearch -all -inline $apb_scan scan_in*]]
 set_input_delay {*}$apb_outside -max 3000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_input_delay {*}$apb_outside -max 3000 $apb_scan_in
+set_input_delay {*}$apb_outside -min 0 $apb_scan_in
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set apb_scan_out [get_ports [lsearch -all -inline $apb_scan scan_out*]]
 set_output_delay {*}$apb_outside -max 3000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+set_output_delay {*}$apb_outside -max 3000 $apb_scan_out
+set_output_delay {*}$apb_outside -min 0 $apb_scan_out
+
+# Paths between the clocks
+# Every chain holds flops of one clock, so no scan path crosses between them,
+# and a scan flop's data pin captures nothing while scan_enable is high.
+set_false_path -from [get_clocks apb_clk] -to [get_clocks core_clk] \
+  -comment "shift: no chain crosses from APB to core, data pins do not capture"
+set_false_path -from [get_clocks core_clk] -to [get_clocks apb_clk] \
+  -comment "shift: no chain crosses from core to APB, data pins do not capture"
