@@ -147,11 +147,12 @@ puts [format "after swaps: worst setup slack %.1f ps, worst hold slack %.1f ps, 
   [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $slew_misses]
 report_corner_slack
 
-# Stop here where the swaps were enough. Otherwise repair and route again,
-# unless ECO_SWAPS_ONLY is set. The detailed routing after the repair reroutes
-# the whole block: on the queue it took 43 minutes at 4 threads and 13 GB.
+# Stop here where the swaps were enough, and unless asked for the repair
+# (ECO_SWAPS_ONLY=0). The repair with incremental routing below has repaired a
+# routed lane in session, but its detailed routing has not yet finished in a
+# test: its first pass reroutes much of the block and peaked near 18 GB.
 if {($setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0)
-    || [env_or ECO_SWAPS_ONLY 0]} {
+    || [env_or ECO_SWAPS_ONLY 1]} {
   report_flavours
   save_stage 5_3_eco.odb
   step "done"
@@ -314,10 +315,7 @@ proc design_is_routed {args} {
 # resized cell, so they are left out
 repair_design
 if {[sta::worst_slack_cmd max] < 0} {
-  # The changed nets are estimated from Steiner trees: on the queue a resized
-  # port buffer read +5.7 ps there and -5.4 ps once routed and extracted
-  repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-    -setup_margin [env_or ECO_SETUP_MARGIN 15]
+  repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
 repair_hold $hold_margin
 rename design_is_routed {}
