@@ -126,14 +126,119 @@ register's place: the next fix puts each lane's ready register beside its pin.
 
 .. image:: fifth_pass/record_queue_routed.png
 
-Top
----
+Top on the fourth pass's partitions
+-----------------------------------
 
-The top was started from the partitions of this pass with the new clock tree
-script; its run is recorded separately when it ends.
+The fourth pass had left the top at 29 router violations after its 3rd
+iteration, where the flow stopped it. Its detailed routing was continued on
+that database to the 30th iteration (4 threads, outside make), then the ECO
+and final stages of the committed flow ran on it, the GDS was streamed with
+the fourth pass's partition layouts, and ``signoff run`` was made on it from a
+worktree whose build folder held the fourth pass (so the lock was not
+compared and the run was not recorded). Its partitions are the fourth pass's,
+with the lanes' M5 straps on their old phase, and its clock tree is the fourth
+pass's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Detailed routing
+     - 8,108, 850, 367 and 29 violations in the first four iterations
+       (97 minutes); 19 after the first continued iteration and 15 from the
+       5th on
+   * - Extraction and ECO
+     - setup -51.8 ps at SS, hold -20.9 ps at FF, 27 slew misses; 128 cells
+       to SLVT, setup -9.4 ps, 12 slew misses left
+   * - Final stage's extraction
+     - setup -17.9 ps at SS, hold -20.9 ps at FF
+
+Every one of the 15 router violations lies between a port on M6 (west edge)
+or M7 (south edge) and one of the top's M6 or M7 straps, which run to the die
+edge. The pin plan kept ports off the M5 straps only. The top's pin script now
+keeps every port 0.25 um clear of the M6 and M7 straps that reach the edge.
+
+The sign-off run reads ``SIGNOFF FAIL`` (19 passed; the record fails because
+the run was not recorded) and is open on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Third full pass
+     - This run
+   * - routing
+     - 642 router violations
+     - 15, all at edge pins against straps
+   * - lvs
+     - 37 shorts
+     - 2, at the same edge pins
+   * - drc
+     - not run
+     - 8 markers, at the same edge pins
+   * - ir
+     - 18.8 % on VDD
+     - 2.01 % on VDD, 1.57 % on VSS, beside the clock port
+   * - slack
+     - setup -58.6 ps, hold -52.4 ps
+     - setup -17.4 ps, hold -20.9 ps at FF; shift hold -357.9 ps
+   * - clocks
+     - port skew 66.5 ps
+     - port skew 88.6 ps
+   * - electrical
+     - 260 pins over the slew limit
+     - 12 pins, up to 600 ps
+   * - crossings
+     - 216 unlisted
+     - 56 unlisted, the lanes' constant pins
+
+The drop sits at the first buffers of the clock chains, which the tree stage
+stacks beside the clock port on the west edge, west of the top's first M5
+strap pair. The shift-mode hold misses are functional paths from the APB
+command registers into the dispatch, which the shift constraints timed
+between the two clocks; since no scan chain crosses the clocks and a scan
+flop's data pin captures nothing in shift, those paths are now false in shift
+mode, and the APB chains' scan ends are timed on ``apb_clk`` as in the
+functional mode. The port skew and the hold misses come from the tree that
+waits for the slowest top gate group, which the new top tree removes.
+
+Flat timing of this hierarchy (``make flat-timing`` on these runs' netlists and
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Hold WNS
+   * - SS
+     - -44.6 ps, ``scan_in[6]`` to ``u_lane0/u_input.skid_data[12]_reg``
+     - -20.5 ps, ``u_lane2`` to ``u_dispatch.result_entry[28]_reg``
+   * - TT
+     - +98.2 ps
+     - -22.9 ps, ``u_queue`` to ``u_desc_slice.out_data[421]_reg``
+
+The lane-to-queue path, -154.3 ps flat at SS in the third full pass, no
+longer appears among the worst.
+
+.. image:: fifth_pass/record_parser_routed_fourth_views.png
+
+Top of this pass
+----------------
+
+The top was started on this pass's partition views with the new clock tree at
+the end of the session. At its tree stage (estimate on placement parasitics)
+the latest top gate group sat at 507.4 ps, 201 gate copies were delayed toward
+it, the group medians ended at 476.0 to 518.3 ps and the top's registers at
+462.4 to 547.0 ps (median 495.2 ps), against 538.9 to 638.5 ps (median 575.1 ps)
+in the fourth pass. The partitions' registers are reached at 489.8 ps at the
+earliest (the queue), so no delay was added at the root. The rest of its run
+is not recorded here.
 
 Not run
 -------
 
-Flat timing, the clock check over the hierarchy and the IR split need the top
-of this pass.
+The top of this pass has no routed database, so its sign-off run, flat timing,
+the clock check over the hierarchy and the IR split on this pass's partitions
+wait for it.

@@ -9,48 +9,37 @@ and TLS, and pass the payload on with per-byte record marks. One
 512-bit port, and the `record_parser` top holds the port slices and an APB
 slave for connection setup. The block has 16 SRAM macros.
 
-![Placed top level on views of the partitions' clock tree stage, run routability_judge](runs/routability_judge/record_parser_placed.png)
+![Routed top level on the fourth pass's partitions, run fifth_pass](runs/fifth_pass/record_parser_routed_fourth_views.png)
 
-The design is **not signed off**. The third full pass (`runs/third_full_pass.rst`)
-signed off the queue, left the lane open on edge-pin violations, setup at SS
-and port skew, and left the top with 14,396 global-route overflows east of the
-lane column, where the lanes' buses cross to the queue. Since then:
+The design is **not signed off**. In the fifth pass (`runs/fifth_pass.rst`)
+the lane reads `SIGNOFF PASS`, with 27 checks passed, for the first time: setup
++0.9 ps at SS, hold +14.2 ps at FF, no pin over the slew limit, drop 0.28 %,
+clock skew 94.4 ps and port skew 43.3 ps. The queue reads `SIGNOFF OPEN` with
+26 passed: its drop now passes, and one output path misses, -4.6 ps at SS from
+FIFO 3's ready register, placed 108 um from its `lane3_ready` pin. Both were
+rebuilt with every level's M5 straps on one phase and with 20 ps of setup and
+hold margin in the repair after global routing; the ECO stage now also moves
+the drivers of nets over the slew limit to SLVT.
 
-- One pin plan, read by the floorplans of every level, puts each bus in bit
-  order at both ends and keeps every pin off the M5 straps, which every level
-  now puts on one phase. North and south partition pins are on M5 only.
-- The lane-to-queue descriptor transfer is narrowed to two 256-bit beats, an
-  RTL change after freeze whose reason is the top's global route (the design
-  review gives it). With it, and with M2 held back and M6 and M7 left whole at
-  the top, the top's global route on placed partition views ends with no
-  overflow (`runs/routability_judge.rst`).
-- The top's scan chains stay within one region, the APB chains' scan ends are
-  timed on `apb_clk`, the top declares its clock-domain crossings, the
-  partitions' supply pins are cut into strap-pitch pieces in their abstracts
-  and the top's M8 runs every 12.5 um (scratch IR analyses read about 1.1% at
-  the top, an estimate), and the partitions' clock trees use SLVT buffers with
-  the lane's clock pin at the middle of its south edge and the top's on its
-  west edge.
-- Revision B (the overlap ECO) has its rules, model switch, RTL patch and
-  directed cases; its ECO on the routed lane is not yet run.
+The top was routed in detail on the fourth pass's partitions, on the pin plan
+and the two-beat descriptor transfer (`runs/fifth_pass.rst`, section Top on the
+fourth pass's partitions). Its router ended with 15 violations, all between
+ports on M6 and M7 and the top's straps at the die edge, against 642 in the
+third pass, and its sign-off run there is open on those, on setup -17.4 ps and
+hold -20.9 ps, on port skew 88.6 ps, slew at 12 pins, a drop of 2.01 % beside
+the clock port against 1.5 %, and the lanes' constant pins in the crossings
+check. Since then the top's pins keep off those straps, its shift-mode
+constraints leave out the paths between the clocks, and its clock tree copies
+each clock gate for every 32 registers in a 60 um tile, which brought its
+latest gate group at the tree stage from 579.1 to 475.4 ps by estimate
+(`runs/top_clock_judge.rst`). The top of the fifth pass, on this pass's
+partitions, was in its clock tree stage at the end of the session.
 
-In the fourth pass, on this plan (`runs/fourth_pass.rst`), both partitions
-were routed to no router violations and have recorded full sign-off runs. The
-lane reads `SIGNOFF OPEN` with 25 checks passed: routing, DRC, LVS, clocks
-(port skew included), IR drop and gate-level simulation pass, and it is open
-on setup at SS (-9.2 ps into `desc_data`, where `desc_last` selects every bit,
-and -7.8 ps inside) and on slew at 5 pins (up to 334.5 ps). The queue reads
-`SIGNOFF OPEN` with 25 passed, open on one hold endpoint (-2.0 ps at FF) and
-on a 0.606% drop on VSS at its west edge, whose first strap pair now lies
-4.6 um inside its core. The top, built on the routed partitions' views, reaches
-its global route with no overflow and reads setup -38.2 ps at SS and hold
--7.2 ps at FF after the repair there; its clock tree balances every level to
-its slowest gate group, about 640 ps at SS by estimate against 600 ps. Its
-detailed routing was under way at the end of the session, so it has no
-sign-off run of this plan, and flat timing, the clock check over the
-hierarchy and the IR split wait for it. The M5 straps of every level have
-since moved to the queue's phase, which these databases do not yet have.
-`signoff/pending` lists what is open with its figures.
+Revision B (the overlap ECO) has its rules, models, RTL patch, 15 directed
+cases run by the testbench on the RTL of both revisions, mutants and sign-off
+configurations. Its ECO stage on the routed lane copies 6,993 cells of changed
+logic against the limit of 300 (`runs/revision_b_eco.rst`) and has not been
+routed. `signoff/pending` lists what is open with its figures.
 
 ## RTL freeze and outline
 
