@@ -74,3 +74,9 @@ set_false_path -from [get_clocks apb_clk] -to [get_clocks core_clk] \
   -comment "shift: no chain crosses from APB to core, data pins do not capture"
 set_false_path -from [get_clocks core_clk] -to [get_clocks apb_clk] \
   -comment "shift: no chain crosses from core to APB, data pins do not capture"
+
+# Asynchronous resets
+# Each reset is sampled by the first stage of its synchronizer, which is not a
+# scan flop, so its hold check is dropped in shift as in the functional mode.
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}] \
+  -comment "asynchronous resets have no hold relation"
