@@ -64,14 +64,14 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane -9.2 ps, queue +0.3 ps; top not yet routed on this plan | fourth_pass |
-| Clock insertion delay, skew | <= 600 ps, <= 100 ps | sign-off runs: lane and queue pass their clock checks; top's tree on routed partition views (estimate): top registers 538.9 to 638.5 ps, lanes' views 243.3 ps inside; whole hierarchy last measured at SS 566.3 to 794.9 ps, skew 228.6 ps | fourth_pass, third_full_pass |
-| Hold at SS and FF | >= 0 | sign-off runs: lane +8.7 ps, queue -2.0 ps (one endpoint) | fourth_pass |
-| SLVT share of cells | <= 35% | final lane 7.3%, final queue 4.1% | third_full_pass |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +0.9 ps, queue -4.6 ps (one output path); top on the fourth pass's partitions -17.4 ps; flat -44.6 ps | fifth_pass |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | lane 257.2 ps mean, skew 94.4 ps; hierarchy with the fourth pass's top tree at SS 521.5 to 705.0 ps, skew 183.6 ps (TT 140.0, FF 120.6), apb_clk skew 182.1 ps; new top tree at its tree stage: top registers 462.4 to 547.0 ps (estimate) | fifth_pass, top_clock_judge |
+| Hold at SS and FF | >= 0 | sign-off runs: lane +14.2 ps, queue +10.8 ps; top on the fourth pass's partitions -20.9 ps at FF | fifth_pass |
+| SLVT share of cells | <= 35% | final lane 8.6% of 51,950 cells, final queue 7.1% of 26,164 | fifth_pass, make check-slvt-LEVEL |
 | Starting utilization | 52% lanes, 54% queue | 51.9%, 54.0% on the outlines of the two-beat revision | fourth pass, floorplan at `c90088e` |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
 | Scan chains | <= 300 flops (280 planned) | lane 23 chains, queue 24, top 141 in all; longest lane chain 275; shift simulation passes on the final lane and queue | third_full_pass |
-| Static IR drop | 0.5% per partition, 1.5% top | lane passes, queue 0.606% on VSS (sign-off runs, over their M5 pins); top 18.8% at the queue from its bumps in the third pass, about 1.1% on scratch grids with the fix (estimate) | fourth_pass, third_full_pass |
+| Static IR drop | 0.5% per partition, 1.5% top | lane 0.28%, queue passes (sign-off runs, over their M5 pins); top 2.01% beside the clock port, bump to cell 2.62% (on the fourth pass's partitions) | fifth_pass |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
 | Descriptors per 1,000 cycles | >= 1,000 merged; >= 500 from each lane | 1,000; 500 on each lane, two-beat transfer | bench, test=descriptor_rate at `c90088e` |
