@@ -218,9 +218,44 @@ parasitics):
    * - TT
      - +98.2 ps
      - -22.9 ps, ``u_queue`` to ``u_desc_slice.out_data[421]_reg``
+   * - FF
+     - +139.7 ps
+     - -30.0 ps, the same path
 
 The lane-to-queue path, -154.3 ps flat at SS in the third full pass, no
 longer appears among the worst.
+
+The clock check over the hierarchy (``make clock-skew``) fails at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` over 37,789 sinks
+     - Skew
+     - ``apb_clk`` skew
+   * - SS
+     - 521.5 to 705.0 ps
+     - 183.6 ps
+     - 182.1 ps
+   * - TT
+     - 386.6 to 526.6 ps
+     - 140.0 ps
+     - 142.1 ps
+   * - FF
+     - 310.6 to 431.2 ps
+     - 120.6 ps
+     - 119.4 ps
+
+At SS the lanes' registers reach 521.5 to 668.8 ps, the queue's 523.4 to
+619.6 ps and the top's own 551.7 to 705.0 ps (latest
+``u_dispatch.result_entry[88]_reg``). The IR split (``make ir-split``) reads
+2.616 % from bump to cell at worst, the top's 2.010 % over its share, with the
+fourth pass's queue at 0.606 %.
+
+After the shift constraints were changed, a slack-only run on the same layout
+(``--only slack``) left in shift mode only the functional mode's hold misses
+(-20.9 ps at FF into ``u_desc_slice``).
 
 .. image:: fifth_pass/record_parser_routed_fourth_views.png
 
