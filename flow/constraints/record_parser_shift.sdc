@@ -69,14 +69,24 @@ set_output_delay {*}$apb_outside -min 0 $apb_scan_out
 
 # Paths between the clocks
 # Every chain holds flops of one clock, so no scan path crosses between them,
-# and a scan flop's data pin captures nothing while scan_enable is high.
-set_false_path -from [get_clocks apb_clk] -to [get_clocks core_clk] \
+# and a scan flop's data pin captures nothing while scan_enable is high. The
+# crossings keep the functional mode's bound and have no hold relation.
+set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk] \
+  -comment "shift: APB to core crossings, held to one core period as in the functional mode"
+set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] \
+  -comment "shift: core to APB crossings, held to one core period as in the functional mode"
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk] \
   -comment "shift: no chain crosses from APB to core, data pins do not capture"
-set_false_path -from [get_clocks core_clk] -to [get_clocks apb_clk] \
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk] \
   -comment "shift: no chain crosses from core to APB, data pins do not capture"
 
 # Asynchronous resets
 # Each reset is sampled by the first stage of its synchronizer, which is not a
-# scan flop, so its hold check is dropped in shift as in the functional mode.
+# scan flop, so it keeps the functional mode's bound and its hold check is
+# dropped in shift too.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
+set_max_delay 1066.6 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] \
+  -comment "asynchronous resets, held to one core period"
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}] \
   -comment "asynchronous resets have no hold relation"
