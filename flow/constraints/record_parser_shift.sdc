@@ -80,13 +80,11 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk] \
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk] \
   -comment "shift: no chain crosses from core to APB, data pins do not capture"
 
-# Asynchronous resets
-# Each reset is sampled by the first stage of its synchronizer, which is not a
-# scan flop, so it keeps the functional mode's bound and its hold check is
-# dropped in shift too.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-set_max_delay 1066.6 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] \
-  -comment "asynchronous resets, held to one core period"
-set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}] \
-  -comment "asynchronous resets have no hold relation"
+# Reset synchronizers
+# In test mode the synchronizers are bypassed and the tester drives the resets
+# like any input, so only the hold check into each synchronizer's first stage,
+# which is not a scan flop, is dropped.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset.stage1_reg/D] \
+  -comment "shift: the core reset synchronizer is bypassed in test mode"
+set_false_path -hold -from [get_ports apb_rst_n] -to [get_pins u_apb_reset.stage1_reg/D] \
+  -comment "shift: the APB reset synchronizer is bypassed in test mode"
