@@ -8,8 +8,8 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 32 [get_clocks {core_clk apb_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
 
-# Hold scan shift and test mode on while shifting
-set_case_analysis 1 [get_ports {scan_enable test_mode}]
+# Hold scan shift and test mode on while shifting, and both resets off
+set_case_analysis 1 [get_ports {scan_enable test_mode core_rst_n apb_rst_n}]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -79,12 +79,3 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk] \
   -comment "shift: no chain crosses from APB to core, data pins do not capture"
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk] \
   -comment "shift: no chain crosses from core to APB, data pins do not capture"
-
-# Reset synchronizers
-# In test mode the synchronizers are bypassed and the tester drives the resets
-# like any input, so only the hold check into each synchronizer's first stage,
-# which is not a scan flop, is dropped.
-set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset.stage1_reg/D] \
-  -comment "shift: the core reset synchronizer is bypassed in test mode"
-set_false_path -hold -from [get_ports apb_rst_n] -to [get_pins u_apb_reset.stage1_reg/D] \
-  -comment "shift: the APB reset synchronizer is bypassed in test mode"
