@@ -197,10 +197,14 @@ The drop sits at the first buffers of the clock chains, which the tree stage
 stacks beside the clock port on the west edge, west of the top's first M5
 strap pair. The shift-mode hold misses are functional paths from the APB
 command registers into the dispatch, which the shift constraints timed
-between the two clocks; since no scan chain crosses the clocks and a scan
-flop's data pin captures nothing in shift, those paths are now false in shift
-mode, and the APB chains' scan ends are timed on ``apb_clk`` as in the
-functional mode. The port skew and the hold misses come from the tree that
+between the two clocks with hold checks; since no scan chain crosses the
+clocks and a scan flop's data pin captures nothing in shift, those crossings
+now keep the functional mode's one-period bound without hold checks, the APB
+chains' scan ends are timed on ``apb_clk`` as in the functional mode, and both
+resets are held off while shifting. Two intermediate versions were tried on
+the way: hold exceptions on the resets alone left their paths unbounded, which
+the early sign-off run rejected, and a one-period bound on the resets failed
+their bypass paths in test mode by up to 2.78 ns. The port skew and the hold misses come from the tree that
 waits for the slowest top gate group, which the new top tree removes.
 
 Flat timing of this hierarchy (``make flat-timing`` on these runs' netlists and
