@@ -272,8 +272,20 @@ the latest top gate group sat at 507.4 ps, 201 gate copies were delayed toward
 it, the group medians ended at 476.0 to 518.3 ps and the top's registers at
 462.4 to 547.0 ps (median 495.2 ps), against 538.9 to 638.5 ps (median 575.1 ps)
 in the fourth pass. The partitions' registers are reached at 489.8 ps at the
-earliest (the queue), so no delay was added at the root. The rest of its run
-is not recorded here.
+earliest (the queue), so no delay was added at the root. After the tree's own
+repair it read setup +1.8 ps and hold +9.1 ps (estimate).
+
+Its global route ended with no overflow. Before the repair there, on the
+global route's wires, it read setup -77.1 ps at SS
+(``u_pay_slice3.out_data[230]_reg/D``) and hold -54.3 ps at FF
+(``u_desc_slice.out_data[392]_reg/D``, fed by the queue); the resizer could not
+reach the 20 ps setup margin and found 5,161 endpoints under the 20 ps hold
+margin. That repair was still running when this record was written, so the
+rest of the run is not recorded here. The hold misses into the descriptor
+slice are the boundary between the queue, whose registers the tree fits to
+the top's median from the queue's view, and the slice's gate copies, whose
+medians were left within 42 ps of one another; they are the first thing to
+read on the routed top.
 
 Not run
 -------
