@@ -33,7 +33,8 @@ constraints leave out the paths between the clocks, and its clock tree copies
 each clock gate for every 32 registers in a 60 um tile, which brought its
 latest gate group at the tree stage from 579.1 to 475.4 ps by estimate
 (`runs/top_clock_judge.rst`). The top of the fifth pass, on this pass's
-partitions, was in its clock tree stage at the end of the session.
+partitions, reached its global route with no overflow and was in the repair
+there at the end of the session.
 
 Revision B (the overlap ECO) has its rules, models, RTL patch, 15 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
