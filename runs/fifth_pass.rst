@@ -11,7 +11,7 @@ script of their own); both partitions' clock tree stages ran on the split
 script, whose partition steps are unchanged, and their content stamps from
 the clock tree stage on were renewed to match it. The slew swaps of the ECO
 stage (commit ``c835a9c``) came after the lane's first sign-off run, so the
-ECO, final, GDS and view stages of both partitions were run again with them.
+ECO, final, GDS and view stages of both partitions were run again with them. A later change of the ECO stage's default, to repair and reroute after the swaps, was tried on the queue and taken back, which left the script as it was, and the stamps were renewed after it.
 
 The margins are the fix for the step from the global route's estimate to the
 extracted wires, which in the fourth pass cost the lane 16.9 ps of setup and
