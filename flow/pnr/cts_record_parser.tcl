@@ -169,6 +169,24 @@ proc top_clock_taps {} {
   }
 }
 
+# Start a chain from the root a step toward its pin. A chain's first buffer
+# stands at its start: with every chain starting at the port, the fifth pass's
+# first tree stage put 34 BUFx16f (the root and the chains' first buffers)
+# within 12 um of the port, most west of the first M5 strap, where the fourth pass's
+# routed top read 2.01% of static drop against 1.5%. Started 12 um out toward
+# their pins, they stand on an arc across the straps.
+proc chain_start {net x y iterm} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set step [ord::microns_to_dbu [env_or CHAIN_START_STEP 12.0]]
+  set dx [expr {$pin_x - $x}]
+  set dy [expr {$pin_y - $y}]
+  set length [expr {hypot($dx, $dy)}]
+  if {$length <= 2 * $step} {
+    return [list $net $x $y]
+  }
+  return [list $net [expr {round($x + $dx * $step / $length)}] [expr {round($y + $dy * $step / $length)}]]
+}
+
 # Feed each tap from the port by a chain of strong buffers, every chain fitted to
 # the arrival of the farthest tap's shortest chain
 proc top_clock_trunk {} {
@@ -200,7 +218,7 @@ proc top_clock_trunk {} {
     set tap_target 0.0
     foreach tap $trunk_taps {
       set name [$tap getName]_trunk
-      chain_create $name [$tap findITerm A] [list $port_net $port_x $port_y] 130.0 BUFx16f_ASAP7_75t_L
+      chain_create $name [$tap findITerm A] [chain_start $port_net $port_x $port_y [$tap findITerm A]] 130.0 BUFx16f_ASAP7_75t_L
       while {[chain_length $name] < [chain_minimum $name]} {
         chain_grow $name
       }
@@ -225,9 +243,9 @@ proc top_clock_partitions {} {
       lassign $entry iterm root
       set inst [$iterm getInst]
       set latency([$inst getName]) [partition_latency [[$inst getMaster] getName]]
-      set root_tap [lindex [ungated_nets $root] 0]
+      lassign [lindex [ungated_nets $root] 0] root_net root_x root_y
       # Across the top: strong buffers far apart, as in the taps' trunk
-      chain_create clk_part_$index $iterm $root_tap 130.0 BUFx16f_ASAP7_75t_L
+      chain_create clk_part_$index $iterm [chain_start $root_net $root_x $root_y $iterm] 130.0 BUFx16f_ASAP7_75t_L
       set part_chain([$inst getName]) clk_part_$index
       while {[chain_length clk_part_$index] < [chain_minimum clk_part_$index]} {
         chain_grow clk_part_$index
