@@ -110,6 +110,12 @@ from = ["u_dispatch.result_entry[*]_reg", "u_dispatch.result_code[*]_reg"]
 modes = ["func"]
 reason = "Result of the handshake. u_dispatch loads result_entry and result_code at the edge that raises the acknowledge and changes neither until it has seen the request fall, except that a core reset clears result_code. u_apb reads them only at finish, with the request high and the synchronized acknowledge high: result_code into done, timeout and dropped and into the enable of the clock gate u_gate_entry, which loads entry from result_entry (Record parser specification, section Command crossing; Interface, section Commands)."
 
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.pay_first_byte", "u_lane*.rsp_entry"]
+modes = ["func"]
+reason = "Constant outputs of the lane, which its Liberty views give as a function with no timing arc. The base lane drives pay_first_byte with zeros (the first parsed byte is a revision B output), and rsp_entry bits 38, 39, 166 and 167 are the reserved bits of the state entry, written only as zeros, so synthesis ties all of them. Nothing switches on these pins (Interface, section Connection state)."
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "lane_locator"
