@@ -16,46 +16,7 @@
    input  logic [7:0]   slot_conn,
    input  logic         slot_tag,
    input  logic [1:0]   slot_protocol,
-@@ -98,6 +100,11 @@
-   assign word_slot = slot_valid && slot_kind == KIND_WORD;
-   assign active = word_slot && slot_parsed && !slot_length_fault && !fault;
- 
-+  // A word wholly inside an overlap passes as a word of no bytes, so that
-+  // only the word sequence moves
-+  logic [5:0] valid_bytes;
-+  assign valid_bytes = slot_skip ? 6'd0 : slot_bytes;
-+
-   // Resolve the first record
-   logic        first_resolving;
-   logic [6:0]  first_position;
-@@ -129,7 +136,7 @@
-     .active             (active),
-     .allow_pre          (!second_step),
-     .protocol           (slot_protocol),
--    .word_bytes         (slot_bytes),
-+    .word_bytes         (valid_bytes),
-     .next_start         (next_start),
-     .length_pending     (length_pending),
-     .capture_active     (capture_active),
-@@ -199,7 +206,7 @@
-         .header_digest (slot_options[0]),
-         .data_digest   (slot_options[1]),
-         .field         (window[8 * (p + 3) +: 40]),
--        .offset        (8'(p - 7) - {2'b00, slot_bytes}),
-+        .offset        (8'(p - 7) - {2'b00, valid_bytes}),
-         .record_length (position_length[p]),
-         .record_end    (position_end[p]),
-         .framing_error (position_framing[p]),
-@@ -244,7 +251,7 @@
-       .active             (active && first_more),
-       .allow_pre          (1'b0),
-       .protocol           (slot_protocol),
--      .word_bytes         (slot_bytes),
-+      .word_bytes         (valid_bytes),
-       .next_start         ({27'd0, first_next_position}),
-       .length_pending     (first_length_pending),
-       .capture_active     (first_capture_active),
-@@ -377,7 +384,7 @@
+@@ -377,7 +379,7 @@
      logic       short_in_range;
      assign short_index = first_position + 7'd7;
      assign short_in_range = short_index < 7'd18;
@@ -64,16 +25,7 @@
                    && short_record[short_index[4:0]];
  
      // The prediction must match the step itself
-@@ -414,7 +421,7 @@
-   // Cut a long header at the segment end
-   logic [6:0] header_after;
-   logic       cut_valid;
--  assign header_after = {1'b0, slot_bytes} - final_capture_start;
-+  assign header_after = {1'b0, valid_bytes} - final_capture_start;
-   assign cut_valid = active && !hold && slot_eop && !final_fault && final_capture_active && header_after > 7'd22;
- 
-   // Order the events into two ports
-@@ -494,7 +501,7 @@
+@@ -494,7 +496,7 @@
    assign may_start = length_pending || (next_start[31:6] == 26'd0 && next_start[5:0] < slot_bytes);
    assign bound_capture_end = $signed({capture_start[6], capture_start}) + $signed({2'b00, capture_target});
    assign may_complete = capture_active && (slot_eop || $signed(bound_capture_end) <= $signed({2'b00, slot_bytes}));
@@ -82,18 +34,7 @@
  
    // Commit the word, or store the first step of a held word
    assign commit = advance && active;
-@@ -503,8 +510,8 @@
-   // Shift the state past the word
-   logic [6:0]  shifted_capture_start;
-   logic [55:0] word_tail;
--  assign shifted_capture_start = final_capture_start - {1'b0, slot_bytes};
--  assign word_tail = 56'({slot_data, window_tail} >> (8 * slot_bytes));
-+  assign shifted_capture_start = final_capture_start - {1'b0, valid_bytes};
-+  assign word_tail = 56'({slot_data, window_tail} >> (8 * valid_bytes));
- 
-   logic state_clk;
-   clock_gate u_gate_state (
-@@ -525,14 +532,16 @@
+@@ -525,14 +527,16 @@
          capture_length <= '0;
          capture_target <= '0;
          tail <= '0;
@@ -137,44 +78,43 @@
    logic [55:0] tail_now;
    logic [5:0]  length_point;
    logic [31:0] entry_length;
-@@ -81,10 +84,17 @@
- 
-   // Align the saved header bytes to end just before the first word
+@@ -83,8 +86,18 @@
    assign saved_tail = 56'({entry_saved_head, 56'd0} >> (8 * entry_header_seen));
--  assign load_tail = saved_tail;
-+
+   assign load_tail = saved_tail;
+ 
 +  // An overlap of one or two bytes leaves header bytes 4 and 5 of a cut
 +  // NVMe-TCP or iSCSI header before the segment, so move the last two bytes
-+  // of the tail back by the overlap. Longer overlaps leave no length byte there.
++  // before the first word back by the overlap. Longer overlaps leave no
++  // length byte there. The locator's own copy is left as saved, because the
++  // first word of a parsed segment replaces it, or its fault takes the
++  // connection out of sync.
 +  assign start_tail = load_keep ? running_tail : saved_tail;
 +  assign overlap_tail[15:8] = load_offset[1] ? start_tail[39:32] : load_offset[0] ? start_tail[47:40] : start_tail[55:48];
 +  assign overlap_tail[7:0] = load_offset[0] ? start_tail[39:32] : start_tail[47:40];
-+  assign load_tail = {overlap_tail, start_tail[39:0]};
- 
++
    // Pick the bytes before the word
 -  assign tail_now = !slot_sop ? previous_tail : load_keep ? running_tail : saved_tail;
-+  assign tail_now = !slot_sop ? previous_tail : load_tail;
++  assign tail_now = !slot_sop ? previous_tail : {overlap_tail, start_tail[39:0]};
  
    logic tail_clk;
    clock_gate u_gate_tail (
 --- a/rtl/lane/lane_seq_check.sv
 +++ b/rtl/lane/lane_seq_check.sv
-@@ -27,15 +27,20 @@
+@@ -27,15 +27,19 @@
    input  logic [7:0]  forward_conn,
    input  logic [37:0] forward_fields,
  
 -  // Framing or length fault found in L5
-+  // Framing or length fault found in L5, and the expected sequence that
-+  // the faulty segment left
++  // Framing or length fault found in L5, and the sequence fields of L5
    input  logic        fault_now,
    input  logic [7:0]  fault_conn,
    input  logic        fault_tag,
 -  input  logic [31:0] tag_seq0,
 -  input  logic [31:0] tag_seq1,
-+  input  logic [31:0] cancel_seq,
++  input  logic [31:0] fault_end_seq,
 +
-+  // Word leaving L5
-+  input  logic        skip_step,
++  // First parsed word of a segment leaving L5
++  input  logic        first_parsed_out,
  
    output logic        parsed,
 -  output logic [37:0] fields_out
@@ -184,23 +124,33 @@
  );
  
    localparam logic [1:0] KIND_WORD = 2'd0;
-@@ -92,12 +97,10 @@
-       end
-     end else if (!segment_csum_ok || sync != SYNC_IN) begin
+@@ -97,6 +101,9 @@
+       check_fields[31:0] = expected + 32'(segment_length);
+     end else if (ahead[31] && behind >= 32'(segment_length)) begin
        check_parsed = 1'b0;
--    end else if (ahead == 32'd0) begin
-+    end else if (ahead == 32'd0 || (ahead[31] && behind < 32'(segment_length))) begin
-       check_parsed = 1'b1;
--      check_fields[31:0] = expected + 32'(segment_length);
--    end else if (ahead[31] && behind >= 32'(segment_length)) begin
--      check_parsed = 1'b0;
--    end else begin
++    end else if (ahead[31] && slot_kind == KIND_WORD) begin
++      check_parsed = 1'b1;
 +      check_fields[31:0] = segment_seq + 32'(segment_length);
-+    end else if (!ahead[31]) begin
+     end else begin
        check_fields[33:32] = SYNC_OUT;
      end
-   end
-@@ -117,7 +120,7 @@
+@@ -107,9 +114,13 @@
+   assign slot_fields = slot_sop ? check_fields : last_fields;
+ 
+   // Force out of sync behind a fault of the same connection, and cancel the
+-  // parse of a later segment that was checked before the fault was known
++  // parse of a later segment that was checked before the fault was known.
++  // The cancelled segment keeps the expected sequence that the faulty one
++  // left: the expected sequence of its own check at a sop, and otherwise the
++  // faulty segment's end slot, which stands in L5 whenever a later slot or
++  // the last segment is cancelled.
+   function automatic logic [38:0] patch(input logic [7:0] conn, input logic tag, input logic parsed_in,
+-                                        input logic [37:0] fields);
++                                        input logic [37:0] fields, input logic [31:0] cancel_seq);
+     logic [38:0] result;
+     result = {parsed_in, fields};
+     if (fault_now && conn == fault_conn) begin
+@@ -117,19 +128,20 @@
        if (tag != fault_tag) begin
          result[38] = 1'b0;
          if (parsed_in) begin
@@ -209,78 +159,114 @@
          end
        end
      end
-@@ -156,4 +159,20 @@
+     return result;
+   endfunction
+ 
+-  assign {parsed, fields_out} = patch(slot_conn, slot_tag, slot_parsed, slot_fields);
++  assign {parsed, fields_out} = patch(slot_conn, slot_tag, slot_parsed, slot_fields,
++                                      slot_sop ? expected : fault_end_seq);
+ 
+   logic        take;
+   logic [38:0] last_next;
+   assign take = advance && slot_valid && slot_sop && (slot_kind == KIND_WORD || slot_kind == KIND_COMMAND);
+-  assign last_next = take ? {parsed, fields_out} : patch(last_conn, last_tag, last_parsed, last_fields);
++  assign last_next = take ? {parsed, fields_out} : patch(last_conn, last_tag, last_parsed, last_fields, fault_end_seq);
+ 
+   logic last_clk;
+   clock_gate u_gate_last (
+@@ -156,4 +168,32 @@
      end
    end
  
-+  // Overlap of the last segment, counted down by its words in L5. The next
-+  // sop leaves L3 only as the last word of this segment leaves L5, so one
-+  // register serves the whole lane.
++  // Overlap of the last segment taken. The upper bits count down the words
++  // that lie wholly below the expected sequence as they enter L4, and the
++  // lower bits hold the first parsed byte until its word leaves L5. The next
++  // sop is taken no earlier than the advance that moves this segment's last
++  // word out of L5, so one register serves the whole lane.
 +  logic [15:0] skip_left;
++  logic        skip_more;
++  logic        word_in;
++  assign skip_more = skip_left[15:6] != 10'd0;
++  assign word_in = advance && slot_valid && slot_kind == KIND_WORD;
 +
 +  always_ff @(posedge clk) begin
 +    if (take) begin
 +      skip_left <= behind[15:0];
-+    end else if (skip_step) begin
-+      skip_left <= skip_word ? {skip_left[15:5] - 11'd1, skip_left[4:0]} : 16'd0;
++    end else begin
++      if (word_in && skip_more) begin
++        skip_left[15:5] <= skip_left[15:5] - 11'd1;
++      end
++      if (first_parsed_out) begin
++        skip_left[4:0] <= 5'd0;
++      end
 +    end
 +  end
 +
-+  assign skip_word = skip_left[15:5] != 11'd0;
++  // Mark the word in L3 for L4
++  assign skip_word = slot_kind == KIND_WORD && (take ? behind[15:5] != 11'd0 : skip_more);
 +  assign skip_offset = skip_left[4:0];
 +
  endmodule
 --- a/rtl/lane/parser_lane.sv
 +++ b/rtl/lane/parser_lane.sv
-@@ -275,9 +275,17 @@
-   logic [7:0]   forward_conn;
-   logic [37:0]  forward_fields;
-   logic         l3_tag;
-+  logic [31:0]  cancel_seq;
-+  logic         skip_word;
+@@ -139,6 +139,14 @@
+     .segment_options   (l0_options)
+   );
+ 
++  // A word that lies wholly below the expected sequence enters L4 with no
++  // valid bytes, since a full word is the only one that can lie there. The
++  // bytes of the payload port are restored in L6.
++  logic         l3_skip;
++  logic         l4_skip;
++  logic         l5_skip;
 +  logic [4:0]   skip_offset;
- 
-   assign l3_tag = stage_tag[3];
- 
-+  // A segment cancelled behind a fault keeps the expected sequence that the
-+  // faulty segment left, which its end slot carries in L4, or in L5 when the
-+  // fault is the end slot's own
-+  assign cancel_seq = (stage_kind[5] == KIND_END) ? stage_data[5][31:0] : stage_data[4][31:0];
 +
-   lane_seq_check u_seq_check (
-     .clk              (clk),
-     .rst_n            (rst_n),
-@@ -301,10 +309,12 @@
+   // Register the stages
+   for (genvar k = 1; k <= 5; k++) begin : g_stage
+     if (k > 1) begin : g_link
+@@ -149,7 +157,11 @@
+       assign next_command[k] = stage_command[k - 1];
+       assign next_conn[k] = stage_conn[k - 1];
+       assign next_tag[k] = stage_tag[k - 1];
+-      assign next_bytes[k] = stage_bytes[k - 1];
++      if (k == 4) begin : g_skip
++        assign next_bytes[k] = {stage_bytes[k - 1][5] && !l3_skip, stage_bytes[k - 1][4:0]};
++      end else begin : g_bytes
++        assign next_bytes[k] = stage_bytes[k - 1];
++      end
+       assign next_length_fault[k] = stage_length_fault[k - 1];
+       if (k < 4) begin : g_data
+         assign next_data[k] = stage_data[k - 1];
+@@ -301,10 +313,12 @@
      .fault_now        (fault_now),
      .fault_conn       (fault_conn),
      .fault_tag        (fault_tag),
 -    .tag_seq0         (tag_seq[0]),
 -    .tag_seq1         (tag_seq[1]),
-+    .cancel_seq       (cancel_seq),
-+    .skip_step        (advance && stage_valid[5] && stage_kind[5] == KIND_WORD),
++    .fault_end_seq    (stage_data[5][31:0]),
++    .first_parsed_out (advance && stage_valid[5] && stage_kind[5] == KIND_WORD && !l5_skip),
      .parsed           (check_parsed),
 -    .fields_out       (check_fields)
 +    .fields_out       (check_fields),
-+    .skip_word        (skip_word),
++    .skip_word        (l3_skip),
 +    .skip_offset      (skip_offset)
    );
  
    // End and command slots carry the sequence fields in place of data
-@@ -328,7 +338,7 @@
-       if (stage_tag[4] != fault_tag) begin
-         l4_patched_parsed = 1'b0;
-         if (l4_parsed) begin
--          l4_patched_fields[31:0] = tag_seq[stage_tag[4]];
-+          l4_patched_fields[31:0] = cancel_seq;
-         end
-       end
-     end
-@@ -365,10 +375,14 @@
-   logic         segment_valid;
+@@ -346,6 +360,7 @@
+     l4_parsed <= check_parsed;
+     l4_protocol <= check_fields[35:34];
+     l4_options <= check_fields[37:36];
++    l4_skip <= l3_skip;
+   end
+ 
+   // L4 locator preparation
+@@ -366,9 +381,14 @@
    logic [7:0]   segment_conn;
    logic [55:0]  running_tail;
-+  logic [4:0]   load_offset;
  
++  logic [4:0]   load_offset;
++
    assign l4_tag = stage_tag[4];
    assign l4_clear = stage_kind[4] == KIND_COMMAND && (tag_op[l4_tag] == OP_SETUP || tag_op[l4_tag] == OP_RESYNC);
  
@@ -290,7 +276,7 @@
    lane_locator_prep #(
      .RECORD_STARTS_PER_WORD (RECORD_STARTS_PER_WORD)
    ) u_prep (
-@@ -386,6 +400,7 @@
+@@ -386,6 +406,7 @@
      .entry_bytes_left    (entry[l4_tag][159:128]),
      .entry_header_seen   (entry[l4_tag][165:160]),
      .entry_saved_head    (entry[l4_tag][95:40]),
@@ -298,7 +284,15 @@
      .segment_valid       (segment_valid),
      .segment_conn        (segment_conn),
      .running_tail        (running_tail),
-@@ -456,12 +471,14 @@
+@@ -414,6 +435,7 @@
+     l5_parsed <= l4_patched_parsed;
+     l5_protocol <= l4_protocol;
+     l5_options <= l4_options;
++    l5_skip <= l4_skip;
+   end
+ 
+   // L5 record locator
+@@ -456,12 +478,14 @@
      .load_capture_target  (load_capture_target),
      .load_tail            (load_tail),
      .load_saved           ({entry[l4_tag][255:168], entry[l4_tag][127:40]}),
@@ -309,21 +303,24 @@
      .slot_eop             (stage_eop[5]),
      .slot_parsed          (l5_parsed),
      .slot_length_fault    (stage_length_fault[5]),
-+    .slot_skip            (skip_word),
++    .slot_skip            (l5_skip),
      .slot_conn            (stage_conn[5]),
      .slot_tag             (stage_tag[5]),
      .slot_protocol        (l5_protocol),
-@@ -547,7 +564,8 @@
+@@ -545,9 +569,10 @@
+     l6_data <= l5_out_data;
+     pay_sop <= stage_sop[5];
      pay_eop <= stage_eop[5];
-     pay_bytes <= stage_bytes[5];
+-    pay_bytes <= stage_bytes[5];
++    pay_bytes <= {stage_bytes[5][5] || stage_bytes[5] == 6'd0, stage_bytes[5][4:0]};
      pay_conn <= stage_conn[5];
 -    pay_parsed <= l5_parsed;
-+    pay_parsed <= l5_parsed && !skip_word;
-+    pay_first_byte <= (l5_parsed && !skip_word) ? skip_offset : 5'd0;
++    pay_parsed <= l5_parsed && !l5_skip;
++    pay_first_byte <= (l5_parsed && !l5_skip) ? skip_offset : 5'd0;
      pay_mark <= locator_mark;
      l6_protocol <= l5_protocol;
      l6_word_seq <= word_seq;
-@@ -579,7 +597,6 @@
+@@ -579,7 +604,6 @@
  
    assign pay_valid = l6_valid && l6_kind == KIND_WORD;
    assign pay_data = l6_data;
