@@ -16,15 +16,6 @@
    input  logic [7:0]   slot_conn,
    input  logic         slot_tag,
    input  logic [1:0]   slot_protocol,
-@@ -377,7 +379,7 @@
-     logic       short_in_range;
-     assign short_index = first_position + 7'd7;
-     assign short_in_range = short_index < 7'd18;
--    assign hold = active && !second_step && first_resolving && short_in_range
-+    assign hold = active && !slot_skip && !second_step && first_resolving && short_in_range
-                   && short_record[short_index[4:0]];
- 
-     // The prediction must match the step itself
 @@ -494,7 +496,7 @@
    assign may_start = length_pending || (next_start[31:6] == 26'd0 && next_start[5:0] < slot_bytes);
    assign bound_capture_end = $signed({capture_start[6], capture_start}) + $signed({2'b00, capture_target});
@@ -61,7 +52,13 @@
        next_start <= {27'd0, first_next_position};
 --- a/rtl/lane/lane_locator_prep.sv
 +++ b/rtl/lane/lane_locator_prep.sv
-@@ -21,6 +21,7 @@
+@@ -16,11 +16,13 @@
+   input  logic [5:0]   slot_bytes,
+   input  logic [255:0] slot_data,
+   input  logic         slot_clear,
++  input  logic         slot_skip,
+ 
+   // Entry and sideband of the segment
    input  logic [31:0]  entry_bytes_left,
    input  logic [5:0]   entry_header_seen,
    input  logic [55:0]  entry_saved_head,
@@ -69,7 +66,7 @@
  
    // Running state of the locator
    input  logic         segment_valid,
-@@ -51,6 +52,8 @@
+@@ -51,6 +53,8 @@
    logic        word_slot;
    logic [55:0] previous_tail;
    logic [55:0] saved_tail;
@@ -78,7 +75,7 @@
    logic [55:0] tail_now;
    logic [5:0]  length_point;
    logic [31:0] entry_length;
-@@ -83,8 +86,18 @@
+@@ -83,8 +87,18 @@
    assign saved_tail = 56'({entry_saved_head, 56'd0} >> (8 * entry_header_seen));
    assign load_tail = saved_tail;
  
@@ -98,6 +95,19 @@
  
    logic tail_clk;
    clock_gate u_gate_tail (
+@@ -151,8 +165,11 @@
+       end
+     end
+ 
++    // A word below the expected sequence has no valid bytes, which clears
++    // the flags of starts up to byte 0 by themselves. Clear the later ones,
++    // whose room wraps, so that the locator never holds such a word.
+     always_ff @(posedge window_clk) begin
+-      short_record <= short_now;
++      short_record <= {short_now[17:8] & {10{!slot_skip}}, short_now[7:0]};
+     end
+ 
+   end else begin : g_no_short
 --- a/rtl/lane/lane_seq_check.sv
 +++ b/rtl/lane/lane_seq_check.sv
 @@ -27,15 +27,19 @@
@@ -276,7 +286,11 @@
    lane_locator_prep #(
      .RECORD_STARTS_PER_WORD (RECORD_STARTS_PER_WORD)
    ) u_prep (
-@@ -386,6 +406,7 @@
+@@ -383,9 +403,11 @@
+     .slot_bytes          (stage_bytes[4]),
+     .slot_data           (stage_data[4]),
+     .slot_clear          (l4_clear),
++    .slot_skip           (l4_skip),
      .entry_bytes_left    (entry[l4_tag][159:128]),
      .entry_header_seen   (entry[l4_tag][165:160]),
      .entry_saved_head    (entry[l4_tag][95:40]),
@@ -284,7 +298,7 @@
      .segment_valid       (segment_valid),
      .segment_conn        (segment_conn),
      .running_tail        (running_tail),
-@@ -414,6 +435,7 @@
+@@ -414,6 +436,7 @@
      l5_parsed <= l4_patched_parsed;
      l5_protocol <= l4_protocol;
      l5_options <= l4_options;
@@ -292,7 +306,7 @@
    end
  
    // L5 record locator
-@@ -456,12 +478,14 @@
+@@ -456,12 +479,14 @@
      .load_capture_target  (load_capture_target),
      .load_tail            (load_tail),
      .load_saved           ({entry[l4_tag][255:168], entry[l4_tag][127:40]}),
@@ -307,7 +321,7 @@
      .slot_conn            (stage_conn[5]),
      .slot_tag             (stage_tag[5]),
      .slot_protocol        (l5_protocol),
-@@ -545,9 +569,10 @@
+@@ -545,9 +570,10 @@
      l6_data <= l5_out_data;
      pay_sop <= stage_sop[5];
      pay_eop <= stage_eop[5];
@@ -320,7 +334,7 @@
      pay_mark <= locator_mark;
      l6_protocol <= l5_protocol;
      l6_word_seq <= word_seq;
-@@ -579,7 +604,6 @@
+@@ -579,7 +605,6 @@
  
    assign pay_valid = l6_valid && l6_kind == KIND_WORD;
    assign pay_data = l6_data;

@@ -337,6 +337,7 @@ class Netlist:
                 if pending[user] == 0:
                     ready.append(user)
         if len(ordered) != len(pending):
+            self.loop_cells = [name for name, waiting in pending.items() if waiting > 0]
             raise ValueError(f"{len(pending) - len(ordered)} cells sit on a combinational loop")
         return ordered
 

@@ -1,0 +1,187 @@
+// Revision B logic for the routed lane
+
+// Registers come in as their QN nets, so a name ending in _n is the
+// register's inverse. Names ending in _d are the nets on the data pins of
+// the routed lane, and each output ending in _new replaces one of them or
+// takes over the loads of a net of the lane's logic.
+module revision_b_logic #(
+  // Bits whose cancel of the last segment has no net of its own in the lane
+  parameter logic [31:0] CANCEL_BITS = '0
+) (
+  // Nets of the routed lane's logic
+  input  logic        advance,
+  input  logic        fault_now,
+  input  logic        load,
+  input  logic        load_clear,
+  input  logic        ahead31,
+  input  logic        retrans,
+  input  logic [1:0]  sync,
+  input  logic [31:0] segment_seq,
+  input  logic [15:0] segment_length,
+  input  logic [15:0] behind,
+  input  logic        hold,
+  input  logic        stop_term,
+  input  logic        ready_term,
+  input  logic        pay_valid,
+  input  logic        pay_ready,
+  input  logic        push0,
+  input  logic        push1,
+  input  logic [2:0]  descriptor_count,
+
+  // Slot in L3
+  input  logic        valid3_n,
+  input  logic [1:0]  kind3_n,
+  input  logic        sop3_n,
+  input  logic        tag3_n,
+  input  logic [7:0]  conn3_n,
+  input  logic        csum0_n,
+  input  logic        csum1_n,
+
+  // Slots in L4 and L5
+  input  logic        sop4_n,
+  input  logic        l4_parsed_n,
+  input  logic        valid5_n,
+  input  logic [1:0]  kind5_n,
+  input  logic        tag5_n,
+  input  logic [7:0]  conn5_n,
+  input  logic [5:0]  bytes5_n,
+  input  logic [31:0] data5,
+  input  logic        l5_parsed_n,
+
+  // Last segment of the sequence check
+  input  logic        last_parsed_n,
+  input  logic        last_tag_n,
+  input  logic [7:0]  last_conn_n,
+
+  // New flops
+  input  logic [15:0] skip_left_n,
+  input  logic        l4_skip_n,
+  input  logic        l5_skip_n,
+  input  logic [4:0]  pay_first_byte_n,
+
+  // Data pins of existing registers
+  input  logic        l4_parsed_d,
+  input  logic        last_parsed_d,
+  input  logic [33:0] last_fields_d,
+  input  logic [31:0] data4_d,
+  input  logic        bytes4_d,
+  input  logic        pay_bytes_d,
+  input  logic        pay_parsed_d,
+  input  logic [31:0] next_start_d,
+  input  logic [6:0]  capture_start_d,
+  input  logic [23:0] tail_now,
+  input  logic [9:0]  short_record_d,
+
+  output logic        l4_parsed_new,
+  output logic        last_parsed_new,
+  output logic [33:0] last_fields_new,
+  output logic [31:0] data4_new,
+  output logic        bytes4_new,
+  output logic        pay_bytes_new,
+  output logic        pay_parsed_new,
+  output logic [31:0] next_start_new,
+  output logic [6:0]  capture_start_new,
+  output logic [15:0] tail_now_new,
+  output logic [15:0] skip_left_next,
+  output logic        l4_skip_next,
+  output logic        l5_skip_next,
+  output logic [4:0]  pay_first_byte_next,
+  output logic [4:0]  pay_first_byte_port,
+  output logic [9:0]  short_record_new,
+  output logic        stop_term_new,
+  output logic        ready_term_new
+);
+
+  logic [15:0] skip_left;
+  logic        l4_skip;
+  logic        l5_skip;
+  assign skip_left = ~skip_left_n;
+  assign l4_skip = ~l4_skip_n;
+  assign l5_skip = ~l5_skip_n;
+
+  // Stall terms of a skipped word. The word leaves no descriptor, so only
+  // the output, a held word and the descriptor buffer's room can stop it.
+  // The routed lane's advance is the product of a term that holds the
+  // descriptor bound and one that holds the output and the held word.
+  assign stop_term_new = l5_skip ? 4'(descriptor_count) + 4'(push0) + 4'(push1) <= 4'd4 : stop_term;
+  assign ready_term_new = l5_skip ? (!pay_valid || pay_ready) && !hold : ready_term;
+
+  // Overlap verdict of the sop in L3
+  logic word3;
+  logic take;
+  logic csum_ok;
+  logic overlap;
+  logic hit_slot;
+  logic cancel_slot;
+  logic parsed_now;
+  assign word3 = kind3_n == 2'b11;
+  assign take = advance && !valid3_n && !sop3_n && kind3_n[1];
+  assign csum_ok = tag3_n ? !csum0_n : !csum1_n;
+  assign overlap = !sop3_n && word3 && csum_ok && sync == 2'd1 && ahead31 && !retrans;
+  assign hit_slot = fault_now && conn3_n == conn5_n;
+  assign cancel_slot = hit_slot && tag3_n != tag5_n;
+  assign parsed_now = overlap && !cancel_slot;
+
+  // Cancel of the last segment, where the lane's own cancel cannot be rewired
+  logic cancel_last;
+  assign cancel_last = !take && fault_now && last_conn_n == conn5_n && last_tag_n != tag5_n && !last_parsed_n;
+
+  // Cancel of a later slot of that segment
+  logic cancel_later;
+  assign cancel_later = !word3 && sop3_n && fault_now && conn3_n == conn5_n && tag3_n != tag5_n && !last_parsed_n;
+
+  logic [31:0] segment_end;
+  assign segment_end = segment_seq + 32'(segment_length);
+
+  assign l4_parsed_new = l4_parsed_d || parsed_now;
+  assign last_parsed_new = last_parsed_d || (take && parsed_now);
+  assign last_fields_new[31:0] = (take && parsed_now) ? segment_end
+                                : (CANCEL_BITS & {32{cancel_last}} & data5) | (~(CANCEL_BITS & {32{cancel_last}}) & last_fields_d[31:0]);
+  assign last_fields_new[32] = last_fields_d[32] || (take && overlap && !hit_slot);
+  assign last_fields_new[33] = last_fields_d[33] && !(take && overlap && !hit_slot);
+  assign data4_new = cancel_later ? data5 : data4_d;
+
+  // Skip register
+  logic word_in;
+  logic skip_more;
+  logic first_out;
+  assign word_in = advance && !valid3_n && word3;
+  assign skip_more = skip_left[15:6] != 10'd0;
+  assign first_out = advance && !valid5_n && kind5_n == 2'b11 && !l5_skip;
+  assign skip_left_next[15:5] = take ? behind[15:5] : (word_in && skip_more) ? skip_left[15:5] - 11'd1 : skip_left[15:5];
+  assign skip_left_next[4:0] = take ? behind[4:0] : first_out ? 5'd0 : skip_left[4:0];
+
+  // Words wholly below the expected sequence
+  logic skip3;
+  assign skip3 = word3 && (take ? behind[15:5] != 11'd0 : skip_more);
+  assign l4_skip_next = skip3;
+  assign l5_skip_next = l4_skip;
+  assign bytes4_new = bytes4_d && !skip3;
+  assign short_record_new = short_record_d & {10{l4_skip_n}};
+
+  // Output stage
+  logic parsed5;
+  assign parsed5 = !l5_parsed_n && !l5_skip;
+  assign pay_bytes_new = pay_bytes_d || bytes5_n == 6'b111111;
+  assign pay_parsed_new = pay_parsed_d && !l5_skip;
+  assign pay_first_byte_next = parsed5 ? skip_left[4:0] : 5'd0;
+
+  // Locator start
+  logic [4:0] load_offset;
+  logic [4:0] offset;
+  assign load_offset = l4_parsed_n ? 5'd0 : skip_left[4:0];
+  assign offset = (load && !load_clear) ? load_offset : 5'd0;
+  assign next_start_new = next_start_d + 32'(offset);
+  assign capture_start_new = capture_start_d + 7'(offset);
+
+  // Bytes before the first word
+  logic shift1;
+  logic shift2;
+  assign shift1 = !sop4_n && (load_offset[1] || load_offset[0]);
+  assign shift2 = !sop4_n && load_offset[0];
+  assign tail_now_new[15:8] = shift1 ? (load_offset[1] ? tail_now[7:0] : tail_now[15:8]) : tail_now[23:16];
+  assign tail_now_new[7:0] = shift2 ? tail_now[7:0] : tail_now[15:8];
+
+  assign pay_first_byte_port = ~pay_first_byte_n;
+
+endmodule
