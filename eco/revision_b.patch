@@ -151,9 +151,9 @@
 -  // parse of a later segment that was checked before the fault was known
 +  // parse of a later segment that was checked before the fault was known.
 +  // The cancelled segment keeps the expected sequence that the faulty one
-+  // left: the expected sequence of its own check at a sop, and otherwise the
-+  // faulty segment's end slot, which stands in L5 whenever a later slot or
-+  // the last segment is cancelled.
++  // left: the expected sequence of its own check at a word, and otherwise
++  // the faulty segment's end slot, which stands in L5 whenever an end slot
++  // or the last segment is cancelled.
    function automatic logic [38:0] patch(input logic [7:0] conn, input logic tag, input logic parsed_in,
 -                                        input logic [37:0] fields);
 +                                        input logic [37:0] fields, input logic [31:0] cancel_seq);
@@ -174,7 +174,7 @@
  
 -  assign {parsed, fields_out} = patch(slot_conn, slot_tag, slot_parsed, slot_fields);
 +  assign {parsed, fields_out} = patch(slot_conn, slot_tag, slot_parsed, slot_fields,
-+                                      slot_sop ? expected : fault_end_seq);
++                                      slot_kind == KIND_WORD ? expected : fault_end_seq);
  
    logic        take;
    logic [38:0] last_next;

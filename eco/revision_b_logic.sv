@@ -5,14 +5,17 @@
 // the routed lane, and each output ending in _new replaces one of them or
 // takes over the loads of a net of the lane's logic.
 module revision_b_logic #(
-  // Bits whose cancel of the last segment has no net of its own in the lane
-  parameter logic [31:0] CANCEL_BITS = '0
+  // Bits whose cancel of the last segment or of the end slot entering L4
+  // has no net or pin of its own in the lane
+  parameter logic [31:0] CANCEL_BITS = '0,
+  parameter logic [31:0] SLOT_CANCEL_BITS = '0
 ) (
   // Nets of the routed lane's logic
   input  logic        advance,
   input  logic        fault_now,
   input  logic        load,
   input  logic        load_clear,
+  input  logic        d0,
   input  logic        ahead31,
   input  logic        retrans,
   input  logic [1:0]  sync,
@@ -126,9 +129,10 @@ module revision_b_logic #(
   logic cancel_last;
   assign cancel_last = !take && fault_now && last_conn_n == conn5_n && last_tag_n != tag5_n && !last_parsed_n;
 
-  // Cancel of a later slot of that segment
+  // Cancel of an end slot
   logic cancel_later;
-  assign cancel_later = !word3 && sop3_n && fault_now && conn3_n == conn5_n && tag3_n != tag5_n && !last_parsed_n;
+  assign cancel_later = !word3 && hit_slot && tag3_n != tag5_n
+                        && (sop3_n ? !last_parsed_n : kind3_n != 2'b10 && csum_ok && sync == 2'd1 && d0);
 
   logic [31:0] segment_end;
   assign segment_end = segment_seq + 32'(segment_length);
@@ -139,7 +143,7 @@ module revision_b_logic #(
                                 : (CANCEL_BITS & {32{cancel_last}} & data5) | (~(CANCEL_BITS & {32{cancel_last}}) & last_fields_d[31:0]);
   assign last_fields_new[32] = last_fields_d[32] || (take && overlap && !hit_slot);
   assign last_fields_new[33] = last_fields_d[33] && !(take && overlap && !hit_slot);
-  assign data4_new = cancel_later ? data5 : data4_d;
+  assign data4_new = (SLOT_CANCEL_BITS & {32{cancel_later}} & data5) | (~(SLOT_CANCEL_BITS & {32{cancel_later}}) & data4_d);
 
   // Skip register
   logic word_in;

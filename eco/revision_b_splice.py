@@ -26,6 +26,7 @@ TAPS = {
     "fault_now": ("probe_fault_now", 1, None),
     "load": ("probe_load", 1, None),
     "load_clear": ("probe_l4_clear", 1, None),
+    "d0": ("probe_d0", 1, None),
     "ahead31": ("probe_ahead31", 1, None),
     "retrans": ("probe_retrans", 1, None),
     "sync": ("probe_sync", 2, None),
@@ -102,6 +103,11 @@ SPLICES = {"stop_term": "stop_term_new", "ready_term": "ready_term_new"}
 TAIL_BITS = [f"u_prep.window_tail[{i}]_reg" for i in range(55, 31, -1)]
 TAIL_SPLICED = 16
 
+# Data pins of the end slot entering L4 whose cancel takes the end slot's
+# sequence fields in L5 in place of the sideband's sequence number, by a pin
+# of their own logic moved over
+SLOT_CANCEL = [(f"g_stage[4].u_stage.data[{i}]_reg", i, f"g_stage[5].u_stage.data[{i}]_reg") for i in range(32)]
+
 # Nets that only the cancel of the last segment reads, the sideband's
 # sequence number of its tag, whose loads move to the end slot's sequence
 # fields in L5
@@ -127,7 +133,7 @@ HOLD_BIAS = {
 }
 
 
-def simulate_pair(first, second, seed=2024):
+def simulate_pair(first, second, seed=2024, zero=()):
     generator = random.Random(seed)
     quarter = cones.WIDTH // 4
     sparse_ones = ((1 << quarter) - 1) << (2 * quarter)
@@ -149,6 +155,8 @@ def simulate_pair(first, second, seed=2024):
             value |= (MASK ^ sparse()) & sparse_zeros
             if key[0] == "pin" and key[1] in HOLD_BIAS and key[2] == "QN":
                 value = (value & ~biased) | (biased if HOLD_BIAS[key[1]] else 0)
+            if key[0] == "pin" and key[1] in zero:
+                value = 0
             shared[key] = value
         return shared[key]
 
@@ -197,6 +205,58 @@ def trace_logic_root(netlist, library, net):
             return net, inverted
         net = pins["A"]
         inverted = not inverted
+
+
+class Rewirer:
+    """Trial rewiring of one input pin, judged on the endpoints behind it"""
+
+    def __init__(self, netlist, library, values, endpoints):
+        self.netlist = netlist
+        self.library = library
+        self.values = values
+        self.position = {name: index for index, name in enumerate(netlist.order())}
+        self.endpoint_of = {}
+        for key, net in endpoints.items():
+            self.endpoint_of.setdefault(net, []).append(key)
+
+    def outputs(self, cell):
+        master, pins = self.netlist.cells[cell]
+        return [pins[pin] for pin in self.library.outputs(master) if pins.get(pin)]
+
+    def trial(self, cell, pin, net):
+        # Values of the endpoints behind the cell with its pin moved to the net
+        cells = {cell}
+        pending = list(self.outputs(cell))
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for load in self.netlist.loads.get(current, []):
+                if load[0] == "pin" and load[1] in self.position and load[1] not in cells:
+                    cells.add(load[1])
+                    pending.extend(self.outputs(load[1]))
+        overlay = {}
+        for name in sorted(cells, key=lambda name: self.position[name]):
+            master, pins = self.netlist.cells[name]
+            outputs = self.library.outputs(master)
+            inputs = {}
+            for input_pin, input_net in pins.items():
+                if input_pin in outputs:
+                    continue
+                if name == cell and input_pin == pin:
+                    input_net = net
+                if input_net is None:
+                    inputs[input_pin] = 0
+                elif input_net.startswith("1'b"):
+                    inputs[input_pin] = MASK if input_net.endswith("1") else 0
+                else:
+                    inputs[input_pin] = overlay.get(input_net, self.values.get(input_net, 0))
+            for output in outputs:
+                if pins.get(output):
+                    overlay[pins[output]] = self.library.evaluator(master, output)(inputs)
+        return {key: value for net, value in overlay.items() for key in self.endpoint_of.get(net, [])}, set(overlay)
 
 
 def fan_in(netlist, library, net):
@@ -370,6 +430,78 @@ def main():
     for flop in TAIL_BITS:
         pin = cones.endpoint_pin(base, library, ("pin", flop, "D"))
         tail_nets.append(trace_logic_root(base, library, base.cells[pin[1]][1][pin[2]]))
+
+    # Move one pin of each end slot's cancel onto the L5 end slot's fields,
+    # where a trial shows that the pin serves that cancel alone
+    revision = cones.Netlist(arguments.revision, library)
+    revision_values = revision.simulate(source_values)
+    base_endpoints = base.endpoints()
+    revision_endpoints = revision.endpoints()
+    rewirer = Rewirer(base, library, base_values, base_endpoints)
+    sequence_bits = port_bits(taps, TAPS["segment_seq"][0])
+    read_nets = {net for found in bindings.values() for net, _ in found if net is not None}
+    read_nets |= set(true_nets.values()) | {net for net, _ in tail_nets}
+    slot_cancel = {}
+    tried = 0
+    for flop, index, data in SLOT_CANCEL:
+        key = ("pin", flop, "D")
+        wanted = revision_values[revision_endpoints[key]]
+        cone = fan_in(base, library, base_endpoints[key])
+        value = tap_values[sequence_bits[-1 - index]]
+        for invert, nets in ((False, by_value.get(value, [])), (True, by_value.get(MASK ^ value, []))):
+            for net in nets:
+                for load in base.loads.get(net, []):
+                    if load[0] != "pin" or not base.combinational(load[1]):
+                        continue
+                    master, pins = base.cells[load[1]]
+                    if not any(pins.get(pin) in cone for pin in library.outputs(master)):
+                        continue
+                    target = base.cells[data][1]["QN"] if invert else true_nets[data]
+                    tried += 1
+                    changed, touched = rewirer.trial(load[1], load[2], target)
+                    if touched & read_nets or changed.get(key) != wanted:
+                        continue
+                    if any(other != key and changed[other] != base_values[base_endpoints[other]] for other in changed):
+                        continue
+                    slot_cancel[flop] = ((load[0], load[1], load[2]), target, set(changed))
+                    break
+                if flop in slot_cancel:
+                    break
+            if flop in slot_cancel:
+                break
+    # Prove the moved pins: each end slot's data pin against revision B, and
+    # every other endpoint behind a moved pin against the database
+    trial = cones.Netlist.__new__(cones.Netlist)
+    trial.library = library
+    trial.ports = dict(base.ports)
+    trial.ranges = dict(base.ranges)
+    trial.cells = {name: [master, dict(pins)] for name, (master, pins) in base.cells.items()}
+    for (_, cell, pin), target, _ in slot_cancel.values():
+        trial.cells[cell][1][pin] = target
+    trial.index()
+    check = cones.Miter()
+    behind_pins = set()
+    for flop, (_, _, changed) in slot_cancel.items():
+        behind_pins |= changed
+    for key in sorted(behind_pins):
+        first = check.cone(trial, library, [base_endpoints[key]])[0]
+        if key[1] in slot_cancel:
+            second = check.cone(revision, library, [revision_endpoints[key]])[0]
+        else:
+            second = check.cone(base, library, [base_endpoints[key]])[0]
+        check.compare(key, first, second)
+    refused = set(check.prove(arguments.work, arguments.abc))
+    for flop in list(slot_cancel):
+        if slot_cancel[flop][2] & refused:
+            del slot_cancel[flop]
+    log(f"end slot's cancel: {len(behind_pins)} endpoints behind the moved pins proved, {len(refused)} refused")
+
+    data4_bits = 0
+    for flop, index, data in SLOT_CANCEL:
+        if flop not in slot_cancel:
+            data4_bits |= 1 << index
+    log(f"end slot's cancel: {len(slot_cancel)} of {len(SLOT_CANCEL)} bits by a moved pin, {tried} trials, "
+        f"bits left to the patch: {data4_bits:#010x}")
 
     # Every net of each spliced function or of its inverse, at its logic
     # root. The patch reads the root that no other root of its function
@@ -547,7 +679,8 @@ def main():
     with open(wrapper, "w") as handle:
         handle.write("module revision_b_wrapper (\n" + ",\n".join(wrapper_ports) + "\n);\n\n")
         handle.write("\n".join(lines) + "\n\n")
-        handle.write(f"  revision_b_logic #(.CANCEL_BITS(32'h{cancel_bits:08x})) u_logic (\n" + ",\n".join(instance) + "\n  );\n\nendmodule\n")
+        handle.write(f"  revision_b_logic #(.CANCEL_BITS(32'h{cancel_bits:08x}), .SLOT_CANCEL_BITS(32'h{data4_bits:08x})) u_logic (\n"
+                     + ",\n".join(instance) + "\n  );\n\nendmodule\n")
     log(f"wrapper: {len(net_of_port)} inputs, {len(outputs)} outputs, bits rebuilt: {rebuilt or 'none'}")
 
     # Map the patch logic alone with the flow's logic cells
@@ -625,6 +758,8 @@ def main():
         for load in base.loads[old_net]:
             if load[0] == "pin":
                 rewires[load] = new_net
+    for pin, net, _ in slot_cancel.values():
+        rewires[pin] = net
     for (kind, cell, pin), net in rewires.items():
         patched.cells[cell][1][pin] = net
     patched.index()
@@ -741,6 +876,38 @@ def main():
     revision_endpoints = revision.endpoints()
     missing = sorted(set(revision_endpoints) - set(patched_endpoints))
     extra = sorted(set(patched_endpoints) - set(revision_endpoints))
+
+    # Synthesis keeps one of a set of equal registers under either name, so
+    # pair the registers that only one netlist names by their data pins'
+    # values, and name revision B's after the database's
+    # A memory's words can be split otherwise, so the registers of any array
+    # that has a name in one netlist only are paired afresh, all of them
+    if missing and len(missing) == len(extra):
+        arrays = {key[1].split("[")[0] for key in missing + extra}
+        pool = sorted(key for key in patched_endpoints if key[1].split("[")[0] in arrays)
+        others = sorted(key for key in revision_endpoints if key[1].split("[")[0] in arrays)
+        unnamed = {key[1] for key in pool + others}
+        first_values, second_values, _ = simulate_pair(patched, revision, zero=unnamed)
+        by_signature = {}
+        for key in pool:
+            by_signature.setdefault(first_values.get(patched_endpoints[key]), []).append(key)
+        renames = {}
+        for key in others:
+            found = by_signature.get(second_values.get(revision_endpoints[key]), [])
+            if len(found) == 1 and key[2] == found[0][2]:
+                renames[key[1]] = found[0][1]
+        log(f"pairing: {len(renames)} of {len(others)} registers of {' '.join(sorted(arrays))} paired, "
+            f"{sum(1 for found in by_signature.values() if len(found) > 1)} shared signatures")
+        if len(renames) == len(others) and len(set(renames.values())) == len(renames):
+            revision.cells = {renames.get(name, name): cell for name, cell in revision.cells.items()}
+            revision.index()
+            patched_values, revision_values, _ = simulate_pair(patched, revision)
+            revision_endpoints = revision.endpoints()
+            missing = sorted(set(revision_endpoints) - set(patched_endpoints))
+            extra = sorted(set(patched_endpoints) - set(revision_endpoints))
+            moved = {name: other for name, other in renames.items() if name != other}
+            log(f"{len(moved)} registers of revision B named after their equals in the database"
+                + (f", for example {next(iter(moved))} as {moved[next(iter(moved))]}" if moved else ""))
     if missing or extra:
         raise RuntimeError(f"endpoints differ by name: {len(missing)} only in revision B {missing[:6]}, "
                            f"{len(extra)} only in the patched netlist {extra[:6]}")
