@@ -139,11 +139,46 @@ module revision_b_logic #(
 
   assign l4_parsed_new = l4_parsed_d || parsed_now;
   assign last_parsed_new = last_parsed_d || (take && parsed_now);
-  assign last_fields_new[31:0] = (take && parsed_now) ? segment_end
-                                : (CANCEL_BITS & {32{cancel_last}} & data5) | (~(CANCEL_BITS & {32{cancel_last}}) & last_fields_d[31:0]);
   assign last_fields_new[32] = last_fields_d[32] || (take && overlap && !hit_slot);
   assign last_fields_new[33] = last_fields_d[33] && !(take && overlap && !hit_slot);
-  assign data4_new = (SLOT_CANCEL_BITS & {32{cancel_later}} & data5) | (~(SLOT_CANCEL_BITS & {32{cancel_later}}) & data4_d);
+
+  // Select the new fields with one complex gate a bit, from one-hot selects
+  logic use_end;
+  logic use_cancel;
+  logic keep_fields;
+  logic use_slot_cancel;
+  logic keep_slot;
+  assign use_end = take && parsed_now;
+  assign use_cancel = cancel_last && !use_end;
+  assign keep_fields = !use_end && !cancel_last;
+  assign use_slot_cancel = cancel_later;
+  assign keep_slot = !cancel_later;
+
+  for (genvar i = 0; i < 32; i++) begin : g_fields
+    if (CANCEL_BITS[i]) begin : g_cancel
+      AO222x2_ASAP7_75t_L u_select (
+        .A1 (use_end), .A2 (segment_end[i]),
+        .B1 (use_cancel), .B2 (data5[i]),
+        .C1 (keep_fields), .C2 (last_fields_d[i]),
+        .Y  (last_fields_new[i])
+      );
+    end else begin : g_plain
+      AO22x1_ASAP7_75t_L u_select (
+        .A1 (use_end), .A2 (segment_end[i]),
+        .B1 (!use_end), .B2 (last_fields_d[i]),
+        .Y  (last_fields_new[i])
+      );
+    end
+    if (SLOT_CANCEL_BITS[i]) begin : g_slot
+      AO22x1_ASAP7_75t_L u_slot (
+        .A1 (use_slot_cancel), .A2 (data5[i]),
+        .B1 (keep_slot), .B2 (data4_d[i]),
+        .Y  (data4_new[i])
+      );
+    end else begin : g_slot_plain
+      assign data4_new[i] = data4_d[i];
+    end
+  end
 
   // Skip register
   logic word_in;
@@ -183,8 +218,24 @@ module revision_b_logic #(
   logic shift2;
   assign shift1 = !sop4_n && (load_offset[1] || load_offset[0]);
   assign shift2 = !sop4_n && load_offset[0];
-  assign tail_now_new[15:8] = shift1 ? (load_offset[1] ? tail_now[7:0] : tail_now[15:8]) : tail_now[23:16];
-  assign tail_now_new[7:0] = shift2 ? tail_now[7:0] : tail_now[15:8];
+  logic shift_three;
+  logic shift_two;
+  assign shift_three = shift1 && load_offset[1];
+  assign shift_two = shift1 && !load_offset[1];
+
+  for (genvar i = 0; i < 8; i++) begin : g_tail
+    AO222x2_ASAP7_75t_L u_last (
+      .A1 (shift_three), .A2 (tail_now[i]),
+      .B1 (shift_two), .B2 (tail_now[8 + i]),
+      .C1 (!shift1), .C2 (tail_now[16 + i]),
+      .Y  (tail_now_new[8 + i])
+    );
+    AO22x1_ASAP7_75t_L u_second (
+      .A1 (shift2), .A2 (tail_now[i]),
+      .B1 (!shift2), .B2 (tail_now[8 + i]),
+      .Y  (tail_now_new[i])
+    );
+  end
 
   assign pay_first_byte_port = ~pay_first_byte_n;
 

@@ -22,23 +22,23 @@ def log(text):
 # their function in the tapped netlist. A structural hint names a pin whose
 # net carries the function, for signals too rare for the simulation.
 TAPS = {
-    "advance": ("probe_advance", 1, None),
-    "fault_now": ("probe_fault_now", 1, None),
-    "load": ("probe_load", 1, None),
-    "load_clear": ("probe_l4_clear", 1, None),
-    "d0": ("probe_d0", 1, None),
-    "ahead31": ("probe_ahead31", 1, None),
-    "retrans": ("probe_retrans", 1, None),
-    "sync": ("probe_sync", 2, None),
-    "segment_seq": ("probe_segment_seq", 32, None),
-    "segment_length": ("probe_segment_length", 16, None),
-    "behind": ("probe_behind", 16, None),
-    "expected": ("probe_expected", 16, None),
-    "push0": ("probe_push0", 1, None),
-    "push1": ("probe_push1", 1, None),
-    "descriptor_count": ("probe_descriptor_count", 3, None),
-    "pay_valid": ("probe_pay_valid", 1, None),
-    "hold": ("probe_hold", 1, None),
+    "advance": ("tap_advance", 1, None),
+    "fault_now": ("tap_fault_now", 1, None),
+    "load": ("tap_load", 1, None),
+    "load_clear": ("tap_l4_clear", 1, None),
+    "d0": ("tap_d0", 1, None),
+    "ahead31": ("tap_ahead31", 1, None),
+    "retrans": ("tap_retrans", 1, None),
+    "sync": ("tap_sync", 2, None),
+    "segment_seq": ("tap_segment_seq", 32, None),
+    "segment_length": ("tap_segment_length", 16, None),
+    "behind": ("tap_behind", 16, None),
+    "expected": ("tap_expected", 16, None),
+    "push0": ("tap_push0", 1, None),
+    "push1": ("tap_push1", 1, None),
+    "descriptor_count": ("tap_descriptor_count", 3, None),
+    "pay_valid": ("tap_pay_valid", 1, None),
+    "hold": ("tap_hold", 1, None),
 }
 
 # Input ports that the patch reads, behind their input buffers
@@ -277,22 +277,91 @@ def fan_in(netlist, library, net):
     return seen
 
 
+def prove(patched, revision, library, work, abc):
+    """Prove a netlist equal to revision B's synthesis, register by register"""
+    patched_values, revision_values, _ = simulate_pair(patched, revision)
+    patched_endpoints = patched.endpoints()
+    revision_endpoints = revision.endpoints()
+    missing = sorted(set(revision_endpoints) - set(patched_endpoints))
+    extra = sorted(set(patched_endpoints) - set(revision_endpoints))
+
+    # Synthesis can split a memory's words otherwise, so the registers of any
+    # array that has names in one netlist only are paired afresh, all of
+    # them, by their data pins' values with their own outputs held at 0, and
+    # revision B's take the database's names
+    if missing and len(missing) == len(extra):
+        arrays = {key[1].split("[")[0] for key in missing + extra}
+        pool = sorted(key for key in patched_endpoints if key[1].split("[")[0] in arrays)
+        others = sorted(key for key in revision_endpoints if key[1].split("[")[0] in arrays)
+        unnamed = {key[1] for key in pool + others}
+        first_values, second_values, _ = simulate_pair(patched, revision, zero=unnamed)
+        by_signature = {}
+        for key in pool:
+            by_signature.setdefault(first_values.get(patched_endpoints[key]), []).append(key)
+        renames = {}
+        for key in others:
+            found = by_signature.get(second_values.get(revision_endpoints[key]), [])
+            if len(found) == 1 and key[2] == found[0][2]:
+                renames[key[1]] = found[0][1]
+        log(f"pairing: {len(renames)} of {len(others)} registers of {' '.join(sorted(arrays))} paired, "
+            f"{sum(1 for found in by_signature.values() if len(found) > 1)} shared signatures")
+        if len(renames) == len(others) and len(set(renames.values())) == len(renames):
+            revision.cells = {renames.get(name, name): cell for name, cell in revision.cells.items()}
+            revision.index()
+            patched_values, revision_values, _ = simulate_pair(patched, revision)
+            revision_endpoints = revision.endpoints()
+            missing = sorted(set(revision_endpoints) - set(patched_endpoints))
+            extra = sorted(set(patched_endpoints) - set(revision_endpoints))
+            moved = {name: other for name, other in renames.items() if name != other}
+            log(f"{len(moved)} registers of revision B named after their equals in the database"
+                + (f", for example {next(iter(moved))} as {moved[next(iter(moved))]}" if moved else ""))
+    if missing or extra:
+        raise RuntimeError(f"endpoints differ by name: {len(missing)} only in revision B {missing[:6]}, "
+                           f"{len(extra)} only in the patched netlist {extra[:6]}")
+    differ = [key for key, net in revision_endpoints.items()
+              if patched_values.get(patched_endpoints[key]) != revision_values.get(net)]
+    log(f"{len(revision_endpoints)} endpoints, {len(differ)} differ in simulation")
+    for key in differ[:12]:
+        log(f"  differs: {'/'.join(key[1:])}")
+    if differ:
+        raise RuntimeError("the patched netlist differs from revision B in simulation")
+    proof = cones.Miter()
+    for key, net in revision_endpoints.items():
+        first = proof.cone(patched, library, [patched_endpoints[key]])[0]
+        second = proof.cone(revision, library, [net])[0]
+        proof.compare(("endpoint", key), first, second)
+    failed = proof.prove(work, abc)
+    log(f"proof: {len(proof.outputs)} endpoints compared with revision B, {len(failed)} not proven equal")
+    for label in failed[:12]:
+        log(f"  not proven: {label}")
+    if failed:
+        raise RuntimeError("the patched netlist is not proven equal to revision B")
+
+    return revision
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="netlist of the routed lane")
-    parser.add_argument("--taps", required=True, help="base lane synthesized with its tap ports")
+    parser.add_argument("--base", help="netlist of the routed lane")
+    parser.add_argument("--taps", help="base lane synthesized with its tap ports")
     parser.add_argument("--revision", required=True, help="revision B lane synthesized by the flow")
-    parser.add_argument("--logic", required=True, help="patch logic in SystemVerilog")
+    parser.add_argument("--logic", help="patch logic in SystemVerilog")
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--synth-libs", required=True, help="folder of the unpacked Liberty files that synthesis maps to")
+    parser.add_argument("--synth-libs", help="folder of the unpacked Liberty files that synthesis maps to")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch")
     parser.add_argument("--abc", default="yosys-abc")
+    parser.add_argument("--check", help="prove this netlist against revision B and write nothing")
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
     os.makedirs(arguments.work, exist_ok=True)
 
     library = cones.CellLibrary(arguments.liberty)
+    if arguments.check:
+        netlist = cones.Netlist(arguments.check, library)
+        prove(netlist, cones.Netlist(arguments.revision, library), library, arguments.work, arguments.abc)
+        log(f"check: {arguments.check} equals revision B")
+        return
     base = cones.Netlist(arguments.base, library)
     taps = cones.Netlist(arguments.taps, library)
     log(f"database netlist {len(base.cells)} cells, tapped netlist {len(taps.cells)} cells")
@@ -648,7 +717,7 @@ def main():
         names = drive(len(pins))
         instance.append(f"    .{group}_new ({{{', '.join(names)}}})")
         for port, pin in zip(names, pins):
-            output_targets[port] = ("rewire", pin)
+            output_targets[port] = [("rewire", pin)]
     for name, output in SPLICES.items():
         inner_name = f"splice_{name}"
         lines.append(f"  logic {inner_name};")
@@ -660,20 +729,23 @@ def main():
     splice_groups.extend(zip(inner_names, range(TAIL_SPLICED)))
 
     for inner_name, key in splice_groups:
+        ports = {}
         for root, inverted in group_roots[key]:
-            port = drive(1)[0]
-            lines.append(f"  assign {port} = {'~' if inverted else ''}{inner_name};")
-            output_targets[port] = ("splice", root)
+            if inverted not in ports:
+                ports[inverted] = drive(1)[0]
+                lines.append(f"  assign {ports[inverted]} = {'~' if inverted else ''}{inner_name};")
+            output_targets.setdefault(ports[inverted], [])
+            output_targets[ports[inverted]].append(("splice", root))
     for name, (flops, next_name, _) in NEW_FLOPS.items():
         names = drive(len(flops))
         instance.append(f"    .{next_name} ({{{', '.join(names)}}})")
         for port, flop in zip(names, flops):
-            output_targets[port] = ("flop", flop)
+            output_targets[port] = [("flop", flop)]
     for name, (output, ports) in PORTS.items():
         names = drive(len(ports))
         instance.append(f"    .{output} ({{{', '.join(names)}}})")
         for port, bit in zip(names, ports):
-            output_targets[port] = ("port", bit)
+            output_targets[port] = [("port", bit)]
 
     wrapper = os.path.join(arguments.work, "revision_b_wrapper.sv")
     with open(wrapper, "w") as handle:
@@ -727,10 +799,17 @@ def main():
             inner[net] = f"eco_b_net_{len(inner)}"
         return inner[net]
 
+    # Buffers that synthesis puts behind the patch's inputs join their nets
+    alias = {}
+    for name, (master, pins) in logic.cells.items():
+        if library.is_buffer(master) and pins["A"] in net_of_port and pins["Y"] not in outputs:
+            alias[pins["Y"]] = pins["A"]
     added = {}
     for name, (master, pins) in sorted(logic.cells.items()):
+        if library.is_buffer(master) and pins["Y"] in alias:
+            continue
         cell = f"eco_b_cell_{len(added)}"
-        added[cell] = [master, {pin: (None if net is None else net if net.startswith("1'b") else outer(net))
+        added[cell] = [master, {pin: (None if net is None else net if net.startswith("1'b") else outer(alias.get(net, net)))
                                 for pin, net in pins.items()}]
     for bit in logic.ports:
         if logic.ports[bit] == "output" and logic.driver.get(bit) and logic.driver[bit][0] == "port":
@@ -738,22 +817,23 @@ def main():
     patched.cells.update(added)
     rewires = {}
     new_flops = {}
-    for port, (kind, target) in output_targets.items():
-        net = f"eco_b_{port}"
-        if kind == "rewire":
-            rewires[target] = net
-        elif kind == "flop":
-            new_flops[target] = net
-            patched.cells[target] = [FLOP_MASTER, {"D": net, "QN": f"{target}_q"}]
-        elif kind == "splice":
-            for load in list(base.loads[target]):
-                if load[0] == "pin":
-                    rewires[(load[0], load[1], load[2])] = net
-        elif kind == "port":
-            driver = base.driver.get(target)
-            if driver is None or driver[0] != "pin" or not library.is_buffer(base.cells[driver[1]][0]):
-                raise ValueError(f"port {target} has no buffer to take the patch")
-            rewires[("pin", driver[1], "A")] = net
+    for port, target_list in output_targets.items():
+        for kind, target in target_list:
+            net = f"eco_b_{port}"
+            if kind == "rewire":
+                rewires[target] = net
+            elif kind == "flop":
+                new_flops[target] = net
+                patched.cells[target] = [FLOP_MASTER, {"D": net, "QN": f"{target}_q"}]
+            elif kind == "splice":
+                for load in list(base.loads[target]):
+                    if load[0] == "pin":
+                        rewires[(load[0], load[1], load[2])] = net
+            elif kind == "port":
+                driver = base.driver.get(target)
+                if driver is None or driver[0] != "pin" or not library.is_buffer(base.cells[driver[1]][0]):
+                    raise ValueError(f"port {target} has no buffer to take the patch")
+                rewires[("pin", driver[1], "A")] = net
     for old_net, new_net in net_moves.items():
         for load in base.loads[old_net]:
             if load[0] == "pin":
@@ -827,108 +907,7 @@ def main():
     log(f"reuse: {len(reused)} patch nets replaced by nets of the lane, {len(refused)} matches refused, "
         f"{len(dropped)} cells dropped")
 
-    # Prove the patched netlist against revision B's synthesis, register by register
-    revision = cones.Netlist(arguments.revision, library)
-    try:
-        patched.order()
-    except ValueError:
-        loop = patched.loop_cells
-        log(f"loop through {len([c for c in loop if c.startswith('eco_b_')])} patch cells: "
-            + " ".join(sorted(c for c in loop if not c.startswith('eco_b_'))[:40]))
-        for root, (inner_name, inverted) in spliced.items():
-            driver = base.driver.get(root)
-            if driver and driver[1] in loop:
-                log(f"  spliced net {root} of {inner_name} sits on the loop")
-        members = set(loop)
-        successors = {}
-        for name in members:
-            master, pins = patched.cells[name]
-            for pin in library.outputs(master):
-                for load in patched.loads.get(pins.get(pin), []):
-                    if load[0] == "pin" and load[1] in members:
-                        successors.setdefault(name, []).append(load[1])
-        state = {}
-        for start in members:
-            if start in state:
-                continue
-            stack = [(start, iter(successors.get(start, [])))]
-            path = [start]
-            state[start] = 1
-            while stack:
-                node, children = stack[-1]
-                child = next(children, None)
-                if child is None:
-                    state[node] = 2
-                    stack.pop()
-                    path.pop()
-                    continue
-                if state.get(child) == 1:
-                    cycle = path[path.index(child):]
-                    log("cycle: " + " ".join(f"{c}({patched.cells[c][0]})" for c in cycle))
-                    raise
-                if child not in state:
-                    state[child] = 1
-                    stack.append((child, iter(successors.get(child, []))))
-                    path.append(child)
-        raise
-    patched_values, revision_values, _ = simulate_pair(patched, revision)
-    patched_endpoints = patched.endpoints()
-    revision_endpoints = revision.endpoints()
-    missing = sorted(set(revision_endpoints) - set(patched_endpoints))
-    extra = sorted(set(patched_endpoints) - set(revision_endpoints))
-
-    # Synthesis keeps one of a set of equal registers under either name, so
-    # pair the registers that only one netlist names by their data pins'
-    # values, and name revision B's after the database's
-    # A memory's words can be split otherwise, so the registers of any array
-    # that has a name in one netlist only are paired afresh, all of them
-    if missing and len(missing) == len(extra):
-        arrays = {key[1].split("[")[0] for key in missing + extra}
-        pool = sorted(key for key in patched_endpoints if key[1].split("[")[0] in arrays)
-        others = sorted(key for key in revision_endpoints if key[1].split("[")[0] in arrays)
-        unnamed = {key[1] for key in pool + others}
-        first_values, second_values, _ = simulate_pair(patched, revision, zero=unnamed)
-        by_signature = {}
-        for key in pool:
-            by_signature.setdefault(first_values.get(patched_endpoints[key]), []).append(key)
-        renames = {}
-        for key in others:
-            found = by_signature.get(second_values.get(revision_endpoints[key]), [])
-            if len(found) == 1 and key[2] == found[0][2]:
-                renames[key[1]] = found[0][1]
-        log(f"pairing: {len(renames)} of {len(others)} registers of {' '.join(sorted(arrays))} paired, "
-            f"{sum(1 for found in by_signature.values() if len(found) > 1)} shared signatures")
-        if len(renames) == len(others) and len(set(renames.values())) == len(renames):
-            revision.cells = {renames.get(name, name): cell for name, cell in revision.cells.items()}
-            revision.index()
-            patched_values, revision_values, _ = simulate_pair(patched, revision)
-            revision_endpoints = revision.endpoints()
-            missing = sorted(set(revision_endpoints) - set(patched_endpoints))
-            extra = sorted(set(patched_endpoints) - set(revision_endpoints))
-            moved = {name: other for name, other in renames.items() if name != other}
-            log(f"{len(moved)} registers of revision B named after their equals in the database"
-                + (f", for example {next(iter(moved))} as {moved[next(iter(moved))]}" if moved else ""))
-    if missing or extra:
-        raise RuntimeError(f"endpoints differ by name: {len(missing)} only in revision B {missing[:6]}, "
-                           f"{len(extra)} only in the patched netlist {extra[:6]}")
-    differ = [key for key, net in revision_endpoints.items()
-              if patched_values.get(patched_endpoints[key]) != revision_values.get(net)]
-    log(f"{len(revision_endpoints)} endpoints, {len(differ)} differ in simulation")
-    for key in differ[:12]:
-        log(f"  differs: {'/'.join(key[1:])}")
-    if differ:
-        raise RuntimeError("the patched netlist differs from revision B in simulation")
-    proof = cones.Miter()
-    for key, net in revision_endpoints.items():
-        first = proof.cone(patched, library, [patched_endpoints[key]])[0]
-        second = proof.cone(revision, library, [net])[0]
-        proof.compare(("endpoint", key), first, second)
-    failed = proof.prove(arguments.work, arguments.abc)
-    log(f"proof: {len(proof.outputs)} endpoints compared with revision B, {len(failed)} not proven equal")
-    for label in failed[:12]:
-        log(f"  not proven: {label}")
-    if failed:
-        raise RuntimeError("the patched netlist is not proven equal to revision B")
+    revision = prove(patched, revision, library, arguments.work, arguments.abc)
 
     # Write the patch for the database
     def reference(net):
