@@ -210,6 +210,13 @@ directed test of the same name in ``tests/cases``.
      - unparsed, ``sync`` = 2
      - the skipped word holds nothing up, and word 1 is parsed from byte 1
        and 2
+   * - Overlap of two whole words with idle cycles between the words
+       (``overlap_idle_inside``)
+     - ``S = E - 70``, ``L = 110``, two idle cycles between the words, then
+       the in-order segment behind it
+     - unparsed, ``sync`` = 2
+     - words 0 and 1 unparsed, word 2 parsed from byte 6, ``expected_seq`` =
+       ``E + 40``, and the segment behind it parsed
    * - Short records at every byte of a word (``short_records``)
      - in-order TLS records of 21 to 45 bytes and NVMe-TCP records of 24 to
        47 bytes, each length starting at every byte of a word, the segments
@@ -220,8 +227,9 @@ directed test of the same name in ``tests/cases``.
 Lane pipeline
 -------------
 
-Revision B adds one register to the sequence check and changes the start of
-the locator. The stages keep their work and their latency.
+Revision B adds one register to the sequence check, a skip flag that rides
+with each word through L4 and L5, and changes the start of the locator. The
+stages keep their work and their latency.
 
 .. list-table::
    :header-rows: 1
@@ -229,33 +237,45 @@ the locator. The stages keep their work and their latency.
    * - Stage
      - Added work
    * - L3
-     - The verdict of the fifth row. As a first word leaves L3, ``E - S`` is
-       written into the lane's skip register.
+     - The verdict of the fifth row. As the first word of a segment leaves
+       L3, ``E - S`` is written into the lane's skip register. The register's
+       upper bits count the segment's later words down as they leave L3,
+       and a word that lies wholly below ``E`` leaves with its skip flag set
+       and its byte count cleared.
    * - L4
      - A parsed segment starts the locator ``(E - S) mod 32`` bytes into its
        first parsed word. The offset is added to the loaded or the kept
        ``bytes_left`` and record start, and the bytes before the word are moved
-       back by the same offset.
+       back by the same offset. A skipped word's short-record flags are
+       cleared.
    * - L5
-     - A word that lies wholly below ``E`` passes the locator as a word of no
-       bytes. It moves the word's sequence number and leaves the record state
-       as it is. The skip register counts these words down.
+     - A skipped word passes the locator as a word of no bytes. It moves the
+       word's sequence number, leaves the record state as it is and adds no
+       descriptor bound.
    * - L6
-     - ``payi_parsed`` is low on a word wholly below ``E``, and
-       ``payi_first_byte`` takes the offset on the first parsed word.
+     - ``payi_parsed`` is low on a skipped word, whose ``payi_bytes`` is 32
+       again, and ``payi_first_byte`` takes the offset from the skip
+       register's lower bits on the first parsed word, which then clears them.
 
 One skip register serves the whole lane. Segments are separated by an end
 slot, so the first word of a segment leaves L3 only in the cycle in which the
-last word of the segment before it leaves L5. The lane pipeline model checks
-this rule in revision B. The skip register needs no reset, because each
-segment loads it before any of its words reaches L5.
+last word of the segment before it leaves L5, and that word reads the offset
+before the new segment overwrites it. The skip register needs no reset,
+because each segment loads it before any of its words leaves L3. A skipped
+word always holds 32 bytes below ``E`` (only a full word can lie there), so
+its byte count is cleared by one bit and restored from a byte count of 0.
+An end word that lies below ``E`` has a length fault, which stops the parse
+as in the base revision.
 
 Forwarding is unchanged. The new ``expected_seq`` of an overlapping segment
 reaches a segment one idle cycle behind it through the same path as that of an
 in-order segment, and its record fields through the locator's kept state. A
 segment cancelled behind a fault takes its ``expected_seq`` from the faulty
-segment's end slot in L4, or in L5 when the fault is the end slot's own. In the
-base revision that value equals the cancelled segment's own sequence number.
+segment's end slot. Its first word, cancelled in L3, keeps the expected
+sequence of its own check, which is the faulty segment's. Its end slot in L3
+and its kept state, cancelled while the faulty end slot stands in L5, take
+that end slot's sequence fields. In the base revision these values equal the
+cancelled segment's own sequence number.
 
 Implementation
 --------------
@@ -288,6 +308,13 @@ to a copy.
    * - ``make revision-b-bench-all``
      - every other test of the testbench on revision B's RTL, with revision
        B's reference model
+   * - ``make synth-revision-b-taps``
+     - the base lane synthesized with tap ports (``eco/revision_b_taps.patch``),
+       which give the functions of the base logic that the ECO's gate patch
+       reads
+   * - ``make revision-b-splice``
+     - the gate patch spliced into the routed lane's netlist, proved against
+       revision B's synthesis and held to the limit of cells added
 
 The patch changes four modules of the lane.
 
@@ -297,31 +324,39 @@ The patch changes four modules of the lane.
    * - Module
      - Change
    * - ``lane_seq_check``
-     - Verdict of the fifth row, ``expected_seq`` from ``S + L``, the skip
-       register (16 flops) and the value kept by a cancelled segment
+     - Verdict of the fifth row with ``expected_seq`` from ``S + L``, the skip
+       register (16 flops) and the skip flag of the word in L3, and the value
+       kept by a cancelled end slot or last segment
    * - ``lane_locator_prep``
      - Bytes before the first word moved back by an overlap of 1 or 2 bytes,
        which is the only overlap that leaves length-field bytes of a cut
-       NVMe-TCP or iSCSI header before the segment
+       NVMe-TCP or iSCSI header before the segment, and a skipped word's
+       short-record flags cleared
    * - ``lane_locator``
-     - Start offset added on load, to the entry's or the kept state, and words
-       below ``E`` taken as words of no bytes
+     - Start offset added on load, to the entry's or the kept state, and no
+       descriptor bound for a skipped word
    * - ``parser_lane``
-     - Per-word ``pay_parsed``, the ``pay_first_byte`` register (5 flops) and
-       the selection of the cancelled segment's ``expected_seq``
+     - Skip flags in L4 and L5 (2 flops), a skipped word's byte count cleared
+       on entering L4 and restored in L6, per-word ``pay_parsed`` and the
+       ``pay_first_byte`` register (5 flops)
 
-The synthesized lane gains exactly 21 flops and no clock gate. The new flops
-sit on the lane's existing clock leaves, ungated or under the output stage's
-gate, and join its existing scan chains, which the chain plan leaves room
-for. The logic added cannot be read from the flow's synthesis, because ABC
-maps the whole lane anew and its result moves by several hundred cells for a
-small change. Synthesized alone with the flow's cells, the changed modules
-grow by about 80 cells in ``lane_seq_check`` and 120 in ``lane_locator``, and
-the unmapped gate count of the lane grows by 390, most of it the start offset's
-32-bit adder and its load path. This is more than the requirement's estimate of
-100 to 150 gates, and close to the ECO's limit of 300 cells added or moved in a
-lane. The count that decides is that of the patched cones after the ECO's own
-synthesis, and these figures are estimates.
+The patch is written so that the change enters the lane at few registers.
+The skipped word's cleared byte count makes the locator's own logic treat it
+as a word of no bytes, so that none of the locator's state or event registers
+changes its function except for the start offset. The synthesized lane gains
+exactly 23 flops and no clock gate. The new flops sit on the lane's existing
+clock leaves, ungated or under the verdict's and the output stage's gates,
+and join its existing scan chains, which the chain plan leaves room for.
+
+The logic added cannot be read from the flow's synthesis, because ABC maps the
+whole lane anew and its result moves by several hundred cells for a small
+change. The ECO's gate patch is therefore written by hand in
+``eco/revision_b_logic.sv``, at the data pins of the registers whose function
+changes, and counted there. It needs 419 logic cells and the 23 flops, most of
+them in the two adders (``S + L`` and the start offset on a 32-bit
+``bytes_left``) and in the selects at 100 data pins. This is well above the
+requirement's estimate of 100 to 150 gates and above the ECO's limit of 300
+cells added or moved in a lane.
 
 .. list-table:: Synthesis of ``parser_lane`` at SS with the flow's script
    :header-rows: 1
@@ -330,14 +365,14 @@ synthesis, and these figures are estimates.
      - Base revision
      - Revision B
    * - Cells, macros included
-     - 43,883
-     - 44,500
+     - 43,024
+     - 43,235
    * - Cells without buffers and ties
-     - 39,810
-     - 40,363
+     - 39,279
+     - 39,498
    * - Flip-flops
-     - 6,315
-     - 6,336
+     - 6,316
+     - 6,339
    * - Clock gates
      - 26
      - 26
@@ -364,6 +399,8 @@ start sequence, and segments are numbered from 1 in file order.
    * - ``idle CYCLES``
      - Idle cycles before the next segment, on top of the one that the lane
        enforces
+   * - ``idle_inside CYCLES``
+     - Idle cycles between the words of the next segment
    * - ``stalls``
      - The case holds the lane with two record starts in a word or with
        descriptors faster than its link to the queue, so the testbench does
@@ -401,7 +438,7 @@ Verification
 ``make revision-b-cases`` reads the case files and runs each through the
 reference model, whose ``+revision=B`` plusarg (or its ``revision_b`` field)
 selects revision B. The base revision is the default, so the base testbench
-keeps its behaviour. All 15 cases pass in both revisions, 30 runs in all.
+keeps its behaviour. All 16 cases pass in both revisions, 32 runs in all.
 
 The lane pipeline model has a ``REVISION`` constant. In revision B the sender
 may also start a segment one below the expected sequence, which overlaps it
@@ -411,6 +448,11 @@ segment's overlap in the skip register. ``make model`` runs the model in both
 revisions. The segment protocol model needs no second revision, because it
 applies one verdict function to the lane and to its reference and revision B
 changes no message.
+
+The lane pipeline model counts the skip register down in L5, as the first form
+of the patch did. The patch now counts it as words leave L3 and carries a
+flag with each word, and the model has not been changed to that timing, so it
+checks the earlier form only.
 
 .. list-table::
    :header-rows: 1
@@ -476,10 +518,10 @@ model and outcomes, must fail, so the target shows that the check can fail.
      - Result
    * - base
      - base
-     - 15 of 15 cases as expected, BENCH PASS, 62,935 cycles
+     - 16 of 16 cases as expected, BENCH PASS, 63,394 cycles
    * - revision B
      - revision B
-     - 15 of 15 cases as expected, BENCH PASS, 62,972 cycles
+     - 16 of 16 cases as expected, BENCH PASS, 63,441 cycles
    * - base
      - revision B
      - BENCH FAIL, first at ``overlap_one_byte`` segment 2 (``payi_parsed``

@@ -32,7 +32,7 @@ module case_check;
       cycle += 1 + s.idle_before;
       s.pack(words);
       foreach (words[w]) begin
-        cycle++;
+        cycle += (w == 0) ? 1 : 1 + s.idle_inside;
         model.take_word(words[w], w == 0, w == words.size() - 1, s.conn, s.seq, s.length, s.csum_ok, cycle);
       end
       while (model.words.size() != 0) r.words.push_back(model.words.pop_front());

@@ -3,6 +3,7 @@
 source [file dirname [file normalize [info script]]]/../flow/pnr/common.tcl
 set base_dir [file normalize $::env(BASE_DIR)]
 set revision_netlist [file normalize $::env(REVISION_NETLIST)]
+set patch_file [file normalize $::env(PATCH_FILE)]
 
 # The specification's longest chain, and the new flops that one clock leaf may take
 set max_chain_length 300
@@ -13,14 +14,12 @@ read_db $base_dir/6_final.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Find the changed cones and write the patch
-step "compare the cones of the database and revision B"
+# The splice's patch names the database's cells and nets as its netlist
+# gives them, so check that the database still is that netlist
+step "check the database against the splice's netlist"
 write_verilog $build_dir/eco_base.v
-exec python3 $root_dir/eco/revision_b_cones.py --base $build_dir/eco_base.v --revision $revision_netlist \
-  --liberty $lib_dir --work $build_dir/cones --patch $build_dir/eco_patch.txt > $build_dir/cones.log 2>@1
-foreach line [split [exec grep -v "not proven:" $build_dir/cones.log] "\n"] {
-  puts $line
-}
+exec python3 $root_dir/eco/revision_b_splice.py --check $build_dir/eco_base.v --revision $base_dir/6_final.v \
+  --liberty $lib_dir --work $build_dir/base_check > $build_dir/base_check.log 2>@1
 
 # Names as the database keeps them, with the brackets of a bit escaped
 proc db_name {name} {
@@ -33,7 +32,7 @@ set cell_pins {}
 set rewires {}
 set removals {}
 set new_flops {}
-set handle [open $build_dir/eco_patch.txt]
+set handle [open $patch_file]
 foreach line [split [read $handle] "\n"] {
   set fields [split $line "\t"]
   switch [lindex $fields 0] {
@@ -556,9 +555,9 @@ write_verilog $build_dir/6_final.v
 puts "saved $build_dir/6_final.odb"
 
 # Prove the written netlist against revision B once more
-exec python3 $root_dir/eco/revision_b_cones.py --check --base $build_dir/6_final.v --revision $revision_netlist \
-  --liberty $lib_dir --work $build_dir/cones_check --patch $build_dir/eco_check.txt > $build_dir/cones_check.log 2>@1
-puts [exec grep "check:" $build_dir/cones_check.log]
+exec python3 $root_dir/eco/revision_b_splice.py --check $build_dir/6_final.v --revision $revision_netlist \
+  --liberty $lib_dir --work $build_dir/final_check > $build_dir/final_check.log 2>@1
+puts [exec grep "check:" $build_dir/final_check.log]
 
 # Extract in a session of its own, as the base's timing ECO does
 step "extraction"

@@ -1,21 +1,60 @@
 # Revision B ECO on the routed lane
 
 REVISION_B_LANE := $(REVISION_B_DIR)/parser_lane
+REVISION_B_TAPS := $(REVISION_B_DIR)/taps
+REVISION_B_PATCH_FILE := $(REVISION_B_LANE)/eco_patch.txt
 
-.PHONY: eco-revision-b picture-revision-b
+# The specification's limit on cells added or moved
+REVISION_B_CELL_LIMIT := 300
 
-# The stage reads the base's routed lane and revision B's synthesized lane,
-# and makes neither, so that it never starts a rebuild of the frozen database
+.PHONY: synth-revision-b-taps revision-b-splice eco-revision-b picture-revision-b
+
+# Synthesize the base lane with the tap ports that name the base logic the
+# patch reads, with the flow's script
+synth-revision-b-taps:
+	@echo "synth: parser_lane with taps for revision B"
+	rm -rf $(REVISION_B_TAPS)/rtl
+	mkdir -p $(REVISION_B_TAPS)
+	cp -r rtl $(REVISION_B_TAPS)/rtl
+	cd $(REVISION_B_TAPS) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/eco/revision_b_taps.patch
+	scratch=$$(mktemp -d /tmp/ys.XXXXXX) && \
+	env LEVEL=parser_lane OUT_DIR=$(REVISION_B_TAPS) THREADS=$(THREADS) BLACKBOXES="" \
+	  PLAN_CELLS=$(SYNTH_PLAN_parser_lane) ABC_DELAY_PS=$(SYNTH_ABC_DELAY_PS) \
+	  RTL_FILES="$$(ls $(REVISION_B_TAPS)/rtl/common/*.sv $(REVISION_B_TAPS)/rtl/lane/*.sv | sort)" \
+	  TMPDIR=$$scratch TERM=xterm \
+	  $(YOSYS) -c flow/synth/synth.tcl > $(REVISION_B_TAPS)/1_synth.log 2>&1 || { rm -rf $$scratch; tail -20 $(REVISION_B_TAPS)/1_synth.log; exit 1; }; \
+	  rm -rf $$scratch
+
+# Splice the patch logic into the routed lane's netlist, prove the result
+# against revision B's synthesis and refuse a patch above the limit
+revision-b-splice:
+	@test -f $(BUILD)/parser_lane/6_final.v || { echo "revision-b-splice: run make gds-parser_lane first"; exit 1; }
+	@test -f $(REVISION_B_LANE)/1_synth.v || { echo "revision-b-splice: run make synth-revision-b first"; exit 1; }
+	@test -f $(REVISION_B_TAPS)/1_synth.v || { echo "revision-b-splice: run make synth-revision-b-taps first"; exit 1; }
+	@echo "splice: parser_lane, revision B"
+	python3 eco/revision_b_splice.py --base $(BUILD)/parser_lane/6_final.v --taps $(REVISION_B_TAPS)/1_synth.v \
+	  --revision $(REVISION_B_LANE)/1_synth.v --logic eco/revision_b_logic.sv --liberty $(ASAP7_NLDM) \
+	  --synth-libs $(REVISION_B_TAPS)/lib --work $(REVISION_B_LANE)/splice --patch $(REVISION_B_PATCH_FILE) \
+	  > $(REVISION_B_LANE)/splice.log 2>&1 || { grep -v "not proven:" $(REVISION_B_LANE)/splice.log | tail -20; exit 1; }
+	@grep -h "^splice: \(taps, \|advance\|last\|end slot\|splices\|patch logic\|reuse\|proof\|patch:\)" $(REVISION_B_LANE)/splice.log
+	@added=$$(grep -c "^cell" $(REVISION_B_PATCH_FILE)); \
+	  echo "splice: $$added cells to add, against the limit of $(REVISION_B_CELL_LIMIT) added or moved"; \
+	  [ $$added -le $(REVISION_B_CELL_LIMIT) ] || { echo "revision-b-splice: the patch is above the limit"; exit 1; }
+
+# The stage reads the base's routed lane and the splice's patch, and makes
+# neither, so that it never starts a rebuild of the frozen database
 eco-revision-b:
 	@test -f $(BUILD)/parser_lane/6_final.odb || { echo "eco-revision-b: run make gds-parser_lane first"; exit 1; }
-	@test -f $(REVISION_B_LANE)/1_synth.v || { echo "eco-revision-b: run make synth-revision-b first"; exit 1; }
+	@test -f $(REVISION_B_PATCH_FILE) || { echo "eco-revision-b: run make revision-b-splice first"; exit 1; }
+	@added=$$(grep -c "^cell" $(REVISION_B_PATCH_FILE)); \
+	  [ $$added -le $(REVISION_B_CELL_LIMIT) ] || { echo "eco-revision-b: $$added cells to add, above the limit of $(REVISION_B_CELL_LIMIT)"; exit 1; }
 	@echo "eco: parser_lane, revision B"
 	@mkdir -p $(REVISION_B_LANE)
 	cd $(CURDIR) && env LEVEL=parser_lane BUILD_DIR=$(REVISION_B_LANE) BASE_DIR=$(BUILD)/parser_lane \
-	  REVISION_NETLIST=$(REVISION_B_LANE)/1_synth.v THREADS=$(THREADS) \
+	  REVISION_NETLIST=$(REVISION_B_LANE)/1_synth.v PATCH_FILE=$(REVISION_B_PATCH_FILE) THREADS=$(THREADS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) eco/revision_b_eco.tcl \
 	  > $(REVISION_B_LANE)/eco.log 2>&1 || { tail -20 $(REVISION_B_LANE)/eco.log; exit 1; }
-	@grep -h "^cones: \|^eco: \|^scan: " $(REVISION_B_LANE)/eco.log
+	@grep -h "^splice: \|^eco: \|^scan: " $(REVISION_B_LANE)/eco.log
 	@echo "gds: parser_lane, revision B"
 	klayout -zz -r flow/pnr/stream.py -rd def_file=$(REVISION_B_LANE)/6_final.def -rd top=parser_lane \
 	  -rd lefs="$(PNR_LEFS)" -rd gds_files="$(PNR_GDS)" -rd allow_empty="fakeram.*" \

@@ -293,3 +293,159 @@ Open items
   of the new clock loads on skew was not measured.
 
 .. image:: revision_b_eco/parser_lane_placed.png
+
+Gate patch at the registers
+---------------------------
+
+The third attempt writes the patch by hand where the change starts, on the
+fifth pass's routed lane (its ``6_final.v``, which is the netlist of its
+``6_final.odb``). It starts from a reworked revision B patch
+(``eco/revision_b.patch``) whose change enters at few registers: a word that
+lies wholly below ``E`` enters L4 with its byte count cleared and a skip flag
+that rides with it to L6, so the locator's own logic takes it as a word of no
+bytes, and the skip register counts as words leave L3. Only the start offset
+reaches the locator's state registers. The same ports see the same values in
+every directed case and bench test as with the first form of the patch.
+
+The gate patch (``eco/revision_b_logic.sv``) reads the base logic through
+nets that tap ports name. ``make synth-revision-b-taps`` synthesizes the base
+lane with those ports, and the splice finds each tap's net in the routed
+netlist by simulation and proves it. The patch's outputs replace the nets on
+100 data pins and take over the loads of 18 nets of the base logic: the two
+terms of the advance and the bytes before the word, which also feed the
+short-record flags. The last segment's cancel needs no cell, because 31 of its
+32 bits have a net of their own that moves onto the L5 end slot's fields.
+``make revision-b-splice`` then proves the patched netlist against revision
+B's synthesis by the flow, register by register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Directed cases (``make revision-b-bench``)
+     - 16 of 16 in each revision, both crossed runs fail
+   * - Other bench tests on revision B
+     - all 11 pass
+   * - Reference model (``make revision-b-cases``)
+     - 32 of 32
+   * - Revision B's synthesis by the flow
+     - 43,235 cells, 6,339 flops (23 new), 26 clock gates
+   * - Tap nets
+     - 95 proved, 2 first picks refused and replaced
+   * - Nets of the base logic taken over
+     - 18, every other net of the same function included
+   * - Patch nets replaced by nets of the lane
+     - 32, 33 candidates refused by the proof
+   * - Proof of the patched netlist
+     - 7,495 endpoints, none unproven
+
+Synthesis split the header capture's memory into six words of 64 bits where
+the base synthesis made three of 128, so 320 of its 384 registers have other
+names in revision B. The splice pairs them by their data pins' values with
+their own outputs held at 0, and all 384 pair uniquely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Cells to add
+     - Proof
+   * - Cones copied from revision B's synthesis
+     - 6,993, and 285 from repair
+     - 9,787 pairs, none unproven
+   * - Loads moved onto revision B's nets
+     - 4,500 to 5,456
+     - not finished
+   * - Gate patch at the registers
+     - 442 (419 logic cells and 23 flops), 69 removed, 194 pins
+       reconnected
+     - 7,495 endpoints, none unproven
+
+The patch still misses the limit of 300 cells added or moved, by 142 before
+any repair, so ``make revision-b-splice`` stops and the stage was not run on
+the database. The count of each function, taken as the cells that the mapping
+loses when that function alone is left out (before the lane's nets are
+reused, out of 461), shows where the cells go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - ``S + L`` for the new ``expected_seq``
+     - 83
+   * - Start offset on ``bytes_left``
+     - 79
+   * - Start offset on the record start
+     - 25
+   * - Skip register's next state
+     - 67
+   * - End slot's cancel at the L4 data pins
+     - 41
+   * - Last segment's cancel for the bit without a net
+     - 26
+   * - Bytes before the first word
+     - 15
+   * - Short-record flags of a skipped word
+     - 13
+
+The two adders work on 32-bit values that the routed lane computes nowhere
+else, and ABC merges its own ``E + L`` with the selects around it, so no net
+of it can be reused. A trial that moved one pin per bit of the end slot's
+cancel onto the L5 fields found a pin for every bit by simulation, and the
+proof refused all 32 moves, because those pins also serve the last state's
+cancel of a first word. Hand-built ripple adders of full-adder cells would
+save an estimated 40 cells at the cost of a carry chain of 27 cells on the
+locator's load path.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+- Proved against revision B's synthesis of the patch before the end slot's
+  cancel changed, the same splice refuses 32 endpoints (the L4 data pins),
+  which the 2,048 simulated patterns had not told apart.
+- Before every net of the hold term was taken over, the simulation passed and
+  the proof found a real difference (``iprove`` gave a counterexample) at the
+  locator's ``next_start``, ``capture_start`` and ``tail`` pins, where ABC had
+  copied the hold term into their own logic.
+- The limit check refuses the patch: 442 cells to add against 300.
+
+Mutants
+~~~~~~~
+
+The mutation runs drew from the four changed modules, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control logic
+   * - default
+     - 96.7%
+     - 90.0%
+   * - ``--seed 1``
+     - 96.7%
+     - 100%
+   * - ``--seed 2``
+     - 86.7%
+     - 100%
+
+The survivors are those of the first form of the patch, listed in the
+*Revision B* specification (section Sign-off of revision B), and one new one:
+``slot_valid`` stuck at 1 in the skip register's word count. The case
+``overlap_idle_inside`` was added for it, with idle cycles between the words of
+a segment that skips two words.
+
+Not run
+~~~~~~~
+
+- The stage on the database: no placement, clock and scan of the new flops,
+  routing, fill, views, extraction or timing, and no ``signoff run`` of
+  revision B's lane. The stage now reads the splice's patch in place of the
+  cone copy, and that path has not run.
+- The patch's timing was not estimated. The start offset adds a 32-bit carry
+  chain behind the locator's ``next_start`` logic, and the advance gains a
+  select in front of every stage's clock gate.
+- The lane pipeline model was not changed to the skip count in L3.

@@ -522,6 +522,7 @@ package record_parser_stimulus;
     bit [15:0] length;
     bit        csum_ok;
     int        idle_before;
+    int        idle_inside;
     bit [7:0]  bytes[$];
 
     function int word_count();
@@ -550,6 +551,7 @@ package record_parser_stimulus;
       result.csum_ok = csum_ok;
       result.bytes = bytes;
       result.word_count = word_count();
+      result.idle_inside = idle_inside;
       return result;
     endfunction
   endclass
@@ -631,12 +633,14 @@ package record_parser_stimulus;
       int handle;
       int line;
       int idle;
+      int idle_inside;
       string text;
       string words[$];
       handle = $fopen(path, "r");
       if (handle == 0) return fail(0, "cannot open");
       line = 0;
       idle = 0;
+      idle_inside = 0;
       while (!$feof(handle)) begin
         text = "";
         if ($fgets(text, handle) == 0) break;
@@ -671,6 +675,10 @@ package record_parser_stimulus;
             if (words.size() != 2) return fail(line, "idle CYCLES");
             idle += int'(parse_number(words[1]));
           end
+          "idle_inside": begin
+            if (words.size() != 2) return fail(line, "idle_inside CYCLES");
+            idle_inside = int'(parse_number(words[1]));
+          end
           "segment": begin
             case_segment s = new();
             case_connection c;
@@ -690,7 +698,9 @@ package record_parser_stimulus;
             if (s.offset < 0 || s.offset + s.length > c.stream.size()) return fail(line, "segment outside the records");
             for (longint i = 0; i < s.length; i++) s.bytes.push_back(c.stream[s.offset + i]);
             s.idle_before = idle;
+            s.idle_inside = idle_inside;
             idle = 0;
+            idle_inside = 0;
             segments.push_back(s);
           end
           "expect": begin

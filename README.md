@@ -36,11 +36,15 @@ latest gate group at the tree stage from 579.1 to 475.4 ps by estimate
 partitions, reached its global route with no overflow and was in the repair
 there at the end of the session.
 
-Revision B (the overlap ECO) has its rules, models, RTL patch, 15 directed
+Revision B (the overlap ECO) has its rules, models, RTL patch, 16 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
-configurations. Its ECO stage on the routed lane copies 6,993 cells of changed
-logic against the limit of 300 (`runs/revision_b_eco.rst`) and has not been
-routed. `signoff/pending` lists what is open with its figures.
+configurations. Its hand-written gate patch, spliced into the routed lane's
+netlist and proved equal to revision B's synthesis at every register, needs
+442 cells (419 logic cells and 23 flops) against the limit of 300 cells added
+or moved, where copying revision B's cones needed 6,993 (run record *Revision
+B ECO on the routed lane*, section Gate patch at the registers). It has not
+been applied to the routed lane. `signoff/pending` lists what is open with its
+figures.
 
 ## RTL freeze and outline
 
@@ -99,6 +103,7 @@ project's sign-off. `make model` also needs Debian's `rumur`.
 | `make bench` | the testbench through `signoff` at every level |
 | `make model` | the two Murphi models, the lane pipeline model in both revisions, outside CI |
 | `make revision-b`, `revision-b-cases`, `synth-revision-b` | revision B's RTL (the frozen RTL with `eco/revision_b.patch` applied in a copy), its directed cases against the reference model in both revisions, and its lane synthesis against the base |
+| `make synth-revision-b-taps`, `revision-b-splice`, `eco-revision-b` | the base lane with tap ports, the gate patch spliced into the routed lane's netlist and proved against revision B, held to the limit of 300 cells, and the stage that applies it to the routed lane |
 
 `build/` holds every result and is not committed; point it at a cache folder
 with a link if you like. `.ci/run` installs what it needs and calls `make ci`.
