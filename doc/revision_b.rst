@@ -261,11 +261,11 @@ One skip register serves the whole lane. Segments are separated by an end
 slot, so the first word of a segment leaves L3 only in the cycle in which the
 last word of the segment before it leaves L5, and that word reads the offset
 before the new segment overwrites it. The skip register needs no reset,
-because each segment loads it before any of its words leaves L3. A skipped
-word always holds 32 bytes below ``E`` (only a full word can lie there), so
-its byte count is cleared by one bit and restored from a byte count of 0.
-An end word that lies below ``E`` has a length fault, which stops the parse
-as in the base revision.
+because each segment loads it as its first word leaves L3, before any of its
+words is counted. A skipped word other than the end word holds 32 bytes, so
+its byte count is cleared by one bit and restored from a byte count of 0. An
+end word that lies wholly below ``E`` has a length fault, which stops the
+parse as in the base revision.
 
 Forwarding is unchanged. The new ``expected_seq`` of an overlapping segment
 reaches a segment one idle cycle behind it through the same path as that of an

@@ -414,7 +414,9 @@ Checks seen to fail
 Mutants
 ~~~~~~~
 
-The mutation runs drew from the four changed modules, as before.
+The mutation runs drew from the four changed modules, as before
+(``signoff run signoff/revision_b/parser_lane.toml --only mutants``, at 3
+cores).
 
 .. list-table::
    :header-rows: 1
@@ -422,21 +424,32 @@ The mutation runs drew from the four changed modules, as before.
    * - Draw
      - All
      - Control logic
+     - Survivors
    * - default
      - 96.7%
      - 90.0%
+     - 3
    * - ``--seed 1``
      - 96.7%
      - 100%
-   * - ``--seed 2``
+     - 1
+   * - ``--seed 2``, before the new case
      - 86.7%
      - 100%
+     - 4
+   * - ``--seed 2``
+     - 90.0%
+     - 100%
+     - 3
 
-The survivors are those of the first form of the patch, listed in the
-*Revision B* specification (section Sign-off of revision B), and one new one:
-``slot_valid`` stuck at 1 in the skip register's word count. The case
+The first draws on the reworked patch left one new survivor, ``slot_valid``
+stuck at 1 in the skip register's word count. The case
 ``overlap_idle_inside`` was added for it, with idle cycles between the words of
-a segment that skips two words.
+a segment that skips two words, and now catches it. The seven survivors left
+are those that the *Revision B* specification lists (section Sign-off of
+revision B): the two in the clear of the locator's ``saved_pending``,
+``stage_valid[4]`` in the clear of ``owner``, bit 3 of ``event1_start``,
+``tail[27]``, ``previous_tail[18]`` and bit 2 of ``tls_field + 5``.
 
 Not run
 ~~~~~~~
