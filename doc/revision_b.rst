@@ -443,16 +443,14 @@ keeps its behaviour. All 16 cases pass in both revisions, 32 runs in all.
 The lane pipeline model has a ``REVISION`` constant. In revision B the sender
 may also start a segment one below the expected sequence, which overlaps it
 when the segment is two words long, the model's verdict and reference parse
-such a segment from its second word, and each word in L5 must find its own
-segment's overlap in the skip register. ``make model`` runs the model in both
+such a segment from its second word, each word takes its skip flag from the
+skip register as it leaves L3, and the register must still hold the segment's
+own offset where the segment's first word leaves L4 and where its first
+parsed word is in L5. ``make model`` runs the model in both
 revisions. The segment protocol model needs no second revision, because it
 applies one verdict function to the lane and to its reference and revision B
 changes no message.
 
-The lane pipeline model counts the skip register down in L5, as the first form
-of the patch did. The patch now counts it as words leave L3 and carries a
-flag with each word, and the model has not been changed to that timing, so it
-checks the earlier form only.
 
 .. list-table::
    :header-rows: 1
@@ -475,12 +473,15 @@ checks the earlier form only.
 
 The base revision's figures are those of the model before revision B was
 added, so the switch leaves the base model as it was. Revision B stays within
-the limit of five minutes, with little margin on three threads.
+the limit of five minutes, with little margin on three threads. With the skip
+flag carried by each word it explores the same states and fires the same
+rules, in 149 s on four threads.
 
 The revision B fault variant ``SKIP_LOADED_EARLY`` loads the skip register as
-the first word enters L3. The last word of the segment ahead, then in L5, sees
-the new segment's overlap, and the check "order: a segment's words see another
-segment's overlap" fails.
+the first word enters L3. The first parsed word of the segment ahead, then in
+L5, sees the new segment's offset, and the check "order: a segment's first
+parsed word sees another segment's offset" fails (1,074,021 states, 5 s on one
+thread).
 
 Testbench on both revisions
 ---------------------------

@@ -20,7 +20,7 @@ lane_pipeline_fault_4 := port: a macro is read and written in one cycle
 lane_pipeline_fault_5 := deadlock
 lane_pipeline_fault_6 := data: entry written differs from the reference
 lane_pipeline_fault_7 := order: a verdict does not use the state that earlier segments left
-lane_pipeline_fault_8 := order: a segment's words see another segment's overlap
+lane_pipeline_fault_8 := order: a segment's first parsed word sees another segment's offset
 
 # Run one variant: $(call model_fault,MODEL,DEADLOCK_MODE,FAULT)
 define model_fault

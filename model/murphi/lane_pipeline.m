@@ -69,6 +69,7 @@ type
     op : op_id_t;
     word : words_t;
     eop : boolean;
+    skip : 0..1;
   end;
 
   slot_t : record
@@ -108,7 +109,9 @@ type
 
 var
   -- skip register of the sequence check, written as a first word leaves L3,
-  -- and its next value within a clock cycle
+  -- and its next value within a clock cycle. A word takes its skip flag from
+  -- it as it leaves L3, and the segment's first parsed word reads its offset
+  -- in L5.
   skip_owner : op_id_t;
   skip_words : 0..1;
   skip_next_owner : op_id_t;
@@ -244,6 +247,7 @@ begin
   undefine t.op;
   undefine t.word;
   undefine t.eop;
+  undefine t.skip;
 end;
 
 procedure clear_op(i : op_id_t);
@@ -421,11 +425,14 @@ var
 begin
   i := t.op;
   if i != COMMAND then
-    -- the skip register must still hold this segment's own overlap
+    -- the word's own flag, and the skip register must still hold this
+    -- segment's offset at its first parsed word
     skip := 0;
     if REVISION = 1 then
-      assert !isundefined(skip_owner) & skip_owner = i "order: a segment's words see another segment's overlap";
-      skip := skip_words;
+      skip := t.skip;
+      if t.word = skip + 1 then
+        assert !isundefined(skip_owner) & skip_owner = i "order: a segment's first parsed word sees another segment's offset";
+      end;
     end;
     if t.word = 1 then
       op[i].locator_started := true;
@@ -652,9 +659,19 @@ ruleset advance : boolean; push : boolean do
         next_east := east[op[i].conn];
       end;
 
-      -- L3 verdict
+      -- L3 verdict, and the skip flag of the word leaving L3
       if stage[3].valid & stage[3].word = 1 then
         take_verdict(stage[3].op);
+      end;
+      if stage[3].valid then
+        stage[3].skip := 0;
+        if REVISION = 1 & stage[3].word = 1 & stage[3].op != COMMAND then
+          if FAULT = SKIP_LOADED_EARLY then
+            stage[3].skip := skip_words;
+          else
+            stage[3].skip := skip_next_words;
+          end;
+        end;
       end;
 
       -- L5 locator and end of segment
@@ -662,11 +679,14 @@ ruleset advance : boolean; push : boolean do
         locate(stage[5]);
       end;
 
-      -- verdict leaves L4
+      -- verdict leaves L4, and the locator takes the offset
       if stage[4].valid & stage[4].word = 1 & stage[4].op != COMMAND then
         i := stage[4].op;
         assert op[i].parse = op[i].golden_parse
           "order: a verdict does not use the state that earlier segments left";
+        if REVISION = 1 then
+          assert !isundefined(skip_owner) & skip_owner = i "order: a segment's start sees another segment's offset";
+        end;
       end;
 
       -- the skip register takes the verdict at the clock edge, after L5 has read it
