@@ -324,6 +324,17 @@ typical-only model, so all of them are estimates.
      - not read
      - not run
      - not read
+   * - revision_b_eco, gate patch
+     - ``06bc29c``
+     - ``parser_lane``, revision B
+     - gate patch proved at every register, 442 cells against 300, not
+       applied
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - top_clock_judge
      - ``f25ac7e``
      - ``record_parser``

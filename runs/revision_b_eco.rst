@@ -451,8 +451,8 @@ revision B): the two in the clear of the locator's ``saved_pending``,
 ``stage_valid[4]`` in the clear of ``owner``, bit 3 of ``event1_start``,
 ``tail[27]``, ``previous_tail[18]`` and bit 2 of ``tls_field + 5``.
 
-Not run
-~~~~~~~
+Not run, and other open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The stage on the database: no placement, clock and scan of the new flops,
   routing, fill, views, extraction or timing, and no ``signoff run`` of
@@ -461,4 +461,8 @@ Not run
 - The patch's timing was not estimated. The start offset adds a 32-bit carry
   chain behind the locator's ``next_start`` logic, and the advance gains a
   select in front of every stage's clock gate.
-- The lane pipeline model was not changed to the skip count in L3.
+- The lane pipeline model now carries the skip flag with each word and
+  checks the offset's owner where the first word leaves L4 and the first
+  parsed word is in L5. Revision B passes with the same 41,691,686 states
+  (149 s on four threads), and the variant that loads the register early
+  fails on the offset check.
