@@ -19,26 +19,25 @@ def log(text):
 
 
 # Nets of the base logic that the patch reads, by the tap port that gives
-# their function in the tapped netlist. A structural hint names a pin whose
-# net carries the function, for signals too rare for the simulation.
+# their function in the tapped netlist, and the bits read
 TAPS = {
-    "advance": ("tap_advance", 1, None),
-    "fault_now": ("tap_fault_now", 1, None),
-    "load": ("tap_load", 1, None),
-    "load_clear": ("tap_l4_clear", 1, None),
-    "d0": ("tap_d0", 1, None),
-    "ahead31": ("tap_ahead31", 1, None),
-    "retrans": ("tap_retrans", 1, None),
-    "sync": ("tap_sync", 2, None),
-    "segment_seq": ("tap_segment_seq", 32, None),
-    "segment_length": ("tap_segment_length", 16, None),
-    "behind": ("tap_behind", 16, None),
-    "expected": ("tap_expected", 16, None),
-    "push0": ("tap_push0", 1, None),
-    "push1": ("tap_push1", 1, None),
-    "descriptor_count": ("tap_descriptor_count", 3, None),
-    "pay_valid": ("tap_pay_valid", 1, None),
-    "hold": ("tap_hold", 1, None),
+    "advance": ("tap_advance", 1),
+    "fault_now": ("tap_fault_now", 1),
+    "load": ("tap_load", 1),
+    "load_clear": ("tap_l4_clear", 1),
+    "d0": ("tap_d0", 1),
+    "ahead31": ("tap_ahead31", 1),
+    "retrans": ("tap_retrans", 1),
+    "sync": ("tap_sync", 2),
+    "segment_seq": ("tap_segment_seq", 32),
+    "segment_length": ("tap_segment_length", 16),
+    "behind": ("tap_behind", 16),
+    "expected": ("tap_expected", 16),
+    "push0": ("tap_push0", 1),
+    "push1": ("tap_push1", 1),
+    "descriptor_count": ("tap_descriptor_count", 3),
+    "pay_valid": ("tap_pay_valid", 1),
+    "hold": ("tap_hold", 1),
 }
 
 # Input ports that the patch reads, behind their input buffers
@@ -377,21 +376,12 @@ def main():
             continue
         by_value.setdefault(value, []).append(net)
     candidates = {}
-    for name, (port, width, hint) in TAPS.items():
+    for name, (port, width) in TAPS.items():
         bits = port_bits(taps, port)[-width:]
         if len(bits) != width:
             raise ValueError(f"tapped netlist has no port {port} of {width} bits")
         for bit in bits:
             value = tap_values[bit]
-            if hint is not None:
-                cell, pin = hint
-                root = trace_root(base, library, base.cells[cell][1][pin])
-                driver = base.driver[root]
-                master, pins = base.cells[driver[1]]
-                if not master.startswith("INV"):
-                    raise RuntimeError(f"{cell}/{pin} is not driven through an inverter")
-                candidates[(name, bit)] = [(trace_root(base, library, pins["A"]), True)]
-                continue
             found = []
             for invert, nets in ((False, by_value.get(value, [])), (True, by_value.get(MASK ^ value, []))):
                 for net in sorted(nets, key=lambda net: (rank(base, library, net), net)):
@@ -420,7 +410,7 @@ def main():
     else:
         raise RuntimeError(f"taps not proven: {failed[:10]}")
     bindings = {}
-    for name, (port, width, hint) in TAPS.items():
+    for name, (port, width) in TAPS.items():
         bits = port_bits(taps, port)[-width:]
         found = [candidates[(name, bit)][chosen[(name, bit)]] if chosen[(name, bit)] < len(candidates[(name, bit)])
                  else (None, False) for bit in bits]

@@ -325,7 +325,7 @@ typical-only model, so all of them are estimates.
      - not run
      - not read
    * - revision_b_eco, gate patch
-     - ``06bc29c``
+     - ``cceab02``
      - ``parser_lane``, revision B
      - gate patch proved at every register, 442 cells against 300, not
        applied
