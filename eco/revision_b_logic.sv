@@ -142,7 +142,8 @@ module revision_b_logic #(
   assign last_fields_new[32] = last_fields_d[32] || (take && overlap && !hit_slot);
   assign last_fields_new[33] = last_fields_d[33] && !(take && overlap && !hit_slot);
 
-  // Select the new fields with one complex gate a bit, from one-hot selects
+  // Select the new fields with one complex gate a bit, from one-hot selects.
+  // The gates are placed by hand because the mapper takes two cells a bit.
   logic use_end;
   logic use_cancel;
   logic keep_fields;
@@ -216,10 +217,10 @@ module revision_b_logic #(
   // Bytes before the first word
   logic shift1;
   logic shift2;
-  assign shift1 = !sop4_n && (load_offset[1] || load_offset[0]);
-  assign shift2 = !sop4_n && load_offset[0];
   logic shift_three;
   logic shift_two;
+  assign shift1 = !sop4_n && (load_offset[1] || load_offset[0]);
+  assign shift2 = !sop4_n && load_offset[0];
   assign shift_three = shift1 && load_offset[1];
   assign shift_two = shift1 && !load_offset[1];
 
@@ -237,6 +238,7 @@ module revision_b_logic #(
     );
   end
 
+  // Drive the first byte's ports from the new flops
   assign pay_first_byte_port = ~pay_first_byte_n;
 
 endmodule
