@@ -590,6 +590,12 @@ the lanes and the queue run side by side and never cross.
      - APB, resets and test
      - West of the vertical channel
 
+Each FIFO's ready register (``u_fifoN.in_ready_reg``) is fixed on the first
+free site 2 um inside the queue's core, on the row of its ``laneN_ready`` pin.
+The output budget leaves about 120 ps from the clock to the pin, which a
+register placed by its fan-in alone missed, and its data input and its loads
+inside the queue have a whole cycle.
+
 No pin of any level lies within 0.25 um of an M5 strap pair, at its own level
 or at the top. Every level puts its M5 straps on one phase at the top: the
 queue's straps start 0.3 um inside its core, the lanes' 1.38 um inside
