@@ -315,6 +315,16 @@ to a copy.
    * - ``make revision-b-splice``
      - the gate patch spliced into the routed lane's netlist, proved against
        revision B's synthesis and held to the limit of cells added
+   * - ``make eco-revision-b``
+     - the patch applied to a copy of the routed lane, with the new flops on
+       existing clock leaves and scan chains and only the changed nets routed
+       again, held to the same limit
+
+Both ``make revision-b-splice`` and ``make eco-revision-b`` refuse a patch
+above the limit of 300 cells. With ``REVISION_B_OVER_LIMIT=1`` they apply it
+and print how far it is above the limit, so that a patch that misses the
+limit can still be routed and judged by sign-off, where the goal
+``eco_cells_changed`` then fails.
 
 The patch changes four modules of the lane.
 

@@ -482,6 +482,15 @@ dict for {name place} $places {
 }
 puts "eco: $moved existing cells moved"
 
+# Hold the count to the limit that make passes on
+set cell_limit $::env(CELL_LIMIT)
+set cells_changed [expr {[llength $added] + $moved}]
+if {$cells_changed > $cell_limit} {
+  puts "eco: above the limit, $cells_changed cells added or moved against $cell_limit, [expr {$cells_changed - $cell_limit}] over"
+} else {
+  puts "eco: $cells_changed cells added or moved, within the limit of $cell_limit"
+}
+
 # Keep the placed patch for timing estimates and routing trials
 write_db $build_dir/eco_placed.odb
 
@@ -584,6 +593,8 @@ puts $handle [format "%-28s %6d" "Cells added" [llength $added]]
 puts $handle [format "%-28s %6d" "  of them repair buffers" [llength $repaired]]
 puts $handle [format "%-28s %6d" "Existing cells resized" [llength $resized]]
 puts $handle [format "%-28s %6d" "Existing cells moved" $moved]
+puts $handle [format "%-28s %6d  limit %d, %d over" "Cells added or moved" $cells_changed $cell_limit \
+  [expr {max(0, $cells_changed - $cell_limit)}]]
 puts $handle [format "%-28s %6d" "Cells removed" [llength $removals]]
 puts $handle [format "%-28s %6d" "Cells reconnected" [dict size $reconnected]]
 puts $handle [format "%-28s %6d" "Nets routed again" $rerouted]

@@ -4,8 +4,25 @@ REVISION_B_LANE := $(REVISION_B_DIR)/parser_lane
 REVISION_B_TAPS := $(REVISION_B_DIR)/taps
 REVISION_B_PATCH_FILE := $(REVISION_B_LANE)/eco_patch.txt
 
-# The specification's limit on cells added or moved
+# The specification's limit on cells added or moved. The splice and the
+# stage refuse a patch above it unless REVISION_B_OVER_LIMIT=1 is given,
+# which lets a patch that misses it be applied and judged by sign-off.
 REVISION_B_CELL_LIMIT := 300
+REVISION_B_OVER_LIMIT ?= 0
+
+# Hold the patch to the limit: $(call revision_b_limit,TARGET)
+define revision_b_limit
+@added=$$(grep -c "^cell" $(REVISION_B_PATCH_FILE)); \
+  over=$$((added - $(REVISION_B_CELL_LIMIT))); \
+  if [ $$over -le 0 ]; then \
+    echo "$(1): $$added cells to add, within the limit of $(REVISION_B_CELL_LIMIT) added or moved"; \
+  elif [ "$(REVISION_B_OVER_LIMIT)" = 1 ]; then \
+    echo "$(1): above the limit, $$added cells to add against $(REVISION_B_CELL_LIMIT) added or moved, $$over over, applied because REVISION_B_OVER_LIMIT=1"; \
+  else \
+    echo "$(1): $$added cells to add, $$over above the limit of $(REVISION_B_CELL_LIMIT) added or moved, refused (REVISION_B_OVER_LIMIT=1 applies it)"; \
+    exit 1; \
+  fi
+endef
 
 .PHONY: synth-revision-b-taps revision-b-splice eco-revision-b picture-revision-b
 
@@ -37,21 +54,19 @@ revision-b-splice:
 	  --synth-libs $(REVISION_B_TAPS)/lib --work $(REVISION_B_LANE)/splice --patch $(REVISION_B_PATCH_FILE) \
 	  > $(REVISION_B_LANE)/splice.log 2>&1 || { grep -v "not proven:" $(REVISION_B_LANE)/splice.log | tail -20; exit 1; }
 	@grep -h "^splice: \(taps, \|advance\|last\|end slot\|splices\|patch logic\|reuse\|proof\|patch:\)" $(REVISION_B_LANE)/splice.log
-	@added=$$(grep -c "^cell" $(REVISION_B_PATCH_FILE)); \
-	  echo "splice: $$added cells to add, against the limit of $(REVISION_B_CELL_LIMIT) added or moved"; \
-	  [ $$added -le $(REVISION_B_CELL_LIMIT) ] || { echo "revision-b-splice: the patch is above the limit"; exit 1; }
+	$(call revision_b_limit,revision-b-splice)
 
 # The stage reads the base's routed lane and the splice's patch, and makes
 # neither, so that it never starts a rebuild of the frozen database
 eco-revision-b:
 	@test -f $(BUILD)/parser_lane/6_final.odb || { echo "eco-revision-b: run make gds-parser_lane first"; exit 1; }
 	@test -f $(REVISION_B_PATCH_FILE) || { echo "eco-revision-b: run make revision-b-splice first"; exit 1; }
-	@added=$$(grep -c "^cell" $(REVISION_B_PATCH_FILE)); \
-	  [ $$added -le $(REVISION_B_CELL_LIMIT) ] || { echo "eco-revision-b: $$added cells to add, above the limit of $(REVISION_B_CELL_LIMIT)"; exit 1; }
+	$(call revision_b_limit,eco-revision-b)
 	@echo "eco: parser_lane, revision B"
 	@mkdir -p $(REVISION_B_LANE)
 	cd $(CURDIR) && env LEVEL=parser_lane BUILD_DIR=$(REVISION_B_LANE) BASE_DIR=$(BUILD)/parser_lane \
-	  REVISION_NETLIST=$(REVISION_B_LANE)/1_synth.v PATCH_FILE=$(REVISION_B_PATCH_FILE) THREADS=$(THREADS) \
+	  REVISION_NETLIST=$(REVISION_B_LANE)/1_synth.v PATCH_FILE=$(REVISION_B_PATCH_FILE) \
+	  CELL_LIMIT=$(REVISION_B_CELL_LIMIT) THREADS=$(THREADS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) eco/revision_b_eco.tcl \
 	  > $(REVISION_B_LANE)/eco.log 2>&1 || { tail -20 $(REVISION_B_LANE)/eco.log; exit 1; }
 	@grep -h "^splice: \|^eco: \|^scan: " $(REVISION_B_LANE)/eco.log
