@@ -443,13 +443,31 @@ read_corner_libraries SS SS
 read_corner_libraries FF FF
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-read_constraints [env_or SDC_FUNC $root_dir/flow/constraints/${level}_func.sdc]
+
+# Mark the tree as built before the constraints are read, since their port
+# budgets follow the tree's mean arrival only then. Read the other way round,
+# the input registers missed hold by 218 ps at SS in the stage's report.
 set ::clock_tree_built 1
+read_constraints [env_or SDC_FUNC $root_dir/flow/constraints/${level}_func.sdc]
 set_propagated_clock [all_clocks]
 set_repair_cells
 estimate_parasitics -placement
 puts "before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+
+# Hold every net that the patch left alone, so that the repair acts on the
+# patch only. Those nets keep their routed wires, which the estimates here
+# do not see.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $changed_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 set repaired {}
 set resized {}
 foreach inst [$block getInsts] {
