@@ -567,9 +567,9 @@ level's ``6_final.odb`` and keeps the ports, pin shapes, pin order, outline
 and clock tree. The goal ``eco_cells_changed``, the cells added and moved,
 must stay at or below 300. The ``[frozen]`` table has no item for macros
 alone, so the macros' places are not checked on their own. Because the new
-flops join existing clock leaves, the clock tree gains about 21 sinks, and the
-``clock_tree`` item may need these flops named in an ``except`` entry once the
-ECO database exists.
+flops join existing clock leaves, the clock tree gains their 23 sinks, which
+the ``[frozen]`` table names in its ``except`` entry. No register of the base
+lane has those names.
 
 The lane's mutants are drawn from the four modules that the patch changes. The
 other modules are kept as written, because the base configuration draws its

@@ -17,7 +17,8 @@ gds = "$build/revision_b/parser_lane/6_final.gds"
 [frozen]
 start = "$build/parser_lane/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "Revision B is a functional ECO on the routed base lane. Its clock tree, macros and pins stay as they are, and the new flops join existing clock leaves and scan chains (Record parser specification, section ECO readiness)."
+except = ["l4_skip_reg", "l5_skip_reg", "pay_first_byte*_reg", "u_seq_check.skip_left*_reg"]
+reason = "Revision B is a functional ECO on the routed base lane. Its clock tree, macros and pins stay as they are, and the new flops join existing clock leaves and scan chains (Record parser specification, section ECO readiness). The excepted names are those 23 new flops (the skip register, the skip flags of L4 and L5 and the first-byte register), which are the only sinks that the clock tree gains. No register of the base lane has these names."
 
 [[goal]]
 figure = "eco_cells_changed"
