@@ -54,6 +54,10 @@ boxes = []
 for name, (master, x, y) in cells.items():
     if master not in sizes:
         continue
+
+    # Skip fill, which the stage places anew and names by row
+    if re.match(r"(FILLER|DECAP|TAPCELL)", master):
+        continue
     box = pya.DBox(x, y, x + sizes[master][0], y + sizes[master][1])
     if name in base_cells:
         top.shapes(kept).insert(box)
