@@ -664,5 +664,7 @@ None of them was proved equivalent by the check within its time.
        that continues made no descriptor and changed no entry bit that the
        testbench checks.
 
-Gate-level simulation, equivalence, the layout checks and the top's sign-off
-of revision B have not been run, because the ECO database does not exist yet.
+The lane's sign-off run on the routed ECO database, with gate-level
+simulation, equivalence and the layout checks, is given in the run record
+*Revision B ECO on the routed lane*, section Gate patch on the rebuilt lane.
+The top's sign-off of revision B has not been run.

@@ -466,3 +466,326 @@ Not run, and other open items
   parsed word is in L5. Revision B passes with the same 41,691,686 states
   (149 s on four threads), and the variant that loads the register early
   fails on the offset check.
+
+Gate patch on the rebuilt lane
+------------------------------
+
+The gate patch was applied to a routed lane and signed off for the first
+time. The base lane was rebuilt to GDS from commit ``a514d8f`` at 8 threads,
+and a copy of its build folder served as the start. With the same build
+folder, ``make revision-b synth-revision-b synth-revision-b-taps`` ran with
+Yosys on one thread, then ``make revision-b-splice``, ``make eco-revision-b
+REVISION_B_OVER_LIMIT=1 THREADS=4`` with OpenROAD on 4 threads, ``make
+picture-revision-b`` and ``signoff run signoff/revision_b/parser_lane.toml -j
+4``. The stage ran with its repair held to the patch's nets (commit
+``990b694``), but it still read the constraints before it marked the tree as
+built, which the same commit then changed.
+
+The splice needed no change on this database, although its routing differs
+from the fifth pass's. It bound the same tap nets, after refusing 2 first
+picks, and wrote the same patch as on a netlist taken from the rebuilt lane's
+global route beforehand. By default both targets refuse the patch.
+
+.. code-block:: text
+
+   splice: proof: 7495 endpoints compared with revision B, 0 not proven equal
+   splice: patch: 419 logic cells and 23 flops to add, 194 pins to reconnect, 69 cells to remove
+   revision-b-splice: 442 cells to add, 142 above the limit of 300 added or moved, refused (REVISION_B_OVER_LIMIT=1 applies it)
+   eco-revision-b: above the limit, 442 cells to add against 300 added or moved, 142 over, applied because REVISION_B_OVER_LIMIT=1
+
+Stage
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Patch
+     - 442 cells added (419 logic cells and 23 flops), 189 cells
+       reconnected, 69 removed
+   * - Placement of the new cells
+     - legalized with every other cell locked, largest move 3.9 um, no
+       existing cell moved
+   * - Repair of slew and capacitance
+     - no miss on placement estimates, no buffer added and no cell resized
+   * - Global routing
+     - the 849 nets whose wires the stage removed
+   * - Detailed routing (94 min, peak 17.9 GB)
+     - 8,058, 1,721, 1,384, 344, 184, 149, 108, 65, 46, 15, 2, 1, 1 and 0
+       violations
+   * - Proof of the written netlist
+     - ``6_final.v`` equals revision B
+   * - Whole stage
+     - 105 min
+
+The global router routes only nets without wires, so it took the 849 changed
+nets and left the wires of every other net. The detailed router also routes
+only such nets in its first three iterations, and then repairs its
+violations, where it may rip up nets nearby. Most violations of the first
+iteration were shorts (3,337) and end-of-line keep-outs (2,058) on M2 to M4.
+Sign-off counts 2,139 nets with changed wires, so the repair iterations
+rerouted about 1,290 neighbours of the patch. The clock tree's cells and
+places are unchanged, but the eight clock leaves that took new flops were
+routed again whole, because the router does not extend a routed net.
+
+New flops
+~~~~~~~~~
+
+Each new flop joined the nearest leaf of its clock in revision B and the
+chain of its nearest flop. Chain ``scan_in[10]`` took 11 of them and is the
+longest, at 286 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Clock leaf
+     - Distance to the leaf's buffer (um)
+     - Chain
+     - Position
+   * - ``pay_first_byte[0]_reg``
+     - ``clknet_leaf_47_output_clk``
+     - 8.0
+     - ``scan_in[16]``
+     - 92 of 279
+   * - ``pay_first_byte[1]_reg``
+     - ``clknet_leaf_48_output_clk``
+     - 7.8
+     - ``scan_in[16]``
+     - 93 of 279
+   * - ``pay_first_byte[2]_reg``
+     - ``clknet_leaf_47_output_clk``
+     - 4.6
+     - ``scan_in[16]``
+     - 87 of 279
+   * - ``pay_first_byte[3]_reg``
+     - ``clknet_leaf_47_output_clk``
+     - 6.0
+     - ``scan_in[16]``
+     - 91 of 279
+   * - ``pay_first_byte[4]_reg``
+     - ``clknet_leaf_48_output_clk``
+     - 5.3
+     - ``scan_in[8]``
+     - 92 of 276
+   * - ``l4_skip_reg``
+     - ``clknet_1_0__leaf_u_gate_verdict.gated_clk``
+     - 41.8
+     - ``scan_in[21]``
+     - 192 of 276
+   * - ``l5_skip_reg``
+     - ``clknet_1_0__leaf_u_gate_verdict.gated_clk``
+     - 4.6
+     - ``scan_in[0]``
+     - 182 of 276
+   * - ``u_seq_check.skip_left[0]_reg``
+     - ``clknet_3_5_0_core_clk_regs``
+     - 14.9
+     - ``scan_in[10]``
+     - 34 of 286
+   * - ``u_seq_check.skip_left[1]_reg``
+     - ``clknet_3_0_0_core_clk_regs``
+     - 23.6
+     - ``scan_in[20]``
+     - 46 of 278
+   * - ``u_seq_check.skip_left[2]_reg``
+     - ``clknet_3_4_0_core_clk_regs``
+     - 20.1
+     - ``scan_in[20]``
+     - 42 of 278
+   * - ``u_seq_check.skip_left[3]_reg``
+     - ``clknet_3_6_0_core_clk_regs``
+     - 27.2
+     - ``scan_in[20]``
+     - 41 of 278
+   * - ``u_seq_check.skip_left[4]_reg``
+     - ``clknet_3_6_0_core_clk_regs``
+     - 24.5
+     - ``scan_in[10]``
+     - 57 of 286
+   * - ``u_seq_check.skip_left[5]_reg``
+     - ``clknet_3_6_0_core_clk_regs``
+     - 21.2
+     - ``scan_in[10]``
+     - 41 of 286
+   * - ``u_seq_check.skip_left[6]_reg``
+     - ``clknet_3_6_0_core_clk_regs``
+     - 22.6
+     - ``scan_in[10]``
+     - 54 of 286
+   * - ``u_seq_check.skip_left[7]_reg``
+     - ``clknet_3_7_0_core_clk_regs``
+     - 24.2
+     - ``scan_in[10]``
+     - 55 of 286
+   * - ``u_seq_check.skip_left[8]_reg``
+     - ``clknet_3_7_0_core_clk_regs``
+     - 25.1
+     - ``scan_in[10]``
+     - 59 of 286
+   * - ``u_seq_check.skip_left[9]_reg``
+     - ``clknet_3_7_0_core_clk_regs``
+     - 22.2
+     - ``scan_in[10]``
+     - 39 of 286
+   * - ``u_seq_check.skip_left[10]_reg``
+     - ``clknet_3_5_0_core_clk_regs``
+     - 17.4
+     - ``scan_in[10]``
+     - 58 of 286
+   * - ``u_seq_check.skip_left[11]_reg``
+     - ``clknet_3_5_0_core_clk_regs``
+     - 12.2
+     - ``scan_in[4]``
+     - 67 of 277
+   * - ``u_seq_check.skip_left[12]_reg``
+     - ``clknet_3_5_0_core_clk_regs``
+     - 12.2
+     - ``scan_in[4]``
+     - 70 of 277
+   * - ``u_seq_check.skip_left[13]_reg``
+     - ``clknet_3_4_0_core_clk_regs``
+     - 15.8
+     - ``scan_in[10]``
+     - 53 of 286
+   * - ``u_seq_check.skip_left[14]_reg``
+     - ``clknet_3_4_0_core_clk_regs``
+     - 16.3
+     - ``scan_in[10]``
+     - 56 of 286
+   * - ``u_seq_check.skip_left[15]_reg``
+     - ``clknet_3_4_0_core_clk_regs``
+     - 21.0
+     - ``scan_in[10]``
+     - 60 of 286
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/revision_b/parser_lane.toml -j 4`` took 27 minutes and
+reads ``SIGNOFF FAIL``, with 24 checks passed, ``equiv``, ``slack``,
+``clocks``, ``electrical`` and ``record`` failed and ``goals`` open on its
+pending row. A first run of the ``frozen`` check alone failed its
+``clock_tree`` item on exactly the 23 new flops as added sinks, so the
+configuration now excepts them (commit ``5a11d34``). The base figures are
+those of the rebuilt base lane's own sign-off run, which reads ``SIGNOFF
+PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base lane
+     - Revision B
+   * - Cells added and moved (``eco_cells_changed``)
+     - none
+     - 442 and 0, against 300
+   * - Setup slack at SS, TT and FF (func)
+     - +0.9 ps, worst of all corners
+     - -1,212.5, -558.5 and -192.3 ps
+   * - Hold slack at SS, TT and FF
+     - +14.2 ps, worst of all corners
+     - -69.0, -77.0 and -80.0 ps
+   * - Pins over the slew limit at SS
+     - 0
+     - 206
+   * - Pins over the capacitance limit at SS
+     - 0
+     - 8
+   * - Port skew at SS
+     - within 53.3 ps
+     - 94.2 ps
+   * - Router violations, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - Cell area
+     - 6,669.8 um2
+     - 6,719.3 um2
+   * - Wire length
+     - 441,400 um
+     - 460,205 um
+   * - Power at TT on the workload
+     - 21.72 mW
+     - 21.92 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants
+     - pass, mutants 96.7% of all and 90.0% in control logic
+   * - gatesim, rtl
+     - pass, the final netlist proved equal to revision B's RTL at all 6,339
+       registers and 828 outputs
+   * - equiv
+     - fail, 1,376 of 6,339 registers' next states differ from revision B's
+       synthesized netlist
+   * - size, structure, crossings, frozen
+     - pass
+   * - placement, macros, grid, routing, power, ir, drc, lvs
+     - pass, drop 0.28% on VSS, 0 router violations
+   * - corners, parasitics, constrained, exceptions, sdc
+     - pass
+   * - slack
+     - fail, 27 of 36 items
+   * - clocks
+     - fail, port skew and clock slew at ``l4_skip_reg``
+   * - electrical
+     - fail, slew and capacitance
+   * - goals
+     - open, ``eco_cells_changed`` 442 against 300
+   * - record
+     - error, ``runs/signoff.csv`` has no row for ``parser_lane-revision_b``
+
+The worst setup path starts at the L5 byte count and reaches the advance's
+gate at 1,168 ps, through the patch's new term. From the locator's load it
+runs into the start offset's carry chain, whose four majority cells and 14
+AND3 cells take about 1.1 ns up to ``u_locator.next_start[31]_reg``. The
+splice maps the patch logic for area, on the assumption that its paths are
+short, and the start offset's adder shows that they are not.
+
+.. code-block:: text
+
+   fail setup/func/SS: -1.2125 ns (at least 0), g_stage[5].u_stage.bytes[2]_reg/QN to u_locator.next_start[31]_reg/D; 1022 of 12976 endpoints miss, by 255.9 ns in all
+   fail hold/func/FF: -0.079975 ns (at least 0), g_stage[5].u_stage.data[89]_reg/QN to l4_skip_reg/SI; 3 of 12976 endpoints miss, by 0.08357 ns in all
+   fail port_skew/func/SS/core_clk: 0.094166 ns (at most 0.05333), l4_skip_reg/CLK at 0.3536, mean 0.2594; 1 of 3743 port registers over
+   fail slew/func/SS: 206 pins over; worst _62922_/A 1.01 ns (at most 0.32), eco_b_cell_206/D 1.007 ns (at most 0.32)
+   fail capacitance/func/SS: 8 pins over; worst g_stage[3].u_stage.kind[1]_reg/QN 65.02 fF (at most 46.08), g_stage[5].u_stage.data[19]_reg/QN 61.38 fF (at most 46.08)
+
+``l4_skip_reg`` was placed 41.8 um from the buffer of the nearest leaf of the
+verdict's gated clock, so its clock edge is slow (276.6 ps against 60 ps at
+TT) and late (353.6 ps against a mean of 259.4 ps at SS). That late clock
+also makes the hold misses on its scan input, and the stage repairs neither
+setup nor hold. The stage's repair found no slew or capacitance miss on
+placement estimates, while the extracted wires show 206 pins over the slew
+limit at SS, the worst at a patch cell, and 8 over the capacitance limit at
+registers whose outputs now also feed the patch. A
+repair on extracted wires, as the base lane's ECO stage makes with its SLVT
+swaps, is still missing from the revision B stage.
+
+The ``equiv`` failure comes from the register names of revision B's
+synthesis. It splits the header capture's memory into other words than the
+base synthesis, so 320 header registers carry the names of other bits, and
+the registers that read them differ with them. The splice pairs these
+registers by simulation before its own proof, and ``rtl`` proves the final
+netlist against revision B's RTL at every register.
+
+Not run, and other open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The limit of 300 cells added or moved is missed by 142 cells, which
+  ``signoff/pending`` lists with the three attempts.
+- Setup misses by 1,212.5 ps at SS, and hold, port skew, clock slew, slew
+  and capacitance miss as above. The stage was not run again with a repair.
+- The stage's own report of this run read the port budgets from ideal
+  clocks, because it read the constraints before marking the tree built, and
+  showed hold -218.3 ps at SS at the input registers. Commit ``990b694``
+  changes the order, and the stage has not been run with it.
+- The sign-off run was not recorded, so ``runs/signoff.csv`` has no row for
+  revision B's lane.
+- The scan shift simulation was not run on the patched chains, and revision
+  B's top, flat timing and the clock skew over the hierarchy were not run.
+
+.. image:: revision_b_eco/parser_lane_changed.png
