@@ -782,7 +782,10 @@ Not run, and other open items
 - The stage's own report of this run read the port budgets from ideal
   clocks, because it read the constraints before marking the tree built, and
   showed hold -218.3 ps at SS at the input registers. Commit ``990b694``
-  changes the order, and the stage has not been run with it.
+  changes the order. A timing session with the new order on the stage's
+  final database reads the same worst slacks as sign-off (setup -1,212.5 ps
+  and hold -69.0 ps at SS, -192.3 and -80.0 ps at FF). The stage itself was
+  not run again.
 - The sign-off run was not recorded, so ``runs/signoff.csv`` has no row for
   revision B's lane.
 - The scan shift simulation was not run on the patched chains, and revision
