@@ -207,6 +207,43 @@ revision. In the ECO revision it gives the first parsed byte of the first
 parsed word of a segment that overlaps the expected sequence. Connect it now,
 because the pins are frozen before the ECO.
 
+Revision B
+----------
+
+Revision B changes how a lane treats a segment that starts below its
+connection's expected sequence and ends beyond it. The base revision passes
+such a segment unparsed and marks the connection out of sync. Revision B skips
+the overlapping bytes and parses the rest. The ports, pins, outline, clock
+tree, port budgets, scan chains and registers are the same in both revisions,
+so a floorplan, clock balance and test program made for the base revision
+serve revision B as well.
+
+What your logic sees on the payload port differs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Base revision
+     - Revision B
+   * - ``payi_parsed``
+     - High on every word of a parsed segment
+     - High on each word that holds a parsed byte, so low on the words wholly
+       below the expected sequence
+   * - ``payi_first_byte``
+     - Always 0
+     - The first parsed byte of the first parsed word, 0 on every other word
+   * - ``payi_mark``
+     - Record starts of parsed segments
+     - The same, with no mark below the first parsed byte
+
+A segment that overlaps the expected sequence keeps its connection in sync in
+revision B, and its descriptors come as for an in-order segment that starts at
+the expected sequence. The lane assumes that the overlapping bytes repeat those
+it has already parsed, as a TCP retransmission with a good checksum does, and
+never compares them. The *Revision B: overlapping segments* document gives the
+rules and every case.
+
 Hand-off views
 --------------
 
