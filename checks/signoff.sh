@@ -45,7 +45,7 @@ step layout-record_parser make --no-print-directory gds-record_parser THREADS=$t
 
 # Sign off the partitions, then the top, whose levels check reads their runs
 for level in parser_lane record_queue record_parser; do
-  step signoff-$level bash -c "signoff run signoff/$level.toml -j $threads | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
+  step signoff-$level bash -c "signoff run signoff/$level.toml -j $threads --record | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
 done
 
 # The project's own checks
