@@ -5,6 +5,7 @@ LANE_SIGNOFF ?= build/signoff/parser_lane
 QUEUE_SIGNOFF ?= build/signoff/record_queue
 TOP_SIGNOFF ?= build/signoff/record_parser
 STA_CORNERS ?= SS TT FF
+STA_DIR ?= $(BUILD)/sta
 STA_THREADS := $(if $(filter 1 2 3 4,$(THREADS)),$(THREADS),4)
 PARASITICS ?= spef
 LATENCY_LIMIT_PS ?= 600
@@ -19,13 +20,13 @@ STA_ENV = env LANE_OUT=$(LANE_SIGNOFF) QUEUE_OUT=$(QUEUE_SIGNOFF) TOP_OUT=$(TOP_
 define sta_corners
 @failed=""; \
 for corner in $(STA_CORNERS); do \
-  mkdir -p $(BUILD)/sta/$(1)/$$corner; \
-  $(STA_ENV) CORNER=$$corner REPORT_DIR=$(BUILD)/sta/$(1)/$$corner \
-    $(STA) -no_init -no_splash -exit checks/$(1).tcl 2>&1 | tee $(BUILD)/sta/$(1)/$$corner.log \
+  mkdir -p $(STA_DIR)/$(1)/$$corner; \
+  $(STA_ENV) CORNER=$$corner REPORT_DIR=$(STA_DIR)/$(1)/$$corner \
+    $(STA) -no_init -no_splash -exit checks/$(1).tcl 2>&1 | tee $(STA_DIR)/$(1)/$$corner.log \
     | grep "^$(1) "; \
-  if ! grep -q "^$(1) $$corner: PASS$$" $(BUILD)/sta/$(1)/$$corner.log; then \
+  if ! grep -q "^$(1) $$corner: PASS$$" $(STA_DIR)/$(1)/$$corner.log; then \
     failed="$$failed $$corner"; \
-    grep -q "^$(1) $$corner: FAIL$$" $(BUILD)/sta/$(1)/$$corner.log || tail -n 3 $(BUILD)/sta/$(1)/$$corner.log; \
+    grep -q "^$(1) $$corner: FAIL$$" $(STA_DIR)/$(1)/$$corner.log || tail -n 3 $(STA_DIR)/$(1)/$$corner.log; \
   fi; \
 done; \
 if [ -n "$$failed" ]; then echo "$(1): FAIL at$$failed"; exit 1; fi; \

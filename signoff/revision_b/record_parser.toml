@@ -62,6 +62,7 @@ name = "parser_lane"
 lef = "$build/revision_b/parser_lane/parser_lane.lef"
 gds = "$build/revision_b/parser_lane/6_final.gds"
 lib = { slow = "$build/revision_b/parser_lane/parser_lane_ss.lib", typical = "$build/revision_b/parser_lane/parser_lane_tt.lib", fast = "$build/revision_b/parser_lane/parser_lane_ff.lib" }
+report = "$build/signoff/revision_b/parser_lane/report.json"
 
 [[macro]]
 name = "record_queue"
