@@ -61,7 +61,8 @@ signoff_level record_queue signoff/record_queue.toml "$build/signoff/record_queu
 # setting, and the lane's sign-off shows the miss.
 revision_b=$build/revision_b
 over_limit=${REVISION_B_OVER_LIMIT:-1}
-step revision-b-patch make --no-print-directory revision-b synth-revision-b synth-revision-b-taps revision-b-splice THREADS=1
+step revision-b-patch make --no-print-directory revision-b synth-revision-b synth-revision-b-taps revision-b-splice \
+  REVISION_B_OVER_LIMIT=$over_limit THREADS=1
 step eco-revision-b make --no-print-directory eco-revision-b REVISION_B_OVER_LIMIT=$over_limit THREADS=4
 step views-revision-b make --no-print-directory $revision_b/parser_lane/parser_lane_ff.lib THREADS=4
 signoff_level revision_b-parser_lane signoff/revision_b/parser_lane.toml "$build/signoff/revision_b/parser_lane"
