@@ -1,6 +1,6 @@
 name,figure,value
-parser_lane,bench_cases_passed,15
-parser_lane,bench_cases_run,15
+parser_lane,bench_cases_passed,16
+parser_lane,bench_cases_run,16
 parser_lane,bench_desc_per_kilocycle,1000
 parser_lane,bench_lane_desc_per_kilocycle,500
 parser_lane,bench_max_idle_per_segment,1
@@ -37,23 +37,23 @@ record_parser,setup_slack_ns,-0.064508
 record_parser,synth_cells,21077
 record_parser,timed_endpoints,37576
 record_parser,wire_length_um,923339
-record_queue,bench_cases_passed,15
-record_queue,bench_cases_run,15
+record_queue,bench_cases_passed,16
+record_queue,bench_cases_run,16
 record_queue,bench_desc_per_kilocycle,1000
 record_queue,bench_lane_desc_per_kilocycle,500
 record_queue,bench_max_idle_per_segment,1
 record_queue,bench_payload_latency_cycles,9
 record_queue,bench_traffic_end_ns,7734.4
 record_queue,bench_traffic_start_ns,3208.3
-record_queue,cell_area_um2,4229
+record_queue,cell_area_um2,4253.34
 record_queue,core_area_um2,28813.2
 record_queue,die_area_um2,29266.2
 record_queue,excepted_endpoints,0
 record_queue,exceptions,2
-record_queue,hold_slack_ns,0.010523
+record_queue,hold_slack_ns,0.003772
 record_queue,period_ns,1.0666
-record_queue,power_mw,35.199
-record_queue,setup_slack_ns,-0.004561
+record_queue,power_mw,35.2733
+record_queue,setup_slack_ns,0.028989
 record_queue,synth_cells,15737
 record_queue,timed_endpoints,29732
-record_queue,wire_length_um,414420
+record_queue,wire_length_um,417272
