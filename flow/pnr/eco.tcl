@@ -31,6 +31,7 @@ puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps, %d sl
 if {[env_or ECO_SKIP 0]} {
   step "repair skipped (ECO_SKIP)"
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  file mtime $build_dir/5_3_eco.odb [clock seconds]
   step "done"
   exit
 }
@@ -40,7 +41,11 @@ if {[env_or ECO_SKIP 0]} {
 # pins its guides did not reach, and crashed.
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
   step "nothing to repair"
+  # Stamp the copy with the current time. The copy keeps its source's time in
+  # whole seconds, which make can read as older than the source, and the stage
+  # then ran again at every call.
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  file mtime $build_dir/5_3_eco.odb [clock seconds]
   step "done"
   exit
 }
