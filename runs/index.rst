@@ -345,6 +345,36 @@ typical-only model, so all of them are estimates.
      - not run
      - not run
      - not read
+   * - clean_run
+     - ``a16f10c``
+     - ``parser_lane``
+     - routed, final, GDS, sign-off run (PASS)
+     - +0.9
+     - 0
+     - +14.2
+     - 0
+     - 0 router violations, DRC passes
+     - 6,669.8
+   * - clean_run
+     - ``a514d8f``
+     - ``record_queue``
+     - routed, final, GDS, sign-off run (OPEN, port skew)
+     - +29.0
+     - 0
+     - +3.8
+     - 0
+     - 0 router violations, DRC passes
+     - 4,253.3
+   * - clean_run
+     - ``6f03df5``
+     - ``record_parser``
+     - global route, hold repair not finished
+     - -59.5 before repair (estimate)
+     - not read
+     - -22.9 before repair (estimate)
+     - 0
+     - not run
+     - not read
 
 Records
 -------
@@ -362,3 +392,4 @@ Records
    top_clock_judge
    fifth_pass
    revision_b_eco
+   clean_run

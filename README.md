@@ -11,30 +11,30 @@ slave for connection setup. The block has 16 SRAM macros.
 
 ![Routed top level on the fourth pass's partitions, run fifth_pass](runs/fifth_pass/record_parser_routed_fourth_views.png)
 
-The design is **not signed off**. In the fifth pass (`runs/fifth_pass.rst`)
-the lane reads `SIGNOFF PASS`, with 27 checks passed, for the first time: setup
-+0.9 ps at SS, hold +14.2 ps at FF, no pin over the slew limit, drop 0.28 %,
-clock skew 94.4 ps and port skew 43.3 ps. The queue reads `SIGNOFF OPEN` with
-26 passed: its drop now passes, and one output path misses, -4.6 ps at SS from
-FIFO 3's ready register, placed 108 um from its `lane3_ready` pin. Both were
-rebuilt with every level's M5 straps on one phase and with 20 ps of setup and
-hold margin in the repair after global routing; the ECO stage now also moves
-the drivers of nets over the slew limit to SLVT.
+The design is **not signed off**. The latest run rebuilt every level from a
+fresh clone into an empty build folder (`runs/clean_run.rst`). In it the lane
+reads `SIGNOFF PASS` with 27 checks passed: setup +0.9 ps at SS, hold
++14.2 ps at FF, drop 0.28 %, clock skew 94.4 ps and port skew 43.3 ps. The
+queue reads `SIGNOFF OPEN` with 26 passed. Its ready registers now sit beside
+their pins, so its output path, -4.6 ps in the fifth pass, passes with
++29.0 ps, and its port skew misses by 1.9 ps (55.2 ps against 53.3 ps). The
+late port registers all hang from four leaves behind two wire buffers that the
+tree stage's clock net repair added after the tree was balanced.
 
-The top was routed in detail on the fourth pass's partitions, on the pin plan
-and the two-beat descriptor transfer (`runs/fifth_pass.rst`, section Top on the
-fourth pass's partitions). Its router ended with 15 violations, all between
-ports on M6 and M7 and the top's straps at the die edge, against 642 in the
-third pass, and its sign-off run there is open on those, on setup -17.4 ps and
-hold -20.9 ps, on port skew 88.6 ps, slew at 12 pins, a drop of 2.01 % beside
-the clock port against 1.5 %, and the lanes' constant pins in the crossings
-check. Since then the top's pins keep off those straps, its shift-mode
-constraints leave out the paths between the clocks, and its clock tree copies
-each clock gate for every 32 registers in a 60 um tile, which brought its
-latest gate group at the tree stage from 579.1 to 475.4 ps by estimate
-(`runs/top_clock_judge.rst`). The top of the fifth pass, on this pass's
-partitions, reached its global route with no overflow and was in the repair
-there at the end of the session.
+The top has been routed in detail only on the fourth pass's partitions
+(`runs/fifth_pass.rst`, section Top on the fourth pass's partitions). There its
+router ended with 15 violations, all between edge ports and the top's M6 and
+M7 straps, and its sign-off run was open on those, on setup -17.4 ps and hold
+-20.9 ps, on port skew 88.6 ps, slew at 12 pins and a drop of 2.01 % beside
+the clock port. Since then its pins keep off those straps, its shift-mode
+constraints leave out the paths between the clocks, its clock tree copies each
+clock gate for every 32 registers in a 60 um tile, and its clock chains start
+12 um out from the clock port. On the clean run's partitions the top's tree
+stage put its registers at 481.4 to 548.9 ps and the partitions' registers at
+504.4 to 513.5 ps (estimate), and its global route has no overflow. The hold
+repair after global routing, on 6,390 endpoints under its 20 ps margin, had
+run for over an hour without finishing when this was written, so the top of
+the clean run is not routed and not signed off.
 
 Revision B (the overlap ECO) has its rules, models, RTL patch, 16 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
@@ -69,14 +69,14 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +0.9 ps, queue -4.6 ps (one output path); top on the fourth pass's partitions -17.4 ps; flat -44.6 ps | fifth_pass |
-| Clock insertion delay, skew | <= 600 ps, <= 100 ps | lane 257.2 ps mean, skew 94.4 ps; hierarchy with the fourth pass's top tree at SS 521.5 to 705.0 ps, skew 183.6 ps (TT 140.0, FF 120.6), apb_clk skew 182.1 ps; new top tree at its tree stage: top registers 462.4 to 547.0 ps (estimate) | fifth_pass, top_clock_judge |
-| Hold at SS and FF | >= 0 | sign-off runs: lane +14.2 ps, queue +10.8 ps; top on the fourth pass's partitions -20.9 ps at FF | fifth_pass |
-| SLVT share of cells | <= 35% | final lane 8.6% of 51,950 cells, final queue 7.1% of 26,164 | fifth_pass, make check-slvt-LEVEL |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +0.9 ps, queue +29.0 ps; top on the fourth pass's partitions -17.4 ps; flat -44.6 ps on the fifth pass | clean_run, fifth_pass |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | lane 257.2 ps mean, skew 94.4 ps, port skew 43.3 ps; queue 329.5 ps mean, skew 103.8 ps, port skew 55.2 ps against 53.3 ps; hierarchy with the fourth pass's top tree at SS 521.5 to 705.0 ps, skew 183.6 ps (TT 140.0, FF 120.6), apb_clk skew 182.1 ps; the current top tree at its tree stage on the clean run's partitions: top registers 481.4 to 548.9 ps, partitions' 504.4 to 513.5 ps (estimate) | clean_run, fifth_pass |
+| Hold at SS and FF | >= 0 | sign-off runs: lane +14.2 ps, queue +3.8 ps; top on the fourth pass's partitions -20.9 ps at FF | clean_run, fifth_pass |
+| SLVT share of cells | <= 35% | final lane 8.6% of 51,950 cells, final queue 7.1% of 26,414 | clean_run, make check-slvt-LEVEL |
 | Starting utilization | 52% lanes, 54% queue | 51.9%, 54.0% on the outlines of the two-beat revision | fourth pass, floorplan at `c90088e` |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
-| Scan chains | <= 300 flops (280 planned) | lane 23 chains, queue 24, top 141 in all; longest lane chain 275; shift simulation passes on the final lane and queue | third_full_pass |
-| Static IR drop | 0.5% per partition, 1.5% top | lane 0.28%, queue passes (sign-off runs, over their M5 pins); top 2.01% beside the clock port, bump to cell 2.62% (on the fourth pass's partitions) | fifth_pass |
+| Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation passes on the final lane and queue | clean_run |
+| Static IR drop | 0.5% per partition, 1.5% top | lane 0.28%, queue 0.32% (sign-off runs, over their M5 pins); top 2.01% beside the clock port, bump to cell 2.62% (on the fourth pass's partitions) | clean_run, fifth_pass |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
 | Descriptors per 1,000 cycles | >= 1,000 merged; >= 500 from each lane | 1,000; 500 on each lane, two-beat transfer | bench, test=descriptor_rate at `c90088e` |
@@ -104,6 +104,9 @@ project's sign-off. `make model` also needs Debian's `rumur`.
 | `make model` | the two Murphi models, the lane pipeline model in both revisions, outside CI |
 | `make revision-b`, `revision-b-cases`, `synth-revision-b` | revision B's RTL (the frozen RTL with `eco/revision_b.patch` applied in a copy), its directed cases against the reference model in both revisions, and its lane synthesis against the base |
 | `make synth-revision-b-taps`, `revision-b-splice`, `eco-revision-b` | the base lane with tap ports, the gate patch spliced into the routed lane's netlist and proved against revision B, held to the limit of 300 cells, and the stage that applies it to the routed lane |
+| `make revision-b-top` | revision B's top: the base top's routed database with revision B's lanes streamed in, and the queue's views beside it |
+| `make handoff`, `handoff-base-LEVEL`, `handoff-revision-b-LEVEL` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) in `build/handoff`, not committed |
+| `make reports`, `report-base-LEVEL`, `report-revision-b-LEVEL` | the short hand-off reports in `reports/`, written from the sign-off runs and committed |
 
 `build/` holds every result and is not committed; point it at a cache folder
 with a link if you like. `.ci/run` installs what it needs and calls `make ci`.
@@ -120,3 +123,4 @@ with a link if you like. `.ci/run` installs what it needs and calls `make ci`.
 | `doc/` | specification, interface, design review, models and integration notes |
 | `runs/` | the run table, run records and layout pictures |
 | `eco/`, `tests/cases/` | revision B's RTL patch, its case reader and checker, and its directed cases |
+| `reports/` | hand-off reports by revision and level, generated by `make reports` |
