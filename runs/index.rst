@@ -375,6 +375,16 @@ typical-only model, so all of them are estimates.
      - 0
      - not run
      - not read
+   * - revision_b_eco, gate patch applied
+     - ``990b694``
+     - ``parser_lane``, revision B
+     - ECO routed, final, GDS, sign-off run (FAIL)
+     - -1,212.5
+     - -255,900
+     - -80.0
+     - 0
+     - 0 router violations, DRC passes
+     - 6,719.3
 
 Records
 -------

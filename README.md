@@ -42,9 +42,17 @@ configurations. Its hand-written gate patch, spliced into the routed lane's
 netlist and proved equal to revision B's synthesis at every register, needs
 442 cells (419 logic cells and 23 flops) against the limit of 300 cells added
 or moved, where copying revision B's cones needed 6,993 (run record *Revision
-B ECO on the routed lane*, section Gate patch at the registers). It has not
-been applied to the routed lane. `signoff/pending` lists what is open with its
-figures.
+B ECO on the routed lane*, section Gate patch at the registers). Applied with
+`REVISION_B_OVER_LIMIT=1` to the clean run's lane, it adds 442 cells, moves
+none and routes with no violation, and the final netlist is proved equal to
+revision B's RTL at every register. Its sign-off run reads `SIGNOFF FAIL`, with
+24 checks passed, on setup -1,212.5 ps at SS through the start offset's carry
+chain, hold -80.0 ps at FF, port skew and clock slew at one new flop, 206 pins
+over the slew limit, and register names in the equivalence check. The cell
+goal is open at 442 against 300 (same record, section Gate patch on the
+rebuilt lane). Revision B's top has not been built, because it is the base
+top's routed database with revision B's lanes. `signoff/pending` lists what is
+open with its figures.
 
 ## RTL freeze and outline
 
@@ -103,7 +111,7 @@ project's sign-off. `make model` also needs Debian's `rumur`.
 | `make bench` | the testbench through `signoff` at every level |
 | `make model` | the two Murphi models, the lane pipeline model in both revisions, outside CI |
 | `make revision-b`, `revision-b-cases`, `synth-revision-b` | revision B's RTL (the frozen RTL with `eco/revision_b.patch` applied in a copy), its directed cases against the reference model in both revisions, and its lane synthesis against the base |
-| `make synth-revision-b-taps`, `revision-b-splice`, `eco-revision-b` | the base lane with tap ports, the gate patch spliced into the routed lane's netlist and proved against revision B, held to the limit of 300 cells, and the stage that applies it to the routed lane |
+| `make synth-revision-b-taps`, `revision-b-splice`, `eco-revision-b` | the base lane with tap ports, the gate patch spliced into the routed lane's netlist and proved against revision B, held to the limit of 300 cells, and the stage that applies it to the routed lane (`REVISION_B_OVER_LIMIT=1` applies a patch above the limit) |
 | `make revision-b-top` | revision B's top: the base top's routed database with revision B's lanes streamed in, and the queue's views beside it |
 | `make handoff`, `handoff-base-LEVEL`, `handoff-revision-b-LEVEL` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) in `build/handoff`, not committed |
 | `make reports`, `report-base-LEVEL`, `report-revision-b-LEVEL` | the short hand-off reports in `reports/`, written from the sign-off runs and committed |
