@@ -143,15 +143,19 @@ threads.
        and hold -22.9 ps at SS and -6.2 ps at FF (scan inputs of
        ``u_dispatch`` and ``u_apb``); the setup repair reached +22.2 ps with
        87 cells resized and 2 cloned; the hold repair found 6,390 endpoints
-       under its 20 ps margin, the worst at -25.4 ps, and had not finished its
-       first report after more than an hour
+       under its 20 ps margin, the worst at -25.4 ps, and after 80 minutes
+       had inserted 16 buffers, with ``RSZ-0064`` (unable to repair all hold
+       checks within margin); the stage took 86 minutes
+   * - After the repair (estimate)
+     - setup -5.1 ps at SS (``u_desc_slice.out_data[414]_reg/D``), hold
+       +5.1 ps at FF (``u_pay_slice1.spare_data[307]_reg/D``)
 
-The run went no further while this record was written, so the top of the clean
-run has no routed database, no sign-off run, and no flat timing, clock check
-over the hierarchy or IR split. The hold repair's margin comes from the
-partitions, where the step from the global route's estimate to the extracted
-wires cost up to 16.9 ps. Whether the top needs that margin on every one of
-those 6,390 endpoints has not been measured.
+The hold repair's margin comes from the partitions, where the step from the
+global route's estimate to the extracted wires cost up to 16.9 ps. At the top
+it spent 80 minutes for 16 buffers, which leaves most of the 6,390 endpoints
+under the margin; why it finds so few moves has not been looked into. The
+top's detailed routing started after this stage and is recorded below as far
+as it went.
 
 Flow faults seen
 ----------------
