@@ -368,10 +368,10 @@ typical-only model, so all of them are estimates.
    * - clean_run
      - ``6f03df5``
      - ``record_parser``
-     - global route, hold repair not finished
-     - -59.5 before repair (estimate)
+     - global route and repair, detailed routing started
+     - -5.1 (estimate)
      - not read
-     - -22.9 before repair (estimate)
+     - +5.1 (estimate)
      - 0
      - not run
      - not read

@@ -31,10 +31,10 @@ constraints leave out the paths between the clocks, its clock tree copies each
 clock gate for every 32 registers in a 60 um tile, and its clock chains start
 12 um out from the clock port. On the clean run's partitions the top's tree
 stage put its registers at 481.4 to 548.9 ps and the partitions' registers at
-504.4 to 513.5 ps (estimate), and its global route has no overflow. The hold
-repair after global routing, on 6,390 endpoints under its 20 ps margin, had
-run for over an hour without finishing when this was written, so the top of
-the clean run is not routed and not signed off.
+504.4 to 513.5 ps (estimate), its global route has no overflow, and after the
+repair there it reads setup -5.1 ps at SS and hold +5.1 ps at FF (estimate).
+Its detailed routing had started when this was written, so the top of the
+clean run is not routed and not signed off.
 
 Revision B (the overlap ECO) has its rules, models, RTL patch, 16 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
