@@ -109,8 +109,16 @@ A cap of 25 um on the leaf clusters (``-sink_clustering_max_diameter``) was
 tried at the tree stage, in a copy. The tool then stopped searching cluster
 sizes and made 16 leaves of 30 registers for 474 sinks, with leaf nets up to
 97.6 um in half-perimeter against 82.3 um before, so the try was stopped there
-and not taken. The fix has to keep the repair off the nets above the leaves,
-or balance the tree again after it.
+and not taken. The tree stage was then run again on the same placement up to the
+repair, listing the clock nets by half-perimeter first. The repair found 7
+long wires and inserted 14 buffers, and warned
+``RSZ-0065 max wire length less than 151u increases wire delays``. The nets
+above the leaves reach 70 to 109 um (``clknet_2_1__leaf_out_clk`` 108.7 um
+with 13 sinks), and one leaf net of the SRAM clocks 308 um. The 60 um length
+was set when a leaf net kept one register 125 um from its driver, at 144 ps
+of clock slew. The fix has to keep the repair off the balanced nets above the
+leaves, or balance the tree again after it, without losing that slew repair.
+It is not made yet.
 
 .. image:: clean_run/parser_lane_routed.png
 
