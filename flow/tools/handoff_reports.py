@@ -289,7 +289,13 @@ def write_report(arguments):
     drops = ir_rows(report)
     budgets = budget_rows(run, modes)
 
-    database = next((name for name in report.get("inputs", {}) if name.endswith("6_final.odb")), None)
+    # Name the layout that the run judged. An ECO run also reads the database
+    # that it started from, so take the one beside the run's GDS.
+    inputs = report.get("inputs", {})
+    layouts = {str(Path(name).parent) for name in inputs if name.endswith(".gds")}
+    databases = [name for name in inputs if name.endswith("6_final.odb")]
+    database = next((name for name in databases if str(Path(name).parent) in layouts),
+                    databases[0] if databases else None)
     source = f"``{database}`` (SHA-256 {report['inputs'][database][:16]})" if database else "its database"
     revision = commit()
     written = f" The report was written at commit ``{revision}``." if revision else ""
