@@ -161,9 +161,22 @@ threads.
 The hold repair's margin comes from the partitions, where the step from the
 global route's estimate to the extracted wires cost up to 16.9 ps. At the top
 it spent 80 minutes for 16 buffers, which leaves most of the 6,390 endpoints
-under the margin; why it finds so few moves has not been looked into. The
-top's detailed routing started after this stage and is recorded below as far
-as it went.
+under the margin; why it finds so few moves has not been looked into.
+
+The top's detailed routing (8 threads) then read 8,599 violations after its
+first iteration (20.5 minutes) and 660 after its second, against 8,108 and 850
+in the fourth pass's top. After the first iteration the shorts lay mostly on
+M4 (342), M6 (261) and M2 (221):
+
+::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing        3      0     71      0    425      0    184      0     37      0     30      0     13
+   Short                0      1    221      6    114      1    342     10     77     18    261      1     19
+
+The routing was still running when this record was written, so its end, the
+edge ports against the straps, the ECO and final stages and the top's sign-off
+run are not recorded here.
 
 Flow faults seen
 ----------------

@@ -368,7 +368,7 @@ typical-only model, so all of them are estimates.
    * - clean_run
      - ``6f03df5``
      - ``record_parser``
-     - global route and repair, detailed routing started
+     - global route and repair, detailed routing at 660 violations after 2 iterations
      - -5.1 (estimate)
      - not read
      - +5.1 (estimate)
