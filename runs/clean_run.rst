@@ -163,9 +163,11 @@ global route's estimate to the extracted wires cost up to 16.9 ps. At the top
 it spent 80 minutes for 16 buffers, which leaves most of the 6,390 endpoints
 under the margin; why it finds so few moves has not been looked into.
 
-The top's detailed routing (8 threads) then read 8,599 violations after its
-first iteration (20.5 minutes) and 660 after its second, against 8,108 and 850
-in the fourth pass's top. After the first iteration the shorts lay mostly on
+The top's detailed routing (8 threads, 51 minutes) read 8,599, 660, 346, 5,
+1, 1 and 0 violations, against 8,108, 850, 367 and 29 in the first four
+iterations of the fourth pass's top, which ended at 15, all between edge ports
+and the top's M6 and M7 straps. With the ports kept 0.25 um off those straps,
+the top routes clean for the first time. After the first iteration the shorts lay mostly on
 M4 (342), M6 (261) and M2 (221):
 
 ::
@@ -174,9 +176,8 @@ M4 (342), M6 (261) and M2 (221):
    Metal Spacing        3      0     71      0    425      0    184      0     37      0     30      0     13
    Short                0      1    221      6    114      1    342     10     77     18    261      1     19
 
-The routing was still running when this record was written, so its end, the
-edge ports against the straps, the ECO and final stages and the top's sign-off
-run are not recorded here.
+The ECO and final stages and the top's sign-off run were still to come when
+this record was written, and are not recorded here.
 
 Flow faults seen
 ----------------

@@ -368,12 +368,12 @@ typical-only model, so all of them are estimates.
    * - clean_run
      - ``6f03df5``
      - ``record_parser``
-     - global route and repair, detailed routing at 660 violations after 2 iterations
+     - routed, 0 violations after 7 iterations; ECO and final not recorded
      - -5.1 (estimate)
      - not read
      - +5.1 (estimate)
      - 0
-     - not run
+     - 0 router violations
      - not read
    * - revision_b_eco, gate patch applied
      - ``990b694``

@@ -33,9 +33,9 @@ clock gate for every 32 registers in a 60 um tile, and its clock chains start
 stage put its registers at 481.4 to 548.9 ps and the partitions' registers at
 504.4 to 513.5 ps (estimate), its global route has no overflow, and after the
 repair there it reads setup -5.1 ps at SS and hold +5.1 ps at FF (estimate).
-Its detailed routing was at 660 violations after its second iteration (850
-in the fourth pass's top) when this was written, so the top of the clean run
-is not routed and not signed off.
+Its detailed routing ended with no violation after 7 iterations, the top's
+first clean route. Its ECO and final stages and its sign-off run had not been
+made when this was written, so the top is not signed off.
 
 Revision B (the overlap ECO) has its rules, models, RTL patch, 16 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
