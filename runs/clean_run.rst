@@ -176,8 +176,14 @@ M4 (342), M6 (261) and M2 (221):
    Metal Spacing        3      0     71      0    425      0    184      0     37      0     30      0     13
    Short                0      1    221      6    114      1    342     10     77     18    261      1     19
 
-The ECO and final stages and the top's sign-off run were still to come when
-this record was written, and are not recorded here.
+On the extracted wires the ECO stage read setup +5.3 ps at SS, hold -4.1 ps
+and 204 pins over the slew limit. It moved 18 slew drivers to SLVT, which left
+183 misses, since the stage has no buffering for slew yet. The final stage's
+extraction reads setup +9.1 ps at SS and hold -4.1 ps at FF, on the scan input
+of ``u_desc_slice.spare_data[420]_reg``, with 5.2 % of the top's cells in
+SLVT. The GDS was streamed with the partitions' layouts.
+
+.. image:: clean_run/record_parser_routed.png
 
 Flow faults seen
 ----------------

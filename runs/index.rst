@@ -368,10 +368,10 @@ typical-only model, so all of them are estimates.
    * - clean_run
      - ``6f03df5``
      - ``record_parser``
-     - routed, 0 violations after 7 iterations; ECO and final not recorded
-     - -5.1 (estimate)
-     - not read
-     - +5.1 (estimate)
+     - routed (0 violations after 7 iterations), final, GDS
+     - +9.1
+     - 0
+     - -4.1
      - 0
      - 0 router violations
      - not read

@@ -9,7 +9,7 @@ and TLS, and pass the payload on with per-byte record marks. One
 512-bit port, and the `record_parser` top holds the port slices and an APB
 slave for connection setup. The block has 16 SRAM macros.
 
-![Routed top level on the fourth pass's partitions, run fifth_pass](runs/fifth_pass/record_parser_routed_fourth_views.png)
+![Routed top level on the clean run's partitions, run clean_run](runs/clean_run/record_parser_routed.png)
 
 The design is **not signed off**. The latest run rebuilt every level from a
 fresh clone into an empty build folder (`runs/clean_run.rst`). In it the lane
@@ -34,8 +34,11 @@ stage put its registers at 481.4 to 548.9 ps and the partitions' registers at
 504.4 to 513.5 ps (estimate), its global route has no overflow, and after the
 repair there it reads setup -5.1 ps at SS and hold +5.1 ps at FF (estimate).
 Its detailed routing ended with no violation after 7 iterations, the top's
-first clean route. Its ECO and final stages and its sign-off run had not been
-made when this was written, so the top is not signed off.
+first clean route. The ECO stage moved 18 slew drivers to SLVT, and the final
+stage's extraction reads setup +9.1 ps at SS and hold -4.1 ps at FF (on the
+scan input of `u_desc_slice.spare_data[420]_reg`), with 183 pins over the
+slew limit left. Its sign-off run had not finished when this was written, so
+the top is not signed off.
 
 Revision B (the overlap ECO) has its rules, models, RTL patch, 16 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
