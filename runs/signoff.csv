@@ -19,24 +19,27 @@ parser_lane,setup_slack_ns,0.000928
 parser_lane,synth_cells,43022
 parser_lane,timed_endpoints,27544
 parser_lane,wire_length_um,441397
+record_parser,bench_cases_passed,16
+record_parser,bench_cases_run,16
 record_parser,bench_desc_per_kilocycle,1000
+record_parser,bench_lane_desc_per_kilocycle,500
 record_parser,bench_max_idle_per_segment,1
 record_parser,bench_payload_latency_cycles,9
 record_parser,bench_traffic_end_ns,7734.4
 record_parser,bench_traffic_start_ns,3208.3
-record_parser,cell_area_um2,4622.53
+record_parser,cell_area_um2,5263.18
 record_parser,core_area_um2,115140
 record_parser,die_area_um2,115799
-record_parser,excepted_endpoints,654
-record_parser,exceptions,8
-record_parser,hold_slack_ns,-0.516142
+record_parser,excepted_endpoints,1318
+record_parser,exceptions,12
+record_parser,hold_slack_ns,-0.004147
 record_parser,max_delays_ns,1.0666
 record_parser,period_ns,1.0666
-record_parser,power_mw,131.493
-record_parser,setup_slack_ns,-0.064508
+record_parser,power_mw,137.554
+record_parser,setup_slack_ns,0.008306
 record_parser,synth_cells,21077
-record_parser,timed_endpoints,37576
-record_parser,wire_length_um,923339
+record_parser,timed_endpoints,36275
+record_parser,wire_length_um,698713
 record_queue,bench_cases_passed,16
 record_queue,bench_cases_run,16
 record_queue,bench_desc_per_kilocycle,1000
