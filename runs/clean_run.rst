@@ -185,6 +185,56 @@ SLVT. The GDS was streamed with the partitions' layouts.
 
 .. image:: clean_run/record_parser_routed.png
 
+The top's sign-off run (``signoff run signoff/record_parser.toml -j 12
+--record``, from the clean clone at commit ``6f9584c``) reads ``SIGNOFF FAIL``
+with 21 checks passed. Routing, DRC, LVS and the clock checks, port skew
+included, fail only on pending rows that had no miss under them any more, and
+those rows are removed. The crossings check passes with its 10 items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fifth pass's top, on the fourth pass's partitions
+     - Clean run's top
+   * - routing
+     - 15 router violations
+     - 0
+   * - lvs
+     - 2 shorts at edge pins
+     - pass
+   * - drc
+     - 8 markers at edge pins
+     - pass
+   * - clocks
+     - port skew 88.6 ps
+     - pass
+   * - slack
+     - setup -17.4 ps at SS, hold -20.9 ps at FF
+     - setup passes, hold -4.1 ps at FF (5 endpoints on one scan chain)
+   * - electrical
+     - 12 pins over the slew limit
+     - 175 pins, worst 902 ps at clock gate copies' SE pins
+   * - ir
+     - 2.01 % on VDD
+     - 2.81 % on VDD, 2.24 % on VSS, at ``clk_root``
+   * - levels
+     - both partition runs open
+     - the queue's run open
+
+::
+
+   fail drop/VDD: 2.8079 % (at most 1.5), 19.7 mV at clk_root (1.134, 213.57)
+   fail hold/func/FF: -0.004147 ns (at least 0), u_desc_slice.spare_data[419]_reg/QN to u_desc_slice.spare_data[420]_reg/SI; 5 of 15934 endpoints miss
+   fail slew/func/SS: 175 pins over; worst u_desc_slice.u_gate_head.u_icg_clone_26/SE 0.9024 ns (at most 0.32)
+
+The drop now sits at the clock root buffer itself, beside the clock port and
+west of the top's first M5 strap pair, after the chains' first buffers moved
+12 um out. The slew misses sit at the scan-enable pins of the tree stage's
+clock gate copies. The likely cause, not yet traced, is that the copies join
+the original gate's scan-enable net, which the later repairs leave alone
+because ``scan_enable`` is held constant by case analysis.
+
 Flow faults seen
 ----------------
 

@@ -37,8 +37,11 @@ Its detailed routing ended with no violation after 7 iterations, the top's
 first clean route. The ECO stage moved 18 slew drivers to SLVT, and the final
 stage's extraction reads setup +9.1 ps at SS and hold -4.1 ps at FF (on the
 scan input of `u_desc_slice.spare_data[420]_reg`), with 183 pins over the
-slew limit left. Its sign-off run had not finished when this was written, so
-the top is not signed off.
+slew limit left. Its sign-off run reads `SIGNOFF FAIL` with 21 checks passed:
+it routes clean and passes DRC, LVS, crossings and port skew, and it is open on
+a drop of 2.81 % at the clock root buffer beside the clock port (against
+1.5 %), hold -4.1 ps at FF on five scan inputs, 175 pins over the slew limit
+at the clock gate copies' scan-enable pins, and the queue's open run.
 
 Revision B (the overlap ECO) has its rules, models, RTL patch, 16 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
