@@ -84,14 +84,14 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +0.9 ps, queue +29.0 ps; top on the fourth pass's partitions -17.4 ps; flat -44.6 ps on the fifth pass | clean_run, fifth_pass |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +0.9 ps, queue +29.0 ps, top passes at every corner; flat -44.6 ps on the fifth pass | clean_run, fifth_pass |
 | Clock insertion delay, skew | <= 600 ps, <= 100 ps | lane 257.2 ps mean, skew 94.4 ps, port skew 43.3 ps; queue 329.5 ps mean, skew 103.8 ps, port skew 55.2 ps against 53.3 ps; hierarchy with the fourth pass's top tree at SS 521.5 to 705.0 ps, skew 183.6 ps (TT 140.0, FF 120.6), apb_clk skew 182.1 ps; the current top tree at its tree stage on the clean run's partitions: top registers 481.4 to 548.9 ps, partitions' 504.4 to 513.5 ps (estimate) | clean_run, fifth_pass |
-| Hold at SS and FF | >= 0 | sign-off runs: lane +14.2 ps, queue +3.8 ps; top on the fourth pass's partitions -20.9 ps at FF | clean_run, fifth_pass |
+| Hold at SS and FF | >= 0 | sign-off runs: lane +14.2 ps, queue +3.8 ps, top -4.1 ps at FF (5 scan inputs) | clean_run |
 | SLVT share of cells | <= 35% | final lane 8.6% of 51,950 cells, final queue 7.1% of 26,414 | clean_run, make check-slvt-LEVEL |
 | Starting utilization | 52% lanes, 54% queue | 51.9%, 54.0% on the outlines of the two-beat revision | fourth pass, floorplan at `c90088e` |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
 | Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation passes on the final lane and queue | clean_run |
-| Static IR drop | 0.5% per partition, 1.5% top | lane 0.28%, queue 0.32% (sign-off runs, over their M5 pins); top 2.01% beside the clock port, bump to cell 2.62% (on the fourth pass's partitions) | clean_run, fifth_pass |
+| Static IR drop | 0.5% per partition, 1.5% top | lane 0.28%, queue 0.32% (sign-off runs, over their M5 pins); top 2.81% on VDD at the clock root buffer; bump to cell 2.62% on the fifth pass | clean_run, fifth_pass |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
 | Descriptors per 1,000 cycles | >= 1,000 merged; >= 500 from each lane | 1,000; 500 on each lane, two-beat transfer | bench, test=descriptor_rate at `c90088e` |
