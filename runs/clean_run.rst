@@ -235,6 +235,45 @@ clock gate copies. The likely cause, not yet traced, is that the copies join
 the original gate's scan-enable net, which the later repairs leave alone
 because ``scan_enable`` is held constant by case analysis.
 
+Checks over the hierarchy
+-------------------------
+
+``make clock-skew flat-timing ir-split`` ran on these sign-off runs. All three
+fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` latency and skew
+     - 464.0 to 618.3 ps, 154.3 ps
+     - 346.9 to 477.6 ps, 130.7 ps
+     - 281.5 to 399.3 ps, 117.8 ps
+   * - ``apb_clk`` skew
+     - 164.7 ps
+     - 132.5 ps
+     - 114.9 ps
+   * - Flat setup WNS
+     - -61.7 ps
+     - +117.9 ps
+     - +174.5 ps
+   * - Flat hold WNS
+     - +12.0 ps
+     - +1.4 ps
+     - -8.3 ps
+
+At SS each lane spreads 106.6 ps inside (``u_lane0`` from 464.0 ps,
+``u_lane3`` from 511.6 ps), the queue 112.9 ps, and the top's own registers
+reach 501.4 to 577.8 ps. The tree stage had put the lanes' registers within
+9 ps of one another from the lanes' views, and they land 47 ps apart. The
+worst flat setup path runs from ``scan_in[24]`` into a lane's descriptor
+entry, and the worst hold path at FF from the receive slice into lane 3's
+input register. The IR split reads 3.128 % from bump to cell, with the top at
+2.808 % against its share of 1.5 % and both partitions within 0.5 %.
+
 Flow faults seen
 ----------------
 
