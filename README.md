@@ -57,8 +57,10 @@ revision B's RTL at every register. Its sign-off run reads `SIGNOFF FAIL`, with
 chain, hold -80.0 ps at FF, port skew and clock slew at one new flop, 206 pins
 over the slew limit, and register names in the equivalence check. The cell
 goal is open at 442 against 300 (same record, section Gate patch on the
-rebuilt lane). Revision B's top has not been built, because it is the base
-top's routed database with revision B's lanes. `signoff/pending` lists what is
+rebuilt lane). Revision B's top is the base top's routed database with revision B's lanes
+streamed in (`make revision-b-top`); its trial sign-off run stops on the
+`frozen` check, which refuses a final layout equal to its start, and is listed
+in `signoff/pending` as a fault of the command. `signoff/pending` lists what is
 open with its figures.
 
 ## RTL freeze and outline
