@@ -73,10 +73,97 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -balance_levels \
   {*}$tree_options
-# Buffer every clock net longer than 60 um. At the default length a queue leaf
-# net kept one register 125 um from its driver and its other 11 sinks, and that
-# register's clock slew read 144 ps at TT against the 60 ps limit.
+# Buffer the clock nets after the tree is balanced, in two passes. Any net
+# longer than 150 um gets buffers first: below about 151 um the resizer reports
+# that buffering only adds delay (RSZ-0065). Then a leaf net longer than 60 um
+# gets buffers: at the default length a queue leaf net kept one register 125 um
+# from its driver and its other 11 sinks, and that register's clock slew read
+# 144 ps at TT against the 60 ps limit. The second pass also buffers the
+# balanced nets between tree levels (70 to 109 um on the queue), and there the
+# two buffers it put on one of the out_clk gate's nets made the 31 registers
+# below it 45 ps late and broke the queue's port skew (55.2 ps against 53.3).
+# So the second pass's buffers that feed no register are taken out again.
+repair_clock_nets -max_wire_length 150
+set buffered_before [dict create]
+foreach inst [$block getInsts] {
+  dict set buffered_before [$inst getName] 1
+}
 repair_clock_nets -max_wire_length 60
+
+# A clock sink that ends the tree: a register's or a macro's clock pin
+proc clock_leaf_sink {iterm} {
+  return [expr {![regexp {^(BUF|ICG|INV|HB)} [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# The inserted buffers below one net of the tree, and whether any of them or
+# the net itself feeds a leaf sink
+proc inserted_below {net inserted} {
+  set found {}
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $inserted [$inst getName]]} {
+      lappend found $inst
+      lassign [inserted_below [[$inst findITerm Y] getNet] $inserted] below below_leaf
+      lappend found {*}$below
+      set leaf [expr {$leaf || $below_leaf}]
+    } elseif {[clock_leaf_sink $iterm]} {
+      set leaf 1
+    }
+  }
+  return [list $found $leaf]
+}
+
+set inserted [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $buffered_before [$inst getName]]} {
+    dict set inserted [$inst getName] $inst
+  }
+}
+set removed 0
+set kept 0
+set handled [dict create]
+dict for {name inst} $inserted {
+  if {[dict exists $handled $name]} {
+    continue
+  }
+  set driver_net [[$inst findITerm A] getNet]
+  set driver ""
+  foreach iterm [$driver_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  # Start from the nearest net that an original cell drives
+  if {$driver ne "" && [dict exists $inserted [$driver getName]]} {
+    continue
+  }
+  lassign [inserted_below $driver_net $inserted] cluster leaf
+  foreach buffer $cluster {
+    dict set handled [$buffer getName] 1
+  }
+  if {$leaf} {
+    incr kept [llength $cluster]
+    continue
+  }
+  foreach buffer $cluster {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "clock tree: $removed wire buffers between tree levels taken out, $kept kept on leaf nets"
 
 # Time the tree from here on, with port budgets from the registers' mean clock arrival
 set ::clock_tree_built 1

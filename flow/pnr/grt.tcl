@@ -109,7 +109,13 @@ step "repair after global routing"
 global_route -start_incremental
 # Slew and capacitance with margins: the routed queue had 53 pins over the
 # 320 ps limit, up to 418 ps, where the global route's estimate had none
+# Lift the scan enable's case analysis for this repair, since the resizer
+# skips every net whose driver is constant. The top's clock-gate copies from
+# the tree stage joined one scan-enable net, which then read 902 ps of slew.
+set held_ports [get_ports -quiet {scan_enable test_mode}]
+unset_case_analysis $held_ports
 repair_design -slew_margin 25 -cap_margin 15
+set_case_analysis 0 $held_ports
 # Setup and hold margins for the step from the global route's estimate to the
 # extracted wires: in the fourth pass that step cost the lane 16.9 ps of setup
 # (-1.1 to -18.0 ps at SS) and the queue 13.1 ps (+4.6 to -8.5 ps), and the
