@@ -121,7 +121,11 @@ set_case_analysis 0 $held_ports
 # (-1.1 to -18.0 ps at SS) and the queue 13.1 ps (+4.6 to -8.5 ps), and the
 # queue 16.7 ps of hold (+15.0 to -1.7 ps at FF).
 repair_timing -setup -skip_last_gasp -setup_margin [env_or SETUP_MARGIN 20]
-repair_hold [env_or HOLD_MARGIN 20]
+# At the top a 20 ps hold margin found 6,390 endpoints and took 78 minutes for
+# 16 buffers (RSZ-0064), so the top repairs to 5 ps here and the rest on
+# extracted wires in the ECO stage
+array set hold_margin {parser_lane 20 record_queue 20 record_parser 5}
+repair_hold [env_or HOLD_MARGIN $hold_margin($level)]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
