@@ -615,7 +615,7 @@ east-bound wires. A channel of 12 um holds 249 M4 and 186 M6 tracks, and its
 M2 belongs to the channel's cells, so the payload must leave the channel on M6
 over the lane that owns its pins and cross the queue on M6. Over a partition M6
 is the top's only horizontal layer, with 1,442 tracks over a lane's height and
-1,371 after the top's straps. The global router counts half of them, because
+about 1,300 after the top's straps. The global router counts half of them, because
 the partitions' obstruction covers M5.
 
 The table gives the use of each layer at the cuts that bind, from the top's
@@ -735,7 +735,9 @@ clock pins of the macros are balanced with the flops. The clock gates are part
 of the tree. The measured insertion delay and skew are in the run records.
 
 The flow builds the trees in this order. In each partition the tree builder
-clocks the registers while the SRAM clock pins are held back. Each clock gate
+clocks the registers while the SRAM clock pins are held back. Clock nets longer
+than 150 um then get buffers, and so do leaf nets longer than 60 um, while the
+nets between tree levels keep the balance that the builder gave them. Each clock gate
 whose registers arrive more than 15 ps before the latest group then gets a
 chain of buffers ahead of its clock pin, and each SRAM is clocked through a
 chain of its own from the nearest ungated tree net, 30 ps ahead of the
@@ -758,6 +760,32 @@ The partitions have M1 and M2 rails and M5 straps, which are their supply pins.
 The top has an M8 and M9 mesh stacked down to those straps. The drops of the
 levels add along the path from bump to cell, so the limit of 2 % per rail is
 shared between them.
+
+The top's own cells sit in the west strip, the channels and the east strips,
+where its M5 straps are fed from M6. M6 pairs are 10.8 um apart, half the
+pitch of M7, and the 7.8 um west strip has a second M5 pair near the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a pair (um)
+   * - M5
+     - 0.12
+     - 5.4, on the partitions' phase
+   * - M6
+     - 0.288
+     - 10.8
+   * - M7
+     - 0.544
+     - 21.6
+   * - M8
+     - 1.6
+     - 12.5
+   * - M9
+     - 1.6
+     - 50, under the bump columns of its rail
 
 .. list-table::
    :header-rows: 1
