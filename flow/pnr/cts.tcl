@@ -125,6 +125,7 @@ foreach inst [$block getInsts] {
 }
 set removed 0
 set kept 0
+set kept_buffers {}
 set handled [dict create]
 dict for {name inst} $inserted {
   if {[dict exists $handled $name]} {
@@ -147,6 +148,7 @@ dict for {name inst} $inserted {
   }
   if {$leaf} {
     incr kept [llength $cluster]
+    lappend kept_buffers {*}$cluster
     continue
   }
   foreach buffer $cluster {
@@ -581,6 +583,74 @@ foreach entry $held_clocks {
     [chain_arrival clk_sram_$index] $target]
   incr index
 }
+
+# Registers behind the leaf nets' wire buffers arrive up to 60 ps after the
+# rest, and on the queue the ready registers beside their pins then missed the
+# output budget by 28.6 ps. Each gets a chain of its own from the ungated nets
+# below its clock gate or the port, fitted to the registers' median.
+proc clock_root_net {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set late_sinks {}
+set removed_buffers {}
+foreach buffer $kept_buffers {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [clock_leaf_sink $iterm]} {
+      lappend late_sinks $iterm
+    }
+  }
+}
+set index 0
+foreach iterm $late_sinks {
+  set root [clock_root_net [$iterm getNet]]
+  if {![dict exists $taps [$root getName]]} {
+    dict set taps [$root getName] [ungated_nets $root]
+  }
+  set before [clock_arrival $iterm]
+  set tap [choose_tap [dict get $taps [$root getName]] $iterm $median]
+  chain_create clk_sink_$index $iterm $tap
+  chain_fit clk_sink_$index $median
+  puts [format "clock tree: %s/%s from %s, %d delay buffers, %.1f ps (was %.1f) against %.1f" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[lindex $tap 0] getName] \
+    [chain_length clk_sink_$index] [chain_arrival clk_sink_$index] $before $median]
+  incr index
+}
+
+# Take out the wire buffers that no longer drive anything
+set kept_names [lmap buffer $kept_buffers {$buffer getName}]
+set unloaded 1
+while {$unloaded > 0} {
+  set unloaded 0
+  foreach name $kept_names {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1} {
+      lappend removed_buffers $name
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr unloaded
+    }
+  }
+}
+estimate_parasitics -placement
+puts "clock tree: [llength $late_sinks] registers behind leaf wire buffers given chains, [llength $removed_buffers] wire buffers left without loads taken out"
+
 detailed_placement
 estimate_parasitics -placement
 foreach name [lsort [array names chains]] {
