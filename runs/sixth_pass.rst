@@ -1,0 +1,120 @@
+Sixth pass: balanced partition trees, the top's grid and repairs
+================================================================
+
+This pass rebuilt both partitions from their clock tree stage, on the clean
+run's placements, and the top from its power grid stage. The partitions ran in
+the clean run's clone (``make gds-parser_lane THREADS=8`` and ``make
+gds-record_queue THREADS=4``). The top first ran in a clone of its own on the
+clean run's partition views, so that its own fixes could be judged while the
+partitions were rebuilt (section Top on the clean run's partitions).
+
+Clock wire buffers between tree levels
+--------------------------------------
+
+The clean run's queue missed its port skew because two buffers that
+``repair_clock_nets -max_wire_length 60`` put on a net between tree levels
+delayed 31 registers by about 45 ps. Listing every clock buffer that the repair
+adds, by the cells on its output net, showed the same on every level. Of the
+queue's 14, 10 sit on nets that feed only other tree buffers or clock gates,
+and so do all 19 of the lane's. The repair runs after the tree is balanced, so
+each such buffer shifts a whole subtree. The resizer warns that below about
+151 um a shorter wire length only adds delay (``RSZ-0065``), and the nets
+between levels are 70 to 109 um long.
+
+The tree stage now buffers every clock net longer than 150 um first, then
+every net longer than 60 um, and takes the second pass's buffers out again
+where they feed no register. Leaf nets keep them, since the 60 um length was
+set for a leaf net that left one register 125 um from its driver.
+
+::
+
+   clock tree: 9 wire buffers between tree levels taken out, 4 kept on leaf nets     (record_queue)
+   clock tree: 19 wire buffers between tree levels taken out, 0 kept on leaf nets    (parser_lane)
+
+At the queue's tree stage, with the same placement, the output data registers
+then spanned 331.8 to 365.6 ps against 353.7 to 423.9 ps, and the registers'
+median moved from about 350 ps to 319.4 ps.
+
+That exposed the registers that do hang behind leaf wire buffers. The queue's
+two far ready registers, ``u_fifo0.in_ready_reg`` and
+``u_fifo3.in_ready_reg``, sit beside their pins, away from their leaves, and
+arrived at 373.6 and 371.9 ps, about 55 ps after the median. Since the port
+budgets follow the registers' mean arrival, ``lane0_ready`` missed its output
+budget by 28.6 ps at the tree stage. Each register behind a leaf wire buffer
+now gets a chain of its own from the ungated nets of its clock gate or port,
+fitted to the median, the way the SRAMs are clocked:
+
+::
+
+   clock tree: u_fifo3.in_ready_reg/CLK from clknet_leaf_3_core_clk, 3 delay buffers, 320.3 ps (was 371.9) against 319.4
+   clock tree: u_fifo0.in_ready_reg/CLK from delaynet_6_core_clk, 6 delay buffers, 319.3 ps (was 373.6) against 319.4
+   clock tree: 4 registers behind leaf wire buffers given chains, 4 wire buffers left without loads taken out
+
+The worst output path at the tree stage then read -1.6 ps at ``lane1_ready``,
+and +21.2 ps after the repair at global routing (estimates).
+
+The top's grid
+--------------
+
+The clean run's top dropped 2.81 % on VDD and 2.24 % on VSS, against its
+1.5 % share, and 10,941 of its cells were over 1.5 % on VDD. Binned by place,
+nearly all of them lie in the 7.8 um strip west of the lanes and in the
+channels between the lanes, where the top's own cells get their supply from
+M5 straps fed by M6. With M6 pairs 21.6 um apart, an M5 strap there runs up to
+21.6 um between feeds, and the west strip had one M5 pair for the whole height.
+Cells right beside a bump column read 1.46 % at mid-height, so the drop is in
+the lower layers and not in the distance to the bumps.
+
+To judge fixes before a layout run, the clean run's routed top was re-gridded
+in a scratch session (``pdngen -ripup``, then the changed grid script) and the
+sign-off run's own drop analysis was run on it with the same powers and bump
+points. The unchanged grid gave the sign-off figures exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Cells over 1.5 % on VDD
+   * - As in the clean run
+     - 2.808 %
+     - 2.237 %
+     - 10,941
+   * - An M6 pair at the middle of each channel
+     - 2.209 %
+     - 1.718 %
+     - 6,951
+   * - M6 at 10.8 um, and the channel pairs
+     - 1.899 %
+     - 1.395 %
+     - 22
+   * - A second M5 pair in the west strip, and the channel pairs
+     - 1.829 %
+     - 1.526 %
+     - 1,149
+   * - M6 at 10.8 um, the channel pairs and the west M5 pair
+     - 1.373 %
+     - 1.282 %
+     - 0
+   * - M6 at 10.8 um and the west M5 pair (taken)
+     - 1.409 %
+     - 1.283 %
+     - 0
+
+The channel pairs were left out, since the channels' M6 runs at 80 to 86 % in
+the track budget, and without them the drop stays within the share. M6 at
+10.8 um adds a pair to the channels between lanes 1 and 2 and between lanes 0
+and 1, about 12 of their 186 M6 tracks.
+
+Scan-enable nets
+----------------
+
+The clean run's 175 slew misses at the top all sit on the scan-enable net of
+the clock gate copies (902 ps at ``u_desc_slice.u_gate_head.u_icg_clone_26/SE``).
+That net has 98 pins over 330 um, driven by one BUFx24, and kept 708 ps of slew
+on the placement estimate after the repair at global routing. The resizer's
+``repair_design`` skips every net whose driver is constant, and the func
+constraints hold ``scan_enable`` and ``test_mode`` at 0. The repair at global
+routing and in the ECO stage now runs with that case analysis lifted and sets
+it again afterwards.
