@@ -327,6 +327,53 @@ if {[sta::worst_slack_cmd max] < 0} {
 repair_hold $hold_margin
 rename design_is_routed {}
 rename design_is_routed_by_wires design_is_routed
+
+# Size up the drivers of nets still over the slew limit on their extracted
+# wires. repair_design judges each net from its Steiner estimate here, and on
+# the sixth pass's lane it left 50 of 77 routed misses (377 ps at most).
+proc drive_strength {master} {
+  if {![regexp {x(p?)([0-9]+)(f?)_ASAP7_75t_} $master -> fraction size]} {
+    return ""
+  }
+  return [expr {$fraction eq "p" ? double("0.$size") : double($size)}]
+}
+
+proc next_size {master} {
+  if {![regexp {^(.*)x(p?[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> base size flavour]} {
+    return ""
+  }
+  set strength [drive_strength $master]
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${base}x(p?\[0-9\]+f?)_ASAP7_75t_${flavour}\$" $name]} {
+        continue
+      }
+      set candidate_strength [drive_strength $name]
+      if {$candidate_strength > $strength && ($best eq "" || $candidate_strength < [drive_strength [$best getName]])} {
+        set best $candidate
+      }
+    }
+  }
+  return $best
+}
+
+for {set round 0} {$round < 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+  set sized 0
+  foreach inst [slew_drivers] {
+    set larger [next_size [[$inst getMaster] getName]]
+    if {$larger ne ""} {
+      $inst swapMaster $larger
+      incr sized
+    }
+  }
+  puts [format "slew sizing round %d: %d drivers sized up, %d slew misses" $round $sized \
+    [sta::max_slew_violation_count]]
+  if {$sized == 0} {
+    break
+  }
+}
 puts [format "repaired: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] \
   [sta::max_slew_violation_count]]
