@@ -359,18 +359,34 @@ proc next_size {master} {
   return $best
 }
 
-for {set round 0} {$round < 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+# A driver that has no larger size gets a buffer beside it for all its loads
+set buffered [dict create]
+for {set round 0} {$round < 6 && [sta::max_slew_violation_count] > 0} {incr round} {
   set sized 0
+  set buffers 0
   foreach inst [slew_drivers] {
     set larger [next_size [[$inst getMaster] getName]]
     if {$larger ne ""} {
       $inst swapMaster $larger
       incr sized
+      continue
+    }
+    if {[dict exists $buffered [$inst getName]]} {
+      continue
+    }
+    dict set buffered [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets [[$iterm getNet] getName]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr buffers
+      }
     }
   }
-  puts [format "slew sizing round %d: %d drivers sized up, %d slew misses" $round $sized \
-    [sta::max_slew_violation_count]]
-  if {$sized == 0} {
+  puts [format "slew sizing round %d: %d drivers sized up, %d buffered, %d slew misses" $round $sized \
+    $buffers [sta::max_slew_violation_count]]
+  if {$sized + $buffers == 0} {
     break
   }
 }
