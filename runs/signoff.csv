@@ -48,15 +48,15 @@ record_queue,bench_max_idle_per_segment,1
 record_queue,bench_payload_latency_cycles,9
 record_queue,bench_traffic_end_ns,7734.4
 record_queue,bench_traffic_start_ns,3208.3
-record_queue,cell_area_um2,4253.34
+record_queue,cell_area_um2,4224.38
 record_queue,core_area_um2,28813.2
 record_queue,die_area_um2,29266.2
 record_queue,excepted_endpoints,0
 record_queue,exceptions,2
-record_queue,hold_slack_ns,0.003772
+record_queue,hold_slack_ns,0.012045
 record_queue,period_ns,1.0666
-record_queue,power_mw,35.2733
-record_queue,setup_slack_ns,0.028989
+record_queue,power_mw,35.2433
+record_queue,setup_slack_ns,0.028588
 record_queue,synth_cells,15737
 record_queue,timed_endpoints,29732
-record_queue,wire_length_um,417272
+record_queue,wire_length_um,417423
