@@ -359,7 +359,9 @@ proc next_size {master} {
   return $best
 }
 
-# A driver that has no larger size gets a buffer beside it for all its loads
+# A driver that has no larger size gets a buffer beside it for all its loads.
+# insert_buffer crashed here (in insertBufferAfterDriver), so the buffer is
+# made in the database.
 set buffered [dict create]
 for {set round 0} {$round < 6 && [sta::max_slew_violation_count] > 0} {incr round} {
   set sized 0
@@ -376,12 +378,25 @@ for {set round 0} {$round < 6 && [sta::max_slew_violation_count] > 0} {incr roun
     }
     dict set buffered [$inst getName] 1
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets [[$iterm getNet] getName]] \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        incr buffers
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
       }
+      set index [dict size $buffered]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] eco_slew_buffer_$index]
+      set output [odb::dbNet_create $block eco_slew_net_$index]
+      foreach load [$net getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $output
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr buffers
     }
   }
   puts [format "slew sizing round %d: %d drivers sized up, %d buffered, %d slew misses" $round $sized \
