@@ -118,3 +118,127 @@ on the placement estimate after the repair at global routing. The resizer's
 constraints hold ``scan_enable`` and ``test_mode`` at 0. The repair at global
 routing and in the ECO stage now runs with that case analysis lifted and sets
 it again afterwards.
+
+Top on the clean run's partitions
+---------------------------------
+
+The top was rebuilt from its grid stage at commit ``29dd8b9`` in a clone of its
+own, on the clean run's partition views and sign-off runs, at 8 threads
+(``make gds-record_parser``, the partitions' views taken as they were). Its
+tree stage ran before the registers behind leaf wire buffers got chains of
+their own, and its ECO stage before the slew sizing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clean run's top
+     - This top
+   * - Placement (estimate)
+     - setup +26.4 ps
+     - 6 min, setup -55.5 ps at ``u_desc_slice.out_data[423]_reg/D``
+   * - Clock tree (estimate)
+     - 47 min, registers 481.4 to 548.9 ps
+     - 46 min, 212 gate copies, 24 wire buffers between levels taken out,
+       registers 481.9 to 558.2 ps, partitions' registers at 504.3 ps
+   * - Global route and repair (estimate)
+     - 86 min, no overflow; setup -5.1 ps, hold +5.1 ps
+     - 11 min, no overflow; setup +2.3 ps at SS, hold +2.4 ps at FF
+   * - Detailed routing
+     - 51 min, 8,599 to 0 violations in 7 iterations
+     - 64 min, 8,919, 789, 439, 12 and 0 violations
+   * - ECO on extracted wires
+     - 2 min, 18 slew drivers to SLVT; setup +5.3 ps, hold -4.1 ps, 183
+       slew misses
+     - 39 min; routed setup -3.9 ps, hold -22.1 ps, 18 slew misses; 3 cells
+       and 18 slew drivers to SLVT, 123 hold buffers, 409 nets routed again
+       with no violation
+   * - Final stage's extraction
+     - setup +9.1 ps at SS, hold -4.1 ps at FF
+     - setup +15.9 ps at SS, hold +1.4 ps at FF
+
+With the top's hold margin at global routing down from 20 ps to 5 ps, its
+repair there took 3 minutes in place of 78. The ECO stage's hold repair on
+extracted wires then closed the 22.1 ps that the route left.
+
+.. image:: sixth_pass/record_parser_routed.png
+
+Its sign-off run (``signoff run signoff/record_parser.toml -j 8``, not
+recorded) reads ``SIGNOFF FAIL`` with 24 checks passed. Drop, setup and hold
+now pass, and their pending rows fail only because they have nothing left
+under them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Clean run's top
+     - This top
+   * - ir
+     - 2.81 % on VDD, 2.24 % on VSS
+     - 1.434 % (10.0 mV) on VDD, 1.151 % on VSS
+   * - slack
+     - setup +9.1 ps at SS, hold -4.1 ps at FF
+     - setup +15.9 ps at SS, hold +1.6 ps at FF
+   * - electrical
+     - 175 pins over the slew limit, worst 902 ps
+     - 3 pins, worst ``input1388/Y`` at 357 ps
+   * - clocks
+     - pass, port skew within 53.3 ps
+     - port skew 54.1 ps at TT, 28 of 4,284 port registers over
+   * - levels
+     - the queue's run open
+     - the queue's run open (the clean run's queue)
+
+::
+
+   fail slew/func/SS: 3 pins over; worst input1388/Y 0.3569 ns (at most 0.32), input1386/Y 0.344 ns (at most 0.32)
+   fail port_skew/func/TT/core_clk: 0.054146 ns (at most 0.05333), u_desc_slice.out_data[365]_reg/CLK at 0.4358, mean 0.3817; 28 of 4284 port registers over
+
+The three slew misses are input port buffers, whose nets the ECO stage of that
+commit could not size up. The latest port register hangs from a clock gate
+copy that the tree stage delayed with three buffers toward the latest group,
+at 435.8 ps against a mean of 381.7 ps at TT. ``make ir-split`` on this top
+and the clean run's partitions passes, with 1.754 % from bump to cell at
+worst (was 3.128 %).
+
+Checks over the hierarchy
+-------------------------
+
+``make clock-skew``, ``make flat-timing`` and ``make ir-split`` ran on this
+top's sign-off run with the clean run's partition sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Clean run
+     - This top on the clean run's partitions
+   * - ``core_clk`` at SS
+     - 464.0 to 618.3 ps, skew 154.3 ps
+     - 480.7 to 622.5 ps, skew 141.8 ps
+   * - ``core_clk`` skew at TT, FF
+     - 130.7 ps, 117.8 ps
+     - 123.7 ps, 114.8 ps
+   * - ``apb_clk`` skew at SS, TT, FF
+     - 164.7, 132.5, 114.9 ps
+     - 75.6, 60.7, 52.3 ps (pass)
+   * - Top's own registers at SS
+     - 501.4 to 577.8 ps
+     - 506.1 to 592.9 ps
+   * - Lanes' earliest registers at SS
+     - 47 ps apart
+     - 480.7 to 503.5 ps, 22.8 ps apart
+   * - Flat setup at SS
+     - -61.7 ps
+     - -14.8 ps (``scan_in[2]`` into ``u_lane0``)
+   * - Flat hold at FF
+     - -8.3 ps
+     - -3.4 ps (``u_lane1`` into ``u_pay_slice1``)
+   * - Bump to cell
+     - 3.128 %
+     - 1.754 % (pass)
+
+Inside each of the clean run's lanes the registers still spread over 106.7 ps,
+and inside its queue over 112.9 ps, with that queue's output data registers
+the latest sinks of the hierarchy. Those are the trees that this pass rebuilt.
