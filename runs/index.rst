@@ -385,6 +385,36 @@ typical-only model, so all of them are estimates.
      - 0
      - 0 router violations, DRC passes
      - 6,719.3
+   * - sixth_pass
+     - ``43214e3``
+     - ``record_queue``
+     - from the tree stage: routed, final, GDS, sign-off run (PASS)
+     - +28.6
+     - 0
+     - +12.0
+     - 0
+     - 0 router violations, DRC passes
+     - 4,224.4
+   * - sixth_pass
+     - ``66da409``
+     - ``parser_lane``
+     - from the tree stage: routed, ECO, final, GDS (not taken)
+     - -10.7
+     - -10.7
+     - +9.3
+     - 0
+     - 614 violations after the ECO's routing
+     - not read
+   * - sixth_pass, on the clean run's partitions
+     - ``29dd8b9``
+     - ``record_parser``
+     - from the grid stage: routed, ECO, final, GDS, sign-off run (FAIL)
+     - +15.9
+     - 0
+     - +1.6
+     - 0
+     - 0 router violations, DRC passes
+     - 4,729.5
 
 Records
 -------
@@ -403,3 +433,4 @@ Records
    fifth_pass
    revision_b_eco
    clean_run
+   sixth_pass

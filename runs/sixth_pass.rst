@@ -242,3 +242,98 @@ top's sign-off run with the clean run's partition sign-off runs.
 Inside each of the clean run's lanes the registers still spread over 106.7 ps,
 and inside its queue over 112.9 ps, with that queue's output data registers
 the latest sinks of the hierarchy. Those are the trees that this pass rebuilt.
+
+The queue on the balanced tree
+------------------------------
+
+The queue ran from its tree stage at commit ``43214e3``, at 4 threads: tree 9
+minutes, global route and repair 8 minutes with no overflow, detailed routing
+63 minutes (8,595, 1,832, 1,449, 163, 5, 1, 1 and 0 violations), and nothing
+to repair on the extracted wires (setup +18.4 ps, hold +12.0 ps). Its sign-off
+run (``signoff run signoff/record_queue.toml -j 4 --record``) first read
+``SIGNOFF FAIL`` only because the pending row for its port skew had nothing
+left under it. With the row removed it reads ``SIGNOFF PASS`` with 27 checks
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean run's queue
+     - This queue
+   * - Verdict
+     - ``SIGNOFF OPEN``, on the port skew
+     - ``SIGNOFF PASS``
+   * - Setup at SS, hold at FF
+     - +29.0 ps, +3.8 ps
+     - +28.6 ps, +12.0 ps
+   * - Clock skew, port skew
+     - 103.8 ps, 55.2 ps against 53.3 ps
+     - 63.5 ps, 33.7 ps
+   * - Static IR drop
+     - 0.32 %
+     - 0.27 %
+   * - Placed cells, cell area
+     - 26,414, 4,253.3 um2
+     - 26,139, 4,224.4 um2
+
+.. image:: sixth_pass/record_queue_routed.png
+
+The lane on the balanced tree
+-----------------------------
+
+The lane ran from its tree stage at 8 threads: tree 10 minutes, with the 19
+wire buffers between levels taken out and its registers at 236.7 to 305.0 ps
+(estimate), global route and repair 15 minutes with no overflow (setup
+-36.8 ps at ``desc_data[243]``, against -53.0 ps in the clean run), and
+detailed routing 81 minutes (21,734, 4,698, 4,345, 181, 38 and 0 violations).
+On the extracted wires it read setup -60.9 ps, hold +9.3 ps and 89 slew
+misses, where the clean run's lane read -43.5 ps and 11. The SLVT swaps took
+setup to -25.5 ps and the slew misses to 77. The stage's repair then reached
++0.7 ps on its own estimate, with 3 new cells and 3 resized, but left 50 slew
+misses, since ``repair_design`` there judges each net from its Steiner
+estimate.
+
+A sizing step for the drivers of the remaining misses was tried in the ECO
+stage and taken out again. It cleared the slew misses on the stage's own
+figures, with three size-ups of one 80-load BUFx10 (``place5203``) and two new
+buffers, but the incremental route then stopped at 967 violations, 281 of them
+in one 20 um square around that buffer, and its iterations after the fourth
+made no progress. Without the sizing the incremental route stopped the same
+way at 614 violations, around the repair's new nets on the same 80-load net.
+The lane's routing stage is held to 24 iterations, and the stage's routing
+keeps every unchanged net's wires, so the router cannot move them off the
+changed cells.
+
+A partial sign-off run of this lane (``--only
+clocks,slack,electrical,routing``, in a folder of its own) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean run's lane
+     - This lane
+   * - Setup at SS
+     - +0.9 ps
+     - -11.3 ps, ``pay_ready`` to ``u_capture.u_gate_header.u_icg/ENA``
+   * - Hold at FF
+     - +14.2 ps
+     - +9.3 ps
+   * - Clock skew, port skew
+     - 94.4 ps, 43.3 ps
+     - 70.5 ps, 34.5 ps
+   * - Slew misses at SS, FF
+     - 0, 0
+     - 16 (worst 325.5 ps), 46 (worst 349.0 ps)
+   * - Routing check
+     - pass
+     - pass; DRC and LVS not run
+
+The balanced tree cut the lane's skew by 24 ps, but this lane is not taken:
+the clean run's lane stays the signed-off one, and the views that the tops of
+this pass read are the clean run's. The 80-load net and the 5-load nets of
+about 45 um are under the global routing stage's 25 ps slew margin on the
+estimate and over the limit on the extracted wires. A margin that covers that
+step, or a fanout limit, at the global routing stage is the next fix, ahead
+of a new top on the rebuilt partitions.
