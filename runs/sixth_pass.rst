@@ -337,3 +337,23 @@ about 45 um are under the global routing stage's 25 ps slew margin on the
 estimate and over the limit on the extracted wires. A margin that covers that
 step, or a fanout limit, at the global routing stage is the next fix, ahead
 of a new top on the rebuilt partitions.
+
+Project checks
+--------------
+
+On this pass's queue ``make check-scan-record_queue`` shifts through all 24
+chains and ``make check-slvt-record_queue`` reads 7.1 % SLVT of 26,139 cells.
+On the top built on the clean run's partitions ``make check-scan-record_parser``
+shifts through all 141 chains, the first scan shift run on a routed top, and
+``make check-slvt-record_parser`` reads 8.5 % of 30,556 cells.
+
+Revision B
+----------
+
+Revision B was not rebuilt in this pass. Its patch's setup miss was looked
+into: mapping the patch logic for delay (the flow's script) in place of area
+gave 448 logic cells against 419 and proved equal to revision B, but its
+longest topological path fell only from 29 to 28 cells, so the miss comes from
+the depth of the patch logic itself, and the mapping was not changed. The
+``frozen`` check on revision B's top was run again with signoff 1.6d and stops
+with the same error.

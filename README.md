@@ -9,39 +9,41 @@ and TLS, and pass the payload on with per-byte record marks. One
 512-bit port, and the `record_parser` top holds the port slices and an APB
 slave for connection setup. The block has 16 SRAM macros.
 
-![Routed top level on the clean run's partitions, run clean_run](runs/clean_run/record_parser_routed.png)
+![Routed top level on the clean run's partitions, run sixth_pass](runs/sixth_pass/record_parser_routed.png)
 
-The design is **not signed off**. The latest run rebuilt every level from a
-fresh clone into an empty build folder (`runs/clean_run.rst`). In it the lane
-reads `SIGNOFF PASS` with 27 checks passed: setup +0.9 ps at SS, hold
-+14.2 ps at FF, drop 0.28 %, clock skew 94.4 ps and port skew 43.3 ps. The
-queue reads `SIGNOFF OPEN` with 26 passed. Its ready registers now sit beside
-their pins, so its output path, -4.6 ps in the fifth pass, passes with
-+29.0 ps, and its port skew misses by 1.9 ps (55.2 ps against 53.3 ps). The
-late port registers all hang from four leaves behind two wire buffers that the
-tree stage's clock net repair added after the tree was balanced.
+The design is **not signed off**. The latest runs are the clean run, which
+rebuilt every level from a fresh clone into an empty build folder
+(`runs/clean_run.rst`), and the sixth pass (`runs/sixth_pass.rst`), which
+rebuilt the partitions from their clock tree stage and the top from its power
+grid.
 
-The top has been routed in detail only on the fourth pass's partitions
-(`runs/fifth_pass.rst`, section Top on the fourth pass's partitions). There its
-router ended with 15 violations, all between edge ports and the top's M6 and
-M7 straps, and its sign-off run was open on those, on setup -17.4 ps and hold
--20.9 ps, on port skew 88.6 ps, slew at 12 pins and a drop of 2.01 % beside
-the clock port. Since then its pins keep off those straps, its shift-mode
-constraints leave out the paths between the clocks, its clock tree copies each
-clock gate for every 32 registers in a 60 um tile, and its clock chains start
-12 um out from the clock port. On the clean run's partitions the top's tree
-stage put its registers at 481.4 to 548.9 ps and the partitions' registers at
-504.4 to 513.5 ps (estimate), its global route has no overflow, and after the
-repair there it reads setup -5.1 ps at SS and hold +5.1 ps at FF (estimate).
-Its detailed routing ended with no violation after 7 iterations, the top's
-first clean route. The ECO stage moved 18 slew drivers to SLVT, and the final
-stage's extraction reads setup +9.1 ps at SS and hold -4.1 ps at FF (on the
-scan input of `u_desc_slice.spare_data[420]_reg`), with 183 pins over the
-slew limit left. Its sign-off run reads `SIGNOFF FAIL` with 21 checks passed:
-it routes clean and passes DRC, LVS, crossings and port skew, and it is open on
-a drop of 2.81 % at the clock root buffer beside the clock port (against
-1.5 %), hold -4.1 ps at FF on five scan inputs, 175 pins over the slew limit
-at the clock gate copies' scan-enable pins, and the queue's open run.
+| Level | Run | Verdict | Open |
+|---|---|---|---|
+| `parser_lane` | clean_run | `SIGNOFF PASS`, 27 checks | nothing |
+| `record_queue` | sixth_pass | `SIGNOFF PASS`, 27 checks | nothing |
+| `record_parser` | sixth_pass, on the clean run's partitions | `SIGNOFF FAIL`, 24 checks | 3 slew pins, port skew 54.1 ps at TT, the clean run's queue run open, run not recorded |
+
+The clock tree stage no longer lets its clock net repair buffer the balanced
+nets between tree levels, which had made groups of registers up to 45 ps late
+at every level. On that tree the queue's port skew fell from 55.2 ps to
+33.7 ps and its clock skew from 103.8 ps to 63.5 ps, and it signs off. The
+lane rebuilt on the same tree reads a clock skew of 70.5 ps (was 94.4 ps), but
+setup -11.3 ps and 16 slew misses at SS after its ECO stage, whose incremental
+route stopped at 614 violations, so the clean run's lane stays the signed-off
+one.
+
+The top, rebuilt on the clean run's partitions with M6 at half its former
+pitch and a second M5 pair in its west strip, drops 1.434 % against its share
+of 1.5 % (2.81 % in the clean run), and `make ir-split` passes with 1.754 %
+from bump to cell. With the scan enable's case analysis lifted for the slew
+repair, and the ECO stage's hold repair on extracted wires with incremental
+routing, its sign-off run reads setup +15.9 ps at SS and hold +1.6 ps at FF,
+and its slew misses fell from 175 to 3. Over the hierarchy `make clock-skew`
+still fails for `core_clk` (skew 141.8 ps at SS, 123.7 ps at TT, 114.8 ps at
+FF, within 600 ps of insertion), with the clean run's lanes and queue spreading
+over 106.7 and 112.9 ps inside, and passes for `apb_clk`; `make flat-timing`
+reads -14.8 ps of setup at SS and -3.4 ps of hold at FF. No top has been built
+on the sixth pass's queue yet.
 
 Revision B (the overlap ECO) has its rules, models, RTL patch, 16 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
@@ -60,7 +62,9 @@ goal is open at 442 against 300 (same record, section Gate patch on the
 rebuilt lane). Revision B's top is the base top's routed database with revision B's lanes
 streamed in (`make revision-b-top`); its trial sign-off run stops on the
 `frozen` check, which refuses a final layout equal to its start, and is listed
-in `signoff/pending` as a fault of the command. `signoff/pending` lists what is
+in `signoff/pending` as a fault of the command; run again with signoff 1.6d, it
+stops the same way. Revision B has not been rebuilt on the sixth pass, since
+its lane is built on the clean run's lane. `signoff/pending` lists what is
 open with its figures.
 
 ## RTL freeze and outline
@@ -86,14 +90,14 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +0.9 ps, queue +29.0 ps, top passes at every corner; flat -44.6 ps on the fifth pass | clean_run, fifth_pass |
-| Clock insertion delay, skew | <= 600 ps, <= 100 ps | lane 257.2 ps mean, skew 94.4 ps, port skew 43.3 ps; queue 329.5 ps mean, skew 103.8 ps, port skew 55.2 ps against 53.3 ps; hierarchy with the fourth pass's top tree at SS 521.5 to 705.0 ps, skew 183.6 ps (TT 140.0, FF 120.6), apb_clk skew 182.1 ps; the current top tree at its tree stage on the clean run's partitions: top registers 481.4 to 548.9 ps, partitions' 504.4 to 513.5 ps (estimate) | clean_run, fifth_pass |
-| Hold at SS and FF | >= 0 | sign-off runs: lane +14.2 ps, queue +3.8 ps, top -4.1 ps at FF (5 scan inputs) | clean_run |
-| SLVT share of cells | <= 35% | final lane 8.6% of 51,950 cells, final queue 7.1% of 26,414 | clean_run, make check-slvt-LEVEL |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +0.9 ps (clean_run), queue +28.6 ps, top +15.9 ps at SS; flat -14.8 ps at SS | clean_run, sixth_pass |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | lane 257.2 ps mean, skew 94.4 ps, port skew 43.3 ps (clean_run; 70.5 ps and 34.5 ps on the balanced tree, not taken); queue skew 63.5 ps, port skew 33.7 ps; top port skew 54.1 ps at TT against 53.3 ps; hierarchy core_clk at SS 480.7 to 622.5 ps, skew 141.8 ps (TT 123.7, FF 114.8), apb_clk skew 75.6 ps (TT 60.7, FF 52.3) | clean_run, sixth_pass |
+| Hold at SS and FF | >= 0 | sign-off runs: lane +14.2 ps (clean_run), queue +12.0 ps, top +1.6 ps at FF; flat -3.4 ps at FF | clean_run, sixth_pass |
+| SLVT share of cells | <= 35% | final lane 8.6% of 51,950 cells (clean_run), final queue 7.1% of 26,139, final top 8.5% of 30,556 | clean_run, sixth_pass, make check-slvt-LEVEL |
 | Starting utilization | 52% lanes, 54% queue | 51.9%, 54.0% on the outlines of the two-beat revision | fourth pass, floorplan at `c90088e` |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
-| Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation passes on the final lane and queue | clean_run |
-| Static IR drop | 0.5% per partition, 1.5% top | lane 0.28%, queue 0.32% (sign-off runs, over their M5 pins); top 2.81% on VDD at the clock root buffer; bump to cell 2.62% on the fifth pass | clean_run, fifth_pass |
+| Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation passes on the final lane (clean_run), queue and top (all 141 chains) | clean_run, sixth_pass |
+| Static IR drop | 0.5% per partition, 1.5% top | lane 0.28% (clean_run), queue 0.27%, top 1.434% on VDD and 1.151% on VSS; bump to cell 1.754% (make ir-split) | clean_run, sixth_pass |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
 | Descriptors per 1,000 cycles | >= 1,000 merged; >= 500 from each lane | 1,000; 500 on each lane, two-beat transfer | bench, test=descriptor_rate at `c90088e` |
@@ -111,7 +115,7 @@ project's sign-off. `make model` also needs Debian's `rumur`.
 | `make ci` | the test command: what CI runs (sign-off of sources and bench at every level, lane placement, early sign-off of every level, floorplan targets) |
 | `make synth-LEVEL` | synthesis of `parser_lane`, `record_queue` or `record_parser` |
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
-| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global routing with repair, detailed routing, the timing ECO on extracted wires (SLVT swaps, only on a miss), fill and extraction, and the GDS of one level; the top first builds the partitions' views |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global routing with repair, detailed routing, the timing ECO on extracted wires (SLVT swaps, then repair with incremental routing, only on a miss), fill and extraction, and the GDS of one level; the top first builds the partitions' views |
 | `make abstract-PARTITION` | the partition's abstract LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
 | `make signoff` | every level from the sources to GDS, `signoff run` at every level and the project's own checks; it takes hours and runs outside CI |
 | `make checks` | the project's own scan shift, four-state reset, SLVT, utilization and channel checks on the built levels |
