@@ -195,8 +195,9 @@ under them.
    fail slew/func/SS: 3 pins over; worst input1388/Y 0.3569 ns (at most 0.32), input1386/Y 0.344 ns (at most 0.32)
    fail port_skew/func/TT/core_clk: 0.054146 ns (at most 0.05333), u_desc_slice.out_data[365]_reg/CLK at 0.4358, mean 0.3817; 28 of 4284 port registers over
 
-The three slew misses are input port buffers, whose nets the ECO stage of that
-commit could not size up. The latest port register hangs from a clock gate
+Two of the three slew misses are the BUFx2 port buffers of ``scan_in[37]``
+and ``scan_in[35]``, each driving the first flop of its chain about 218 um
+away, a net that no repair buffered. The latest port register hangs from a clock gate
 copy that the tree stage delayed with three buffers toward the latest group,
 at 435.8 ps against a mean of 381.7 ps at TT. ``make ir-split`` on this top
 and the clean run's partitions passes, with 1.754 % from bump to cell at
