@@ -358,3 +358,14 @@ longest topological path fell only from 29 to 28 cells, so the miss comes from
 the depth of the patch logic itself, and the mapping was not changed. The
 ``frozen`` check on revision B's top was run again with signoff 1.6d and stops
 with the same error.
+
+Hand-off of the top
+-------------------
+
+``make handoff-base-record_parser`` built the top's views from this top (the
+partitions' views marked as built, so that make did not rebuild them): GDS,
+LEF, Liberty at SS, TT and FF, the netlist, SPEF and the SDC of both modes.
+``make report-base-record_parser`` refused this top's sign-off run, whose
+slack check holds an item for the pending row with nothing left under it
+(``slack item 'pending/*' ... is not KIND/MODE/CORNER``), so the top's report
+was not written. The queue's report was written again from its passing run.
