@@ -224,8 +224,8 @@ proc pins_without_access {log} {
 
 # Legalize the given cells with every other cell held in place, remove the wires
 # of the given nets and of every net on those cells, and route them again. The
-# caller starts the incremental global route (global_route -start_incremental)
-# ahead of its edits. Returns the number of nets routed again.
+# caller has set the layers and their margins. Returns the number of nets
+# routed again.
 proc route_changes {instances nets report} {
   set block [ord::get_db_block]
   set changed [dict create]
@@ -263,7 +263,13 @@ proc route_changes {instances nets report} {
     }
   }
   puts "eco: [llength $instances] cells legalized, [dict size $reroute] nets to route again"
-  global_route -end_incremental -congestion_report_file $::build_dir/5_3_eco_congestion.rpt
+  # Route the whole design globally, so that the guides of the changed nets
+  # count every other net. An incremental global route in this session starts
+  # from no route at all: on the sixth pass's lane it sent three new buffers'
+  # nets along a row 10 um outside their pins, and the detailed router stopped
+  # at 614 violations, 211 of them on those nets. The detailed router keeps the
+  # wires of every net that has them.
+  global_route -allow_congestion -congestion_report_file $::build_dir/5_3_eco_congestion.rpt
 
   # The router can stop with DRT-1231 (a pin without an access point) on a net
   # that no edit touched. Remove that net's wires too and route again.
@@ -303,7 +309,73 @@ if {$level eq "record_parser"} {
 }
 remove_fillers
 set before [cell_snapshot $block]
-global_route -start_incremental
+
+# On extracted wires, take out the hold buffers on setup paths within the
+# margin whose hold slack covers their delay and the margin. On the sixth pass's lane, a hold buffer from
+# the tree stage's repair on placement estimates (HB4xp67, 107 ps at SS) stood
+# between pay_ready and an ICG enable that missed setup by 10.7 ps, while the
+# paths through it kept 53.3 ps of hold at FF. Paths report in ps.
+proc remove_spare_hold_buffers {margin} {
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[string match HB* [get_property $cell ref_name]]} {
+        dict set candidates [get_full_name $cell] $cell
+      }
+    }
+  }
+  set removed {}
+  dict for {name cell} $candidates {
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set input [get_pins -of_objects $cell -filter "direction==input"]
+    set hold_paths [find_timing_paths -path_delay min -through $output -group_path_count 1]
+    if {[llength $hold_paths] == 0} {
+      continue
+    }
+    set hold_path [lindex $hold_paths 0]
+    set arrival_in ""
+    set arrival_out ""
+    foreach point [get_property $hold_path points] {
+      set pin [get_property $point pin]
+      if {$pin == $input} {
+        set arrival_in [get_property $point arrival]
+      } elseif {$pin == $output} {
+        set arrival_out [get_property $point arrival]
+      }
+    }
+    if {$arrival_in eq "" || $arrival_out eq ""} {
+      continue
+    }
+    set left [expr {[get_property $hold_path slack] - ($arrival_out - $arrival_in)}]
+    if {$left >= $margin} {
+      lappend removed $name
+      puts [format "eco: hold buffer %s removed, hold slack %.1f ps after it" $name $left]
+    }
+  }
+  if {[llength $removed] > 0} {
+    remove_buffers [get_cells $removed]
+  }
+  return [llength $removed]
+}
+
+if {[sta::worst_slack_cmd max] < 1e-12 * ($hold_margin + 5)} {
+  puts "eco: [remove_spare_hold_buffers [expr {$hold_margin + 5}]] hold buffers removed"
+}
+# The nets over the slew limit on extracted wires, read before the estimates
+# take over
+set slew_nets {}
+foreach inst [slew_drivers] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend slew_nets [$iterm getNet]
+    }
+  }
+}
 
 # On a routed design repair_timing builds its buffer trees from the global
 # route, which it reads back from the saved guides, and there a net's route
@@ -315,10 +387,42 @@ proc design_is_routed {args} {
   return 0
 }
 
+# Repair the nets that are over the slew limit on extracted wires alone, with
+# every other net held, a margin wide enough that their Steiner estimates
+# count, and a fanout limit. On the sixth pass's lane these were a BUFx10
+# with 79 loads in 14 x 15 um (349 ps routed) and nets of four loads over
+# 40 to 60 um that repair_design read as under the limit; sizing their
+# drivers up four steps left 50 of the 77 misses.
+proc repair_slew_nets {nets} {
+  set block [ord::get_db_block]
+  set free [dict create]
+  foreach net $nets {
+    dict set free [$net getName] 1
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $free [$net getName]]
+        && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set_max_fanout 16 [current_design]
+  repair_design -slew_margin 40 -cap_margin 20
+  set_max_fanout 10000 [current_design]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # Pin swaps, cloning and buffer removal change connections without a new or
 # resized cell, so they are left out
 set held_ports [get_ports -quiet {scan_enable test_mode}]
 unset_case_analysis $held_ports
+if {[llength $slew_nets] > 0} {
+  puts "eco: [llength $slew_nets] nets over the slew limit on extracted wires"
+  repair_slew_nets $slew_nets
+}
 repair_design
 set_case_analysis 0 $held_ports
 if {[sta::worst_slack_cmd max] < 0} {
