@@ -224,8 +224,8 @@ proc pins_without_access {log} {
 
 # Legalize the given cells with every other cell held in place, remove the wires
 # of the given nets and of every net on those cells, and route them again. The
-# caller has set the layers and their margins. Returns the number of nets
-# routed again.
+# caller has set the layers and their margins and started the incremental
+# global route ahead of its edits. Returns the number of nets routed again.
 proc route_changes {instances nets report} {
   set block [ord::get_db_block]
   set changed [dict create]
@@ -246,7 +246,13 @@ proc route_changes {instances nets report} {
     $inst setPlacementStatus PLACED
   }
 
-  # Remove the wires of the changed nets
+  # Remove the wires of the changed nets, or with ECO_ROUTE_ALL of every net
+  # but the clock tree's. On the sixth pass's lane, routing only the changed
+  # nets stopped at 614 violations (an incremental global route) and at 1,356
+  # (a full one), with no progress after the sixth iteration, in its densest
+  # region (x 100 to 140 um, y 40 to 80 um), between nets that no edit touched
+  # as well as new ones. That lane's routing stage, from the same guides and
+  # without wires, ended with none.
   set reroute [dict create]
   foreach net $nets {
     dict set reroute [$net getName] $net
@@ -256,6 +262,14 @@ proc route_changes {instances nets report} {
       dict set reroute [$net getName] $net
     }
   }
+  set all $::eco_route_all
+  if {$all} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set reroute [$net getName] $net
+      }
+    }
+  }
   dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -263,13 +277,11 @@ proc route_changes {instances nets report} {
     }
   }
   puts "eco: [llength $instances] cells legalized, [dict size $reroute] nets to route again"
-  # Route the whole design globally, so that the guides of the changed nets
-  # count every other net. An incremental global route in this session starts
-  # from no route at all: on the sixth pass's lane it sent three new buffers'
-  # nets along a row 10 um outside their pins, and the detailed router stopped
-  # at 614 violations, 211 of them on those nets. The detailed router keeps the
-  # wires of every net that has them.
-  global_route -allow_congestion -congestion_report_file $::build_dir/5_3_eco_congestion.rpt
+  if {$all} {
+    global_route -allow_congestion -congestion_report_file $::build_dir/5_3_eco_congestion.rpt
+  } else {
+    global_route -end_incremental -congestion_report_file $::build_dir/5_3_eco_congestion.rpt
+  }
 
   # The router can stop with DRT-1231 (a pin without an access point) on a net
   # that no edit touched. Remove that net's wires too and route again.
@@ -309,6 +321,11 @@ if {$level eq "record_parser"} {
 }
 remove_fillers
 set before [cell_snapshot $block]
+array set route_all {parser_lane 1 record_queue 0 record_parser 0}
+set eco_route_all [env_or ECO_ROUTE_ALL $route_all($level)]
+if {!$eco_route_all} {
+  global_route -start_incremental
+}
 
 # On extracted wires, take out the hold buffers on setup paths within the
 # margin whose hold slack covers their delay and the margin. On the sixth pass's lane, a hold buffer from
@@ -317,7 +334,7 @@ set before [cell_snapshot $block]
 # paths through it kept 53.3 ps of hold at FF. Paths report in ps.
 proc remove_spare_hold_buffers {margin} {
   set candidates [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 10 -slack_max $margin] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
@@ -425,8 +442,12 @@ if {[llength $slew_nets] > 0} {
 }
 repair_design
 set_case_analysis 0 $held_ports
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# Repair setup to a margin: on the sixth pass's lane the repair read +0.7 ps
+# on its estimates and the final extraction -11.6 ps on the same ICG enable
+set setup_margin [env_or ECO_SETUP_MARGIN 12]
+if {[sta::worst_slack_cmd max] < 1e-12 * $setup_margin} {
+  repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -setup_margin $setup_margin
 }
 repair_hold $hold_margin
 rename design_is_routed {}
@@ -478,7 +499,7 @@ dict for {name entry} $before {
 }
 puts "eco: [join [lmap {kind count} $counts {format "%d %s" $count $kind}] {, }] cells"
 
-step "incremental routing"
+step "routing"
 # The lane's edge pins keep 17 violations that no iteration clears, so its
 # routing stops where the routing stage's does
 if {$level eq "parser_lane" && [env_or ROUTE_END_ITERATION ""] eq ""} {
