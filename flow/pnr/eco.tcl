@@ -374,8 +374,18 @@ proc remove_spare_hold_buffers {margin} {
       puts [format "eco: hold buffer %s removed, hold slack %.1f ps after it" $name $left]
     }
   }
-  if {[llength $removed] > 0} {
-    remove_buffers [get_cells $removed]
+  # One buffer a call, by name: remove_buffers reads its arguments as one
+  # pattern, and with none found it removes every buffer of the design
+  set block [ord::get_db_block]
+  foreach name $removed {
+    if {[llength [get_cells -quiet $name]] != 1} {
+      error "eco: hold buffer $name not found"
+    }
+    set count [llength [$block getInsts]]
+    remove_buffers $name
+    if {[llength [$block getInsts]] != $count - 1 || [$block findInst $name] ne "NULL"} {
+      error "eco: removing $name changed [expr {$count - [llength [$block getInsts]]}] cells"
+    }
   }
   return [llength $removed]
 }
