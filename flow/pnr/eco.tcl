@@ -374,18 +374,29 @@ proc remove_spare_hold_buffers {margin} {
       puts [format "eco: hold buffer %s removed, hold slack %.1f ps after it" $name $left]
     }
   }
-  # One buffer a call, by name: remove_buffers reads its arguments as one
-  # pattern, and with none found it removes every buffer of the design
+  # Take each buffer out in the database: its loads move to its input net.
+  # remove_buffers read a list of instances as one pattern, found none and
+  # removed every buffer of the lane (12,660), and by name it left the buffer
+  # in place after the threshold swaps.
   set block [ord::get_db_block]
   foreach name $removed {
-    if {[llength [get_cells -quiet $name]] != 1} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
       error "eco: hold buffer $name not found"
     }
-    set count [llength [$block getInsts]]
-    remove_buffers $name
-    if {[llength [$block getInsts]] != $count - 1 || [$block findInst $name] ne "NULL"} {
-      error "eco: removing $name changed [expr {$count - [llength [$block getInsts]]}] cells"
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
+      error "eco: hold buffer $name has no input net or drives a port"
     }
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
   }
   return [llength $removed]
 }
