@@ -312,6 +312,52 @@ proc top_clock_partitions {} {
         [expr {[chain_arrival $part_chain($name)] + $latency($name)}]]
     }
   }
+  top_clock_apb_sinks
+}
+
+# The apb_clk registers behind leaf wire buffers, fitted to apb_clk's own
+# register median here, ahead of the step that fits the rest to core_clk's.
+# On the pin plan's partitions that step put 17 of u_apb's registers 190 ps
+# late (about 495 ps against their 310 ps), toward core_clk's median.
+proc top_clock_apb_sinks {} {
+  uplevel #0 {
+    set apb_pins [dict create]
+    foreach pin [all_registers -clock [get_clocks apb_clk] -clock_pins] {
+      dict set apb_pins [sta::sta_to_db_pin $pin] 1
+    }
+    set apb_median [median [register_arrivals apb_clk]]
+    set apb_index 0
+    foreach buffer $kept_buffers {
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || ![clock_leaf_sink $iterm] || ![dict exists $apb_pins $iterm]} {
+          continue
+        }
+        # The nearest net up the tree that a buffer does not drive
+        set root [$iterm getNet]
+        while {1} {
+          set driver ""
+          foreach candidate [$root getITerms] {
+            if {[$candidate isOutputSignal]} {
+              set driver [$candidate getInst]
+            }
+          }
+          if {$driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]]} {
+            break
+          }
+          set root [[$driver findITerm A] getNet]
+        }
+        set before [clock_arrival $iterm]
+        set tap [choose_tap [ungated_nets $root] $iterm $apb_median]
+        chain_create clk_apb_sink_$apb_index $iterm $tap
+        chain_fit clk_apb_sink_$apb_index $apb_median
+        puts [format "clock tree: %s/%s from %s, %d delay buffers, %.1f ps (was %.1f) against apb_clk's %.1f" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[lindex $tap 0] getName] \
+          [chain_length clk_apb_sink_$apb_index] [chain_arrival clk_apb_sink_$apb_index] $before $apb_median]
+        incr apb_index
+      }
+    }
+    puts "clock tree: $apb_index apb_clk registers behind leaf wire buffers fitted to apb_clk's median"
+  }
 }
 
 # Balance the top's clock gate groups with the medians taken once. No gate of
