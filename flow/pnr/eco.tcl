@@ -2,21 +2,28 @@
 
 source [file dirname [info script]]/common.tcl
 
+# The stage's first pass reads the routing stage's database. Where it routes
+# every net again (ECO_ROUTE_ALL), a second pass (ECO_PASS=2) repairs that
+# route in the same way on its own extracted wires, with the changed nets
+# alone routed again.
+set eco_pass [env_or ECO_PASS 1]
+set eco_input [expr {$eco_pass == 1 ? "5_2_route" : "5_3_eco"}]
+
 # Extract in a session of its own: extraction drops the router's patches from the
 # database in memory, and a stage saved after it lost every min-area patch
-step "extraction"
-exec env STAGE=5_2_route openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-  $flow_dir/extract.tcl > $build_dir/5_2_route_extract.log 2>@1
+step "extraction (pass $eco_pass)"
+exec env STAGE=$eco_input openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+  $flow_dir/extract.tcl > $build_dir/${eco_input}_extract.log 2>@1
 
-step "load the routed stage at both corners"
+step "load $eco_input at both corners"
 set ::clock_tree_built 1
-load_stage_corners 5_2_route.odb
+load_stage_corners $eco_input.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_repair_cells
 # One read per corner: read once, the fast corner's hold was 6 ps off sign-off's
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/5_2_route.spef
+  read_spef -corner $corner $build_dir/$eco_input.spef
 }
 report_corner_slack
 
@@ -30,7 +37,9 @@ puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps, %d sl
   [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $slew_misses $capacitance_misses]
 if {[env_or ECO_SKIP 0]} {
   step "repair skipped (ECO_SKIP)"
-  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  if {$eco_input ne "5_3_eco"} {
+    file copy -force $build_dir/$eco_input.odb $build_dir/5_3_eco.odb
+  }
   file mtime $build_dir/5_3_eco.odb [clock seconds]
   step "done"
   exit
@@ -44,7 +53,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
   # Stamp the copy with the current time. The copy keeps its source's time in
   # whole seconds, which make can read as older than the source, and the stage
   # then ran again at every call.
-  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  if {$eco_input ne "5_3_eco"} {
+    file copy -force $build_dir/$eco_input.odb $build_dir/5_3_eco.odb
+  }
   file mtime $build_dir/5_3_eco.odb [clock seconds]
   step "done"
   exit
@@ -322,7 +333,7 @@ if {$level eq "record_parser"} {
 remove_fillers
 set before [cell_snapshot $block]
 array set route_all {parser_lane 1 record_queue 0 record_parser 0}
-set eco_route_all [env_or ECO_ROUTE_ALL $route_all($level)]
+set eco_route_all [expr {$eco_pass == 1 ? [env_or ECO_ROUTE_ALL $route_all($level)] : 0}]
 if {!$eco_route_all} {
   global_route -start_incremental
 }
@@ -531,4 +542,15 @@ puts "eco: $rerouted nets routed again"
 check_placement -verbose
 report_flavours
 save_stage 5_3_eco.odb
+
+# Routing every net again moves timing as far as the routing stage did: the
+# sixth pass's lane read +10.9 ps on the first pass's estimates and -68.5 ps
+# after its route from scratch (0 violations), where a flop's output net and a
+# buffer's had taken long detours. The second pass repairs that route.
+if {$eco_route_all} {
+  step "second pass"
+  exec env ECO_PASS=2 openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    $flow_dir/eco.tcl > $build_dir/eco_pass2.log 2>@1
+  puts [exec grep -E "^(routed|after swaps|repaired|eco):" $build_dir/eco_pass2.log]
+}
 step "done"
