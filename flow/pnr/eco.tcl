@@ -475,8 +475,11 @@ if {[llength $slew_nets] > 0} {
 repair_design
 set_case_analysis 0 $held_ports
 # Repair setup to a margin: on the sixth pass's lane the repair read +0.7 ps
-# on its estimates and the final extraction -11.6 ps on the same ICG enable
-set setup_margin [env_or ECO_SETUP_MARGIN 12]
+# on its estimates and the final extraction -11.6 ps on the same ICG enable.
+# A later pass reroutes only the nets that it changes, and there the second
+# pass read +11.7 ps on its estimates and -12.9 ps extracted, on nets of
+# resized buffers and a flop that took longer routes.
+set setup_margin [env_or ECO_SETUP_MARGIN [expr {$eco_pass == 1 ? 12 : 25}]]
 if {[sta::worst_slack_cmd max] < 1e-12 * $setup_margin} {
   repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
     -setup_margin $setup_margin
@@ -546,11 +549,14 @@ save_stage 5_3_eco.odb
 # Routing every net again moves timing as far as the routing stage did: the
 # sixth pass's lane read +10.9 ps on the first pass's estimates and -68.5 ps
 # after its route from scratch (0 violations), where a flop's output net and a
-# buffer's had taken long detours. The second pass repairs that route.
-if {$eco_route_all} {
-  step "second pass"
-  exec env ECO_PASS=2 openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-    $flow_dir/eco.tcl > $build_dir/eco_pass2.log 2>@1
-  puts [exec grep -E "^(routed|after swaps|repaired|eco):" $build_dir/eco_pass2.log]
+# buffer's had taken long detours. Later passes repair the route on its own
+# extracted wires, each one stopping at once where nothing is left to repair.
+array set eco_passes {parser_lane 3 record_queue 1 record_parser 1}
+if {$eco_pass < [env_or ECO_PASSES $eco_passes($level)]} {
+  set next [expr {$eco_pass + 1}]
+  step "pass $next"
+  exec env ECO_PASS=$next openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    $flow_dir/eco.tcl > $build_dir/eco_pass$next.log 2>@1
+  puts [exec grep -E "^(routed|after swaps|repaired|eco):|nothing to repair" $build_dir/eco_pass$next.log]
 }
 step "done"
