@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 RUN ?= placement
 PICTURE_SIZE ?= 600
 
-.PHONY: FORCE pnr-all $(foreach level,$(PNR_LEVELS),floorplan-$(level) pdn-$(level) place-$(level) picture-$(level) \
+.PHONY: FORCE pnr-all $(foreach level,$(PNR_LEVELS),floorplan-$(level) pdn-$(level) place-$(level) picture-$(level) picture-routed-$(level) \
   cts-$(level) grt-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level)) $(foreach level,$(PNR_PARTITIONS),abstract-$(level))
 
 pnr-all: $(addprefix gds-,$(PNR_LEVELS))
@@ -88,6 +88,11 @@ picture-$(1): $(BUILD)/$(1)/4_place.odb
 	$$(call pnr_stage,$(1),picture)
 	@mkdir -p runs/$(RUN)
 	python3 flow/pnr/picture.py $(BUILD)/$(1)/4_place_boxes.txt runs/$(RUN)/$(1).png $(PICTURE_SIZE)
+
+picture-routed-$(1): $(BUILD)/$(1)/6_final.odb
+	$$(call pnr_stage,$(1),picture,PICTURE_STAGE=6_final,_routed)
+	@mkdir -p runs/$(RUN)
+	python3 flow/pnr/picture.py $(BUILD)/$(1)/6_final_boxes.txt runs/$(RUN)/$(1)_routed.png $(PICTURE_SIZE)
 endef
 
 # Partition views of the routed block at SS, TT and FF, one session a corner,

@@ -1,18 +1,19 @@
-# Dump a placed level for its picture
+# Dump a placed or routed level for its picture (PICTURE_STAGE, 4_place unless set)
 
 source [file dirname [info script]]/common.tcl
-read_db $build_dir/4_place.odb
+set stage [env_or PICTURE_STAGE 4_place]
+read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
 
 # Write the die, then one box a line: macros, standard cells and pins
-set handle [open $build_dir/4_place_boxes.txt w]
+set handle [open $build_dir/${stage}_boxes.txt w]
 set die [$block getDieArea]
 puts $handle "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
     set kind macro
-  } elseif {[string match TAPCELL* [[$inst getMaster] getName]]} {
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
     continue
   } else {
     set kind cell
@@ -29,4 +30,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 close $handle
-puts "wrote $build_dir/4_place_boxes.txt"
+puts "wrote $build_dir/${stage}_boxes.txt"
