@@ -149,8 +149,40 @@ proc swap_slew_drivers {rounds} {
 }
 
 # Try threshold swaps first, which need no routing
+# Clock gates whose enables miss setup, to SLVT. On the lane the last miss
+# left after two passes was u_capture.u_gate_header.u_icg's enable, whose
+# setup time at SS is 84.8 ps in RVT against about 60 ps in SLVT at the same
+# slew; each pass's repair of its cone read 24 to 34 ps better on its
+# estimates than on the rerouted wires. The swap moves the gate's own clock
+# output a few ps earlier, so the stage makes it only in its last pass, and
+# the sign-off's clock checks judge it.
+proc swap_clock_gates {} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    if {$inst eq "NULL" || $inst eq ""} {
+      continue
+    }
+    if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} {
+      set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if {$faster ne "NULL"} {
+        puts "eco: clock gate [$inst getName] to ${base}_ASAP7_75t_SL"
+        $inst swapMaster $faster
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}
+
 step "threshold swaps"
 if {$setup_slack < 0} {
+  swap_to_slvt [env_or ECO_SWAP_ROUNDS 10]
+}
+array set eco_passes {parser_lane 3 record_queue 1 record_parser 1}
+set last_pass [expr {$eco_pass >= [env_or ECO_PASSES $eco_passes($level)]}]
+if {$last_pass && [sta::worst_slack_cmd max] < 0} {
+  puts "eco: [swap_clock_gates] clock gates to SLVT"
   swap_to_slvt [env_or ECO_SWAP_ROUNDS 10]
 }
 if {[sta::max_slew_violation_count] > 0} {
@@ -551,8 +583,7 @@ save_stage 5_3_eco.odb
 # after its route from scratch (0 violations), where a flop's output net and a
 # buffer's had taken long detours. Later passes repair the route on its own
 # extracted wires, each one stopping at once where nothing is left to repair.
-array set eco_passes {parser_lane 3 record_queue 1 record_parser 1}
-if {$eco_pass < [env_or ECO_PASSES $eco_passes($level)]} {
+if {!$last_pass} {
   set next [expr {$eco_pass + 1}]
   step "pass $next"
   exec env ECO_PASS=$next openroad -no_init -no_splash -exit -threads $::env(THREADS) \
