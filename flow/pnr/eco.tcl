@@ -25,6 +25,13 @@ set_repair_cells
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/$eco_input.spef
 }
+# Read the constraints again on the extracted wires, as the final stage reads
+# them. The port budgets count from the register at the clock's mean arrival,
+# which the SDC picks when it is read: picked on estimated wires, the top's
+# ECO saw hold at apb_pready 8.0 ps above zero, and the final stage read
+# -9.0 ps at FF against another reference register.
+read_constraints [env_or SDC_FUNC $root_dir/flow/constraints/${level}_func.sdc]
+set_propagated_clock [all_clocks]
 report_corner_slack
 
 # Hold inside a block read 4 to 6 ps worse in flat timing of a hierarchy than alone
@@ -179,7 +186,7 @@ step "threshold swaps"
 if {$setup_slack < 0} {
   swap_to_slvt [env_or ECO_SWAP_ROUNDS 10]
 }
-array set eco_passes {parser_lane 3 record_queue 1 record_parser 1}
+array set eco_passes {parser_lane 3 record_queue 1 record_parser 2}
 set last_pass [expr {$eco_pass >= [env_or ECO_PASSES $eco_passes($level)]}]
 if {$last_pass && [sta::worst_slack_cmd max] < 0} {
   puts "eco: [swap_clock_gates] clock gates to SLVT"
