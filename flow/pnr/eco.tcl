@@ -161,8 +161,11 @@ proc swap_slew_drivers {rounds} {
 # setup time at SS is 84.8 ps in RVT against about 60 ps in SLVT at the same
 # slew; each pass's repair of its cone read 24 to 34 ps better on its
 # estimates than on the rerouted wires. The swap moves the gate's own clock
-# output a few ps earlier, so the stage makes it only in its last pass, and
-# the sign-off's clock checks judge it.
+# output a few ps earlier, so the stage makes it only from its third pass on
+# or in its last, and the sign-off's clock checks judge it. On the lane the
+# swap took that enable from -9.2 ps to above -4.0 ps, and the third pass's
+# repair and route ended at -2.8 ps on it, behind new LVT cells of that
+# repair, which the fourth pass's swaps take up.
 proc swap_clock_gates {} {
   set swapped 0
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
@@ -186,9 +189,9 @@ step "threshold swaps"
 if {$setup_slack < 0} {
   swap_to_slvt [env_or ECO_SWAP_ROUNDS 10]
 }
-array set eco_passes {parser_lane 3 record_queue 1 record_parser 2}
+array set eco_passes {parser_lane 4 record_queue 1 record_parser 2}
 set last_pass [expr {$eco_pass >= [env_or ECO_PASSES $eco_passes($level)]}]
-if {$last_pass && [sta::worst_slack_cmd max] < 0} {
+if {($last_pass || $eco_pass >= 3) && [sta::worst_slack_cmd max] < 0} {
   puts "eco: [swap_clock_gates] clock gates to SLVT"
   swap_to_slvt [env_or ECO_SWAP_ROUNDS 10]
 }
