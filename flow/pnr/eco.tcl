@@ -189,7 +189,7 @@ step "threshold swaps"
 if {$setup_slack < 0} {
   swap_to_slvt [env_or ECO_SWAP_ROUNDS 10]
 }
-array set eco_passes {parser_lane 4 record_queue 1 record_parser 2}
+array set eco_passes {parser_lane 4 record_queue 1 record_parser 3}
 set last_pass [expr {$eco_pass >= [env_or ECO_PASSES $eco_passes($level)]}]
 if {($last_pass || $eco_pass >= 3) && [sta::worst_slack_cmd max] < 0} {
   puts "eco: [swap_clock_gates] clock gates to SLVT"
