@@ -415,6 +415,26 @@ typical-only model, so all of them are estimates.
      - 0
      - 0 router violations, DRC passes
      - 4,729.5
+   * - seventh_pass
+     - ``30a2474``
+     - ``parser_lane``
+     - ECO in four passes on the sixth pass's routed lane, final, GDS, sign-off run (PASS)
+     - +7.5
+     - 0
+     - +10.2
+     - 0
+     - 0 router violations, DRC passes
+     - 6,682.5
+   * - seventh_pass
+     - ``e282af2``
+     - ``record_parser``
+     - from the floorplan on the seventh pass's lane and the sixth pass's queue: routed, ECO in three passes, final, GDS, sign-off run (FAIL, open on port skew)
+     - +27.0
+     - 0
+     - +8.0
+     - 0
+     - 0 router violations, DRC passes
+     - 4,816.9
 
 Records
 -------
@@ -434,3 +454,4 @@ Records
    revision_b_eco
    clean_run
    sixth_pass
+   seventh_pass

@@ -212,6 +212,12 @@ The top's layout
    * - ECO, first pass
      - 28.2 min
      - routed +21.4 ps setup, -16.2 ps hold, 20 slew misses; 134 new cells, 429 nets routed again, 0 violations; final +26.9 ps setup, -9.0 ps hold at FF (``apb_pready``)
+   * - ECO, third pass
+     - about 25 min
+     - on the lane's final views: -16.4 ps hold at FF repaired with 14 hold buffers, 42 nets routed again (6, then 0 violations); final +26.9 ps setup at SS, +8.0 ps hold at FF
+   * - ECO, second pass
+     - 28.7 min
+     - constraints read after the SPEF: -9.0 ps hold at ``apb_pready`` seen and repaired, 85 hold buffers, 260 nets routed again, 0 violations; final on the lane's final views +26.9 ps setup, -16.4 ps hold at FF into ``u_lane2/rx_data[35]``
 
 The first try at the third pass repaired the same enable's cone again and
 read -25.7 ps after routing, through another branch of it (a BUFx6f with 24
@@ -231,3 +237,121 @@ second pass, the clock gate swap, the constraints read again on extracted
 wires, the number of passes), so a rebuild with the final script from the
 routing stage would not give this database exactly: its first two passes would
 read the constraints after the SPEF.
+
+The top's ECO passes
+~~~~~~~~~~~~~~~~~~~~
+
+The top's first ECO pass ran on the lane views written from the sixth pass's
+final lane. Its second pass, with the constraints read after the SPEF, saw and
+repaired the hold miss at ``apb_pready``. The lane's final views then replaced
+the first ones, and the final stage on them read -16.4 ps of hold at FF into
+``u_lane2/rx_data[35]``, with four more lane inputs down to -2.3 ps: the
+lane's ECO passes had taken a hold buffer out and changed its input paths,
+which raised the hold times of its model at those pins (133.6 ps at
+``rx_data[35]``). A third pass repairs them on the final views.
+
+Replacing the lane's views changed the content stamp of the top's floorplan
+stage, and the next ``make gds-record_parser`` rebuilt the top's floorplan,
+grid and placement before it was stopped in the tree stage; the tree, routing
+and ECO databases were not touched. The top's passes and its final stage were
+then run by hand, and through make with ``-o`` on every stage before the
+final one. The top's placement database in the build folder is therefore not
+the one that its tree stage read.
+
+Sign-off
+--------
+
+.. image:: seventh_pass/record_parser_routed.png
+
+The routed top, drawn by ``make picture-routed-record_parser`` (here run as
+its two commands on the top's build folder).
+
+The lane (``signoff run signoff/parser_lane.toml -j 4 --record``, in the clean
+run's clone at ``56aca5f``) reads ``SIGNOFF PASS``, 27 checks passed: setup
++7.5 ps at SS, hold +10.2 ps at FF, clock skew 69.4 ps, port skew 35.3 ps,
+clock slew 41.2 ps, drop 0.29%, 52,034 placed cells. Its first run, at
+``bcaf140``, failed only on the pending rows for the lane's slack and slew,
+which had nothing left under them; they were removed and the run made again.
+
+The top (``signoff run signoff/record_parser.toml -j 4 --record``, in its own
+clone at ``bcaf140``, with the lane's run above and the sixth pass's queue run
+in its build folder) reads ``SIGNOFF FAIL``, 26 checks passed: setup +27.0 ps
+at SS and hold +8.0 ps at FF (slack passes), no slew or capacitance miss,
+drop 1.419%, routing, DRC and LVS pass. It failed on the pending rows for the
+top's slew misses and for the levels below it, under which nothing failed any
+more (the lane and queue runs both read PASS), and these rows are removed. The
+run was not made again, since its DRC alone took 35 minutes. It is open on
+port skew:
+
+::
+
+   fail port_skew/func/SS/core_clk: 0.078108 ns (at most 0.05333), u_desc_slice.out_data[65]_reg/CLK at 0.5686, mean 0.4905; 46 of 4284 port registers over
+   fail port_skew/func/TT/core_clk: 0.071541 ns (at most 0.05333), u_desc_slice.out_data[365]_reg/CLK at 0.4447, mean 0.3731; 37 of 4284 port registers over
+   fail port_skew/func/FF/core_clk: 0.068545 ns (at most 0.05333), u_desc_slice.out_data[365]_reg/CLK at 0.3768, mean 0.3082; 36 of 4284 port registers over
+
+The late registers are the descriptor slice's output registers that the tree
+stage fitted to 517 to 527 ps on placement estimates (from 553 to 570 ps);
+routed, they arrive up to 78 ps after the port registers' mean.
+
+Checks over the hierarchy
+-------------------------
+
+``make clock-skew`` and ``make flat-timing`` on the three sign-off runs
+(``THREADS=4``):
+
+::
+
+   clock_skew SS: core_clk: 37789 sinks, latency 461.0 to 609.3 ps, skew 148.2 ps
+   clock_skew SS: apb_clk: 397 sinks, latency 212.1 to 378.0 ps, skew 165.9 ps
+   clock_skew SS:   u_lane0    6318 sinks, 461.0 to 549.9 ps
+   clock_skew SS:   u_lane1    6318 sinks, 484.0 to 572.8 ps
+   clock_skew SS:   u_lane2    6318 sinks, 512.3 to 601.1 ps
+   clock_skew SS:   u_lane3    6318 sinks, 514.8 to 603.7 ps
+   clock_skew SS:   u_queue    6206 sinks, 492.4 to 568.2 ps
+   clock_skew SS:   top        6311 sinks, 493.9 to 609.3 ps
+   clock_skew TT: core_clk: 37789 sinks, latency 344.8 to 476.4 ps, skew 131.6 ps
+   clock_skew FF: core_clk: 37789 sinks, latency 279.8 to 406.8 ps, skew 127.1 ps
+   flat_timing SS: setup WNS -64.9 ps, TNS -103.9 ps, worst path scan_in[10] to u_lane0/u_input.skid_data[16]_reg
+   flat_timing FF: hold WNS -3.1 ps, TNS -12.2 ps, worst path u_rx_slice2.u_skid.out_data[312]_reg to u_lane2/u_input.skid_len[14]_reg
+
+Each lane now spreads 89 ps inside at SS, but the four lanes reach their
+registers up to 54 ps apart, where the tree stage had put them within 9.4 ps
+on its estimates (502.1 to 511.5 ps). The partitions' clock chains cross the
+top with BUFx16f 130 um apart, and their routed arrival is what the stage's
+estimate missed; the hold report shows 66.9 ps on the first net of
+``clk_part_2``. ``apb_clk`` spreads 165.9 ps at SS, against 75.6 ps in the
+sixth pass. Neither has been traced further in this pass. The flat setup miss
+at SS starts at a scan input through ``u_lane0``'s first flops, whose arrival
+is the earliest lane's.
+
+.. list-table:: Figures of this pass
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Clock and port skew
+     - Drop
+     - SLVT
+   * - ``parser_lane``
+     - PASS, 27 checks
+     - +7.5 ps
+     - +10.2 ps
+     - 69.4 ps, 35.3 ps
+     - 0.29%
+     - 9.4% of 52,034
+   * - ``record_queue`` (sixth pass)
+     - PASS, 27 checks
+     - +28.6 ps
+     - +12.0 ps
+     - 63.5 ps, 33.7 ps
+     - 0.27%
+     - 7.1% of 26,139
+   * - ``record_parser``
+     - FAIL on two rows now removed; open on port skew
+     - +27.0 ps
+     - +8.0 ps
+     - port skew 78.1 ps at SS
+     - 1.419%
+     - 8.2% of 31,447

@@ -9,41 +9,43 @@ and TLS, and pass the payload on with per-byte record marks. One
 512-bit port, and the `record_parser` top holds the port slices and an APB
 slave for connection setup. The block has 16 SRAM macros.
 
-![Routed top level on the clean run's partitions, run sixth_pass](runs/sixth_pass/record_parser_routed.png)
+![Routed top level on the seventh pass's lane and the sixth pass's queue, run seventh_pass](runs/seventh_pass/record_parser_routed.png)
 
-The design is **not signed off**. The latest runs are the clean run, which
-rebuilt every level from a fresh clone into an empty build folder
-(`runs/clean_run.rst`), and the sixth pass (`runs/sixth_pass.rst`), which
-rebuilt the partitions from their clock tree stage and the top from its power
-grid.
+The design is **not signed off**. The latest runs are the seventh pass
+(`runs/seventh_pass.rst`), which took the lane through its ECO stage in four
+passes and rebuilt the top from its floorplan on that lane and the sixth
+pass's queue, the sixth pass (`runs/sixth_pass.rst`), which rebuilt the
+partitions from their clock tree stage, and the clean run
+(`runs/clean_run.rst`). No single `make signoff` from a clean checkout has
+produced these results: the lane's later ECO passes and the top's were started
+by hand on the saved result of the pass before, as that record sets out.
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
-| `parser_lane` | clean_run | `SIGNOFF PASS`, 27 checks | nothing |
+| `parser_lane` | seventh_pass | `SIGNOFF PASS`, 27 checks | nothing |
 | `record_queue` | sixth_pass | `SIGNOFF PASS`, 27 checks | nothing |
-| `record_parser` | sixth_pass, on the clean run's partitions | `SIGNOFF FAIL`, 24 checks | 3 slew pins, port skew 54.1 ps at TT, the clean run's queue run open, run not recorded |
+| `record_parser` | seventh_pass | `SIGNOFF FAIL`, 26 checks; it failed on two pending rows with nothing left under them, now removed | port skew 78.1 ps at SS (71.5 at TT, 68.5 at FF) against 53.3 ps |
 
-The clock tree stage no longer lets its clock net repair buffer the balanced
-nets between tree levels, which had made groups of registers up to 45 ps late
-at every level. On that tree the queue's port skew fell from 55.2 ps to
-33.7 ps and its clock skew from 103.8 ps to 63.5 ps, and it signs off. The
-lane rebuilt on the same tree reads a clock skew of 70.5 ps (was 94.4 ps), but
-setup -11.3 ps and 16 slew misses at SS after its ECO stage, whose incremental
-route stopped at 614 violations, so the clean run's lane stays the signed-off
-one.
+The lane, rebuilt on the balanced tree, now signs off: setup +7.5 ps at SS,
+hold +10.2 ps at FF, clock skew 69.4 ps, port skew 35.3 ps. Its ECO stage
+routes every net but the clock's again in a first pass, then repairs that
+route on its own extracted wires in later passes that route only the nets
+they change; routing the changed nets of the routed lane alone stopped at 614
+and 1,356 violations in its densest region. The stage also takes spare hold
+buffers off failing setup paths, repairs the nets that miss the slew limit on
+extracted wires alone, reads the constraints after the SPEF (the port budgets
+count from the register at the clock's mean arrival), and in its later passes
+swaps a clock gate whose enable misses setup to SLVT.
 
-The top, rebuilt on the clean run's partitions with M6 at half its former
-pitch and a second M5 pair in its west strip, drops 1.434 % against its share
-of 1.5 % (2.81 % in the clean run), and `make ir-split` passes with 1.754 %
-from bump to cell. With the scan enable's case analysis lifted for the slew
-repair, and the ECO stage's hold repair on extracted wires with incremental
-routing, its sign-off run reads setup +15.9 ps at SS and hold +1.6 ps at FF,
-and its slew misses fell from 175 to 3. Over the hierarchy `make clock-skew`
-still fails for `core_clk` (skew 141.8 ps at SS, 123.7 ps at TT, 114.8 ps at
-FF, within 600 ps of insertion), with the clean run's lanes and queue spreading
-over 106.7 and 112.9 ps inside, and passes for `apb_clk`; `make flat-timing`
-reads -14.8 ps of setup at SS and -3.4 ps of hold at FF. No top has been built
-on the sixth pass's queue yet.
+The top on these partitions passes setup (+27.0 ps at SS), hold (+8.0 ps at
+FF), slew, drop (1.419% against 1.5%), routing, DRC and LVS, and misses port
+skew: the descriptor slice's late output registers arrive up to 78 ps after
+the port registers' mean. Over the hierarchy `make clock-skew` fails: `core_clk`
+reaches its sinks at 461.0 to 609.3 ps at SS (skew 148.2 ps; 131.6 ps at TT,
+127.1 ps at FF), since the four lanes reach their registers up to 54 ps apart
+where the tree stage's estimates had them within 9.4 ps, and `apb_clk` spreads
+165.9 ps at SS. `make flat-timing` reads -64.9 ps of setup at SS from a scan
+input into `u_lane0` and -3.1 ps of hold at FF.
 
 Revision B (the overlap ECO) has its rules, models, RTL patch, 16 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
@@ -63,7 +65,7 @@ rebuilt lane). Revision B's top is the base top's routed database with revision 
 streamed in (`make revision-b-top`); its trial sign-off run stops on the
 `frozen` check, which refuses a final layout equal to its start, and is listed
 in `signoff/pending` as a fault of the command; run again with signoff 1.6d, it
-stops the same way. Revision B has not been rebuilt on the sixth pass, since
+stops the same way. Revision B has not been rebuilt on the sixth or seventh pass, since
 its lane is built on the clean run's lane. `signoff/pending` lists what is
 open with its figures.
 
@@ -90,14 +92,14 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +0.9 ps (clean_run), queue +28.6 ps, top +15.9 ps at SS; flat -14.8 ps at SS | clean_run, sixth_pass |
-| Clock insertion delay, skew | <= 600 ps, <= 100 ps | lane 257.2 ps mean, skew 94.4 ps, port skew 43.3 ps (clean_run; 70.5 ps and 34.5 ps on the balanced tree, not taken); queue skew 63.5 ps, port skew 33.7 ps; top port skew 54.1 ps at TT against 53.3 ps; hierarchy core_clk at SS 480.7 to 622.5 ps, skew 141.8 ps (TT 123.7, FF 114.8), apb_clk skew 75.6 ps (TT 60.7, FF 52.3) | clean_run, sixth_pass |
-| Hold at SS and FF | >= 0 | sign-off runs: lane +14.2 ps (clean_run), queue +12.0 ps, top +1.6 ps at FF; flat -3.4 ps at FF | clean_run, sixth_pass |
-| SLVT share of cells | <= 35% | final lane 8.6% of 51,950 cells (clean_run), final queue 7.1% of 26,139, final top 8.5% of 30,556 | clean_run, sixth_pass, make check-slvt-LEVEL |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +7.5 ps, queue +28.6 ps (sixth_pass), top +27.0 ps at SS; flat -64.9 ps at SS | seventh_pass, sixth_pass |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | lane skew 69.4 ps, port skew 35.3 ps; queue skew 63.5 ps, port skew 33.7 ps (sixth_pass); top port skew 78.1 ps at SS, 71.5 at TT, 68.5 at FF against 53.3 ps; hierarchy core_clk at SS 461.0 to 609.3 ps, skew 148.2 ps (TT 131.6, FF 127.1), apb_clk skew 165.9 ps (TT 123.3, FF 100.6) | seventh_pass, sixth_pass |
+| Hold at SS and FF | >= 0 | sign-off runs: lane +10.2 ps, queue +12.0 ps (sixth_pass), top +8.0 ps at FF; flat -3.1 ps at FF | seventh_pass, sixth_pass |
+| SLVT share of cells | <= 35% | final lane 9.4% of 52,034 cells, final queue 7.1% of 26,139 (sixth_pass), final top 8.2% of 31,447 | seventh_pass, sixth_pass, make check-slvt-LEVEL |
 | Starting utilization | 52% lanes, 54% queue | 51.9%, 54.0% on the outlines of the two-beat revision | fourth pass, floorplan at `c90088e` |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
-| Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation passes on the final lane (clean_run), queue and top (all 141 chains) | clean_run, sixth_pass |
-| Static IR drop | 0.5% per partition, 1.5% top | lane 0.28% (clean_run), queue 0.27%, top 1.434% on VDD and 1.151% on VSS; bump to cell 1.754% (make ir-split) | clean_run, sixth_pass |
+| Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation passes in the sign-off runs of the final lane (seventh_pass), queue (sixth_pass) and top (seventh_pass, all 141 chains) | seventh_pass, sixth_pass |
+| Static IR drop | 0.5% per partition, 1.5% top | lane 0.29%, queue 0.27% (sixth_pass), top 1.419% on VDD and 1.168% on VSS; bump to cell 1.708% (make ir-split) | seventh_pass, sixth_pass |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
 | Descriptors per 1,000 cycles | >= 1,000 merged; >= 500 from each lane | 1,000; 500 on each lane, two-beat transfer | bench, test=descriptor_rate at `c90088e` |
