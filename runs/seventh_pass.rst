@@ -355,3 +355,17 @@ is the earliest lane's.
      - port skew 78.1 ps at SS
      - 1.419%
      - 8.2% of 31,447
+
+``make check-scan-parser_lane`` on the final lane and
+``make check-scan-record_parser`` on the final top (``THREADS=4``):
+
+::
+
+   scan: 23 of 23 chains shift through
+   PASS check-scan-parser_lane
+   scan: 141 of 141 chains shift through
+   PASS check-scan-record_parser
+
+``make check-slvt-LEVEL``: 9.4% SLVT of the lane's 52,034 cells and 8.2% of
+the top's 31,447. ``make ir-split``: the top drops 1.419% against its share of
+1.5%, and 1.708% at worst from bump to cell (PASS).

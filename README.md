@@ -98,7 +98,7 @@ estimates.
 | SLVT share of cells | <= 35% | final lane 9.4% of 52,034 cells, final queue 7.1% of 26,139 (sixth_pass), final top 8.2% of 31,447 | seventh_pass, sixth_pass, make check-slvt-LEVEL |
 | Starting utilization | 52% lanes, 54% queue | 51.9%, 54.0% on the outlines of the two-beat revision | fourth pass, floorplan at `c90088e` |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
-| Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation passes in the sign-off runs of the final lane (seventh_pass), queue (sixth_pass) and top (seventh_pass, all 141 chains) | seventh_pass, sixth_pass |
+| Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation (make check-scan-LEVEL) passes on the final lane (23 chains) and top (all 141 chains) of seventh_pass, and on the queue (sixth_pass) | seventh_pass, sixth_pass |
 | Static IR drop | 0.5% per partition, 1.5% top | lane 0.29%, queue 0.27% (sixth_pass), top 1.419% on VDD and 1.168% on VSS; bump to cell 1.708% (make ir-split) | seventh_pass, sixth_pass |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
@@ -117,7 +117,7 @@ project's sign-off. `make model` also needs Debian's `rumur`.
 | `make ci` | the test command: what CI runs (sign-off of sources and bench at every level, lane placement, early sign-off of every level, floorplan targets) |
 | `make synth-LEVEL` | synthesis of `parser_lane`, `record_queue` or `record_parser` |
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
-| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global routing with repair, detailed routing, the timing ECO on extracted wires (SLVT swaps, then repair with incremental routing, only on a miss), fill and extraction, and the GDS of one level; the top first builds the partitions' views |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global routing with repair, detailed routing, the timing ECO on extracted wires (SLVT swaps, then repair and routing of the changed nets, only on a miss; the lane first routes every net but the clock's again and repairs that route in up to three more passes, the top in up to two more), fill and extraction, and the GDS of one level; the top first builds the partitions' views |
 | `make abstract-PARTITION` | the partition's abstract LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
 | `make signoff` | every level from the sources to GDS, `signoff run` at every level and the project's own checks; it takes hours and runs outside CI |
 | `make checks` | the project's own scan shift, four-state reset, SLVT, utilization and channel checks on the built levels |
