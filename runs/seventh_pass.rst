@@ -256,7 +256,10 @@ grid and placement before it was stopped in the tree stage; the tree, routing
 and ECO databases were not touched. The top's passes and its final stage were
 then run by hand, and through make with ``-o`` on every stage before the
 final one. The top's placement database in the build folder is therefore not
-the one that its tree stage read.
+the one that its tree stage read. The top's floorplan, placement, tree,
+global and detailed routing ran at ``234d8b2`` (the scripts of those stages
+did not change after it), its ECO passes at ``70b1958``, ``045a675`` and
+``e282af2``.
 
 Sign-off
 --------
