@@ -227,7 +227,7 @@ ICG's enable needs 84.8 ps of setup in RVT at SS and about 60 ps in SLVT at the
 same slew. The fourth pass's threshold swaps took up the LVT cells that the
 third pass's repair had put on the path, and needed no routing.
 
-The passes were run as follows: the first at commit ``5b582c4`` through
+The passes were run as follows: the first at commit ``12d3352`` through
 ``make gds-parser_lane THREADS=8``; the second at ``6983003``, the third at
 ``1722c39`` and the fourth at ``30a2474``, each by hand
 (``ECO_PASS=N openroad ... flow/pnr/eco.tcl``) on the saved result of the pass
