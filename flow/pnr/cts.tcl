@@ -117,6 +117,49 @@ proc inserted_below {net inserted} {
   return [list $found $leaf]
 }
 
+# Take out every buffer or inverter of a clock net whose output drives nothing,
+# up the tree until none is left, and return their names. Chains that move a
+# sink off its leaf leave such buffers behind: on the seventh pass's top, 11
+# resizer buffers stayed on the core clock's root net after the trunk took
+# their taps, 190 um of wire that made the routed root net reach the
+# partitions' chains 16.5 to 41.0 ps after the root (14 to 18 ps estimated).
+proc remove_unloaded_clock_buffers {} {
+  set removed {}
+  set kept_names [lmap buffer $::kept_buffers {$buffer getName}]
+  set found 1
+  while {$found > 0} {
+    set found 0
+    foreach inst [$::block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+        continue
+      }
+      lappend removed [$inst getName]
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr found
+    }
+  }
+  # The leaf nets' wire buffers that the later steps walk, without the removed ones
+  set ::kept_buffers {}
+  foreach name $kept_names {
+    if {$name ni $removed} {
+      lappend ::kept_buffers [$::block findInst $name]
+    }
+  }
+  return $removed
+}
+
 set inserted [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $buffered_before [$inst getName]]} {
@@ -628,28 +671,10 @@ foreach iterm $late_sinks {
   incr index
 }
 
-# Take out the wire buffers that no longer drive anything
-set kept_names [lmap buffer $kept_buffers {$buffer getName}]
-set unloaded 1
-while {$unloaded > 0} {
-  set unloaded 0
-  foreach name $kept_names {
-    set buffer [$block findInst $name]
-    if {$buffer eq "NULL"} {
-      continue
-    }
-    set output [[$buffer findITerm Y] getNet]
-    if {[llength [$output getITerms]] == 1} {
-      lappend removed_buffers $name
-      [$buffer findITerm A] disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      incr unloaded
-    }
-  }
-}
+# Take out the clock buffers that no longer drive anything
+set removed_buffers [remove_unloaded_clock_buffers]
 estimate_parasitics -placement
-puts "clock tree: [llength $late_sinks] registers behind leaf wire buffers given chains, [llength $removed_buffers] wire buffers left without loads taken out"
+puts "clock tree: [llength $late_sinks] registers behind leaf wire buffers given chains, [llength $removed_buffers] clock buffers left without loads taken out"
 
 detailed_placement
 estimate_parasitics -placement

@@ -49,32 +49,53 @@ proc top_clock_taps {} {
         for {set first 0} {$first < $count} {incr first $size} {
           set run [lrange $sorted $first [expr {$first + $size - 1}]]
           if {[llength $run] < $smallest_run} {
-            lappend small {*}$run
+            lappend small $run
           } else {
             lappend runs $run
           }
         }
       }
-      if {[llength $runs] == 0} {
-        continue
-      }
 
-      # Join stray registers to the nearest run
-      foreach entry $small {
-        lassign $entry iterm x y
-        set best 0
+      # Join a small run to the run that holds its nearest register, where that
+      # lies within stray_reach of the small run's middle; a small run farther
+      # from every other keeps a gate copy of its own. Joined to the run whose
+      # first register was nearest, 14 of the descriptor slice's output
+      # registers hung 75 um east of their gate on the seventh pass's top, behind
+      # leaf wire buffers and chains, at 580 to 609 ps routed against a median
+      # near 520 ps.
+      set stray_reach [ord::microns_to_dbu [env_or GATE_STRAY_REACH 20]]
+      set lone {}
+      foreach run $small {
+        set sum_x 0
+        set sum_y 0
+        foreach entry $run {
+          incr sum_x [lindex $entry 1]
+          incr sum_y [lindex $entry 2]
+        }
+        set mid_x [expr {$sum_x / [llength $run]}]
+        set mid_y [expr {$sum_y / [llength $run]}]
+        set best -1
         set best_distance inf
         set index 0
-        foreach run $runs {
-          lassign [lindex $run 0] first_iterm run_x run_y
-          set distance [expr {abs($x - $run_x) + abs($y - $run_y)}]
-          if {$distance < $best_distance} {
-            set best $index
-            set best_distance $distance
+        foreach other $runs {
+          foreach entry $other {
+            set distance [expr {abs([lindex $entry 1] - $mid_x) + abs([lindex $entry 2] - $mid_y)}]
+            if {$distance < $best_distance} {
+              set best $index
+              set best_distance $distance
+            }
           }
           incr index
         }
-        lset runs $best [linsert [lindex $runs $best] end $entry]
+        if {$best >= 0 && $best_distance <= $stray_reach} {
+          lset runs $best [concat [lindex $runs $best] $run]
+        } else {
+          lappend lone $run
+        }
+      }
+      lappend runs {*}$lone
+      if {[llength $runs] == 0} {
+        continue
       }
 
       # Keep the largest run on the gate and give every other run a copy
@@ -215,14 +236,20 @@ proc top_clock_trunk {} {
     set port_net $clock_root_net
     estimate_parasitics -placement
 
-    set tap_target 0.0
     foreach tap $trunk_taps {
       set name [$tap getName]_trunk
       chain_create $name [$tap findITerm A] [chain_start $port_net $port_x $port_y [$tap findITerm A]] 130.0 BUFx16f_ASAP7_75t_L
       while {[chain_length $name] < [chain_minimum $name]} {
         chain_grow $name
       }
-      set tap_target [expr {max($tap_target, [chain_arrival $name])}]
+    }
+    # The chains took the taps off the resizer's buffers on the port net, which
+    # would stay on the root net without loads
+    puts "clock tree: [llength [remove_unloaded_clock_buffers]] clock buffers left without loads by the trunk taken out"
+    estimate_parasitics -placement
+    set tap_target 0.0
+    foreach tap $trunk_taps {
+      set tap_target [expr {max($tap_target, [chain_arrival [$tap getName]_trunk])}]
     }
     foreach tap $trunk_taps {
       chain_fit [$tap getName]_trunk $tap_target
@@ -357,6 +384,8 @@ proc top_clock_apb_sinks {} {
       }
     }
     puts "clock tree: $apb_index apb_clk registers behind leaf wire buffers fitted to apb_clk's median"
+    puts "clock tree: [llength [remove_unloaded_clock_buffers]] clock buffers left without loads by those chains taken out"
+    estimate_parasitics -placement
   }
 }
 
