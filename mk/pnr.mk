@@ -68,7 +68,7 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.stamp $(BUILD)/$(1)/5_1_grt
 	$$(call pnr_stage,$(1),route)
 
 $(BUILD)/$(1)/5_3_eco.stamp: $(BUILD)/$(1)/5_2_route.stamp FORCE
-	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco.tcl flow/pnr/extract.tcl
+	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco.tcl flow/pnr/clock_refit.tcl flow/pnr/extract.tcl
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.stamp $(BUILD)/$(1)/5_2_route.odb
 	$$(call pnr_stage,$(1),eco)
 

@@ -80,6 +80,62 @@ dict for {name value} $constants {
   }
   set text [string map [list $pattern "$pattern\n      function : \"$value\";"] $text]
 }
+# Give the view the limits of the cells behind its pins, which write_timing_model
+# leaves out, so that the top's repair and its sign-off see them: each input the
+# kit's 320 ps transition limit, and each output the load at which its own
+# transition table reaches 320 ps. Without them the seventh pass's top drove
+# 107 partition inputs at 320 to 548 ps (the scan inputs, on 64.8 fF behind a
+# BUFx3) with neither its repair nor its sign-off reading a miss, and flat
+# timing read the hold buffer behind u_lane0's scan_in[10] at 306 ps.
+set kit_transition 320
+set text [regsub -all {(pin\("[^"]+"\) \{\n      direction : input;\n)} $text "\\1      max_transition : $kit_transition;\n"]
+proc load_at_transition {block limit} {
+  set loads ""
+  set worst ""
+  foreach {-> kind index values} [regexp -all -inline {(rise|fall)_transition\(template_[0-9]+\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)} $block] {
+    set index [lmap value [split $index ,] {string trim $value}]
+    set values [lmap value [split $values ,] {string trim $value}]
+    set reach [lindex $index end]
+    for {set i 1} {$i < [llength $values]} {incr i} {
+      if {[lindex $values $i] >= $limit} {
+        set x0 [lindex $index [expr {$i - 1}]]
+        set x1 [lindex $index $i]
+        set y0 [lindex $values [expr {$i - 1}]]
+        set y1 [lindex $values $i]
+        set reach [expr {$x0 + ($x1 - $x0) * ($limit - $y0) / ($y1 - $y0)}]
+        break
+      }
+    }
+    if {$worst eq "" || $reach < $worst} {
+      set worst $reach
+    }
+  }
+  return $worst
+}
+set limited 0
+set result ""
+set rest $text
+while {[regexp -indices {pin\("[^"]+"\) \{\n      direction : output;\n} $rest found]} {
+  lassign $found first last
+  append result [string range $rest 0 $last]
+  set rest [string range $rest [expr {$last + 1}] end]
+  # The pin's own text runs to the next pin or bus
+  set end [string length $rest]
+  foreach marker {"    pin(" "    bus("} {
+    set at [string first $marker $rest]
+    if {$at >= 0 && $at < $end} {
+      set end $at
+    }
+  }
+  set load [load_at_transition [string range $rest 0 [expr {$end - 1}]] $kit_transition]
+  if {$load ne ""} {
+    append result [format "      max_capacitance : %.4f;\n" $load]
+    incr limited
+  }
+}
+set text "$result$rest"
+puts "view limits: max_transition $kit_transition ps on each input, max_capacitance on $limited outputs"
+
 set open_outputs [regexp -all -inline {pin\("[^"]+"\) \{\n      direction : output;\n      capacitance : [0-9.]+;\n    \}} $text]
 if {[llength $open_outputs] > 0} {
   error "$model has outputs without an arc or a constant: [lindex $open_outputs 0]"

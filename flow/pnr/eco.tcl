@@ -34,6 +34,15 @@ read_constraints [env_or SDC_FUNC $root_dir/flow/constraints/${level}_func.sdc]
 set_propagated_clock [all_clocks]
 report_corner_slack
 
+# Re-fit the top's clock on the extracted wires of its first passes
+array set clock_refit_passes {parser_lane 0 record_queue 0 record_parser 2}
+set clock_plan {}
+if {$eco_pass <= [env_or CLOCK_REFIT_PASSES $clock_refit_passes($level)]} {
+  step "clock re-fit (pass $eco_pass)"
+  source $flow_dir/clock_refit.tcl
+  set clock_plan [clock_refit_plan]
+}
+
 # Hold inside a block read 4 to 6 ps worse in flat timing of a hierarchy than alone
 set hold_margin [env_or ECO_HOLD_MARGIN 8]
 set setup_slack [sta::worst_slack_cmd max]
@@ -55,7 +64,8 @@ if {[env_or ECO_SKIP 0]} {
 # Repair only a real miss. On the routed queue (hold +0.6 ps) a repair to the
 # margin added 10 hold buffers, and the router then stopped on 3,640 nets whose
 # pins its guides did not reach, and crashed.
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0
+    && [llength $clock_plan] == 0} {
   step "nothing to repair"
   # Stamp the copy with the current time. The copy keeps its source's time in
   # whole seconds, which make can read as older than the source, and the stage
@@ -208,8 +218,8 @@ report_corner_slack
 # Stop here where the swaps were enough. Otherwise size and buffer with
 # incremental routing (ECO_SWAPS_ONLY=1 leaves that out). The same routing of
 # changed nets took revision B's patch on the lane to 0 violations.
-if {($setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0)
-    || [env_or ECO_SWAPS_ONLY 0]} {
+if {($setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0
+    && [llength $clock_plan] == 0) || [env_or ECO_SWAPS_ONLY 0]} {
   report_flavours
   save_stage 5_3_eco.odb
   step "done"
@@ -378,6 +388,9 @@ array set route_all {parser_lane 1 record_queue 0 record_parser 0}
 set eco_route_all [expr {$eco_pass == 1 ? [env_or ECO_ROUTE_ALL $route_all($level)] : 0}]
 if {!$eco_route_all} {
   global_route -start_incremental
+}
+if {[llength $clock_plan] > 0} {
+  clock_refit_apply $clock_plan
 }
 
 # On extracted wires, take out the hold buffers on setup paths within the
