@@ -9,6 +9,7 @@
 # the median of the top's own registers:
 #   - a clock gate's group, by the median of the registers below it, moved at
 #     the gate's clock pin;
+#   - an ungated leaf buffer's registers, by their median, moved at its input;
 #   - a partition, by its clock pin's arrival plus the middle of its view's
 #     clock tree paths, moved at its clock pin.
 # A unit that arrives more than 15 ps early gets BUFx4 buffers ahead of that
@@ -16,7 +17,7 @@
 # the wire left behind stays short. A unit within a step whose pin a chain's
 # last buffer drives gets that buffer swapped to the master and flavour whose
 # delay, timed on the same extracted wires, lands it nearest its target.
-# Registers under a trunk tap alone are measured but not moved.
+# Other registers are measured but not moved.
 
 set refit_step [env_or CLOCK_REFIT_STEP 25.0]
 set refit_tolerance [env_or CLOCK_REFIT_TOLERANCE 15.0]
@@ -61,23 +62,42 @@ proc refit_partition_latency {master} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
-# The unit of a register's clock pin: the clock gate above it, a trunk tap, or
-# nothing that can be moved
+# The unit of a register's clock pin: the clock gate above it, else the leaf
+# buffer that drives it where that buffer drives registers alone (on the
+# seventh pass's top, apb_clk's ungated registers spread from 212 to 378 ps),
+# else nothing that can be moved. Returns {name kind}.
 proc refit_unit_of {iterm} {
   set net [$iterm getNet]
+  set leaf ""
+  set first 1
   while {$net ne "NULL"} {
     set driver [refit_driver $net]
     if {$driver eq ""} {
-      return ""
+      break
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
-      return [$driver getName]
+      return [list [$driver getName] gate]
     }
-    if {[regexp {^clk_tap_[0-9]+$} [$driver getName]] || ![regexp {^(BUF|HB|INV)} $master]} {
-      return ""
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      break
+    }
+    if {$first} {
+      set first 0
+      set alone 1
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal] && [regexp {^(BUF|HB|INV|ICG)} [[[$load getInst] getMaster] getName]]} {
+          set alone 0
+        }
+      }
+      if {$alone} {
+        set leaf [$driver getName]
+      }
     }
     set net [[$driver findITerm A] getNet]
+  }
+  if {$leaf ne ""} {
+    return [list $leaf leaf]
   }
   return ""
 }
@@ -106,9 +126,11 @@ proc refit_units {clock} {
     }
   }
   set result [dict create]
-  dict for {name values} $units {
-    set gate [$block findInst $name]
-    dict set result $name [list [$gate findITerm CLK] gate [refit_median $values]]
+  dict for {unit values} $units {
+    lassign $unit name kind
+    set inst [$block findInst $name]
+    set pin [expr {$kind eq "gate" ? "CLK" : "A"}]
+    dict set result $name [list [$inst findITerm $pin] $kind [refit_median $values]]
   }
   if {$clock eq "core_clk"} {
     foreach inst [$block getInsts] {
@@ -227,7 +249,8 @@ proc refit_measure {iterm kind} {
       [refit_partition_latency [[$inst getMaster] getName]]}]
   }
   set values {}
-  foreach leaf [refit_leaves [[[$iterm getInst] findITerm GCLK] getNet]] {
+  set output [expr {$kind eq "gate" ? "GCLK" : "Y"}]
+  foreach leaf [refit_leaves [[[$iterm getInst] findITerm $output] getNet]] {
     lappend values [refit_arrival [get_pins [[$leaf getInst] getName]/[[$leaf getMTerm] getName]]]
   }
   return [refit_median $values]
