@@ -47,6 +47,22 @@ proc refit_driver {net} {
 
 # The middle of a partition view's clock tree paths at SS, as the tree stage
 # fits it
+# Flat timing reads a partition's sinks later than its view's clock tree paths,
+# since the view is timed from an ideal edge at the clock pin: on the seventh
+# pass, make clock-skew read each lane's sinks at 201.0 to 289.9 ps after its
+# pin against the view's 184.6 to 271.8 ps, and the queue's at 252.3 to
+# 328.1 ps against 232.8 to 308.5 ps. The re-fit adds those offsets at the
+# middle of the range.
+array set refit_view_offset {parser_lane 17.3 record_queue 19.6}
+
+# Where a partition's sinks centre: its clock pin's arrival, the middle of its
+# view's clock tree paths and the offset above
+proc refit_partition_reach {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[refit_arrival [get_pins [$inst getName]/core_clk]] + [refit_partition_latency $master]
+    + [env_or CLOCK_REFIT_OFFSET_$master $::refit_view_offset($master)]}]
+}
+
 proc refit_partition_latency {master} {
   set handle [open $::build_dir/../$master/${master}_ss.lib]
   set text [read $handle]
@@ -136,10 +152,7 @@ proc refit_units {clock} {
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {[$master isBlock] && [$master getName] in $::partitions} {
-        set iterm [$inst findITerm core_clk]
-        set pin [get_pins [$inst getName]/core_clk]
-        dict set result [$inst getName] [list $iterm partition \
-          [expr {[refit_arrival $pin] + [refit_partition_latency [$master getName]]}]]
+        dict set result [$inst getName] [list [$inst findITerm core_clk] partition [refit_partition_reach $inst]]
       }
     }
   }
@@ -162,78 +175,105 @@ proc refit_distance {a b} {
   return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
 }
 
+# The edits that bring one unit nearest the target: returns {edits left text}
+proc refit_unit {entry target} {
+  lassign $entry iterm kind value
+  set edits {}
+  set error [expr {$value - $target}]
+  set left $error
+  set edit ""
+  if {$error < -$::refit_tolerance} {
+    set count [expr {min(6, int(round(-$error / $::refit_step)))}]
+    lappend edits [list insert $iterm $count]
+    set edit "$count buffers ahead"
+  } elseif {$error > $::refit_tolerance} {
+    # Take delay buffers off the unit's own chain, from its end up, while
+    # that lands nearer the target and the wire left stays short
+    set final [refit_final $iterm]
+    set left $error
+    set taken 0
+    set candidate [expr {$final eq "" ? "" : [refit_driver [[$final findITerm A] getNet]]}]
+    while {$candidate ne "" && [regexp {_delay_[0-9]+$} [$candidate getName]]} {
+      set source [refit_driver [[$candidate findITerm A] getNet]]
+      if {$source eq "" || [refit_distance $source $final] > $::refit_longest_wire} {
+        break
+      }
+      set saved [expr {[refit_arrival [get_pins [$candidate getName]/Y]] -
+        [refit_arrival [get_pins [$source getName]/Y]]}]
+      if {abs($left - $saved) >= abs($left)} {
+        break
+      }
+      set left [expr {$left - $saved}]
+      incr taken
+      lappend edits [list remove [$candidate getName]]
+      set candidate $source
+    }
+    if {$taken > 0} {
+      set edit [format "%d chain buffers off, %.1f ps left" $taken $left]
+    }
+  }
+  if {$edit eq "" && abs($error) > $::refit_fine} {
+    set final [refit_final $iterm]
+    if {$final ne ""} {
+      set best_master [[$final getMaster] getName]
+      set best_error $error
+      set original $best_master
+      foreach master $::refit_swaps {
+        if {$master eq $original || [[ord::get_db] findMaster $master] eq "NULL"} {
+          continue
+        }
+        $final swapMaster [[ord::get_db] findMaster $master]
+        lassign [refit_measure $iterm $kind] now
+        set now_error [expr {$error + $now - $value}]
+        if {abs($now_error) < abs($best_error)} {
+          set best_master $master
+          set best_error $now_error
+        }
+      }
+      $final swapMaster [[ord::get_db] findMaster $original]
+      if {$best_master ne $original} {
+        lappend edits [list swap [$final getName] $best_master]
+        set edit [format "%s to %s, %.1f ps left" [$final getName] $best_master $best_error]
+      }
+    }
+  }
+  if {$edit eq "" && [info exists best_error]} {
+    set left $best_error
+  } elseif {[string match "*buffers ahead" $edit]} {
+    set left [expr {$error + $count * $::refit_step}]
+  } elseif {[string match "*to *" $edit]} {
+    set left $best_error
+  }
+  return [list $edits $left $edit]
+}
+
 # Measure every unit of both clocks and return the edits: {insert iterm count},
-# {remove buffer_name} and {swap instance_name master}
+# {remove buffer_name} and {swap instance_name master}. The core clock's target
+# rises, by up to 40 ps, to where every partition can come within the fine
+# tolerance, since a late partition's chain can rarely lose delay.
 proc clock_refit_plan {} {
-  set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set plan {}
   foreach clock {core_clk apb_clk} {
     lassign [refit_units $clock] units target count
-    puts [format "clock re-fit: %s target %.1f ps, the median of %d top registers, %d units" \
-      $clock $target $count [dict size $units]]
+    set median $target
+    set raise 0.0
+    dict for {name entry} $units {
+      if {[lindex $entry 1] eq "partition" && [lindex $entry 2] > $target} {
+        lassign [refit_unit $entry $target] edits left
+        set raise [expr {max($raise, $left - $::refit_fine)}]
+      }
+    }
+    set target [expr {$target + min($raise, [env_or CLOCK_REFIT_RAISE 40.0])}]
+    puts [format "clock re-fit: %s target %.1f ps, the median of %d top registers (%.1f ps) raised %.1f ps, %d units" \
+      $clock $target $count $median [expr {$target - $median}] [dict size $units]]
     dict for {name entry} $units {
       lassign $entry iterm kind value
-      set error [expr {$value - $target}]
-      set edit ""
-      if {$error < -$::refit_tolerance} {
-        set count [expr {min(6, int(round(-$error / $::refit_step)))}]
-        lappend plan [list insert $iterm $count]
-        set edit "$count buffers ahead"
-      } elseif {$error > $::refit_tolerance} {
-        # Take delay buffers off the unit's own chain, from its end up, while
-        # that lands nearer the target and the wire left stays short
-        set final [refit_final $iterm]
-        set left $error
-        set taken 0
-        set candidate [expr {$final eq "" ? "" : [refit_driver [[$final findITerm A] getNet]]}]
-        while {$candidate ne "" && [regexp {_delay_[0-9]+$} [$candidate getName]]} {
-          set source [refit_driver [[$candidate findITerm A] getNet]]
-          if {$source eq "" || [refit_distance $source $final] > $::refit_longest_wire} {
-            break
-          }
-          set saved [expr {[refit_arrival [get_pins [$candidate getName]/Y]] -
-            [refit_arrival [get_pins [$source getName]/Y]]}]
-          if {abs($left - $saved) >= abs($left)} {
-            break
-          }
-          set left [expr {$left - $saved}]
-          incr taken
-          lappend plan [list remove [$candidate getName]]
-          set candidate $source
-        }
-        if {$taken > 0} {
-          set edit [format "%d chain buffers off, %.1f ps left" $taken $left]
-        }
-      }
-      if {$edit eq "" && abs($error) > $::refit_fine} {
-        set final [refit_final $iterm]
-        if {$final ne ""} {
-          set best_master [[$final getMaster] getName]
-          set best_error $error
-          set original $best_master
-          foreach master $::refit_swaps {
-            if {$master eq $original || [[ord::get_db] findMaster $master] eq "NULL"} {
-              continue
-            }
-            $final swapMaster [[ord::get_db] findMaster $master]
-            lassign [refit_measure $iterm $kind] now
-            set now_error [expr {$error + $now - $value}]
-            if {abs($now_error) < abs($best_error)} {
-              set best_master $master
-              set best_error $now_error
-            }
-          }
-          $final swapMaster [[ord::get_db] findMaster $original]
-          if {$best_master ne $original} {
-            lappend plan [list swap [$final getName] $best_master]
-            set edit [format "%s to %s, %.1f ps left" [$final getName] $best_master $best_error]
-          }
-        }
-      }
+      lassign [refit_unit $entry $target] edits left edit
+      lappend plan {*}$edits
       if {$edit ne "" || $kind eq "partition"} {
         puts [format "clock re-fit: %s %s %s at %.1f ps, %+.1f ps against the target%s" $clock $kind $name \
-          $value $error [expr {$edit eq "" ? "" : ": $edit"}]]
+          $value [expr {$value - $target}] [expr {$edit eq "" ? "" : ": $edit"}]]
       }
     }
   }
@@ -244,9 +284,7 @@ proc clock_refit_plan {} {
 proc refit_measure {iterm kind} {
   sta::worst_slack_cmd max
   if {$kind eq "partition"} {
-    set inst [$iterm getInst]
-    return [expr {[refit_arrival [get_pins [$inst getName]/core_clk]] +
-      [refit_partition_latency [[$inst getMaster] getName]]}]
+    return [refit_partition_reach [$iterm getInst]]
   }
   set values {}
   set output [expr {$kind eq "gate" ? "GCLK" : "Y"}]
