@@ -271,7 +271,11 @@ Hand-off views
      - Constraints of the ``func`` and ``shift`` modes
 
 The Liberty arcs start at the clock pin and leave out a driving cell on it, so
-add the delay of your own clock driver. Each level also comes with its timing,
+add the delay of your own clock driver. A partition's view reads its sinks
+about 17 ps (the lane) and 20 ps (the queue) earlier than flat timing does with
+a real edge at its pin (seventh pass). Each input of a partition's view carries
+the kit's 320 ps transition limit, and each output the load at which its own
+transition table reaches 320 ps. Each level also comes with its timing,
 clock-latency and IR reports.
 
 The Verilog model of ``fakeram_256x128`` in the ASAP7 platform ORs the write

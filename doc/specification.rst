@@ -744,14 +744,30 @@ chain of its own from the nearest ungated tree net, 30 ps ahead of the
 registers' median. At the top each clock gate is copied, as an ICGx4, for
 every run of at most 32 of its registers within a tile of 60 um, and each copy
 is placed at the middle of its registers, so that no gated tree is more than two
-buffer levels deep. The core clock's loads, the copies included, are gathered in
+buffer levels deep. A run of fewer than 16 registers joins the run that holds
+the nearest register where that lies within 20 um, and otherwise keeps a copy
+of its own. The core clock's loads, the copies included, are gathered in
 the same tiles, each behind a tap buffer, and the tree builder builds only below
 the taps and the clock gates. One root buffer at the port drives BUFx16f chains
 to the taps, a buffer every 130 um, fitted to one arrival. The partitions' clock
 pins are fed by chains of the same kind, fitted so that each partition's
 registers meet the top's median, given the partition's internal latency from
 its timing view. Clock wires are estimated on M5 in the partitions and on M6
-at the top, where the trunk crosses the partitions.
+at the top, where the trunk crosses the partitions. Buffers that a chain leaves
+without loads are taken out.
+
+Those estimates missed the routed arrivals at the partitions' clock pins and
+the trunk's taps by up to 41 ps on the seventh pass's top, so the first two
+passes of the top's ECO stage fit the clock again on extracted wires. Each
+clock gate's group, each ungated leaf buffer's registers and each partition is
+measured against the median of the top's registers, a partition at its pin's
+arrival plus the middle of its view's clock tree paths plus the offset at which
+flat timing reads its sinks later than the view (17.3 ps for the lane and
+19.6 ps for the queue on the seventh pass). Each unit is then moved by BUFx4
+steps of about 25 ps ahead of its pin, by taking short delay buffers off its own
+chain, or, within 15 ps, by swapping its chain's last buffer to the size and
+flavour that lands it nearest on the same wires. Where a late partition cannot
+lose delay, the target rises, by at most 40 ps, to meet it.
 
 Power grid and IR drop
 ----------------------
