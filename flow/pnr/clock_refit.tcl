@@ -319,7 +319,9 @@ proc clock_refit_apply {plan} {
     switch [lindex $edit 0] {
       insert {
         lassign $edit -> iterm count
-        lassign [[$iterm getInst] getLocation] x y
+        # At the pin: a partition's origin is its lower left corner, where a
+        # first trial put lane 0's buffer, 71 ps from its clock pin
+        lassign [$iterm getAvgXY] found x y
         for {set i 0} {$i < $count} {incr i} {
           set buffer [odb::dbInst_create $block $master clk_refit${::eco_pass}_$index]
           set net [odb::dbNet_create $block clk_refit${::eco_pass}_net_$index]
