@@ -436,6 +436,17 @@ typical-only model, so all of them are estimates.
      - 0 router violations, DRC passes
      - 4,816.9
 
+   * - eighth_pass
+     - ``96b870b``
+     - ``record_parser``
+     - final, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +4.7
+     - 0
+     - 0 router violations, DRC passes
+     - 4,862.8
+
 Records
 -------
 
@@ -455,3 +466,4 @@ Records
    clean_run
    sixth_pass
    seventh_pass
+   eighth_pass

@@ -27,19 +27,19 @@ record_parser,bench_max_idle_per_segment,1
 record_parser,bench_payload_latency_cycles,9
 record_parser,bench_traffic_end_ns,7734.4
 record_parser,bench_traffic_start_ns,3208.3
-record_parser,cell_area_um2,4816.91
+record_parser,cell_area_um2,4862.75
 record_parser,core_area_um2,115140
 record_parser,die_area_um2,115799
 record_parser,excepted_endpoints,1318
 record_parser,exceptions,12
-record_parser,hold_slack_ns,0.008006
+record_parser,hold_slack_ns,0.004733
 record_parser,max_delays_ns,1.0666
 record_parser,period_ns,1.0666
-record_parser,power_mw,136.995
-record_parser,setup_slack_ns,0.026979
+record_parser,power_mw,136.989
+record_parser,setup_slack_ns,0.010509
 record_parser,synth_cells,21077
-record_parser,timed_endpoints,36271
-record_parser,wire_length_um,690572
+record_parser,timed_endpoints,36283
+record_parser,wire_length_um,695223
 record_queue,bench_cases_passed,16
 record_queue,bench_cases_run,16
 record_queue,bench_desc_per_kilocycle,1000
