@@ -9,43 +9,36 @@ and TLS, and pass the payload on with per-byte record marks. One
 512-bit port, and the `record_parser` top holds the port slices and an APB
 slave for connection setup. The block has 16 SRAM macros.
 
-![Routed top level on the seventh pass's lane and the sixth pass's queue, run seventh_pass](runs/seventh_pass/record_parser_routed.png)
+![Routed top level of the eighth pass on the seventh pass's lane and the sixth pass's queue, run eighth_pass](runs/eighth_pass/record_parser_routed.png)
 
-The design is **not signed off**. The latest runs are the seventh pass
-(`runs/seventh_pass.rst`), which took the lane through its ECO stage in four
-passes and rebuilt the top from its floorplan on that lane and the sixth
-pass's queue, the sixth pass (`runs/sixth_pass.rst`), which rebuilt the
-partitions from their clock tree stage, and the clean run
-(`runs/clean_run.rst`). No single `make signoff` from a clean checkout has
-produced these results: the lane's later ECO passes and the top's were started
-by hand on the saved result of the pass before, as that record sets out.
+The design is **not signed off**: every level reads `SIGNOFF PASS` and the
+project's checks pass over the hierarchy, but no single `make signoff` from a
+clean checkout has produced these results, and revision B is open. The latest
+runs are the eighth pass (`runs/eighth_pass.rst`), which rebuilt the top from
+its clock tree stage and fitted its clock again on extracted wires, the
+seventh pass (`runs/seventh_pass.rst`, the lane) and the sixth pass
+(`runs/sixth_pass.rst`, the queue). The top's stages were started by hand, as
+that record sets out.
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
 | `parser_lane` | seventh_pass | `SIGNOFF PASS`, 27 checks | nothing |
 | `record_queue` | sixth_pass | `SIGNOFF PASS`, 27 checks | nothing |
-| `record_parser` | seventh_pass | `SIGNOFF FAIL`, 26 checks; it failed on two pending rows with nothing left under them, now removed | port skew 78.1 ps at SS (71.5 at TT, 68.5 at FF) against 53.3 ps |
+| `record_parser` | eighth_pass | `SIGNOFF PASS`, 29 checks | nothing |
 
-The lane, rebuilt on the balanced tree, now signs off: setup +7.5 ps at SS,
-hold +10.2 ps at FF, clock skew 69.4 ps, port skew 35.3 ps. Its ECO stage
-routes every net but the clock's again in a first pass, then repairs that
-route on its own extracted wires in later passes that route only the nets
-they change; routing the changed nets of the routed lane alone stopped at 614
-and 1,356 violations in its densest region. The stage also takes spare hold
-buffers off failing setup paths, repairs the nets that miss the slew limit on
-extracted wires alone, reads the constraints after the SPEF (the port budgets
-count from the register at the clock's mean arrival), and in its later passes
-swaps a clock gate whose enable misses setup to SLVT.
-
-The top on these partitions passes setup (+27.0 ps at SS), hold (+8.0 ps at
-FF), slew, drop (1.419% against 1.5%), routing, DRC and LVS, and misses port
-skew: the descriptor slice's late output registers arrive up to 78 ps after
-the port registers' mean. Over the hierarchy `make clock-skew` fails: `core_clk`
-reaches its sinks at 461.0 to 609.3 ps at SS (skew 148.2 ps; 131.6 ps at TT,
-127.1 ps at FF), since the four lanes reach their registers up to 54 ps apart
-where the tree stage's estimates had them within 9.4 ps, and `apb_clk` spreads
-165.9 ps at SS. `make flat-timing` reads -64.9 ps of setup at SS from a scan
-input into `u_lane0` and -3.1 ps of hold at FF.
+The top passes with setup +10.5 ps at SS, hold +4.7 ps at FF, port skew
+45.2 ps against 53.3 ps, clock skew 61.1 ps and static drop 1.333%. Over the
+hierarchy (eighth pass) `make clock-skew` passes at SS, TT and FF: `core_clk`
+reaches its 37,789 sinks at 473.6 to 566.0 ps at SS (skew 92.4 ps; 85.9 ps at
+TT, 85.2 ps at FF) and `apb_clk` spreads 58.0 ps. `make flat-timing` passes
+(+3.1 ps setup at SS, +1.0 ps hold at FF), and `make ir-split` reads 1.623%
+from bump to cell. The causes found on the seventh pass's routed top were
+resizer buffers left without loads on the clock's root net, small gate runs
+joined to far ones, and placement estimates of the clock chains that missed
+the routed wires by up to 41 ps; the tree stage now removes the first two,
+and the ECO stage fits the top's clock gates, leaf buffers and partition pins
+again on extracted wires. The partitions' views now carry transition and load
+limits on their pins, which the top's repair and sign-off read.
 
 Revision B (the overlap ECO) has its rules, models, RTL patch, 16 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
