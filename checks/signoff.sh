@@ -6,7 +6,8 @@ build=${BUILD:-build}
 threads=${THREADS:-8}
 out=$build/signoff-logs
 mkdir -p "$out"
-results=()
+results=$out/results.txt
+: > "$results"
 
 # Run one step, log it, and keep its outcome
 step() {
@@ -15,10 +16,10 @@ step() {
   local started=$SECONDS
   echo "signoff: $name"
   if "$@" >"$out/$name.log" 2>&1; then
-    results+=("PASS $name")
+    echo "PASS $name" >> "$results"
     echo "signoff: $name passed in $((SECONDS - started)) s"
   else
-    results+=("FAIL $name")
+    echo "FAIL $name" >> "$results"
     echo "signoff: $name FAILED in $((SECONDS - started)) s"
     tail -15 "$out/$name.log"
   fi
@@ -49,49 +50,66 @@ echo "signoff: layout-record_parser in the background"
 make --no-print-directory gds-record_parser THREADS=$threads > "$out/layout-record_parser.log" 2>&1 &
 top_layout=$!
 
-# Sign off one level: signoff_level NAME CONFIGURATION OUT
+# Sign off one level: signoff_level NAME CONFIGURATION OUT [JOBS]
 signoff_level() {
-  step "signoff-$1" bash -c "signoff run $2 -j 4 --record --out $3 | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
+  step "signoff-$1" bash -c "signoff run $2 -j ${4:-4} --record --out $3 | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
 }
-signoff_level parser_lane signoff/parser_lane.toml "$build/signoff/parser_lane"
-signoff_level record_queue signoff/record_queue.toml "$build/signoff/record_queue"
 
-# Revision B: the ECO on the routed lane and its views. Its patch is above the
-# specification's 300 cells, so the stage runs only with the over-limit
-# setting, and the lane's sign-off shows the miss.
+# Revision B: the ECO on the routed lane and its views, beside the
+# partitions' sign-off. Its patch is above the specification's 300 cells, so
+# the stage runs only with the over-limit setting, and the lane's sign-off
+# shows the miss.
 revision_b=$build/revision_b
 over_limit=${REVISION_B_OVER_LIMIT:-1}
-step revision-b-patch make --no-print-directory revision-b synth-revision-b synth-revision-b-taps revision-b-splice \
-  REVISION_B_OVER_LIMIT=$over_limit THREADS=1
-step eco-revision-b make --no-print-directory eco-revision-b REVISION_B_OVER_LIMIT=$over_limit THREADS=4
-step views-revision-b make --no-print-directory $revision_b/parser_lane/parser_lane_ff.lib THREADS=4
-signoff_level revision_b-parser_lane signoff/revision_b/parser_lane.toml "$build/signoff/revision_b/parser_lane"
+revision_b_lane() {
+  step revision-b-patch make --no-print-directory revision-b synth-revision-b synth-revision-b-taps revision-b-splice \
+    REVISION_B_OVER_LIMIT=$over_limit THREADS=1
+  step eco-revision-b make --no-print-directory eco-revision-b REVISION_B_OVER_LIMIT=$over_limit THREADS=4
+  step views-revision-b make --no-print-directory $revision_b/parser_lane/parser_lane_ff.lib THREADS=4
+  signoff_level revision_b-parser_lane signoff/revision_b/parser_lane.toml "$build/signoff/revision_b/parser_lane" 3
+}
+revision_b_lane &
+revision_b_started=$!
+signoff_level parser_lane signoff/parser_lane.toml "$build/signoff/parser_lane" 3
+signoff_level record_queue signoff/record_queue.toml "$build/signoff/record_queue" 3
+wait $revision_b_started
 
-# Wait for the top, then sign it off in both revisions
+# Wait for the top
 if wait $top_layout; then
-  results+=("PASS layout-record_parser")
+  echo "PASS layout-record_parser" >> "$results"
   echo "signoff: layout-record_parser passed in $((SECONDS - top_started)) s"
 else
-  results+=("FAIL layout-record_parser")
+  echo "FAIL layout-record_parser" >> "$results"
   echo "signoff: layout-record_parser FAILED in $((SECONDS - top_started)) s"
   tail -15 "$out/layout-record_parser.log"
 fi
-signoff_level record_parser signoff/record_parser.toml "$build/signoff/record_parser"
-step revision-b-top make --no-print-directory revision-b-top
-signoff_level revision_b-record_parser signoff/revision_b/record_parser.toml "$build/signoff/revision_b/record_parser"
 
-# The project's own checks
-step checks make --no-print-directory -k checks
-step flat-timing make --no-print-directory flat-timing
-step clock-skew make --no-print-directory clock-skew
-step ir-split make --no-print-directory ir-split
-revision_b_runs="LANE_SIGNOFF=$build/signoff/revision_b/parser_lane TOP_SIGNOFF=$build/signoff/revision_b/record_parser STA_DIR=$build/sta/revision_b"
-step flat-timing-revision-b make --no-print-directory flat-timing $revision_b_runs
-step clock-skew-revision-b make --no-print-directory clock-skew $revision_b_runs
-step ir-split-revision-b make --no-print-directory ir-split $revision_b_runs
+# Sign off the top in both revisions side by side, each followed by its
+# checks over the hierarchy, while the checks of the databases run
+base_top() {
+  signoff_level record_parser signoff/record_parser.toml "$build/signoff/record_parser"
+  step flat-timing make --no-print-directory flat-timing
+  step clock-skew make --no-print-directory clock-skew
+  step ir-split make --no-print-directory ir-split
+}
+revision_b_top() {
+  local runs="LANE_SIGNOFF=$build/signoff/revision_b/parser_lane TOP_SIGNOFF=$build/signoff/revision_b/record_parser STA_DIR=$build/sta/revision_b"
+  step revision-b-top make --no-print-directory revision-b-top
+  signoff_level revision_b-record_parser signoff/revision_b/record_parser.toml "$build/signoff/revision_b/record_parser"
+  step flat-timing-revision-b make --no-print-directory flat-timing $runs
+  step clock-skew-revision-b make --no-print-directory clock-skew $runs
+  step ir-split-revision-b make --no-print-directory ir-split $runs
+}
+base_top &
+base=$!
+revision_b_top &
+revision=$!
+step checks make --no-print-directory -k checks THREADS=4
+wait $base
+wait $revision
 
 echo "signoff: summary"
-printf '  %s\n' "${results[@]}"
-failed=$(printf '%s\n' "${results[@]}" | grep -c '^FAIL')
-echo "signoff: $((${#results[@]} - failed)) passed, $failed failed"
+sed 's/^/  /' "$results"
+failed=$(grep -c '^FAIL' "$results")
+echo "signoff: $(($(wc -l < "$results") - failed)) passed, $failed failed"
 [ "$failed" -eq 0 ]
