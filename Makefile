@@ -8,6 +8,10 @@ PARTITIONS := parser_lane record_queue
 export BUILD THREADS
 export TMPDIR ?= /tmp
 
+# Remove what a failed recipe wrote, so that a stage that stopped half way
+# runs again instead of passing as current
+.DELETE_ON_ERROR:
+
 .PHONY: all help ci check-lock bench early targets clean signoff
 .DEFAULT_GOAL := help
 

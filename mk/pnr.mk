@@ -70,7 +70,16 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.stamp $(BUILD)/$(1)/5_1_grt
 $(BUILD)/$(1)/5_3_eco.stamp: $(BUILD)/$(1)/5_2_route.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco.tcl flow/pnr/clock_refit.tcl flow/pnr/extract.tcl
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.stamp $(BUILD)/$(1)/5_2_route.odb
+	@rm -f $(BUILD)/$(1)/5_3_eco.next
 	$$(call pnr_stage,$(1),eco)
+	@while [ -f $(BUILD)/$(1)/5_3_eco.next ]; do \
+	  pass=$$$$(cat $(BUILD)/$(1)/5_3_eco.next); rm $(BUILD)/$(1)/5_3_eco.next; \
+	  echo "pnr: $(1) eco pass $$$$pass"; \
+	  env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$$(THREADS) ECO_PASS=$$$$pass \
+	    $$(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) flow/pnr/eco.tcl \
+	    > $(BUILD)/$(1)/eco_pass$$$$pass.log 2>&1 || { tail -20 $(BUILD)/$(1)/eco_pass$$$$pass.log; exit 1; }; \
+	  grep -hE "^(routed|after swaps|repaired|eco):|nothing to repair" $(BUILD)/$(1)/eco_pass$$$$pass.log || true; \
+	done
 
 $(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/5_3_eco.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/final.tcl

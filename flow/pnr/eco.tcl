@@ -606,11 +606,12 @@ save_stage 5_3_eco.odb
 # after its route from scratch (0 violations), where a flop's output net and a
 # buffer's had taken long detours. Later passes repair the route on its own
 # extracted wires, each one stopping at once where nothing is left to repair.
+# Name the next pass for make, which starts it once this session has ended.
+# Started from here, the lane's second pass held a second copy of the
+# database beside this session's, and the kernel killed it at 19.6 GB.
 if {!$last_pass} {
-  set next [expr {$eco_pass + 1}]
-  step "pass $next"
-  exec env ECO_PASS=$next openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-    $flow_dir/eco.tcl > $build_dir/eco_pass$next.log 2>@1
-  puts [exec grep -E "^(routed|after swaps|repaired|eco):|nothing to repair" $build_dir/eco_pass$next.log]
+  set handle [open $build_dir/5_3_eco.next w]
+  puts $handle [expr {$eco_pass + 1}]
+  close $handle
 }
 step "done"
