@@ -102,12 +102,20 @@ module revision_b_logic #(
   assign l4_skip = ~l4_skip_n;
   assign l5_skip = ~l5_skip_n;
 
-  // Stall terms of a skipped word. The word leaves no descriptor, so only
-  // the output, a held word and the descriptor buffer's room can stop it.
-  // The routed lane's advance is the product of a term that holds the
-  // descriptor bound and one that holds the output and the held word.
-  assign stop_term_new = l5_skip ? 4'(descriptor_count) + 4'(push0) + 4'(push1) <= 4'd4 : stop_term;
-  assign ready_term_new = l5_skip ? (!pay_valid || pay_ready) && !hold : ready_term;
+  // Stall terms of a skipped word
+  revision_b_stall u_stall (
+    .l5_skip          (l5_skip),
+    .stop_term        (stop_term),
+    .ready_term       (ready_term),
+    .pay_valid        (pay_valid),
+    .pay_ready        (pay_ready),
+    .hold             (hold),
+    .push0            (push0),
+    .push1            (push1),
+    .descriptor_count (descriptor_count),
+    .stop_term_new    (stop_term_new),
+    .ready_term_new   (ready_term_new)
+  );
 
   // Overlap verdict of the sop in L3
   logic word3;
@@ -208,11 +216,17 @@ module revision_b_logic #(
 
   // Locator start
   logic [4:0] load_offset;
-  logic [4:0] offset;
   assign load_offset = l4_parsed_n ? 5'd0 : skip_left[4:0];
-  assign offset = (load && !load_clear) ? load_offset : 5'd0;
-  assign next_start_new = next_start_d + 32'(offset);
-  assign capture_start_new = capture_start_d + 7'(offset);
+
+  revision_b_start_offset u_start_offset (
+    .load              (load),
+    .load_clear        (load_clear),
+    .load_offset       (load_offset),
+    .next_start_d      (next_start_d),
+    .capture_start_d   (capture_start_d),
+    .next_start_new    (next_start_new),
+    .capture_start_new (capture_start_new)
+  );
 
   // Bytes before the first word
   logic shift1;

@@ -344,7 +344,7 @@ def main():
     parser.add_argument("--base", help="netlist of the routed lane")
     parser.add_argument("--taps", help="base lane synthesized with its tap ports")
     parser.add_argument("--revision", required=True, help="revision B lane synthesized by the flow")
-    parser.add_argument("--logic", help="patch logic in SystemVerilog")
+    parser.add_argument("--logic", nargs="+", help="patch logic in SystemVerilog, its top module first")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--synth-libs", help="folder of the unpacked Liberty files that synthesis maps to")
     parser.add_argument("--work", required=True)
@@ -749,15 +749,30 @@ def main():
     netlist_path = os.path.join(arguments.work, "revision_b_wrapper.v")
     libs = sorted(os.path.join(arguments.synth_libs, name) for name in os.listdir(arguments.synth_libs)
                   if re.search(r"_(AO|INVBUF|OA|SIMPLE)_LVT_SS_.*\.lib$", name))
-    script = [f"read_liberty -lib {lib}" for lib in libs]
-    # Map for area: the patch is counted in cells, and its paths are short
-    abc_script = os.path.join(arguments.work, "area.abc")
-    with open(abc_script, "w") as handle:
+    fast_libs = libs + sorted(os.path.join(arguments.synth_libs, name) for name in os.listdir(arguments.synth_libs)
+                              if re.search(r"_(AO|INVBUF|OA|SIMPLE)_SLVT_SS_.*\.lib$", name))
+    script = [f"read_liberty -lib -overwrite {lib}" for lib in fast_libs]
+
+    # Map for area, except the start offset and the stall terms, whose inputs
+    # arrive late in the lane. Those keep their own modules and are mapped
+    # for delay, with SLVT as in the flow's synthesis. Mapped with the rest
+    # for area, the start offset's carry took 1.1 ns at SS.
+    area_script = os.path.join(arguments.work, "area.abc")
+    with open(area_script, "w") as handle:
         handle.write("strash\ndch -f\nmap -a\nmfs2 -a\nmap -a\ntopo\n")
-    script += [f"read_slang --top revision_b_wrapper {arguments.logic} {wrapper}",
-               "synth -top revision_b_wrapper -flatten",
-               "abc " + " ".join(f"-liberty {lib}" for lib in libs)
-               + f" -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -script {abc_script}",
+    delay_script = os.path.join(arguments.work, "delay.abc")
+    with open(delay_script, "w") as handle:
+        handle.write("strash\nbalance\nrewrite\nrefactor\nbalance\ndch\nmap\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c\n")
+    late = "revision_b_start_offset* revision_b_stall*"
+    dont_use = "-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*"
+    script += [f"read_slang --keep-hierarchy --top revision_b_wrapper {' '.join(arguments.logic)} {wrapper}",
+               f"setattr -mod -set keep_hierarchy 1 {late}",
+               "synth -top revision_b_wrapper -flatten -noabc",
+               f"abc {late} %u %n",
+               "abc " + " ".join(f"-liberty {lib}" for lib in fast_libs) + f" {dont_use} -script {delay_script} {late}",
+               "abc " + " ".join(f"-liberty {lib}" for lib in libs) + f" {dont_use} -script {area_script}",
+               f"setattr -mod -unset keep_hierarchy {late}",
+               "flatten",
                "opt_clean -purge",
                "insbuf -buf BUFx2_ASAP7_75t_L A Y",
                f"write_verilog -noattr -noexpr -nohex -nodec {netlist_path}",
@@ -765,7 +780,8 @@ def main():
     with open(os.path.join(arguments.work, "synth.ys"), "w") as handle:
         handle.write("\n".join(script) + "\n")
     run = subprocess.run(["yosys", "-q", "-l", os.path.join(arguments.work, "synth.log"), "-s",
-                          os.path.join(arguments.work, "synth.ys")], capture_output=True, text=True)
+                          os.path.join(arguments.work, "synth.ys")], capture_output=True, text=True,
+                         env=dict(os.environ, TMPDIR="/tmp", TERM="xterm"))
     if run.returncode != 0:
         raise RuntimeError(f"patch synthesis failed: {run.stderr[-2000:]}")
     logic = cones.Netlist(netlist_path, library)

@@ -3,6 +3,7 @@
 REVISION_B_LANE := $(REVISION_B_DIR)/parser_lane
 REVISION_B_TAPS := $(REVISION_B_DIR)/taps
 REVISION_B_PATCH_FILE := $(REVISION_B_LANE)/eco_patch.txt
+REVISION_B_LOGIC := eco/revision_b_logic.sv eco/revision_b_start_offset.sv eco/revision_b_stall.sv
 
 # The specification's limit on cells added or moved. The splice and the
 # stage refuse a patch above it unless REVISION_B_OVER_LIMIT=1 is given,
@@ -50,7 +51,7 @@ revision-b-splice:
 	@test -f $(REVISION_B_TAPS)/1_synth.v || { echo "revision-b-splice: run make synth-revision-b-taps first"; exit 1; }
 	@echo "splice: parser_lane, revision B"
 	python3 eco/revision_b_splice.py --base $(BUILD)/parser_lane/6_final.v --taps $(REVISION_B_TAPS)/1_synth.v \
-	  --revision $(REVISION_B_LANE)/1_synth.v --logic eco/revision_b_logic.sv --liberty $(ASAP7_NLDM) \
+	  --revision $(REVISION_B_LANE)/1_synth.v --logic $(REVISION_B_LOGIC) --liberty $(ASAP7_NLDM) \
 	  --synth-libs $(REVISION_B_TAPS)/lib --work $(REVISION_B_LANE)/splice --patch $(REVISION_B_PATCH_FILE) \
 	  > $(REVISION_B_LANE)/splice.log 2>&1 || { grep -v "not proven:" $(REVISION_B_LANE)/splice.log | tail -20; exit 1; }
 	@grep -h "^splice: \(taps, \|advance\|last\|end slot\|splices\|patch logic\|reuse\|proof\|patch:\)" $(REVISION_B_LANE)/splice.log
