@@ -51,6 +51,18 @@ module revision_b_logic #(
   input  logic [31:0] data5,
   input  logic        l5_parsed_n,
 
+  // Locator state and the entries of L4
+  input  logic [30:0] next_start_n,
+  input  logic [6:0]  capture_start_n,
+  input  logic        segment_valid_n,
+  input  logic [7:0]  segment_conn_n,
+  input  logic        tag4_n,
+  input  logic [7:0]  conn4_n,
+  input  logic [30:0] bytes_left0_n,
+  input  logic [30:0] bytes_left1_n,
+  input  logic [5:0]  header_seen0_n,
+  input  logic [5:0]  header_seen1_n,
+
   // Last segment of the sequence check
   input  logic        last_parsed_n,
   input  logic        last_tag_n,
@@ -143,7 +155,11 @@ module revision_b_logic #(
                         && (sop3_n ? !last_parsed_n : kind3_n != 2'b10 && csum_ok && sync == 2'd1 && d0);
 
   logic [31:0] segment_end;
-  assign segment_end = segment_seq + 32'(segment_length);
+  revision_b_segment_end u_segment_end (
+    .segment_seq    (segment_seq),
+    .segment_length (segment_length),
+    .segment_end    (segment_end)
+  );
 
   assign l4_parsed_new = l4_parsed_d || parsed_now;
   assign last_parsed_new = last_parsed_d || (take && parsed_now);
@@ -218,10 +234,23 @@ module revision_b_logic #(
   logic [4:0] load_offset;
   assign load_offset = l4_parsed_n ? 5'd0 : skip_left[4:0];
 
+  // Keep the running state of the connection, as the prep does. The clear
+  // is left out, since a cleared word takes no offset.
+  logic keep;
+  assign keep = !segment_valid_n && segment_conn_n == conn4_n;
+
   revision_b_start_offset u_start_offset (
     .load              (load),
     .load_clear        (load_clear),
     .load_offset       (load_offset),
+    .keep              (keep),
+    .tag4              (!tag4_n),
+    .next_start_q      (~next_start_n),
+    .capture_start_q   (~capture_start_n),
+    .bytes_left0       (~bytes_left0_n),
+    .bytes_left1       (~bytes_left1_n),
+    .header_seen0      (~header_seen0_n),
+    .header_seen1      (~header_seen1_n),
     .next_start_d      (next_start_d),
     .capture_start_d   (capture_start_d),
     .next_start_new    (next_start_new),

@@ -60,6 +60,16 @@ REGISTERS = {
     "conn5_n": [f"g_stage[5].u_stage.conn[{i}]_reg" for i in range(7, -1, -1)],
     "bytes5_n": [f"g_stage[5].u_stage.bytes[{i}]_reg" for i in range(5, -1, -1)],
     "l5_parsed_n": ["l5_parsed_reg"],
+    "next_start_n": [f"u_locator.next_start[{i}]_reg" for i in range(30, -1, -1)],
+    "capture_start_n": [f"u_locator.capture_start[{i}]_reg" for i in range(6, -1, -1)],
+    "segment_valid_n": ["u_locator.segment_valid_reg"],
+    "segment_conn_n": [f"u_locator.segment_conn[{i}]_reg" for i in range(7, -1, -1)],
+    "tag4_n": ["g_stage[4].u_stage.tag_reg"],
+    "conn4_n": [f"g_stage[4].u_stage.conn[{i}]_reg" for i in range(7, -1, -1)],
+    "bytes_left0_n": [f"u_state.g_entry[0].entry[{i}]_reg" for i in range(158, 127, -1)],
+    "bytes_left1_n": [f"u_state.g_entry[1].entry[{i}]_reg" for i in range(158, 127, -1)],
+    "header_seen0_n": [f"u_state.g_entry[0].entry[{i}]_reg" for i in range(165, 159, -1)],
+    "header_seen1_n": [f"u_state.g_entry[1].entry[{i}]_reg" for i in range(165, 159, -1)],
     "last_parsed_n": ["u_seq_check.last_parsed_reg"],
     "last_tag_n": ["u_seq_check.last_tag_reg"],
     "last_conn_n": [f"u_seq_check.last_conn[{i}]_reg" for i in range(7, -1, -1)],
@@ -112,6 +122,11 @@ SLOT_CANCEL = [(f"g_stage[4].u_stage.data[{i}]_reg", i, f"g_stage[5].u_stage.dat
 # fields in L5
 LAST_CANCEL = [(f"g_tag[0].seq[{i}]_reg", f"g_tag[1].seq[{i}]_reg", f"g_stage[5].u_stage.data[{i}]_reg")
                for i in range(32)]
+
+# Most pins that a lane net may drive once it takes over a patch net's
+# loads. Reused without a bound, inverters of the lane's registers took up
+# to 13 loads and slowed the lane's own paths through them by up to 100 ps.
+REUSE_FANOUT = 6
 
 # Output ports that the patch drives through their existing buffers
 PORTS = {"pay_first_byte": ("pay_first_byte_port", [f"pay_first_byte[{i}]" for i in range(4, -1, -1)])}
@@ -753,25 +768,30 @@ def main():
                               if re.search(r"_(AO|INVBUF|OA|SIMPLE)_SLVT_SS_.*\.lib$", name))
     script = [f"read_liberty -lib -overwrite {lib}" for lib in fast_libs]
 
-    # Map for area, except the start offset and the stall terms, whose inputs
-    # arrive late in the lane. Those keep their own modules and are mapped
-    # for delay, with SLVT as in the flow's synthesis. Mapped with the rest
-    # for area, the start offset's carry took 1.1 ns at SS.
-    area_script = os.path.join(arguments.work, "area.abc")
-    with open(area_script, "w") as handle:
-        handle.write("strash\ndch -f\nmap -a\nmfs2 -a\nmap -a\ntopo\n")
+    # Map for delay, with SLVT as in the flow's synthesis. The patch's inputs
+    # include late nets of the lane (the advance, the verdict's compares, the
+    # sequence fields behind the tag's select and the locator's data nets).
+    # Mapped for area, the start offset's carry took 1.1 ns at SS behind
+    # next_start, and the segment end 0.9 ns. The start offset's sums come
+    # from registers alone, so they are mapped for area and then sized, which
+    # halves their cells against the delay script. Each of these modules is
+    # mapped against its own longest path and not slowed to the rest's.
     delay_script = os.path.join(arguments.work, "delay.abc")
     with open(delay_script, "w") as handle:
         handle.write("strash\nbalance\nrewrite\nrefactor\nbalance\ndch\nmap\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c\n")
-    late = "revision_b_start_offset* revision_b_stall*"
+    sized_script = os.path.join(arguments.work, "sized.abc")
+    with open(sized_script, "w") as handle:
+        handle.write("strash\nmap -a\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c\n")
+    kept = "revision_b_start_offset* revision_b_segment_end* revision_b_stall*"
     dont_use = "-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*"
+    liberty = " ".join(f"-liberty {lib}" for lib in fast_libs) + f" {dont_use}"
     script += [f"read_slang --keep-hierarchy --top revision_b_wrapper {' '.join(arguments.logic)} {wrapper}",
-               f"setattr -mod -set keep_hierarchy 1 {late}",
+               f"setattr -mod -set keep_hierarchy 1 {kept}",
                "synth -top revision_b_wrapper -flatten -noabc",
-               f"abc {late} %u %n",
-               "abc " + " ".join(f"-liberty {lib}" for lib in fast_libs) + f" {dont_use} -script {delay_script} {late}",
-               "abc " + " ".join(f"-liberty {lib}" for lib in libs) + f" {dont_use} -script {area_script}",
-               f"setattr -mod -unset keep_hierarchy {late}",
+               f"abc {kept} %u %u %n",
+               f"abc {liberty} -script {sized_script} revision_b_start_offset*",
+               f"abc {liberty} -script {delay_script}",
+               f"setattr -mod -unset keep_hierarchy {kept}",
                "flatten",
                "opt_clean -purge",
                "insbuf -buf BUFx2_ASAP7_75t_L A Y",
@@ -886,7 +906,10 @@ def main():
             net = pins.get(pin)
             if net is None or net not in values or not any(load[0] == "pin" for load in patched.loads.get(net, [])):
                 continue
-            matches = sorted(lane_nets.get(values[net], []), key=lambda other: (rank(patched, library, other), other))
+            loads = sum(1 for load in patched.loads.get(net, []) if load[0] == "pin")
+            matches = sorted((other for other in lane_nets.get(values[net], [])
+                              if loads + len(patched.loads.get(other, [])) <= REUSE_FANOUT),
+                             key=lambda other: (rank(patched, library, other), other))
             if matches:
                 reused[net] = matches[0]
     check = cones.Miter()

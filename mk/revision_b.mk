@@ -3,7 +3,8 @@
 REVISION_B_LANE := $(REVISION_B_DIR)/parser_lane
 REVISION_B_TAPS := $(REVISION_B_DIR)/taps
 REVISION_B_PATCH_FILE := $(REVISION_B_LANE)/eco_patch.txt
-REVISION_B_LOGIC := eco/revision_b_logic.sv eco/revision_b_start_offset.sv eco/revision_b_stall.sv
+REVISION_B_LOGIC := eco/revision_b_logic.sv eco/revision_b_start_offset.sv eco/revision_b_segment_end.sv \
+  eco/revision_b_stall.sv
 
 # The specification's limit on cells added or moved. The splice and the
 # stage refuse a patch above it unless REVISION_B_OVER_LIMIT=1 is given,
