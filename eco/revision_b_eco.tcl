@@ -147,18 +147,58 @@ foreach name [dict keys $changed_nets] {
 global_connect
 puts "eco: [llength $added] cells added, [dict size $reconnected] cells reconnected, [llength $removals] cells removed"
 
+# Driver of a net: a cell's output pin, or a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {first second} {
+  lassign $first x0 y0
+  lassign $second x1 y1
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+# A leaf of the clock tree drives only flops
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Start each new cell at the middle of the placed cells it connects to, and
-# a cell that reaches only new cells at the middle of those
+# a cell that reaches only new cells at the middle of those. Nets of more
+# pins than this, such as the advance, spread over the lane and are left
+# out of the middle.
+set centre_fanout 24
 step "place the new cells"
 set pending $added
 for {set pass 0} {$pass < 20 && [llength $pending] > 0} {incr pass} {
   set left {}
+  set fanout_limit [expr {$pass < 10 ? $centre_fanout : 1000000}]
   foreach inst $pending {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $fanout_limit} {
         continue
       }
       foreach other [$net getITerms] {
@@ -186,6 +226,78 @@ if {[llength $pending] > 0} {
   error "[llength $pending] new cells reach no placed cell"
 }
 
+# Hang each new flop on the clock leaf, among those of the flops that share
+# its clock in revision B, whose nearest flop lies closest to the flop's
+# logic, and start the flop beside that flop. Hung on the nearest leaf
+# after placement instead, l4_skip_reg lay 41.8 um from its leaf's buffer,
+# and its slow, late clock failed the clock slew, port skew and hold.
+set leaf_use [dict create]
+set flop_leaf [dict create]
+dict for {name siblings} $new_flops {
+  set inst [$block findInst $name]
+  set place [centre $inst]
+  set best ""
+  set best_distance 0
+  foreach sibling $siblings {
+    set other [$block findInst $sibling]
+    if {$other eq "NULL"} {
+      continue
+    }
+    set leaf [[$other findITerm CLK] getNet]
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver] || ![is_leaf $leaf]} {
+      continue
+    }
+    set leaf_name [$leaf getName]
+    if {[dict exists $leaf_use $leaf_name] && [dict get $leaf_use $leaf_name] >= $leaf_room} {
+      continue
+    }
+    set reach [distance $place [centre $other]]
+    if {$best eq "" || $reach < $best_distance} {
+      set best $leaf
+      set best_distance $reach
+      set best_flop $other
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf for $name"
+  }
+  [$inst findITerm CLK] connect $best
+  mark_net $best
+  dict incr leaf_use [$best getName]
+  dict set flop_leaf $name [$best getName]
+  $inst setLocation {*}[$best_flop getLocation]
+  puts [format "eco: %s on %s beside %s, %.1f um from its logic" $name [$best getName] [$best_flop getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# Centre the new logic again on the moved flops
+set logic_cells [lmap inst $added {expr {[dict exists $new_flops [$inst getName]] ? [continue] : $inst}}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $logic_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $centre_fanout} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst} {
+          lassign [$other_inst getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] > 0} {
+      $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    }
+  }
+}
+
 # Legalize the given cells with every other cell held in place
 proc legalize {block instances} {
   set free [dict create]
@@ -206,21 +318,6 @@ proc legalize {block instances} {
   check_placement -verbose
 }
 legalize $block $added
-
-# Driver of a net: a cell's output pin, or a port
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return $bterm
-    }
-  }
-  return NULL
-}
 
 # Flop or scan port behind a net, past hold buffers
 proc scan_source {net} {
@@ -273,64 +370,13 @@ proc trace_chains {block} {
   return $chains
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {first second} {
-  lassign $first x0 y0
-  lassign $second x1 y1
-  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
-}
-
-# A leaf of the clock tree drives only flops
-proc is_leaf {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Hang each new flop on the nearest clock leaf among those of the flops
-# that share its clock in revision B
+# Measure each new flop's distance to its leaf's buffer
 step "clock and scan for the new flops"
-set leaf_use [dict create]
-set flop_leaf [dict create]
-dict for {name siblings} $new_flops {
+dict for {name leaf_name} $flop_leaf {
   set inst [$block findInst $name]
-  set place [centre $inst]
-  set best ""
-  set best_distance 0
-  foreach sibling $siblings {
-    set other [$block findInst $sibling]
-    if {$other eq "NULL"} {
-      continue
-    }
-    set leaf [[$other findITerm CLK] getNet]
-    set driver [net_driver $leaf]
-    if {$driver eq "NULL" || [string match *dbBTerm* $driver] || ![is_leaf $leaf]} {
-      continue
-    }
-    set leaf_name [$leaf getName]
-    if {[dict exists $leaf_use $leaf_name] && [dict get $leaf_use $leaf_name] >= $leaf_room} {
-      continue
-    }
-    set reach [distance $place [centre [$driver getInst]]]
-    if {$best eq "" || $reach < $best_distance} {
-      set best $leaf
-      set best_distance $reach
-    }
-  }
-  if {$best eq ""} {
-    error "no clock leaf for $name"
-  }
-  [$inst findITerm CLK] connect $best
-  mark_net $best
-  dict incr leaf_use [$best getName]
-  dict set flop_leaf $name [list [$best getName] [format %.1f [ord::dbu_to_microns $best_distance]]]
+  set driver [net_driver [$block findNet $leaf_name]]
+  set reach [distance [centre $inst] [centre [$driver getInst]]]
+  dict set flop_leaf $name [list $leaf_name [format %.1f [ord::dbu_to_microns $reach]]]
 }
 
 # Insert each new flop into the chain of its nearest flop, behind that flop,
@@ -437,7 +483,7 @@ proc pins_without_access {block log} {
 # Buffer and size the new logic for slew and capacitance on estimated
 # wires. Copied cones come from the synthesized netlist, whose nets carry
 # their full fanout unbuffered.
-step "repair slew and capacitance"
+step "repair on placement estimates"
 define_corners SS FF
 read_corner_libraries SS SS
 read_corner_libraries FF FF
@@ -451,12 +497,53 @@ set ::clock_tree_built 1
 read_constraints [env_or SDC_FUNC $root_dir/flow/constraints/${level}_func.sdc]
 set_propagated_clock [all_clocks]
 set_repair_cells
-estimate_parasitics -placement
-puts "before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 
-# Hold every net that the patch left alone, so that the repair acts on the
-# patch only. Those nets keep their routed wires, which the estimates here
-# do not see.
+# Time the nets that the patch left alone on the base lane's extracted
+# wires, and the changed ones on their placement. Estimated all on their
+# placement, the previous run's stage saw no slew miss, and sign-off then
+# counted 206 on the extracted wires.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $base_dir/6_final.spef
+}
+set estimated 0
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    est::estimate_parasitic_net [sta::find_net $name]
+    incr estimated
+  }
+}
+puts "eco: $estimated changed nets estimated from their placement, every other net from the base lane's extraction"
+
+# A master with its threshold flavour taken off
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} name
+  return $name
+}
+
+# Report timing at placement, where each change to the patch is judged
+# before a detailed route
+proc report_estimate {label} {
+  set line [format "%s: %d slew and %d capacitance misses" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  foreach corner {SS FF} {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+      append line [format ", %s %s %.1f ps" $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
+        [get_property $path slack]]
+    }
+  }
+  puts $line
+}
+report_estimate "placed"
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build_dir/eco_placed_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build_dir/eco_placed_hold.rpt
+
+# Hold every net that the patch left alone, so that the design repair acts
+# on the patch only
 set held_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && ![dict exists $changed_nets [$net getName]] && ![$net isDoNotTouch]} {
@@ -464,18 +551,70 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-repair_design
+# Buffer and size the changed nets to a tighter slew and fanout than the
+# kit's limits. The patch's selects fan out to 32 data pins, which ABC sized
+# for wires of no load, and one x1 gate reached 245 ps of slew there, under
+# the kit's limit of 320 ps.
+set_max_transition 100 [current_design]
+set_max_fanout 12 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+set_max_fanout 10000 [current_design]
+set_max_transition 320 [current_design]
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+report_estimate "design repaired"
+report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format end -digits 1 \
+  > $build_dir/eco_placed_endpoints.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build_dir/eco_repaired_setup.rpt
+# Report the worst path into each group of endpoints that the patch reaches
+report_checks -path_delay max -to [get_ports desc_data*] -format full -fields {slew cap fanout} -digits 1 \
+  > $build_dir/eco_placed_groups.rpt
+foreach pattern {u_locator.next_start* u_locator.capture_start* u_seq_check.last_fields* g_stage*.u_stage.data*
+    u_locator.tail* u_capture.header* u_locator.word_seq* u_prep.short_record*} {
+  report_checks -path_delay max -to [get_pins $pattern/D] -format full -fields {slew cap fanout} -digits 1 \
+    >> $build_dir/eco_placed_groups.rpt
+}
+report_checks -path_delay max -to [get_pins *u_icg/ENA] -format full -fields {slew cap fanout} -digits 1 \
+  >> $build_dir/eco_placed_groups.rpt
+if {[env_or ECO_STOP_AT_PLACEMENT 0] eq "estimate"} {
+  step "stopped at the placement estimate (ECO_STOP_AT_PLACEMENT)"
+  exit
+}
+
+# Repair setup and hold as the base's timing ECO does. The resizer takes
+# the routed lane for estimated here, so that the nets it changes are
+# estimated again and the others keep their extracted wires.
+est::set_parasitics_src placement
+rename design_is_routed design_is_routed_by_wires
+proc design_is_routed {args} {
+  return 0
+}
+set setup_margin [env_or ECO_SETUP_MARGIN 10]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_hold [env_or ECO_HOLD_MARGIN 8]
+rename design_is_routed {}
+rename design_is_routed_by_wires design_is_routed
+report_estimate "timing repaired"
+report_flavours
+
+# Sort the repair's cells. A swap between threshold flavours keeps the
+# layout, so those cells need neither legalizing nor new wires.
 set repaired {}
 set resized {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   if {![dict exists $masters $name] && ![dict exists $new_names $name]} {
     lappend repaired $inst
-  } elseif {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend resized $inst
+  } elseif {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+    if {[footprint [dict get $masters $name]] eq [footprint $master]} {
+      incr swapped
+    } else {
+      lappend resized $inst
+    }
   }
 }
 foreach inst [concat $repaired $resized] {
@@ -485,7 +624,17 @@ foreach inst [concat $repaired $resized] {
 }
 lappend added {*}$repaired
 legalize $block [concat $added $resized]
-puts "eco: [llength $repaired] buffers added and [llength $resized] cells resized by repair"
+puts "eco: [llength $repaired] buffers added, [llength $resized] cells resized and $swapped swapped to another threshold by repair"
+foreach name [dict keys $changed_nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+}
+report_estimate "legalized"
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build_dir/eco_legal_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build_dir/eco_legal_hold.rpt
 
 # Count the existing cells that moved
 set moved 0
@@ -511,6 +660,10 @@ if {$cells_changed > $cell_limit} {
 
 # Keep the placed patch for timing estimates and routing trials
 write_db $build_dir/eco_placed.odb
+if {[env_or ECO_STOP_AT_PLACEMENT 0]} {
+  step "stopped at placement (ECO_STOP_AT_PLACEMENT)"
+  exit
+}
 
 # Remove the wires of every changed net and route them again, on the
 # global routing stage's layers and margins. The global router keeps the
