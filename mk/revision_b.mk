@@ -26,7 +26,7 @@ define revision_b_limit
   fi
 endef
 
-.PHONY: synth-revision-b-taps revision-b-splice eco-revision-b picture-revision-b
+.PHONY: synth-revision-b-taps revision-b-splice eco-revision-b eco-revision-b-repair picture-revision-b
 
 # Synthesize the base lane with the tap ports that name the base logic the
 # patch reads, with the flow's script
@@ -71,7 +71,20 @@ eco-revision-b:
 	  CELL_LIMIT=$(REVISION_B_CELL_LIMIT) THREADS=$(THREADS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) eco/revision_b_eco.tcl \
 	  > $(REVISION_B_LANE)/eco.log 2>&1 || { tail -20 $(REVISION_B_LANE)/eco.log; exit 1; }
-	@grep -h "^splice: \|^eco: \|^scan: " $(REVISION_B_LANE)/eco.log
+	@grep -h "^splice: \|^eco: \|^scan: \|^placed\|^design repaired\|^timing repaired\|^legalized" $(REVISION_B_LANE)/eco.log
+	rm -f $(REVISION_B_LANE)/6_route_only.odb $(REVISION_B_LANE)/6_route_only.spef
+	$(MAKE) --no-print-directory eco-revision-b-repair
+
+# Repair setup, hold, slew and capacitance on the routed lane's extracted
+# wires, route the changes and write the final views. It starts from the
+# stage's routed lane each time, which it keeps as 6_route_only.
+eco-revision-b-repair:
+	@test -f $(REVISION_B_LANE)/6_final.odb || { echo "eco-revision-b-repair: run make eco-revision-b first"; exit 1; }
+	@echo "repair: parser_lane, revision B"
+	cd $(CURDIR) && env LEVEL=parser_lane BUILD_DIR=$(REVISION_B_LANE) REVISION_NETLIST=$(REVISION_B_LANE)/1_synth.v \
+	  THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) eco/revision_b_repair.tcl \
+	  > $(REVISION_B_LANE)/repair.log 2>&1 || { tail -20 $(REVISION_B_LANE)/repair.log; exit 1; }
+	@grep -h "^eco: \|^routed\|^swapped\|^repaired\|^final\|round" $(REVISION_B_LANE)/repair.log
 	@echo "gds: parser_lane, revision B"
 	klayout -zz -r flow/pnr/stream.py -rd def_file=$(REVISION_B_LANE)/6_final.def -rd top=parser_lane \
 	  -rd lefs="$(PNR_LEFS)" -rd gds_files="$(PNR_GDS)" -rd allow_empty="fakeram.*" \
