@@ -317,8 +317,13 @@ to a copy.
        revision B's synthesis and held to the limit of cells added
    * - ``make eco-revision-b``
      - the patch applied to a copy of the routed lane, with the new flops on
-       existing clock leaves and scan chains and only the changed nets routed
-       again, held to the same limit
+       existing clock leaves and scan chains, timing repaired on the
+       placement, and only the changed nets routed again, held to the same
+       limit, followed by ``make eco-revision-b-repair``
+   * - ``make eco-revision-b-repair``
+     - setup, hold, slew and capacitance repaired on the routed lane's
+       extracted wires, the changes routed again, and the final views and
+       GDS written
 
 Both ``make revision-b-splice`` and ``make eco-revision-b`` refuse a patch
 above the limit of 300 cells. With ``REVISION_B_OVER_LIMIT=1`` they apply it
@@ -362,11 +367,24 @@ The logic added cannot be read from the flow's synthesis, because ABC maps the
 whole lane anew and its result moves by several hundred cells for a small
 change. The ECO's gate patch is therefore written by hand in
 ``eco/revision_b_logic.sv``, at the data pins of the registers whose function
-changes, and counted there. It needs 419 logic cells and the 23 flops, most of
-them in the two adders (``S + L`` and the start offset on a 32-bit
-``bytes_left``) and in the selects at 100 data pins. This is well above the
-requirement's estimate of 100 to 150 gates and above the ECO's limit of 300
-cells added or moved in a lane.
+changes, and counted there. The start offset, the segment end ``S + L`` and
+the stall terms have modules of their own beside it
+(``eco/revision_b_start_offset.sv``, ``eco/revision_b_segment_end.sv`` and
+``eco/revision_b_stall.sv``), because most of the patch's inputs are late nets
+of the routed lane: the advance, the verdict's compares, the sequence fields
+behind the tag's select and the locator's data nets. The splice maps the
+patch for delay, and each of those modules against its own longest path.
+The start offset is added to the loaded value, which the patch rebuilds from
+the entry and locator registers, so that only a select or a flip stands
+behind the locator's late data nets. The segment end is a Sklansky adder on
+the low 16 bits with a parallel increment above.
+
+The patch needs 797 logic cells and the 23 flops, most of them in the two
+adders, the rebuilt loaded value and the selects at 100 data pins. Its first
+form, mapped for area with ripple adders, needed 419 logic cells and missed
+setup by 1.2 ns at SS. Either count is well above the requirement's
+estimate of 100 to 150 gates and above the ECO's limit of 300 cells added or
+moved in a lane.
 
 .. list-table:: Synthesis of ``parser_lane`` at SS with the flow's script
    :header-rows: 1

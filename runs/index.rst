@@ -446,6 +446,17 @@ typical-only model, so all of them are estimates.
      - 0
      - 0 router violations, DRC passes
      - 4,862.8
+   * - revision_b_eco, timing repair
+     - ``18a1325``
+     - ``parser_lane``, revision B
+     - ECO placed and repaired, routed (0 violations), repair on extracted
+       wires not finished
+     - -537.5 (routed, before repair)
+     - not read
+     - -48.8 (routed, before repair)
+     - 0
+     - 0 router violations, DRC not run
+     - not read
 
 Records
 -------

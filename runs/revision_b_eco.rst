@@ -792,3 +792,137 @@ Not run, and other open items
   B's top, flat timing and the clock skew over the hierarchy were not run.
 
 .. image:: revision_b_eco/parser_lane_changed.png
+
+Timing repair of the gate patch
+-------------------------------
+
+The sign-off of the gate patch on the rebuilt lane failed setup by
+1,212.5 ps at SS, and this run went after the causes. The patch's
+inputs are mostly late nets of the routed lane, and the splice had mapped
+the patch for area, as if its paths were short. At the ECO stage's
+placement estimate the worst paths showed three causes: the start offset's
+32-bit ripple carry behind the locator's ``next_start`` data net, the
+segment end ``S + L`` as a ripple carry behind the tag's select of the
+sideband, and x1 gates driving the 32 data pins of each of the
+``last_fields`` selects. ``l4_skip_reg`` hung on a clock leaf whose buffer
+stood 41.8 um away, which caused the clock slew, port skew and hold misses.
+
+Patch
+~~~~~
+
+The start offset, the segment end and the stall terms now have modules of
+their own, and the splice maps every module for delay with LVT and SLVT.
+The start offset adds the offset to the loaded value, which the patch
+rebuilds from the entry and locator registers, so that only a select (low
+bits) or a flip (upper bits) stands behind the late ``next_start`` and
+``capture_start`` nets. Its sums come from registers alone and are mapped
+for area and then sized. The segment end is a Sklansky adder on the low 16
+bits with a parallel increment of the upper 16. A prefix written as a chain
+or as separate reductions was folded back into a chain of 22 gates by ABC,
+so it is written as a Sklansky tree. The splice reuses a lane net for a
+patch net only where the lane net then drives at most 6 pins, because
+inverters of the lane's registers had taken up to 13 loads and slowed the
+lane's own paths by up to 100 ps. The proof still passes at all 7,495
+endpoints.
+
+.. list-table:: Worst setup slack at SS at the stage's placement estimate, before timing repair
+   :header-rows: 1
+
+   * - Patch
+     - Logic cells
+     - Worst setup (ps)
+     - Worst path
+   * - mapped for area (the signed-off patch)
+     - 419
+     - -1,212.5 (sign-off)
+     - L5 byte count to ``next_start[31]``
+   * - start offset as a low add and a parallel increment behind
+       ``next_start``, mapped for delay
+     - 511
+     - -390.1
+     - segment end into ``last_fields[31]``
+   * - with the segment end as a prefix adder, all mapped for delay
+     - 671
+     - -312.9
+     - advance into ``capture_start[6]``
+   * - start offset summed from the loaded registers, lane nets reused up
+       to 6 loads
+     - 797
+     - -300.1
+     - verdict into the ``last_fields`` selects
+
+These trials ran on a copy of the base lane's routing stage (``5_2_route``)
+while the rebuilt base lane was still in its timing ECO, with the stage
+stopped after the first estimate (``ECO_STOP_AT_PLACEMENT=estimate``). The
+remaining misses at that point were high-fanout selects and lane gates
+loaded by the patch, which the stage's repair handles.
+
+Stage
+~~~~~
+
+Each new flop now joins the clock leaf, among those of its clock in
+revision B, whose nearest flop lies closest to the flop's logic, and starts
+beside that flop. ``l4_skip_reg`` sits 10.8 um from its leaf's buffer, and
+the farthest new flops are ``skip_left[6]`` to ``[9]``, 34.6 to 38.3 um from
+the buffer of ``clknet_3_7_0_core_clk_regs``, beside that leaf's own flops.
+
+The stage then times the nets that the patch left alone on the base lane's
+extracted wires and the changed ones on their placement, buffers the
+changed nets to 100 ps of slew and a fanout of 12, repairs setup with a
+margin of 10 ps and hold with 8 ps, and legalizes. On the rebuilt lane:
+
+.. code-block:: text
+
+   placed: 117 slew and 3 capacitance misses, SS setup -340.0 ps, SS hold 11.8 ps, FF setup 67.7 ps, FF hold -12.2 ps
+   design repaired: 44 slew and 2 capacitance misses, SS setup -262.4 ps, SS hold 11.8 ps, FF setup 67.7 ps, FF hold -4.9 ps
+   timing repaired: 44 slew and 2 capacitance misses, SS setup 4.2 ps, SS hold 11.8 ps, FF setup 93.9 ps, FF hold 8.1 ps
+   eco: 309 buffers added, 230 cells resized and 252 swapped to another threshold by repair
+   eco: 95 existing cells moved
+   eco: above the limit, 1224 cells added or moved against 300, 924 over
+   eco: 2150 nets to route again
+
+Most of the slew and capacitance misses that remain are the rebuilt base
+lane's own. Its ``6_final`` read alone on its own extraction shows 43 slew
+and 2 capacitance misses at SS, and its final report reads setup -29.2 ps
+at SS at ``desc_data[155]``. The repair on extracted wires after routing
+takes them up.
+
+Routing and repair on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage routed 2,150 nets again. The detailed router went from 11,443
+violations in its first iteration to 0 after 17 iterations, and the whole
+stage took 98 minutes at 3 threads. The netlist it wrote proves equal to
+revision B. On its own extraction the routed lane reads far worse than its
+placement estimate:
+
+.. code-block:: text
+
+   routed: 201 slew and 4 capacitance misses, SS setup -537.5 ps, SS hold -33.5 ps, FF setup 27.3 ps, FF hold -48.8 ps
+   swapped: 155 slew and 4 capacitance misses, SS setup -389.0 ps, SS hold -33.5 ps, FF setup 61.9 ps, FF hold -48.9 ps
+   repaired on estimates: 8 slew and 2 capacitance misses, SS setup -101.2 ps, SS hold 11.2 ps, FF setup 81.1 ps, FF hold 8.1 ps
+   eco: 118 new, 161 resized, 0 moved, 301 reconnected, 0 removed cells
+   eco: 1191 nets to route again
+
+The worst setup path runs from ``g_stage[3].u_stage.tag_reg`` to
+``g_stage[4].u_stage.data[27]_reg``, and three of its nets took long routes:
+a lane gate's output of 52.8 fF (352 ps of slew), another of 27.8 fF and
+the patch's select into the data pin, 18.6 fF. The hold misses are at
+``g_stage[5].u_stage.eop_reg/SI``, whose clock leaf
+``clknet_leaf_21_g_stage[5].u_stage.stage_clk`` reads 210 ps of slew and
+348 ps of arrival at SS against a mean of 275.8 ps, although none of its four
+flops moved. The new flops' clocks are normal, ``l4_skip_reg`` at 282.5 ps
+with 16.8 ps of slew. Why that leaf slowed was not found.
+
+Not run, and other open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The repair's incremental route of 1,191 nets had not ended when this
+  record was written, so the final views, the GDS and their timing do not
+  exist yet.
+- ``signoff run signoff/revision_b/parser_lane.toml`` was not run on this
+  database. Port skew, clock slew and TT timing were not measured by
+  sign-off. The figures above come from the stage's own sessions.
+- The patch now adds 820 cells and the stage's repair 309 buffers, and 95
+  existing cells moved, so 1,224 cells were added or moved against 300.
+- The scan shift simulation was not run on the patched chains.
