@@ -72,7 +72,6 @@ revision_b_lane &
 revision_b_started=$!
 signoff_level parser_lane signoff/parser_lane.toml "$build/signoff/parser_lane" 3
 signoff_level record_queue signoff/record_queue.toml "$build/signoff/record_queue" 3
-wait $revision_b_started
 
 # Wait for the top
 if wait $top_layout; then
@@ -85,7 +84,8 @@ else
 fi
 
 # Sign off the top in both revisions side by side, each followed by its
-# checks over the hierarchy, while the checks of the databases run
+# checks over the hierarchy, while the checks of the databases run. The base
+# top does not wait for revision B's lane.
 base_top() {
   signoff_level record_parser signoff/record_parser.toml "$build/signoff/record_parser"
   step flat-timing make --no-print-directory flat-timing
@@ -102,9 +102,10 @@ revision_b_top() {
 }
 base_top &
 base=$!
+step checks make --no-print-directory -k checks THREADS=4
+wait $revision_b_started
 revision_b_top &
 revision=$!
-step checks make --no-print-directory -k checks THREADS=4
 wait $base
 wait $revision
 

@@ -869,7 +869,11 @@ the buffer of ``clknet_3_7_0_core_clk_regs``, beside that leaf's own flops.
 The stage then times the nets that the patch left alone on the base lane's
 extracted wires and the changed ones on their placement, buffers the
 changed nets to 100 ps of slew and a fanout of 12, repairs setup with a
-margin of 10 ps and hold with 8 ps, and legalizes. On the rebuilt lane:
+margin of 10 ps and hold with 8 ps, and legalizes. The base lane of these
+runs was a copy of the lane of the run *make signoff on a new machine* after
+its first ECO pass only: that run's second pass had been killed for memory,
+and its final stage had then been built from the first pass's database. The
+patch was applied to that database:
 
 .. code-block:: text
 
@@ -881,11 +885,12 @@ margin of 10 ps and hold with 8 ps, and legalizes. On the rebuilt lane:
    eco: above the limit, 1224 cells added or moved against 300, 924 over
    eco: 2150 nets to route again
 
-Most of the slew and capacitance misses that remain are the rebuilt base
-lane's own. Its ``6_final`` read alone on its own extraction shows 43 slew
-and 2 capacitance misses at SS, and its final report reads setup -29.2 ps
-at SS at ``desc_data[155]``. The repair on extracted wires after routing
-takes them up.
+Most of the slew and capacitance misses that remain are the base
+database's own. Read alone on its own extraction it shows 43 slew and 2
+capacitance misses at SS and setup -29.2 ps at ``desc_data[155]``, the
+figures that the later ECO passes of the full run then repaired (its final
+lane reads setup +10.6 ps). The repair on extracted wires after routing
+takes them up here.
 
 Routing and repair on extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
