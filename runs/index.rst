@@ -457,6 +457,26 @@ typical-only model, so all of them are estimates.
      - 0
      - 0 router violations, DRC not run
      - not read
+   * - clean_signoff
+     - ``6d7b169``
+     - ``parser_lane``
+     - sign-off (``make signoff``), FAIL on one capacitance item
+     - +10.0
+     - 0
+     - +9.3
+     - 0
+     - 0 router violations, DRC passes
+     - 6,676.6
+   * - clean_signoff
+     - ``6d7b169``
+     - ``record_queue``
+     - sign-off (``make signoff``), PASS
+     - +28.6
+     - 0
+     - +12.2
+     - 0
+     - 0 router violations, DRC passes
+     - 4,224.4
 
 Records
 -------
@@ -478,3 +498,4 @@ Records
    sixth_pass
    seventh_pass
    eighth_pass
+   clean_signoff

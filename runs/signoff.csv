@@ -7,18 +7,18 @@ parser_lane,bench_max_idle_per_segment,1
 parser_lane,bench_payload_latency_cycles,9
 parser_lane,bench_traffic_end_ns,7734.4
 parser_lane,bench_traffic_start_ns,3208.3
-parser_lane,cell_area_um2,6682.54
+parser_lane,cell_area_um2,6676.59
 parser_lane,core_area_um2,16188.6
 parser_lane,die_area_um2,16460
 parser_lane,excepted_endpoints,0
 parser_lane,exceptions,2
-parser_lane,hold_slack_ns,0.010248
+parser_lane,hold_slack_ns,0.00931
 parser_lane,period_ns,1.0666
-parser_lane,power_mw,21.7024
-parser_lane,setup_slack_ns,0.007532
+parser_lane,power_mw,21.6788
+parser_lane,setup_slack_ns,0.010026
 parser_lane,synth_cells,43022
 parser_lane,timed_endpoints,27544
-parser_lane,wire_length_um,438831
+parser_lane,wire_length_um,437882
 record_parser,bench_cases_passed,16
 record_parser,bench_cases_run,16
 record_parser,bench_desc_per_kilocycle,1000
@@ -53,10 +53,10 @@ record_queue,core_area_um2,28813.2
 record_queue,die_area_um2,29266.2
 record_queue,excepted_endpoints,0
 record_queue,exceptions,2
-record_queue,hold_slack_ns,0.012045
+record_queue,hold_slack_ns,0.012219
 record_queue,period_ns,1.0666
-record_queue,power_mw,35.2433
-record_queue,setup_slack_ns,0.028588
+record_queue,power_mw,35.2432
+record_queue,setup_slack_ns,0.028617
 record_queue,synth_cells,15737
 record_queue,timed_endpoints,29732
-record_queue,wire_length_um,417423
+record_queue,wire_length_um,417455

@@ -26,6 +26,19 @@ that record sets out.
 | `record_queue` | sixth_pass | `SIGNOFF PASS`, 27 checks | nothing |
 | `record_parser` | eighth_pass | `SIGNOFF PASS`, 29 checks | nothing |
 
+A first `make signoff` from a fresh clone into an empty build folder, on a
+new machine, rebuilt both partitions at commit `6d7b169` (run record *make
+signoff on a new machine*, `runs/clean_signoff.rst`). The queue signs off
+again (`SIGNOFF PASS`, 28 checks). The rebuilt lane reads `SIGNOFF FAIL` on
+one capacitance item, 23.53 fF against 23.04 fF at one AOI21 output, which
+its ECO stage's repair on placement estimates does not see. The session
+ended while the top was in its clock tree stage, so that run's top, revision
+B's top and the checks over the hierarchy are still to come. Started again in
+the same checkout and build folder, `make signoff` keeps each stage whose
+content stamp matches and reruns a stage that stopped half way. The partitions
+and their views take about 2 h 15 min at 8 and 4 threads, and the top about
+2 h more.
+
 The top passes with setup +10.5 ps at SS, hold +4.7 ps at FF, port skew
 45.2 ps against 53.3 ps, clock skew 61.1 ps and static drop 1.333%. Over the
 hierarchy (eighth pass) `make clock-skew` passes at SS, TT and FF: `core_clk`
