@@ -98,14 +98,14 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +7.5 ps, queue +28.6 ps (sixth_pass), top +27.0 ps at SS; flat -64.9 ps at SS | seventh_pass, sixth_pass |
-| Clock insertion delay, skew | <= 600 ps, <= 100 ps | lane skew 69.4 ps, port skew 35.3 ps; queue skew 63.5 ps, port skew 33.7 ps (sixth_pass); top port skew 78.1 ps at SS, 71.5 at TT, 68.5 at FF against 53.3 ps; hierarchy core_clk at SS 461.0 to 609.3 ps, skew 148.2 ps (TT 131.6, FF 127.1), apb_clk skew 165.9 ps (TT 123.3, FF 100.6) | seventh_pass, sixth_pass |
-| Hold at SS and FF | >= 0 | sign-off runs: lane +10.2 ps, queue +12.0 ps (sixth_pass), top +8.0 ps at FF; flat -3.1 ps at FF | seventh_pass, sixth_pass |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +7.5 ps (seventh_pass), +10.0 ps rebuilt (clean_signoff); queue +28.6 ps (sixth_pass and clean_signoff); top +10.5 ps; flat +3.1 ps at SS (eighth_pass) | seventh_pass, sixth_pass, eighth_pass, clean_signoff |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | top port skew 45.2 ps against 53.3 ps, clock skew 61.1 ps; hierarchy core_clk at SS 473.6 to 566.0 ps, skew 92.4 ps (TT 85.9, FF 85.2), apb_clk skew 58.0 ps (TT 54.8, FF 50.8) | eighth_pass |
+| Hold at SS and FF | >= 0 | sign-off runs: lane +10.2 ps (seventh_pass), +9.3 ps rebuilt; queue +12.2 ps (clean_signoff); top +4.7 ps at FF; flat +1.0 ps at FF (eighth_pass) | seventh_pass, eighth_pass, clean_signoff |
 | SLVT share of cells | <= 35% | final lane 9.4% of 52,034 cells, final queue 7.1% of 26,139 (sixth_pass), final top 8.2% of 31,447 | seventh_pass, sixth_pass, make check-slvt-LEVEL |
 | Starting utilization | 52% lanes, 54% queue | 51.9%, 54.0% on the outlines of the two-beat revision | fourth pass, floorplan at `c90088e` |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
 | Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation (make check-scan-LEVEL) passes on the final lane (23 chains) and top (all 141 chains) of seventh_pass, and on the queue (sixth_pass) | seventh_pass, sixth_pass |
-| Static IR drop | 0.5% per partition, 1.5% top | lane 0.29%, queue 0.27% (sixth_pass), top 1.419% on VDD and 1.168% on VSS; bump to cell 1.708% (make ir-split) | seventh_pass, sixth_pass |
+| Static IR drop | 0.5% per partition, 1.5% top | lane 0.29%, queue 0.27% (sixth_pass), top 1.333%; bump to cell 1.623% (make ir-split) | seventh_pass, sixth_pass, eighth_pass |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
 | Descriptors per 1,000 cycles | >= 1,000 merged; >= 500 from each lane | 1,000; 500 on each lane, two-beat transfer | bench, test=descriptor_rate at `c90088e` |
