@@ -318,8 +318,10 @@ to a copy.
    * - ``make eco-revision-b``
      - the patch applied to a copy of the routed lane, with the new flops on
        existing clock leaves and scan chains, timing repaired on the
-       placement, and only the changed nets routed again, held to the same
-       limit, followed by ``make eco-revision-b-repair``
+       placement with every base cell kept at its size and place (only its
+       threshold flavour may change), and only the nets whose pins changed
+       routed again, held to the same limit, followed by ``make
+       eco-revision-b-repair``
    * - ``make eco-revision-b-repair``
      - setup, hold, slew and capacitance repaired on the routed lane's
        extracted wires, the changes routed again, and the final views and

@@ -88,9 +88,10 @@ proc reference_net {block reference} {
   error "unknown patch reference $reference"
 }
 
-proc mark_net {net} {
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set ::changed_nets [$net getName] 1
+# Mark a net for new wires, with the first reason found
+proc mark_net {net {reason patch}} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $::changed_nets [$net getName]]} {
+    dict set ::changed_nets [$net getName] $reason
   }
 }
 
@@ -263,7 +264,7 @@ dict for {name siblings} $new_flops {
     error "no clock leaf for $name"
   }
   [$inst findITerm CLK] connect $best
-  mark_net $best
+  mark_net $best "new flop"
   dict incr leaf_use [$best getName]
   dict set flop_leaf $name [$best getName]
   $inst setLocation {*}[$best_flop getLocation]
@@ -419,7 +420,7 @@ dict for {name siblings} $new_flops {
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
   $scan_in connect [[$inst findITerm QN] getNet]
   foreach pin {SI SE QN} {
-    mark_net [[$inst findITerm $pin] getNet]
+    mark_net [[$inst findITerm $pin] getNet] scan
   }
   dict set chains $best_port [linsert $members [expr {$index + 1}] $inst]
 }
@@ -597,6 +598,72 @@ repair_hold [env_or ECO_HOLD_MARGIN 8]
 rename design_is_routed {}
 rename design_is_routed_by_wires design_is_routed
 report_estimate "timing repaired"
+
+# Return every base cell that the repair resized to its own size, in the
+# flavour that the repair chose. A resized cell has other pin shapes, so
+# every net on it needs new wires, and in the first routed attempt 409 nets
+# were routed again for that alone. Among them were 26 clock leaves whose
+# flops the repair had resized, and one leaf of 47 um came back at 229 um
+# with 210 ps of slew at its flops. The base cells are not marked
+# dont_touch instead, because the resizer then stops with RSZ-3006 where it
+# buffers a net in front of one of them.
+set restored 0
+if {[env_or ECO_KEEP_BASE_SIZES 1]} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      continue
+    }
+    set original [dict get $masters $name]
+    set master [[$inst getMaster] getName]
+    if {[footprint $original] ne [footprint $master] && [regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+      $inst swapMaster [$db findMaster [footprint $original]_ASAP7_75t_$flavour]
+      incr restored
+    }
+  }
+}
+puts "eco: $restored base cells returned to their own size"
+report_estimate "sizes returned"
+
+# Swap the drivers on failing paths to SLVT, the base cells among them.
+# Clock cells and hold buffers keep their flavour, so that the frozen tree
+# keeps its delays.
+proc swap_failing_drivers {} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(HB|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> cell]} {
+        set faster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+        if {$faster ne "NULL"} {
+          $inst swapMaster $faster
+          incr swapped
+        }
+      }
+    }
+  }
+  return $swapped
+}
+for {set round 0} {$round < 10 && [sta::worst_slack_cmd max] < 0} {incr round} {
+  set count [swap_failing_drivers]
+  puts [format "eco: swap round %d, %d drivers to SLVT, worst setup slack %.1f ps" $round $count \
+    [expr {1e12 * [sta::worst_slack_cmd max]}]]
+  if {$count == 0} {
+    break
+  }
+}
+report_estimate "swapped"
 report_flavours
 
 # Sort the repair's cells. A swap between threshold flavours keeps the
@@ -619,7 +686,7 @@ foreach inst [$block getInsts] {
 }
 foreach inst [concat $repaired $resized] {
   foreach iterm [$inst getITerms] {
-    mark_net [$iterm getNet]
+    mark_net [$iterm getNet] repair
   }
 }
 lappend added {*}$repaired
@@ -643,11 +710,28 @@ dict for {name place} $places {
   if {$inst ne "NULL" && [$inst getLocation] ne $place} {
     incr moved
     foreach iterm [$inst getITerms] {
-      mark_net [$iterm getNet]
+      mark_net [$iterm getNet] moved
     }
   }
 }
 puts "eco: $moved existing cells moved"
+
+# Write the nets to route again, each with the reason it was chosen
+set reasons [dict create]
+set handle [open $build_dir/eco_reroute.txt w]
+dict for {name reason} $changed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
+  puts $handle "$name\t$reason\t$kind"
+  dict incr reasons "$reason, $kind"
+}
+close $handle
+dict for {reason count} [lsort -stride 2 -index 0 $reasons] {
+  puts "eco: $count nets to route again ($reason)"
+}
 
 # Hold the count to the limit that make passes on
 set cell_limit $::env(CELL_LIMIT)
