@@ -318,6 +318,29 @@ proc legalize {block instances} {
   }
   check_placement -verbose
 }
+
+# Start each new cell that drives one pin of a base cell beside that pin.
+# Centred between its inputs, the select in front of an L4 data pin sat
+# 22 um from its flop, and its output came back from routing at 97 um.
+set beside_load 0
+if {[env_or ECO_BESIDE_LOAD 1]} {
+  foreach inst $logic_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set load [$other getInst]
+        if {$load ne $inst && [dict exists $masters [$load getName]]} {
+          $inst setLocation {*}[$load getLocation]
+          incr beside_load
+        }
+      }
+    }
+  }
+}
+puts "eco: $beside_load new cells start beside their only load"
 legalize $block $added
 
 # Flop or scan port behind a net, past hold buffers
@@ -594,10 +617,7 @@ proc design_is_routed {args} {
 }
 set setup_margin [env_or ECO_SETUP_MARGIN 10]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_hold [env_or ECO_HOLD_MARGIN 8]
-rename design_is_routed {}
-rename design_is_routed_by_wires design_is_routed
-report_estimate "timing repaired"
+report_estimate "setup repaired"
 
 # Return every base cell that the repair resized to its own size, in the
 # flavour that the repair chose. A resized cell has other pin shapes, so
@@ -664,6 +684,12 @@ for {set round 0} {$round < 10 && [sta::worst_slack_cmd max] < 0} {incr round} {
   }
 }
 report_estimate "swapped"
+
+# Repair hold after the swaps, which speed up short paths too
+repair_hold [env_or ECO_HOLD_MARGIN 8]
+rename design_is_routed {}
+rename design_is_routed_by_wires design_is_routed
+report_estimate "timing repaired"
 report_flavours
 
 # Sort the repair's cells. A swap between threshold flavours keeps the

@@ -71,7 +71,7 @@ eco-revision-b:
 	  CELL_LIMIT=$(REVISION_B_CELL_LIMIT) THREADS=$(THREADS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) eco/revision_b_eco.tcl \
 	  > $(REVISION_B_LANE)/eco.log 2>&1 || { tail -20 $(REVISION_B_LANE)/eco.log; exit 1; }
-	@grep -h "^splice: \|^eco: \|^scan: \|^placed\|^design repaired\|^timing repaired\|^sizes returned\|^swapped\|^legalized" $(REVISION_B_LANE)/eco.log
+	@grep -h "^splice: \|^eco: \|^scan: \|^placed\|^design repaired\|^setup repaired\|^sizes returned\|^swapped\|^timing repaired\|^legalized" $(REVISION_B_LANE)/eco.log
 	rm -f $(REVISION_B_LANE)/6_route_only.odb $(REVISION_B_LANE)/6_route_only.spef
 	$(MAKE) --no-print-directory eco-revision-b-repair
 
