@@ -457,6 +457,16 @@ typical-only model, so all of them are estimates.
      - 0
      - 0 router violations, DRC not run
      - not read
+   * - revision_b_eco, diagnosis of the routed patch
+     - ``f41d012``
+     - ``parser_lane``, revision B
+     - ECO placed and repaired, changed nets global routed only
+     - -138.1 (global route)
+     - -14,333.4 (global route)
+     - +8.0 (FF, global route)
+     - 0
+     - not run
+     - not read
    * - clean_signoff
      - ``6d7b169``
      - ``parser_lane``

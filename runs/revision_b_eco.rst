@@ -931,3 +931,301 @@ Not run, and other open items
 - The patch now adds 820 cells and the stage's repair 309 buffers, and 95
   existing cells moved, so 1,224 cells were added or moved against 300.
 - The scan shift simulation was not run on the patched chains.
+
+Diagnosis of the routed patch
+-----------------------------
+
+The stage of the timing repair read +4.2 ps of setup at SS on its legalized
+placement and -537.5 ps once routed and extracted, and one clock leaf of
+stage 5 came back slow although none of its flops moved. The stage's own
+databases were read again in OpenSTA, loaded as the flow loads a stage, at
+SS and FF with propagated clocks: the legalized placement
+(``eco_placed.odb``) with the base lane's extraction on the nets that the
+stage kept and placement estimates on the nets that it routed again, and
+the routed lane (``6_route_only.odb``) with its own extraction. The base
+was the stage's own input, the lane after its first ECO pass. Every net of
+the three databases was compared by its pins, its wire length on each
+layer, its vias and its non-default rule.
+
+.. code-block:: text
+
+   placed: 43 slew and 2 capacitance misses, SS setup -15.3 ps, SS hold 11.8 ps, FF setup 93.6 ps, FF hold 7.7 ps
+   routed: 201 slew and 4 capacitance misses, SS setup -537.5 ps, SS hold -33.5 ps, FF setup 27.3 ps, FF hold -48.8 ps
+
+The routed session reads the stage's figures exactly. The placement session
+reads -15.3 ps where the stage printed +4.2 ps, at
+``u_locator.next_start[15]_reg``, with 183.7 ps of TNS. That difference was
+not traced.
+
+Nets routed again
+~~~~~~~~~~~~~~~~~
+
+The stage removes the wires of every net on a new cell, on a reconnected
+pin, or on a cell that the repair resized or legalization moved. The repair
+resized 230 base cells to another footprint, and the 95 base cells that
+legalization moved are all among them. A resized cell has other pin
+shapes, so the stage routed every net on it again, and 409 of its 2,150
+nets were chosen for that reason alone, with the same pins as in the base
+lane. Among them are 26 clock leaves, each with a flop that the repair
+had sized up.
+
+.. list-table:: The stage's 2,150 nets, wire length and wire capacitance at SS
+   :header-rows: 1
+
+   * - Nets
+     - Count (clock)
+     - Base wire (um)
+     - Routed wire (um)
+     - Estimated (fF)
+     - Extracted (fF)
+   * - new, of the patch
+     - 820 (0)
+     - none
+     - 8,701
+     - 1,053
+     - 1,715
+   * - new, of the repair's buffers
+     - 309 (0)
+     - none
+     - 4,120
+     - 532
+     - 812
+   * - base nets with changed pins
+     - 612 (7)
+     - 5,945
+     - 9,241
+     - 1,147
+     - 1,779
+   * - base nets with their own pins, on a resized cell
+     - 409 (26)
+     - 7,504
+     - 11,241
+     - 1,237
+     - 2,089
+   * - all
+     - 2,150 (33)
+     - 13,449
+     - 33,304
+     - 3,969
+     - 6,396
+
+The pins of all 2,150 nets span 21,217 um (half perimeter), and their routes
+are 1.57 times that. Nets of two or three pins among them came back at 1.50
+times their span, where the base lane's own nets of two or three pins are
+routed at 0.99 times theirs, and the nets that the stage routed again run
+24% of their length on M5 against 2% before. The detailed router also
+changed the wires of 1,185 nets outside the stage's choice (71 clock
+nets), but their length only grew from 32,144 to 32,577 um.
+
+The worst path, from ``g_stage[3].u_stage.tag_reg`` to
+``g_stage[4].u_stage.data[27]_reg``, shows each kind. ``_09928_`` keeps
+its pins but sits on a resized cell, and grew from 24.9 to 290.6 um (52.8 fF,
+352.6 ps of slew). ``_27315_`` has a repair buffer in place of one of its
+loads, and grew from 33.0 to 139.9 um (27.8 fF). The patch's select in front of the data pin,
+``eco_b_cell_920``, had been placed between its two inputs, 22 um from the
+flop, and its output came back at 97.3 um (18.6 fF). On the 300 worst paths,
+the 29 nets of resized cells doubled their wire, from 1,259.5 to 2,528.5 um.
+
+A global route of the same 2,150 nets on the legalized placement, with the
+stage's layers and margins, timed on those routes with the base lane's
+extraction elsewhere, reads nearly what the routed lane reads, so the
+detours are made by the global router and not by the detailed router's
+repair:
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 43847 um
+   before: 204 slew and 4 capacitance misses, SS setup -608.0 ps, SS hold -26.6 ps, FF setup -41.2 ps, FF hold -41.6 ps
+
+The global router takes the kept wires of the other 51,500 nets as
+blockages, which leave about 36% of the tracks on M2 to M4 and 85% on M5.
+The nets it routes therefore go around the dense regions and up to M5. The
+layer adjustments that the stage sets (0.3 on M2, 0.2 on M3, 0.15 above)
+made no difference to these routes.
+
+The slow clock leaf
+~~~~~~~~~~~~~~~~~~~
+
+``clknet_leaf_21_g_stage[5].u_stage.stage_clk`` has the same driver (a
+BUFx8 at 86.6, 33.8 um), the same four flops and the same places in the
+three databases. The repair sized ``g_stage[5].u_stage.bytes[5]_reg`` up
+from SDFHx1 to SDFHx3 in place, so the stage removed the leaf's wires and
+routed it again. The global route took 255.9 um, and the detailed route
+229.0 um, against 47.3 um in the base lane. The leaf had no non-default
+rule before or after (no leaf of the tree has one, only its 65 trunk and
+gate nets), and it kept the clock's layers from M4 up. The other 25 leaves routed again in this way
+came back within 4.1 um of their old length.
+
+.. list-table:: ``clknet_leaf_21_g_stage[5].u_stage.stage_clk``
+   :header-rows: 1
+
+   * - Database
+     - Wire (um)
+     - M2, M3, M4, M5 (um)
+     - Vias
+     - Slew and arrival at ``eop_reg/CLK``, SS (ps)
+   * - base lane
+     - 47.3
+     - 7.6, 8.2, 28.4, 3.0
+     - 25
+     - 26.3 and 283.1 (base wires in the routed lane)
+   * - routed revision B
+     - 229.0
+     - 20.3, 23.4, 19.5, 165.6
+     - 133
+     - 210.3 and 348.1
+
+To weigh each kind of net, the routed lane was timed again with the base
+lane's extraction in place of its own on some of them. The base wires end
+at the old pin shapes of the resized cells, so these rows estimate what
+keeping the wires would give, and are no routed result.
+
+.. list-table:: Routed lane with base wires on some nets, SS unless marked
+   :header-rows: 1
+
+   * - Nets on base wires
+     - Setup (ps)
+     - Failing endpoints
+     - TNS (ps)
+     - Hold, SS and FF (ps)
+     - Slew misses
+   * - none
+     - -537.5
+     - 761
+     - -69,489.6
+     - -33.5 and -48.8
+     - 201
+   * - the 26 clock leaves
+     - -536.9
+     - 675
+     - -62,619.2
+     - +11.2 and +8.4
+     - 201
+   * - all 409 nets of resized cells
+     - -271.8
+     - 366
+     - -12,546.2
+     - +11.2 and +8.4
+     - 114
+   * - and the 1,185 that the router changed
+     - -269.5
+     - 346
+     - -11,057.6
+     - +11.4 and +9.1
+     - 114
+
+The rerouted clock leaves alone cause every hold miss, and the nets of
+resized cells half of the setup miss. The rest comes from the new and
+reconnected nets, which detour for the same reason.
+
+Fix
+~~~
+
+The stage now returns every base cell that the repair resized to its own
+footprint, in the threshold flavour that the repair chose, and then swaps
+the drivers on failing setup paths to SLVT in rounds, which keeps their
+layout. Clock cells and hold buffers keep their flavour. Hold is repaired
+after the swaps. No base cell then moves in legalization, so only the nets
+of new cells, reconnected pins and the new flops' clock and scan pins are
+routed again, and the only clock nets among them are the seven leaves
+that take new flops. A new cell that drives one pin of a base cell now
+starts beside that pin, which applies to 125 cells, the selects in front
+of the L4 data pins among them. The stage writes the nets it routes again,
+each with its reason, to ``eco_reroute.txt``.
+
+Marking the base cells dont_touch during the repair was tried first and
+failed, because the resizer then cannot buffer a net in front of them:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'place4068/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _11034_
+
+The changed stage was run to its placement (``ECO_STOP_AT_PLACEMENT=1``) on
+the same base and patch, and its nets were then routed by the global router
+alone, as above. Commit ``6f42372`` still repaired hold before the swaps,
+which left +1.4 ps of hold at FF on the placement, and ``f41d012`` repairs it
+after them.
+
+.. code-block:: text
+
+   setup repaired: 44 slew and 2 capacitance misses, SS setup 10.2 ps, SS hold 10.2 ps, FF setup 95.8 ps, FF hold -5.0 ps
+   eco: 212 base cells returned to their own size
+   sizes returned: 44 slew and 2 capacitance misses, SS setup -37.7 ps, SS hold 6.2 ps, FF setup 99.7 ps, FF hold -5.5 ps
+   eco: swap round 0, 97 drivers to SLVT, worst setup slack 6.5 ps
+   timing repaired: 39 slew and 2 capacitance misses, SS setup 6.5 ps, SS hold 11.8 ps, FF setup 99.7 ps, FF hold 8.4 ps
+   eco: 7 nets to route again (new flop, clock)
+   eco: 1332 nets to route again (patch, signal)
+   eco: 301 nets to route again (repair, signal)
+   eco: 21 nets to route again (scan, signal)
+
+.. list-table:: The stage before and after the fix, SS unless marked
+   :header-rows: 1
+
+   * - Figure
+     - Stage as run
+     - Base sizes kept (``6f42372``)
+     - And cells beside their load (``f41d012``)
+   * - Base cells resized and moved
+     - 230 and 95
+     - 0 and 0
+     - 0 and 0
+   * - Repair buffers, cells added or moved (limit 300)
+     - 309, 1,224
+     - 309, 1,129
+     - 271, 1,091
+   * - Legalized estimate, setup and hold, hold at FF (ps)
+     - +4.2, +11.8, +8.1
+     - +6.3, +11.8, +1.4
+     - +6.5, +11.8, +8.4
+   * - Nets routed again (clock nets)
+     - 2,150 (33)
+     - 1,741 (7)
+     - 1,661 (7)
+   * - Their global route (um)
+     - 43,847
+     - 30,031
+     - 24,398
+   * - Global route, setup (ps)
+     - -608.0
+     - -437.9
+     - -138.1
+   * - Global route, TNS (ps)
+     - -71,229.4
+     - -24,677.1
+     - -14,333.4
+   * - Global route, hold and hold at FF (ps)
+     - -26.6 and -41.6
+     - +11.8 and +4.7
+     - +11.8 and +8.0
+   * - Global route, slew misses
+     - 204
+     - 98
+     - 47
+   * - Routed and extracted, setup (ps)
+     - -537.5
+     - not run
+     - not run
+
+The global route reads 70 ps worse than the extracted lane for the stage as
+run, so its figures serve to compare the columns with each other. The worst
+path left after the fix runs from ``u_locator.next_start[0]_reg`` to
+``g_stage[4].u_stage.data[29]_reg``, through a base inverter
+(``_41590_``) that now drives 21.2 fF.
+
+Not run, and open items
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The changed stage was not routed in detail, extracted or signed off, and
+  ``make eco-revision-b`` was not run, so the figures after the fix are
+  global route estimates.
+- The repair on extracted wires (``eco/revision_b_repair.tcl``) still
+  routes every net of a cell that it resizes, clock leaves included, and
+  needs the same rule. It was not changed.
+- The seven leaves that take new flops are still routed again whole. The
+  global routes of six of them are within 2 um of the stage as run, and
+  ``clknet_3_7_0_core_clk_regs`` took 110.6 um against 83.2 um (74.4 um
+  in the base lane).
+- The new and reconnected nets still detour around the kept wires. The
+  limit of 300 cells added or moved is still missed, at 1,091.
+- The TT corner was not timed.
