@@ -9,7 +9,7 @@ RUN ?= placement
 PICTURE_SIZE ?= 600
 
 .PHONY: FORCE pnr-all $(foreach level,$(PNR_LEVELS),floorplan-$(level) pdn-$(level) place-$(level) picture-$(level) picture-routed-$(level) \
-  cts-$(level) grt-$(level) route-$(level) eco-$(level) eco-load-$(level) eco-drc-$(level) final-$(level) gds-$(level)) $(foreach level,$(PNR_PARTITIONS),abstract-$(level))
+  cts-$(level) grt-$(level) route-$(level) eco-$(level) eco-load-$(level) final-$(level) gds-$(level)) $(foreach level,$(PNR_PARTITIONS),abstract-$(level))
 
 pnr-all: $(addprefix gds-,$(PNR_LEVELS))
 
@@ -50,7 +50,6 @@ grt-$(1): $(BUILD)/$(1)/5_1_grt.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
 eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
 eco-load-$(1): $(BUILD)/$(1)/5_4_load.odb
-eco-drc-$(1): $(BUILD)/$(1)/5_5_drc.odb
 final-$(1): $(BUILD)/$(1)/6_final.odb
 gds-$(1): $(BUILD)/$(1)/6_final.gds
 
@@ -89,15 +88,9 @@ $(BUILD)/$(1)/5_4_load.odb: $(BUILD)/$(1)/5_4_load.stamp $(BUILD)/$(1)/5_3_eco.o
 	$$(call pnr_stage,$(1),eco_load)
 	@grep -h "^eco:\|no net over" $(BUILD)/$(1)/eco_load.log || true
 
-$(BUILD)/$(1)/5_5_drc.stamp: $(BUILD)/$(1)/5_4_load.stamp FORCE
-	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco_drc.tcl
-$(BUILD)/$(1)/5_5_drc.odb: $(BUILD)/$(1)/5_5_drc.stamp $(BUILD)/$(1)/5_4_load.odb
-	$$(call pnr_stage,$(1),eco_drc)
-	@grep -h "^drc:" $(BUILD)/$(1)/eco_drc.log || true
-
-$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/5_5_drc.stamp FORCE
+$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/5_4_load.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/final.tcl
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp $(BUILD)/$(1)/5_5_drc.odb
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp $(BUILD)/$(1)/5_4_load.odb
 	$$(call pnr_stage,$(1),final)
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/pnr/stream.py $(4)

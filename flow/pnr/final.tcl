@@ -2,8 +2,8 @@
 
 source [file dirname [info script]]/common.tcl
 
-step "load the routed stage after its ECOs"
-read_db $build_dir/5_5_drc.odb
+step "load the routed stage after its timing and load ECOs"
+read_db $build_dir/5_4_load.odb
 set block [ord::get_db_block]
 
 step "fill"
