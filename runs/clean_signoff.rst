@@ -9,9 +9,10 @@ twice, as set out below. The partitions' results come from commit
 sequence and in ``make signoff``'s order of work. The lane ran at 8 threads,
 the queue at 4 and the top at 8, and sign-off at 3 cores a level.
 
-The run could not end within the session. The top's layout was still in its
-stages when the session ended, so the top's sign-off, revision B's top and
-the checks over the hierarchy did not run here.
+The first start could not end within its session. Resumed in a second
+session with the load ECO stage (commit ``8718693``), the run signed off all
+three levels and passed the database checks, the clock checks and the drop
+split over the hierarchy. Flat timing fails by 1.4 ps at SS and 0.4 ps at FF.
 
 Stops and restarts
 ------------------
@@ -158,20 +159,200 @@ load misses on extracted wires, such as sizing the driver up, is not written
 yet. The seventh pass's lane, built through the same stages partly by hand,
 passed.
 
+Resumed with the load ECO stage
+-------------------------------
+
+The lane's capacitance miss was fixed by a stage of its own after the timing
+ECO (``5_4_load``, commit ``8718693``). It extracts the timing ECO's routed
+database in a session of its own, reads the nets over their capacitance
+limit from ``report_check_types``, puts a BUFx4 in SLVT at each such driver
+so that the driver sees only the buffer's input, legalizes the buffer alone
+and routes the changed nets again. A level with no such net gets the timing
+ECO's database unchanged. The timing ECO's stamps did not change, so
+``make signoff`` was started again in the same checkout and build folder and
+kept every stage up to the timing ECO of both partitions and the top's
+synthesis.
+
+::
+
+   eco: _51399_/Y drives 24.13 fF against 23.04 fF
+   eco: load_buffer_014050 (BUFx4_ASAP7_75t_SL) after _51399_/Y, 5 pins left on _18622_
+   == parser_lane: done (1424 s)
+   == record_queue: no net over its capacitance limit (41 s)
+
+The lane's stage took 24 minutes, most of it in the detailed router (100,
+47, 47, 3 and 0 violations over its iterations), and the queue's under one.
+The lane's final stage then read setup +11.4 ps and hold +9.3 ps.
+
+The lane's first sign-off in this run failed only because the pending row
+of its old miss had nothing left to fail (``nothing fails under the pending
+row parser_lane:electrical: remove the row``). With the row removed
+(``f97c722``, no flow file changed), the lane was signed off again on the
+same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``parser_lane``
+     - ``record_queue``
+   * - Verdict
+     - ``SIGNOFF PASS``, 27 checks
+     - ``SIGNOFF PASS``, 28 checks
+   * - Setup slack at SS
+     - +11.3 ps
+     - +28.6 ps
+   * - Hold slack at FF
+     - +9.3 ps
+     - +12.2 ps
+   * - Electrical
+     - 13 of 13 items
+     - passed
+   * - Power at TT on the workload
+     - 21.68 mW
+     - 35.24 mW
+   * - Sign-off time
+     - 26 min
+     - 23 min
+
+The top
+-------
+
+The top's layout started at 21:14 on the new partitions' views and ran at 8
+threads beside the partitions' sign-off and revision B's lane stage.
+
+.. list-table:: Stage wall times of the top
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Floorplan, grid and placement
+     - 4 min
+     - 85.7% starting utilization, setup +14.7 ps on estimates
+   * - Clock tree
+     - 36 min
+     - setup -9.1 ps, hold +10.0 ps on estimates
+   * - Global route and repair
+     - 16 min
+     - no overflow
+   * - Detailed routing
+     - 34 min
+     - 8,914, 885, 469, 4 and 0 violations
+   * - ECO, pass 1 (clock re-fit and repair)
+     - 33 min
+     - routed: setup -16.1 ps, hold -32.4 ps, 75 slew misses; 452 new, 92 resized and 40 removed cells, 3,822 nets routed again
+   * - ECO, pass 2
+     - 74 min
+     - routed: setup +7.1 ps, hold +1.0 ps; 50 new and 69 resized cells, 401 nets, 17 violations left
+   * - ECO, pass 3
+     - 1 min
+     - setup +7.2 ps, hold +1.9 ps, nothing to repair
+   * - Load ECO, final stage and GDS
+     - 4 min
+     - no net over its capacitance limit
+
+The second ECO pass's router stopped on a pin without an access point
+(DRT-1231), removed that net's wires and routed again. That route stayed at
+17 violations from its 41st to its 64th iteration: 8 M3 spacings and 3
+end-of-line keep-outs to VSS, and 6 rechecks, all on six scan enable nets of
+``u_pay_slice0`` that the first pass's slew repair had built
+(``load_slew8217`` and its siblings, 43 to 72 flops each). ``signoff``'s own
+``routing`` and ``lvs`` checks passed on this database.
+
+The database checks (``make -k checks``) passed on this run's levels: the
+scan shift through 23, 24 and 141 chains, four-state reset (0 of 23 control
+outputs unknown), SLVT share (lane 9.2%, queue 7.1%, top 8.6%), utilization
+and channels.
+
+.. figure:: clean_signoff/record_parser_routed.png
+
+   The routed top of this run
+
+``signoff`` then signed the top off at 4 cores in 44 minutes, 36 of them in
+``drc``:
+
+::
+
+   SIGNOFF PASS record_parser: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: The top and the checks over the hierarchy
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Setup slack at SS, hold slack at FF
+     - +7.8 ps, +1.9 ps
+   * - Clock latency, clock skew, port skew (``signoff``)
+     - 483.4 ps, 95.2 ps, 70.2 ps
+   * - Static drop
+     - VDD 1.313%, VSS 1.127% against 1.5%
+   * - Power at TT on the workload
+     - 136.8 mW
+   * - ``make clock-skew``, ``core_clk``
+     - SS 472.0 to 570.7 ps (skew 98.6 ps), TT 86.0 ps, FF 85.7 ps, PASS
+   * - ``make clock-skew``, ``apb_clk``
+     - SS skew 99.8 ps, TT 81.0 ps, FF 71.5 ps, PASS
+   * - ``make ir-split``
+     - top 1.313% against its share of 1.5%, bump to cell 1.602%, PASS
+   * - ``make flat-timing``
+     - FAIL: setup -1.4 ps at SS, hold -0.4 ps at FF, TT passes
+
+::
+
+   flat_timing SS: setup WNS -1.4 ps, TNS -1.4 ps, worst path desc_ready to u_desc_slice.out_data[364]_reg (151 s)
+   flat_timing FF: hold WNS -0.4 ps, TNS -0.4 ps, worst path u_rx_slice1.u_skid.out_data[59]_reg to u_lane1/u_input.skid_data[59]_reg (121 s)
+
+Every level passes its own sign-off, so both flat misses lie in the budgets
+at the partitions' pins: the queue's ``desc_ready`` into the top's
+descriptor slice, and the top's receive slice into lane 1's input skid. The
+eighth pass read +3.1 ps and +1.0 ps on the same paths. The top's ECO repairs
+hold to 8 ps on its own budgets and ended at +1.9 ps, and the fast views
+carry the lanes' own hold margin. No fix was tried in this run.
+
+The top's ``clock-skew`` figures are within their limits by 1.4 ps
+(``core_clk``) and 0.2 ps (``apb_clk``) at SS.
+
+Revision B's lane in this run
+-----------------------------
+
+Revision B's lane stage ran with the scripts of ``8718693`` on the clean
+run's final lane, beside the top, at 4 threads (3 h 27 min with its repair).
+Its patch adds 1,124 cells (304 of them repair buffers), resizes 216 and moves
+95, 1,219 cells against the limit of 300. It routed 2,122 nets again and ended
+with 1,676 violations, which the repair's route took to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the stage's route
+     - After the repair on extracted wires
+   * - Setup at SS
+     - -490.7 ps
+     - -298.4 ps
+   * - Hold at SS, FF
+     - -5.5, -27.0 ps
+     - -6.3, -28.3 ps
+   * - Slew and capacitance misses
+     -
+     - 32 and 1
+
+The stage's fix from the diagnosis in the record *Revision B ECO on the
+routed lane* (base cells kept at their size, new cells started beside their
+only load) came after this run started, so it is not in these figures.
+
 Not run, and other open items
 -----------------------------
 
-- The top's layout started at 19:04 on the new partitions' views and was in
-  its clock tree stage when the session ended. Its sign-off, revision B's
-  top, ``make -k checks``, ``make flat-timing``, ``make clock-skew`` and
-  ``make ir-split`` did not run.
-- Revision B's lane stage ran with the patch of commit ``6d7b169`` (mapped
-  for area) and had not ended.
-- The full run, measured here up to the partitions' sign-off, needs about
-  2 h 15 min for the partitions and their views. With the top's layout at
-  about 2 h and the sign-off runs and checks after it, it fits one session
-  only if started at its beginning. ``make signoff`` started again in the
-  same checkout and build folder keeps every stage whose stamp still
-  matches, and a stage that a failed or stopped recipe left half written is
-  removed and runs again. A stage cut by the machine itself stopping can
-  still leave an output that looks current.
+- ``make flat-timing`` fails by 1.4 ps of setup at SS and 0.4 ps of hold at
+  FF, as above. Until it passes the design is not signed off.
+- The run was resumed once, on a change of flow (the load ECO stage), and its
+  partitions' stages before that change come from the first start, as set
+  out above. The pending row of the lane's old miss was removed while the
+  run went on, and the lane was signed off again by hand on the same
+  database.
+- Revision B's top sign-off was still running when this record was written,
+  so the frozen check of its pending row has no new result here.
+- A stage cut by the machine itself stopping can still leave an output that
+  looks current.

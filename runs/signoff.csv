@@ -7,18 +7,39 @@ parser_lane,bench_max_idle_per_segment,1
 parser_lane,bench_payload_latency_cycles,9
 parser_lane,bench_traffic_end_ns,7734.4
 parser_lane,bench_traffic_start_ns,3208.3
-parser_lane,cell_area_um2,6676.59
+parser_lane,cell_area_um2,6676.69
 parser_lane,core_area_um2,16188.6
 parser_lane,die_area_um2,16460
 parser_lane,excepted_endpoints,0
 parser_lane,exceptions,2
-parser_lane,hold_slack_ns,0.00931
+parser_lane,hold_slack_ns,0.009297
 parser_lane,period_ns,1.0666
 parser_lane,power_mw,21.6788
-parser_lane,setup_slack_ns,0.010026
+parser_lane,setup_slack_ns,0.011305
 parser_lane,synth_cells,43022
 parser_lane,timed_endpoints,27544
-parser_lane,wire_length_um,437882
+parser_lane,wire_length_um,437839
+parser_lane-revision_b,bench_cases_passed,16
+parser_lane-revision_b,bench_cases_run,16
+parser_lane-revision_b,bench_desc_per_kilocycle,1000
+parser_lane-revision_b,bench_lane_desc_per_kilocycle,500
+parser_lane-revision_b,bench_max_idle_per_segment,1
+parser_lane-revision_b,bench_payload_latency_cycles,9
+parser_lane-revision_b,bench_traffic_end_ns,7734.4
+parser_lane-revision_b,bench_traffic_start_ns,3208.3
+parser_lane-revision_b,cell_area_um2,6820.93
+parser_lane-revision_b,core_area_um2,16188.6
+parser_lane-revision_b,die_area_um2,16460
+parser_lane-revision_b,eco_cells_changed,1453
+parser_lane-revision_b,excepted_endpoints,0
+parser_lane-revision_b,exceptions,2
+parser_lane-revision_b,hold_slack_ns,-0.028342
+parser_lane-revision_b,period_ns,1.0666
+parser_lane-revision_b,power_mw,21.9379
+parser_lane-revision_b,setup_slack_ns,-0.298359
+parser_lane-revision_b,synth_cells,43233
+parser_lane-revision_b,timed_endpoints,27646
+parser_lane-revision_b,wire_length_um,457887
 record_parser,bench_cases_passed,16
 record_parser,bench_cases_run,16
 record_parser,bench_desc_per_kilocycle,1000
@@ -27,19 +48,19 @@ record_parser,bench_max_idle_per_segment,1
 record_parser,bench_payload_latency_cycles,9
 record_parser,bench_traffic_end_ns,7734.4
 record_parser,bench_traffic_start_ns,3208.3
-record_parser,cell_area_um2,4862.75
+record_parser,cell_area_um2,4838.07
 record_parser,core_area_um2,115140
 record_parser,die_area_um2,115799
 record_parser,excepted_endpoints,1318
 record_parser,exceptions,12
-record_parser,hold_slack_ns,0.004733
+record_parser,hold_slack_ns,0.001939
 record_parser,max_delays_ns,1.0666
 record_parser,period_ns,1.0666
-record_parser,power_mw,136.989
-record_parser,setup_slack_ns,0.010509
+record_parser,power_mw,136.837
+record_parser,setup_slack_ns,0.007776
 record_parser,synth_cells,21077
-record_parser,timed_endpoints,36283
-record_parser,wire_length_um,695223
+record_parser,timed_endpoints,36279
+record_parser,wire_length_um,693371
 record_queue,bench_cases_passed,16
 record_queue,bench_cases_run,16
 record_queue,bench_desc_per_kilocycle,1000

@@ -9,49 +9,50 @@ and TLS, and pass the payload on with per-byte record marks. One
 512-bit port, and the `record_parser` top holds the port slices and an APB
 slave for connection setup. The block has 16 SRAM macros.
 
-![Routed top level of the eighth pass on the seventh pass's lane and the sixth pass's queue, run eighth_pass](runs/eighth_pass/record_parser_routed.png)
+![Routed top level of make signoff's clean run, partitions in grey, run clean_signoff at commit 8718693](runs/clean_signoff/record_parser_routed.png)
 
-The design is **not signed off**: every level reads `SIGNOFF PASS` and the
-project's checks pass over the hierarchy, but no single `make signoff` from a
-clean checkout has produced these results, and revision B is open. The latest
-runs are the eighth pass (`runs/eighth_pass.rst`), which rebuilt the top from
-its clock tree stage and fitted its clock again on extracted wires, the
-seventh pass (`runs/seventh_pass.rst`, the lane) and the sixth pass
-(`runs/sixth_pass.rst`, the queue). The top's stages were started by hand, as
-that record sets out.
+The design is **not signed off**. One `make signoff` of a clean checkout gives
+`SIGNOFF PASS` at all three levels, and the project's scan shift, four-state
+reset, SLVT, utilization, channel, clock skew and drop split checks pass on
+it, but its flat timing misses by 1.4 ps of setup at SS and 0.4 ps of hold
+at FF. Revision B is open.
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
-| `parser_lane` | seventh_pass | `SIGNOFF PASS`, 27 checks | nothing |
-| `record_queue` | sixth_pass | `SIGNOFF PASS`, 27 checks | nothing |
-| `record_parser` | eighth_pass | `SIGNOFF PASS`, 29 checks | nothing |
+| `parser_lane` | clean_signoff (`make signoff`, `8718693`) | `SIGNOFF PASS`, 27 checks | nothing |
+| `record_queue` | clean_signoff (`make signoff`, `8718693`) | `SIGNOFF PASS`, 28 checks | nothing |
+| `record_parser` | clean_signoff (`make signoff`, `8718693`) | `SIGNOFF PASS`, 29 checks | flat timing: setup -1.4 ps at SS, hold -0.4 ps at FF |
 
-A first `make signoff` from a fresh clone into an empty build folder, on a
-new machine, rebuilt both partitions at commit `6d7b169` (run record *make
-signoff on a new machine*, `runs/clean_signoff.rst`). The queue signs off
-again (`SIGNOFF PASS`, 28 checks). The rebuilt lane reads `SIGNOFF FAIL` on
-one capacitance item, 23.53 fF against 23.04 fF at one AOI21 output, which
-its ECO stage's repair on placement estimates does not see. The session
-ended while the top was in its clock tree stage, so that run's top, revision
-B's top and the checks over the hierarchy are still to come. Started again in
-the same checkout and build folder, `make signoff` keeps each stage whose
-content stamp matches and reruns a stage that stopped half way. The partitions
-and their views take about 2 h 15 min at 8 and 4 threads, and the top about
-2 h more.
+A `make signoff` from a fresh clone into an empty build folder rebuilt both
+partitions on this machine (run record *make signoff on a new machine*,
+`runs/clean_signoff.rst`). Its first start ended with the lane one
+capacitance item short, which the timing ECO's repair on placement estimates
+does not see. A load ECO stage after the timing ECO now buffers such a net on
+extracted wires (commit `8718693`). Resumed in the same checkout and build
+folder, which keeps every stage whose content stamp matches, the run signs
+off both partitions: `parser_lane` reads `SIGNOFF PASS` with 27 checks
+(setup +11.3 ps at SS, hold +9.3 ps at FF) and `record_queue` `SIGNOFF PASS`
+with 28 checks (+28.6 ps, +12.2 ps). The top's layout followed on those
+views and reads `SIGNOFF PASS` with 29 checks (setup +7.8 ps at SS, hold
++1.9 ps at FF, clock skew 95.2 ps, drop 1.313%). Over the hierarchy `make
+clock-skew` passes at SS, TT and FF (`core_clk` 472.0 to 570.7 ps at SS, skew
+98.6 ps; `apb_clk` skew 99.8 ps) and `make ir-split` reads 1.602% from bump to
+cell. `make flat-timing` fails on two paths across partition pins, from the
+queue's `desc_ready` into the top's descriptor slice and from the top's
+receive slice into lane 1's input skid, where the eighth pass read +3.1 and
++1.0 ps. The partitions and their views take about 2 h 40 min from empty at 8
+and 4 threads, and the top about 3 h more, so the whole run does not fit one
+session.
 
-The top passes with setup +10.5 ps at SS, hold +4.7 ps at FF, port skew
-45.2 ps against 53.3 ps, clock skew 61.1 ps and static drop 1.333%. Over the
-hierarchy (eighth pass) `make clock-skew` passes at SS, TT and FF: `core_clk`
-reaches its 37,789 sinks at 473.6 to 566.0 ps at SS (skew 92.4 ps; 85.9 ps at
-TT, 85.2 ps at FF) and `apb_clk` spreads 58.0 ps. `make flat-timing` passes
-(+3.1 ps setup at SS, +1.0 ps hold at FF), and `make ir-split` reads 1.623%
-from bump to cell. The causes found on the seventh pass's routed top were
-resizer buffers left without loads on the clock's root net, small gate runs
-joined to far ones, and placement estimates of the clock chains that missed
-the routed wires by up to 41 ps; the tree stage now removes the first two,
-and the ECO stage fits the top's clock gates, leaf buffers and partition pins
-again on extracted wires. The partitions' views now carry transition and load
-limits on their pins, which the top's repair and sign-off read.
+The clock over the hierarchy was brought within its limits on the eighth
+pass (`runs/eighth_pass.rst`). The causes found on the seventh pass's routed
+top were resizer buffers left without loads on the clock's root net, small
+gate runs joined to far ones, and placement estimates of the clock chains
+that missed the routed wires by up to 41 ps. The tree stage now removes the
+first two, and the ECO stage fits the top's clock gates, leaf buffers and
+partition pins again on extracted wires. The partitions' views carry
+transition and load limits on their pins, which the top's repair and
+sign-off read.
 
 Revision B (the overlap ECO) has its rules, models, RTL patch, 16 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
@@ -72,7 +73,20 @@ streamed in (`make revision-b-top`); its trial sign-off run stops on the
 `frozen` check, which refuses a final layout equal to its start, and is listed
 in `signoff/pending` as a fault of the command; run again with signoff 1.6d, it
 stops the same way. Revision B has not been rebuilt on the sixth or seventh pass, since
-its lane is built on the clean run's lane. `signoff/pending` lists what is
+its lane is built on the clean run's lane. In `make signoff`'s clean run, revision B's lane
+(the patch mapped for delay, with its repair on extracted wires) reads
+`SIGNOFF FAIL` with 24 checks passed: setup -298.4 ps at SS, hold -28.3 ps
+at FF, clock slew 166.5 ps at TT on one leaf, 29 pins over the slew limit,
+register names in the equivalence check, and 1,453 cells added or moved
+against 300. On an earlier trial the same patch (820 cells) read +4.2 ps at
+SS on its placement and -537.5 ps routed. The stage had
+routed again 409 nets whose pins had not changed, only because its repair
+had resized a cell on them, 26 clock leaves among them, and the global router
+took every rerouted net round the kept wires (run record *Revision B ECO on
+the routed lane*, section Diagnosis of the routed patch). The stage now
+returns resized base cells to their size and starts a new cell beside its
+only load, which took the global route's estimate from -608.0 to -138.1 ps;
+that change has not been routed in detail. `signoff/pending` lists what is
 open with its figures.
 
 ## RTL freeze and outline
@@ -98,14 +112,14 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +7.5 ps (seventh_pass), +10.0 ps rebuilt (clean_signoff); queue +28.6 ps (sixth_pass and clean_signoff); top +10.5 ps; flat +3.1 ps at SS (eighth_pass) | seventh_pass, sixth_pass, eighth_pass, clean_signoff |
-| Clock insertion delay, skew | <= 600 ps, <= 100 ps | top port skew 45.2 ps against 53.3 ps, clock skew 61.1 ps; hierarchy core_clk at SS 473.6 to 566.0 ps, skew 92.4 ps (TT 85.9, FF 85.2), apb_clk skew 58.0 ps (TT 54.8, FF 50.8) | eighth_pass |
-| Hold at SS and FF | >= 0 | sign-off runs: lane +10.2 ps (seventh_pass), +9.3 ps rebuilt; queue +12.2 ps (clean_signoff); top +4.7 ps at FF; flat +1.0 ps at FF (eighth_pass) | seventh_pass, eighth_pass, clean_signoff |
-| SLVT share of cells | <= 35% | final lane 9.4% of 52,034 cells, final queue 7.1% of 26,139 (sixth_pass), final top 8.2% of 31,447 | seventh_pass, sixth_pass, make check-slvt-LEVEL |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +11.3 ps, queue +28.6 ps, top +7.8 ps; flat -1.4 ps at SS (desc_ready to u_desc_slice.out_data[364]_reg), missed | clean_signoff |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | hierarchy core_clk at SS 472.0 to 570.7 ps, skew 98.6 ps (TT 86.0, FF 85.7), apb_clk skew 99.8 ps (TT 81.0, FF 71.5); top alone: latency 483.4 ps, clock skew 95.2 ps, port skew 70.2 ps, clocks check passed | clean_signoff |
+| Hold at SS and FF | >= 0 | sign-off runs at FF: lane +9.3 ps, queue +12.2 ps, top +1.9 ps; flat -0.4 ps at FF (u_rx_slice1 to u_lane1's input skid), missed | clean_signoff |
+| SLVT share of cells | <= 35% | final lane 9.2% of 52,021 cells, queue 7.1% of 26,139, top 8.6% of 31,542 (make check-slvt-LEVEL) | clean_signoff |
 | Starting utilization | 52% lanes, 54% queue | 51.9%, 54.0% on the outlines of the two-beat revision | fourth pass, floorplan at `c90088e` |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
-| Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation (make check-scan-LEVEL) passes on the final lane (23 chains) and top (all 141 chains) of seventh_pass, and on the queue (sixth_pass) | seventh_pass, sixth_pass |
-| Static IR drop | 0.5% per partition, 1.5% top | lane 0.29%, queue 0.27% (sixth_pass), top 1.333%; bump to cell 1.623% (make ir-split) | seventh_pass, sixth_pass, eighth_pass |
+| Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation (make check-scan-LEVEL) passes through every chain of the final lane, queue and top | clean_signoff |
+| Static IR drop | 0.5% per partition, 1.5% top | lane 0.289%, queue 0.271%, top 1.313%; bump to cell 1.602% (make ir-split) | clean_signoff |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
 | Descriptors per 1,000 cycles | >= 1,000 merged; >= 500 from each lane | 1,000; 500 on each lane, two-beat transfer | bench, test=descriptor_rate at `c90088e` |
