@@ -95,6 +95,7 @@ base_top() {
 revision_b_top() {
   local runs="LANE_SIGNOFF=$build/signoff/revision_b/parser_lane TOP_SIGNOFF=$build/signoff/revision_b/record_parser STA_DIR=$build/sta/revision_b"
   step revision-b-top make --no-print-directory revision-b-top
+  step frozen-copy-revision-b make --no-print-directory check-revision-b-frozen
   signoff_level revision_b-record_parser signoff/revision_b/record_parser.toml "$build/signoff/revision_b/record_parser"
   step flat-timing-revision-b make --no-print-directory flat-timing $runs
   step clock-skew-revision-b make --no-print-directory clock-skew $runs

@@ -25,3 +25,9 @@ revision-b-top:
 	  -rd out_file=$(REVISION_B_TOP)/6_final_part.gds > $(REVISION_B_TOP)/stream.log 2>&1 \
 	  || { tail -20 $(REVISION_B_TOP)/stream.log; exit 1; }
 	mv $(REVISION_B_TOP)/6_final_part.gds $(REVISION_B_TOP)/6_final.gds
+
+# Stands in for sign-off's frozen check of revision B's top, which stops on a
+# final layout equal to its start
+.PHONY: check-revision-b-frozen
+check-revision-b-frozen:
+	BASE_TOP=$(BUILD)/record_parser REVISION_TOP=$(REVISION_B_TOP) checks/frozen_copy.sh

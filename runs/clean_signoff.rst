@@ -352,7 +352,12 @@ Not run, and other open items
   out above. The pending row of the lane's old miss was removed while the
   run went on, and the lane was signed off again by hand on the same
   database.
-- Revision B's top sign-off was still running when this record was written,
-  so the frozen check of its pending row has no new result here.
+- Revision B's top sign-off stopped on its ``frozen`` check as before
+  (``error run: frozen.start is the final layout itself``), under its
+  'tool:' pending row. ``checks/frozen_copy.sh`` was run by hand on this
+  run's databases and found revision B's top database, DEF, netlist and SPEF
+  equal to the base top's; with one netlist line added it fails, and a
+  missing SPEF fails it too. ``make signoff`` now runs it after
+  ``make revision-b-top``.
 - A stage cut by the machine itself stopping can still leave an output that
   looks current.

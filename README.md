@@ -72,7 +72,9 @@ rebuilt lane). Revision B's top is the base top's routed database with revision 
 streamed in (`make revision-b-top`); its trial sign-off run stops on the
 `frozen` check, which refuses a final layout equal to its start, and is listed
 in `signoff/pending` as a fault of the command; run again with signoff 1.6d, it
-stops the same way. Revision B has not been rebuilt on the sixth or seventh pass, since
+stops the same way, also in the clean run. `make check-revision-b-frozen`
+stands in for it: it compares revision B's top database, DEF, netlist and
+SPEF with the base top's byte for byte, and passes. Revision B has not been rebuilt on the sixth or seventh pass, since
 its lane is built on the clean run's lane. In `make signoff`'s clean run, revision B's lane
 (the patch mapped for delay, with its repair on extracted wires) reads
 `SIGNOFF FAIL` with 24 checks passed: setup -298.4 ps at SS, hold -28.3 ps
@@ -147,7 +149,7 @@ project's sign-off. `make model` also needs Debian's `rumur`.
 | `make model` | the two Murphi models, the lane pipeline model in both revisions, outside CI |
 | `make revision-b`, `revision-b-cases`, `synth-revision-b` | revision B's RTL (the frozen RTL with `eco/revision_b.patch` applied in a copy), its directed cases against the reference model in both revisions, and its lane synthesis against the base |
 | `make synth-revision-b-taps`, `revision-b-splice`, `eco-revision-b` | the base lane with tap ports, the gate patch spliced into the routed lane's netlist and proved against revision B, held to the limit of 300 cells, and the stage that applies it to the routed lane (`REVISION_B_OVER_LIMIT=1` applies a patch above the limit) |
-| `make revision-b-top` | revision B's top: the base top's routed database with revision B's lanes streamed in, and the queue's views beside it |
+| `make revision-b-top`, `check-revision-b-frozen` | revision B's top: the base top's routed database with revision B's lanes streamed in, and the queue's views beside it; the check compares its routed files with the base top's |
 | `make handoff`, `handoff-base-LEVEL`, `handoff-revision-b-LEVEL` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) in `build/handoff`, not committed |
 | `make reports`, `report-base-LEVEL`, `report-revision-b-LEVEL` | the short hand-off reports in `reports/`, written from the sign-off runs and committed |
 
