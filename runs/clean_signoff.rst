@@ -303,12 +303,19 @@ and channels.
    flat_timing SS: setup WNS -1.4 ps, TNS -1.4 ps, worst path desc_ready to u_desc_slice.out_data[364]_reg (151 s)
    flat_timing FF: hold WNS -0.4 ps, TNS -0.4 ps, worst path u_rx_slice1.u_skid.out_data[59]_reg to u_lane1/u_input.skid_data[59]_reg (121 s)
 
-Every level passes its own sign-off, so both flat misses lie in the budgets
-at the partitions' pins: the queue's ``desc_ready`` into the top's
-descriptor slice, and the top's receive slice into lane 1's input skid. The
-eighth pass read +3.1 ps and +1.0 ps on the same paths. The top's ECO repairs
-hold to 8 ps on its own budgets and ended at +1.9 ps, and the fast views
-carry the lanes' own hold margin. No fix was tried in this run.
+The paths were read in the flat reports. The setup miss starts at the top's
+input port ``desc_ready``, whose external delay (530.0 ps) counts from the
+register that the SDC picks at the clock's mean arrival. In the flat netlist
+that register is one of lane 3's (``u_state.g_entry[0].entry[163]_reg``,
+528.7 ps), which the top alone does not see through the lane's view. On the
+path itself, ``_18408_`` (AO21x2) drives 32.0 fF to ``out_data[364]_reg``
+with 186.8 ps of slew and 64.1 ps of wire. The hold miss runs from the top's
+``u_rx_slice1.u_skid.out_data[59]_reg`` (clock at 271.1 ps at FF) into lane
+1's ``u_input.skid_data[59]_reg`` (330.6 ps), through an inverter and the
+lane's input buffer (65 ps), against 8.0 ps of uncertainty. The eighth pass
+read +3.1 ps and +1.0 ps on the same kinds of paths. The top's ECO repairs
+hold to 8 ps on its own budgets and ended at +1.9 ps, where no pass had a miss
+left to repair. No fix was tried in this run.
 
 The top's ``clock-skew`` figures are within their limits by 1.4 ps
 (``core_clk``) and 0.2 ps (``apb_clk``) at SS.
