@@ -83,10 +83,12 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.stamp $(BUILD)/$(1)/5_2_route.o
 	done
 
 $(BUILD)/$(1)/5_4_load.stamp: $(BUILD)/$(1)/5_3_eco.stamp FORCE
-	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco_load.tcl flow/pnr/extract.tcl
+	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco_load.tcl flow/pnr/extract.tcl $(6)
 $(BUILD)/$(1)/5_4_load.odb: $(BUILD)/$(1)/5_4_load.stamp $(BUILD)/$(1)/5_3_eco.odb
 	$$(call pnr_stage,$(1),eco_load)
 	@grep -h "^eco:\|no net over" $(BUILD)/$(1)/eco_load.log || true
+	$(if $(6),$$(call pnr_stage,$(1),eco_flat))
+	$(if $(6),@grep -h "^flat_eco:" $(BUILD)/$(1)/eco_flat.log)
 
 $(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/5_4_load.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/final.tcl
@@ -139,7 +141,10 @@ PNR_PARTITION_LEFS := $(foreach level,$(PNR_PARTITIONS),$(BUILD)/$(level)/$(leve
 
 $(eval $(call pnr_level,parser_lane))
 $(eval $(call pnr_level,record_queue))
-$(eval $(call pnr_level,record_parser,$(PNR_VIEWS),flow/pnr/top_grid.tcl,$(PNR_PARTITION_GDS),$(PNR_PARTITION_LEFS)))
+# The top's load stage ends with its flat-timing ECO, which reads the routed partitions
+PNR_FLAT_ECO := flow/pnr/eco_flat.tcl flow/pnr/flat_paths.tcl flow/pnr/flat_netlist.tcl checks/flat_design.tcl \
+  $(foreach level,$(PNR_PARTITIONS),$(BUILD)/$(level)/6_final.stamp)
+$(eval $(call pnr_level,record_parser,$(PNR_VIEWS),flow/pnr/top_grid.tcl,$(PNR_PARTITION_GDS),$(PNR_PARTITION_LEFS),$(PNR_FLAT_ECO)))
 $(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_views,$(level))))
 
 # Bump feed points for the top's drop analysis, written into the sign-off configuration
