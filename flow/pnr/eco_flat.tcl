@@ -193,7 +193,7 @@ foreach line $hold_paths {
     incr left
     continue
   }
-  if {[string first / $first] >= 0} {
+  if {$leaf ne "-" && [string first / $second] < 0} {
     set load [partition_load $first $second]
     set where [location [[db_pin $first] getInst]]
   } else {
