@@ -480,6 +480,18 @@ sign-off and still fail here. The SRAMs have a typical view only, and get the
 that does not link, on a loaded net without parasitics and on a report that it
 cannot read. The ``shift`` mode is not timed flat.
 
+The top's load stage ends with a flat-timing ECO on the routed top, which
+reads the routed partitions in the same way. Two things differ from the top's
+own timing against the partitions' views. The port budgets count from the mean
+clock arrival over every register of the block, the partitions' included,
+which lies later than the mean over the top's own registers, so the top's port
+paths lose setup. Hold into a partition's input also reads a few ps worse than
+against its view. The stage puts a BUFx4 halfway along the longest wire of each
+setup path under 5 ps, and an HB1xp67 before the top's last net of each hold
+path under 5 ps where the setup slack through it is at least 60 ps. It then
+routes those nets again and times the hierarchy flat once more. You set the
+margins with ``FLAT_SETUP_MARGIN_PS`` and ``FLAT_HOLD_MARGIN_PS``.
+
 ``clock-skew`` loads the design in the same way. At every flop and SRAM clock
 pin it takes the late arrival of the rising edge, less the arrival at the clock
 port, so the latency includes the delay of the SDC's driving cell at the port.
