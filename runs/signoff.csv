@@ -48,19 +48,19 @@ record_parser,bench_max_idle_per_segment,1
 record_parser,bench_payload_latency_cycles,9
 record_parser,bench_traffic_end_ns,7734.4
 record_parser,bench_traffic_start_ns,3208.3
-record_parser,cell_area_um2,4838.07
+record_parser,cell_area_um2,4838.69
 record_parser,core_area_um2,115140
 record_parser,die_area_um2,115799
 record_parser,excepted_endpoints,1318
 record_parser,exceptions,12
-record_parser,hold_slack_ns,0.001939
+record_parser,hold_slack_ns,0.005006
 record_parser,max_delays_ns,1.0666
 record_parser,period_ns,1.0666
 record_parser,power_mw,136.837
-record_parser,setup_slack_ns,0.007776
+record_parser,setup_slack_ns,0.025452
 record_parser,synth_cells,21077
 record_parser,timed_endpoints,36279
-record_parser,wire_length_um,693371
+record_parser,wire_length_um,693298
 record_queue,bench_cases_passed,16
 record_queue,bench_cases_run,16
 record_queue,bench_desc_per_kilocycle,1000
