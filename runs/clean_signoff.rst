@@ -12,7 +12,9 @@ the queue at 4 and the top at 8, and sign-off at 3 cores a level.
 The first start could not end within its session. Resumed in a second
 session with the load ECO stage (commit ``8718693``), the run signed off all
 three levels and passed the database checks, the clock checks and the drop
-split over the hierarchy. Flat timing fails by 1.4 ps at SS and 0.4 ps at FF.
+split over the hierarchy. Flat timing failed by 1.4 ps at SS and 0.4 ps at FF.
+Resumed a second time with the top's flat-timing ECO (commit ``cd6ab9c``),
+the top signed off again and flat timing passes at SS, TT and FF.
 
 Stops and restarts
 ------------------
@@ -267,7 +269,7 @@ and channels.
 
 .. figure:: clean_signoff/record_parser_routed.png
 
-   The routed top of this run
+   The routed top of this run, after the flat-timing ECO (picture made at commit ``cd6ab9c``)
 
 ``signoff`` then signed the top off at 4 cores in 44 minutes, 36 of them in
 ``drc``:
@@ -320,6 +322,80 @@ left to repair. No fix was tried in this run.
 The top's ``clock-skew`` figures are within their limits by 1.4 ps
 (``core_clk``) and 0.2 ps (``apb_clk``) at SS.
 
+Resumed with the flat-timing ECO
+--------------------------------
+
+Both flat misses sit on nets that the top owns, so the fix is a stage of the
+top alone (commits ``a0b308c`` and ``cd6ab9c``). The top's load stage now ends
+with a flat-timing ECO. It extracts the load ECO's routed top, writes the
+logical netlists of the top and of the routed partitions, and times the
+hierarchy flat in OpenSTA as ``make flat-timing`` does. On each setup path
+under 5 ps it puts a BUFx4 halfway along the top's longest wire. On each hold
+path under 5 ps it puts an HB1xp67 at the driver of the top's last net, into
+the partition's pin or the top's register, where the setup slack through that
+pin is at least 60 ps. Only the new cells are legalized, and only their nets
+are routed again. The stage then times the hierarchy flat once more. Its
+stamp reads the partitions' final stamps, so only the top's load and final
+stages ran again. The partitions, their views and their sign-off runs are
+those above.
+
+::
+
+   flat_eco: before FF, 9 paths under 5 ps, worst hold slack -0.4 ps
+   flat_eco: before SS, 1 paths under 5 ps, worst setup slack -1.4 ps
+   flat_eco: setup -1.4 ps, flat_setup_013087 (BUFx4_ASAP7_75t_SL) halfway from _18408_/Y to u_desc_slice.out_data[364]_reg/D, wire 64.1 ps
+   flat_eco: hold -0.4 ps, flat_hold_013088 (HB1xp67_ASAP7_75t_R) before u_lane1/rx_data[59], setup slack through it 775.0 ps
+   flat_eco: after FF, 0 paths under 5 ps, worst hold slack 5.0 ps
+   flat_eco: after SS, 0 paths under 5 ps, worst setup slack 15.6 ps
+   flat_eco: 10 cells added, 0 paths left without a fix
+
+Eight of the hold paths run from a receive slice into a lane's input skid,
+and one is a top-internal scan input path (``u_desc_slice.out_data[40]_reg/SI``).
+The stage took 26 minutes at 8 threads, 14 of them in detailed routing, which
+ended with 0 violations. The final stage and the GDS followed in 4 minutes.
+``signoff`` then signed the top off again at 4 cores in 46 minutes:
+
+::
+
+   SIGNOFF PASS record_parser: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: The top and the checks over the hierarchy, before and after the flat-timing ECO
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Top's setup slack at SS, hold slack at FF
+     - +7.8 ps, +1.9 ps
+     - +25.5 ps, +5.0 ps
+   * - Clock latency, clock skew, port skew (``signoff``)
+     - 483.4, 95.2, 70.2 ps
+     - 483.4, 95.2, 70.2 ps
+   * - ``make flat-timing`` setup at SS, TT, FF
+     - -1.4, 111.1, 154.2 ps
+     - +15.6, +111.1, +154.0 ps
+   * - ``make flat-timing`` hold at SS, TT, FF
+     - +24.7, +13.5, -0.4 ps
+     - +24.7, +13.5, +5.0 ps
+   * - ``make clock-skew``, ``core_clk`` skew at SS, TT, FF
+     - 98.6, 86.0, 85.7 ps
+     - 98.7, 85.9, 85.7 ps
+   * - ``make clock-skew``, ``apb_clk`` skew at SS, TT, FF
+     - 99.8, 81.0, 71.5 ps
+     - 99.8, 81.0, 71.5 ps
+   * - ``make ir-split``
+     - 1.313%, bump to cell 1.602%
+     - 1.313%, bump to cell 1.602%
+   * - Database checks (``make -k checks``)
+     - PASS
+     - PASS, the top's 141 scan chains shift through
+
+The top's own setup rose from +7.8 ps to +25.5 ps because its worst path was
+the same ``desc_ready`` path, against the top's own mean arrival. With flat
+timing passing, every level reads ``SIGNOFF PASS`` and every check of the
+project passes on this run. The hand-off reports of the base revision
+(``make reports-base``) were written again from these sign-off runs.
+
 Revision B's lane in this run
 -----------------------------
 
@@ -352,11 +428,9 @@ only load) came after this run started, so it is not in these figures.
 Not run, and other open items
 -----------------------------
 
-- ``make flat-timing`` fails by 1.4 ps of setup at SS and 0.4 ps of hold at
-  FF, as above. Until it passes the design is not signed off.
-- The run was resumed once, on a change of flow (the load ECO stage), and its
-  partitions' stages before that change come from the first start, as set
-  out above. The pending row of the lane's old miss was removed while the
+- The run was resumed twice, on changes of flow (the load ECO stage, then
+  the top's flat-timing ECO), and its partitions' stages before the first
+  change come from the first start, as set out above. The pending row of the lane's old miss was removed while the
   run went on, and the lane was signed off again by hand on the same
   database.
 - Revision B's top sign-off stopped on its ``frozen`` check as before

@@ -507,6 +507,16 @@ typical-only model, so all of them are estimates.
      - 0
      - 17 router violations left, DRC and LVS pass
      - 4,838.1
+   * - clean_signoff
+     - ``cd6ab9c``
+     - ``record_parser``
+     - sign-off (``make signoff`` resumed with the flat-timing ECO), PASS; flat timing +15.6 ps at SS, +5.0 ps hold at FF
+     - +25.5
+     - 0
+     - +5.0
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 4,838.7
 
 Records
 -------

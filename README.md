@@ -9,19 +9,20 @@ and TLS, and pass the payload on with per-byte record marks. One
 512-bit port, and the `record_parser` top holds the port slices and an APB
 slave for connection setup. The block has 16 SRAM macros.
 
-![Routed top level of make signoff's clean run, partitions in grey, run clean_signoff at commit 8718693](runs/clean_signoff/record_parser_routed.png)
+![Routed top level of make signoff's clean run, partitions in grey, run clean_signoff at commit cd6ab9c](runs/clean_signoff/record_parser_routed.png)
 
-The design is **not signed off**. One `make signoff` of a clean checkout gives
-`SIGNOFF PASS` at all three levels, and the project's scan shift, four-state
-reset, SLVT, utilization, channel, clock skew and drop split checks pass on
-it, but its flat timing misses by 1.4 ps of setup at SS and 0.4 ps of hold
-at FF. Revision B is open.
+The base revision is **signed off**. One `make signoff` of a clean checkout,
+resumed twice in the same build folder on changes of flow, gives `SIGNOFF
+PASS` at all three levels, and the project's scan shift, four-state reset,
+SLVT, utilization, channel, flat timing, clock skew and drop split checks pass
+on it. Revision B is **not signed off**, so release 1.0 is not signed off
+either.
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
 | `parser_lane` | clean_signoff (`make signoff`, `8718693`) | `SIGNOFF PASS`, 27 checks | nothing |
 | `record_queue` | clean_signoff (`make signoff`, `8718693`) | `SIGNOFF PASS`, 28 checks | nothing |
-| `record_parser` | clean_signoff (`make signoff`, `8718693`) | `SIGNOFF PASS`, 29 checks | flat timing: setup -1.4 ps at SS, hold -0.4 ps at FF |
+| `record_parser` | clean_signoff (`make signoff`, `cd6ab9c`) | `SIGNOFF PASS`, 29 checks | nothing |
 
 A `make signoff` from a fresh clone into an empty build folder rebuilt both
 partitions on this machine (run record *make signoff on a new machine*,
@@ -33,16 +34,22 @@ folder, which keeps every stage whose content stamp matches, the run signs
 off both partitions: `parser_lane` reads `SIGNOFF PASS` with 27 checks
 (setup +11.3 ps at SS, hold +9.3 ps at FF) and `record_queue` `SIGNOFF PASS`
 with 28 checks (+28.6 ps, +12.2 ps). The top's layout followed on those
-views and reads `SIGNOFF PASS` with 29 checks (setup +7.8 ps at SS, hold
-+1.9 ps at FF, clock skew 95.2 ps, drop 1.313%). Over the hierarchy `make
-clock-skew` passes at SS, TT and FF (`core_clk` 472.0 to 570.7 ps at SS, skew
-98.6 ps; `apb_clk` skew 99.8 ps) and `make ir-split` reads 1.602% from bump to
-cell. `make flat-timing` fails on two paths across partition pins, from the
-queue's `desc_ready` into the top's descriptor slice and from the top's
-receive slice into lane 1's input skid, where the eighth pass read +3.1 and
-+1.0 ps. The partitions and their views take about 2 h 40 min from empty at 8
-and 4 threads, and the top about 3 h more, so the whole run does not fit one
-session.
+views and read `SIGNOFF PASS`, but flat timing missed by 1.4 ps of setup at
+SS (from `desc_ready` into the top's descriptor slice) and 0.4 ps of hold at
+FF (from the top's receive slice into lane 1's input skid). The port budgets
+count from the mean clock arrival over every register of the block, which
+lies later in flat timing than over the top's own registers, and hold into a
+partition's pin reads a few ps worse flat than against its view. The top's
+load stage therefore now ends with a flat-timing ECO (commit `cd6ab9c`), which
+times the routed hierarchy flat and adds a buffer or delay cell on each path
+under 5 ps. It added 10 cells. Resumed a second time, the top reads `SIGNOFF
+PASS` with 29 checks (setup +25.5 ps at SS, hold +5.0 ps at FF, clock skew
+95.2 ps, drop 1.313%). Over the hierarchy `make flat-timing` passes (setup
++15.6 ps at SS, hold +5.0 ps at FF), `make clock-skew` passes at SS, TT and
+FF (`core_clk` 472.0 to 570.7 ps at SS, skew 98.7 ps; `apb_clk` skew 99.8 ps)
+and `make ir-split` reads 1.602% from bump to cell. The partitions and their
+views take about 2 h 40 min from empty at 8 and 4 threads, and the top about
+3 h 50 min more, so the whole run does not fit one session.
 
 The clock over the hierarchy was brought within its limits on the eighth
 pass (`runs/eighth_pass.rst`). The causes found on the seventh pass's routed
@@ -114,10 +121,10 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +11.3 ps, queue +28.6 ps, top +7.8 ps; flat -1.4 ps at SS (desc_ready to u_desc_slice.out_data[364]_reg), missed | clean_signoff |
-| Clock insertion delay, skew | <= 600 ps, <= 100 ps | hierarchy core_clk at SS 472.0 to 570.7 ps, skew 98.6 ps (TT 86.0, FF 85.7), apb_clk skew 99.8 ps (TT 81.0, FF 71.5); top alone: latency 483.4 ps, clock skew 95.2 ps, port skew 70.2 ps, clocks check passed | clean_signoff |
-| Hold at SS and FF | >= 0 | sign-off runs at FF: lane +9.3 ps, queue +12.2 ps, top +1.9 ps; flat -0.4 ps at FF (u_rx_slice1 to u_lane1's input skid), missed | clean_signoff |
-| SLVT share of cells | <= 35% | final lane 9.2% of 52,021 cells, queue 7.1% of 26,139, top 8.6% of 31,542 (make check-slvt-LEVEL) | clean_signoff |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +11.3 ps, queue +28.6 ps, top +25.5 ps; flat +15.6 ps | clean_signoff |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | hierarchy core_clk at SS 472.0 to 570.7 ps, skew 98.7 ps (TT 85.9, FF 85.7), apb_clk skew 99.8 ps (TT 81.0, FF 71.5); top alone: latency 483.4 ps, clock skew 95.2 ps, port skew 70.2 ps, clocks check passed | clean_signoff |
+| Hold at SS and FF | >= 0 | sign-off runs at FF: lane +9.3 ps, queue +12.2 ps, top +5.0 ps; flat +5.0 ps at FF | clean_signoff |
+| SLVT share of cells | <= 35% | final lane 9.2% of 52,021 cells, queue 7.1% of 26,139, top 8.6% of 31,552 (make check-slvt-LEVEL) | clean_signoff |
 | Starting utilization | 52% lanes, 54% queue | 51.9%, 54.0% on the outlines of the two-beat revision | fourth pass, floorplan at `c90088e` |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
 | Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation (make check-scan-LEVEL) passes through every chain of the final lane, queue and top | clean_signoff |
