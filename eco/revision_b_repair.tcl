@@ -1,6 +1,7 @@
 # Revision B repair on extracted wires
 
 source [file dirname [file normalize [info script]]]/../flow/pnr/common.tcl
+set base_dir [file normalize $::env(BASE_DIR)]
 set revision_netlist [file normalize $::env(REVISION_NETLIST)]
 
 # Keep the stage's routed lane, so that the repair can run again from it
@@ -51,13 +52,34 @@ proc footprint {master} {
   return $name
 }
 
+# A cell with a pin on a clock net
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Swap to SLVT the cells that drive the worst setup paths, and the drivers
 # of nets over the slew limit. The flavours share one layout, so no wire
-# changes. Hold buffers keep their flavour.
+# changes. Clock drivers, clock gates and hold buffers keep their flavour,
+# so that the frozen tree keeps its delays.
 proc swap_to_slvt {instances} {
   set swapped 0
   foreach inst $instances {
-    if {[string match hold* [$inst getName]]} {
+    if {[string match hold* [$inst getName]] || [regexp {^(HB|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set drives_clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set drives_clock 1
+      }
+    }
+    if {$drives_clock} {
       continue
     }
     if {[regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} {
@@ -107,15 +129,19 @@ proc slew_drivers {} {
   return [dict values $drivers]
 }
 
-step "threshold swaps"
-for {set round 0} {$round < 10 && [sta::worst_slack_cmd max] < 0} {incr round} {
-  set count [swap_to_slvt [setup_drivers]]
-  puts [format "swap round %d: %d cells to SLVT, worst setup slack %.1f ps" $round $count \
-    [expr {1e12 * [sta::worst_slack_cmd max]}]]
-  if {$count == 0} {
-    break
+proc swap_setup_rounds {} {
+  for {set round 0} {$round < 10 && [sta::worst_slack_cmd max] < 0} {incr round} {
+    set count [swap_to_slvt [setup_drivers]]
+    puts [format "swap round %d: %d cells to SLVT, worst setup slack %.1f ps" $round $count \
+      [expr {1e12 * [sta::worst_slack_cmd max]}]]
+    if {$count == 0} {
+      break
+    }
   }
 }
+
+step "threshold swaps"
+swap_setup_rounds
 for {set round 0} {$round < 5 && [sta::max_slew_violation_count] > 0} {incr round} {
   set count [swap_to_slvt [slew_drivers]]
   puts "slew swap round $round: $count drivers to SLVT, [sta::max_slew_violation_count] slew misses"
@@ -125,27 +151,68 @@ for {set round 0} {$round < 5 && [sta::max_slew_violation_count] > 0} {incr roun
 }
 report_timing_line "swapped"
 
-# Each cell's master, place and nets
+# Signal net of each pin of a cell
+proc pin_nets {inst} {
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $nets
+}
+
+# Each cell's master, place and pin nets
 proc cell_snapshot {block} {
   set snapshot [dict create]
   foreach inst [$block getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets [$net getName]
-      }
-    }
     dict set snapshot [$inst getName] [list [[$inst getMaster] getName] \
-      [list {*}[$inst getLocation] [$inst getOrient]] $nets]
+      [list {*}[$inst getLocation] [$inst getOrient]] [pin_nets $inst]]
   }
   return $snapshot
+}
+
+# Return each base cell, and each cell on a clock net, to the footprint it
+# had before the repair, in the flavour that the repair chose. A resized cell
+# has other pin shapes and needs every net on it routed again, which in the
+# first routed attempt took one clock leaf from 47 to 229 um.
+proc return_footprints {block before base_cells} {
+  set returned 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || (![dict exists $base_cells $name] && ![on_clock_net $inst])} {
+      continue
+    }
+    set original [lindex [dict get $before $name] 0]
+    set master [[$inst getMaster] getName]
+    if {[footprint $original] eq [footprint $master] || ![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+      continue
+    }
+    set kept [[ord::get_db] findMaster [footprint $original]_ASAP7_75t_$flavour]
+    if {$kept eq "NULL"} {
+      set kept [[ord::get_db] findMaster $original]
+    }
+    $inst swapMaster $kept
+    incr returned
+  }
+  return $returned
+}
+
+# Mark a net for new wires, with the first reason found
+proc mark_net {block name reason} {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $::reroute $name]} {
+    dict set ::reroute $name [list $net $reason]
+  }
 }
 
 # Buffer and size where swaps were not enough, then route the changes
 set hold_margin [env_or ECO_HOLD_MARGIN 8]
 set setup_margin [env_or ECO_SETUP_MARGIN 10]
 set rerouted 0
+set rerouted_clock 0
+set returned 0
 set counts [dict create new 0 resized 0 moved 0 reconnected 0 removed 0]
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 1e-12 * $hold_margin
     || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
@@ -163,7 +230,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 1e-12 * $hold
   set slew_nets {}
   foreach inst [slew_drivers] {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
         lappend slew_nets [$iterm getNet]
       }
     }
@@ -204,51 +271,80 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 1e-12 * $hold
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
       -skip_buffer_removal
   }
+
+  # Cells of the base lane, read from its own database. The resizer is not
+  # kept off them by dont_touch, because it then stops with RSZ-3006 where
+  # it buffers a net in front of one of them.
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $base_dir/6_final.odb
+  set base_cells [dict create]
+  foreach inst [[[$base_db getChip] getBlock] getInsts] {
+    dict set base_cells [$inst getName] 1
+  }
+  odb::dbDatabase_destroy $base_db
+  puts "eco: [dict size $base_cells] cells of the base lane keep their footprint"
+
+  # Base cells back to their footprint, then swaps on the paths that fail again
+  set returned [return_footprints $block $before $base_cells]
+  puts "eco: $returned cells returned to their footprint"
+  report_timing_line "sizes returned"
+  swap_setup_rounds
+
+  # Repair hold after the swaps, which speed up short paths too
   repair_hold $hold_margin
+  set count [return_footprints $block $before $base_cells]
+  puts "eco: $count cells returned to their footprint after the hold repair"
+  incr returned $count
   rename design_is_routed {}
   rename design_is_routed_by_wires design_is_routed
   report_timing_line "repaired on estimates"
 
-  # Changed cells and nets. A swap between threshold flavours keeps the
-  # layout and needs no new wires.
+  # Nets whose pins changed: a pin added or removed, or its cell new, sized
+  # or moved. A swap between threshold flavours keeps the layout and needs
+  # no new wires.
+  set reroute [dict create]
   set instances {}
-  set nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
       dict incr counts new
-      lappend instances $inst
+      lappend instances [list $inst new]
       continue
     }
-    lassign [dict get $before $name] master place net_names
-    set now_names {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend now_names [$net getName]
-      }
-    }
+    lassign [dict get $before $name] master place pins
     if {[footprint $master] ne [footprint [[$inst getMaster] getName]]} {
       dict incr counts resized
-      lappend instances $inst
-    } elseif {$net_names ne $now_names} {
-      dict incr counts reconnected
-      foreach net_name [concat $net_names $now_names] {
-        lappend nets $net_name
+      lappend instances [list $inst resized]
+      continue
+    }
+    set now [pin_nets $inst]
+    set reconnected 0
+    foreach pin [lsort -unique [concat [dict keys $pins] [dict keys $now]]] {
+      set old [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+      set new [expr {[dict exists $now $pin] ? [dict get $now $pin] : ""}]
+      if {$old ne $new} {
+        mark_net $block $old reconnected
+        mark_net $block $new reconnected
+        set reconnected 1
       }
+    }
+    if {$reconnected} {
+      dict incr counts reconnected
     }
   }
   dict for {name entry} $before {
     if {[$block findInst $name] eq "NULL"} {
       dict incr counts removed
-      lappend nets {*}[lindex $entry 2]
+      dict for {pin net_name} [lindex $entry 2] {
+        mark_net $block $net_name removed
+      }
     }
   }
 
   # Legalize the changed cells with every other cell held in place
   set changed [dict create]
-  foreach inst $instances {
-    dict set changed [$inst getName] 1
+  foreach entry $instances {
+    dict set changed [[lindex $entry 0] getName] 1
   }
   set held {}
   foreach inst [$block getInsts] {
@@ -266,35 +362,40 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 1e-12 * $hold
     if {$inst ne "NULL" && ![dict exists $changed $name] \
         && [list {*}[$inst getLocation] [$inst getOrient]] ne [lindex $entry 1]} {
       dict incr counts moved
-      lappend instances $inst
+      lappend instances [list $inst moved]
     }
   }
   puts "eco: [join [lmap {kind count} $counts {format "%d %s" $count $kind}] {, }] cells"
+  foreach entry $instances {
+    lassign $entry inst reason
+    dict for {pin net_name} [pin_nets $inst] {
+      mark_net $block $net_name $reason
+    }
+  }
 
-  # Remove the wires of the changed nets and route them again
-  set reroute [dict create]
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      dict set reroute $name $net
+  # Remove the wires of the changed nets and route them again, and write
+  # them with their reasons
+  set reasons [dict create]
+  set handle [open $build_dir/repair_reroute.txt w]
+  dict for {name entry} $reroute {
+    lassign $entry net reason
+    set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
+    puts $handle "$name\t$reason\t$kind"
+    dict incr reasons "$reason, $kind"
+    if {$kind eq "clock"} {
+      incr rerouted_clock
     }
-  }
-  foreach inst $instances {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set reroute [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
+  close $handle
+  dict for {reason count} [lsort -stride 2 -index 0 $reasons] {
+    puts "eco: $count nets to route again ($reason)"
+  }
   set rerouted [dict size $reroute]
-  puts "eco: $rerouted nets to route again"
+  puts "eco: $rerouted nets to route again, $rerouted_clock of them clock nets"
   global_route -end_incremental -congestion_report_file $build_dir/repair_congestion.rpt
   if {[env_or ROUTE_END_ITERATION ""] eq ""} {
     set ::env(ROUTE_END_ITERATION) 24
@@ -344,7 +445,8 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
 set handle [open $build_dir/revision_b_eco.rpt a]
 puts $handle "\nRepair on extracted wires\n"
 puts $handle [format "%-28s %6s" "Cells changed by the repair" [join [lmap {kind count} $counts {format "%d %s" $count $kind}] {, }]]
-puts $handle [format "%-28s %6d" "Nets routed again" $rerouted]
+puts $handle [format "%-28s %6d" "Cells returned to footprint" $returned]
+puts $handle [format "%-28s %6d  %d clock" "Nets routed again" $rerouted $rerouted_clock]
 foreach corner {SS FF} {
   foreach delay {max min} {
     set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]

@@ -81,10 +81,11 @@ eco-revision-b:
 eco-revision-b-repair:
 	@test -f $(REVISION_B_LANE)/6_final.odb || { echo "eco-revision-b-repair: run make eco-revision-b first"; exit 1; }
 	@echo "repair: parser_lane, revision B"
-	cd $(CURDIR) && env LEVEL=parser_lane BUILD_DIR=$(REVISION_B_LANE) REVISION_NETLIST=$(REVISION_B_LANE)/1_synth.v \
-	  THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) eco/revision_b_repair.tcl \
+	cd $(CURDIR) && env LEVEL=parser_lane BUILD_DIR=$(REVISION_B_LANE) BASE_DIR=$(BUILD)/parser_lane \
+	  REVISION_NETLIST=$(REVISION_B_LANE)/1_synth.v THREADS=$(THREADS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) eco/revision_b_repair.tcl \
 	  > $(REVISION_B_LANE)/repair.log 2>&1 || { tail -20 $(REVISION_B_LANE)/repair.log; exit 1; }
-	@grep -h "^eco: \|^routed\|^swapped\|^repaired\|^final\|round" $(REVISION_B_LANE)/repair.log
+	@grep -h "^eco: \|^routed\|^swapped\|^sizes returned\|^repaired\|^final\|round" $(REVISION_B_LANE)/repair.log
 	@echo "gds: parser_lane, revision B"
 	klayout -zz -r flow/pnr/stream.py -rd def_file=$(REVISION_B_LANE)/6_final.def -rd top=parser_lane \
 	  -rd lefs="$(PNR_LEFS)" -rd gds_files="$(PNR_GDS)" -rd allow_empty="fakeram.*" \
