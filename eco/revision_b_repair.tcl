@@ -400,7 +400,34 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 1e-12 * $hold
   if {[env_or ROUTE_END_ITERATION ""] eq ""} {
     set ::env(ROUTE_END_ITERATION) 24
   }
-  route_details repair_drc.rpt
+
+  # The router can stop with DRT-1231 on a pin of a net that the repair left
+  # alone, as it did once in the stage. Remove that net's wires too and
+  # route again.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable route_log [list route_details repair_drc.rpt]} message options]} {
+      break
+    }
+    set blocked 0
+    foreach {-> owner term} [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log] {
+      if {$owner eq "PIN"} {
+        set bterm [$block findBTerm $term]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+      } else {
+        set inst [$block findInst $owner]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term]}]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr blocked
+      }
+    }
+    if {$blocked == 0 || $attempt == 3} {
+      return -options $options $message
+    }
+    puts "eco: no access to the pins of $blocked nets, their wires removed, routing again"
+  }
   set violations 0
   if {[file exists $build_dir/repair_drc.rpt]} {
     set violations [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/repair_drc.rpt]]]
