@@ -27,19 +27,19 @@ parser_lane-revision_b,bench_max_idle_per_segment,1
 parser_lane-revision_b,bench_payload_latency_cycles,9
 parser_lane-revision_b,bench_traffic_end_ns,7734.4
 parser_lane-revision_b,bench_traffic_start_ns,3208.3
-parser_lane-revision_b,cell_area_um2,6820.93
+parser_lane-revision_b,cell_area_um2,6789.99
 parser_lane-revision_b,core_area_um2,16188.6
 parser_lane-revision_b,die_area_um2,16460
-parser_lane-revision_b,eco_cells_changed,1453
+parser_lane-revision_b,eco_cells_changed,1108
 parser_lane-revision_b,excepted_endpoints,0
 parser_lane-revision_b,exceptions,2
-parser_lane-revision_b,hold_slack_ns,-0.028342
+parser_lane-revision_b,hold_slack_ns,0.009002
 parser_lane-revision_b,period_ns,1.0666
-parser_lane-revision_b,power_mw,21.9379
-parser_lane-revision_b,setup_slack_ns,-0.298359
+parser_lane-revision_b,power_mw,21.831
+parser_lane-revision_b,setup_slack_ns,-0.038253
 parser_lane-revision_b,synth_cells,43233
 parser_lane-revision_b,timed_endpoints,27646
-parser_lane-revision_b,wire_length_um,457887
+parser_lane-revision_b,wire_length_um,451139
 record_parser,bench_cases_passed,16
 record_parser,bench_cases_run,16
 record_parser,bench_desc_per_kilocycle,1000
