@@ -518,7 +518,7 @@ typical-only model, so all of them are estimates.
      - 0 router violations, DRC and LVS pass
      - 4,838.7
    * - revision_b_eco, detailed route of the changed stage
-     - ``262aed5``
+     - ``274771a``
      - ``parser_lane``, revision B
      - ECO and its repair on extracted wires routed (0 violations each), final, GDS, views, sign-off run (OPEN, after one FAIL on stale records)
      - -38.3
