@@ -25,7 +25,10 @@ foreach {level out share} $argv {
   set handle [open $path]
   set report [json::json2dict [read $handle]]
   close $handle
-  if {[entry $report name] ne $level} {
+
+  # Accept a revision's own run of the level, named LEVEL-REVISION
+  set name [entry $report name]
+  if {$name ne $level && ![regexp "^[string map {. \\.} $level]-\\w+\$" $name]} {
     lappend failures "$level: $path is a report of '[entry $report name]'"
     continue
   }

@@ -83,19 +83,18 @@ stops the same way, also in the clean run. `make check-revision-b-frozen`
 stands in for it: it compares revision B's top database, DEF, netlist and
 SPEF with the base top's byte for byte, and passes. Revision B has not been rebuilt on the sixth or seventh pass, since
 its lane is built on the clean run's lane. In `make signoff`'s clean run, revision B's lane
-(the patch mapped for delay, with its repair on extracted wires) reads
-`SIGNOFF FAIL` with 24 checks passed: setup -298.4 ps at SS, hold -28.3 ps
-at FF, clock slew 166.5 ps at TT on one leaf, 29 pins over the slew limit,
-register names in the equivalence check, and 1,453 cells added or moved
-against 300. On an earlier trial the same patch (820 cells) read +4.2 ps at
-SS on its placement and -537.5 ps routed. The stage had
-routed again 409 nets whose pins had not changed, only because its repair
-had resized a cell on them, 26 clock leaves among them, and the global router
-took every rerouted net round the kept wires (run record *Revision B ECO on
-the routed lane*, section Diagnosis of the routed patch). The stage now
-returns resized base cells to their size and starts a new cell beside its
-only load, which took the global route's estimate from -608.0 to -138.1 ps;
-that change has not been routed in detail. `signoff/pending` lists what is
+(the patch mapped for delay, with its repair on extracted wires) read
+`SIGNOFF FAIL` with setup -298.4 ps at SS and 1,453 cells added or moved,
+most of it from nets routed again only because the repair had resized a cell
+on them (run record *Revision B ECO on the routed lane*, section Diagnosis of
+the routed patch). The stage and its repair now keep base cells at their
+footprint and route again only the nets whose pins changed. Routed in detail
+on the clean run's lane (same record, section Detailed route of the changed
+stage), the lane adds 1,108 cells, moves none and routes with 0 violations,
+and its sign-off reads `SIGNOFF OPEN` with 26 checks passed: setup -38.3 ps at
+SS (82 endpoints), hold +9.0 ps at FF, 4 scan enable pins over the slew limit,
+register names in the equivalence check, and 1,108 cells against 300. Its
+clock items pass. `signoff/pending` lists what is
 open with its figures.
 
 ## RTL freeze and outline
