@@ -76,10 +76,12 @@ chain, hold -80.0 ps at FF, port skew and clock slew at one new flop, 206 pins
 over the slew limit, and register names in the equivalence check. The cell
 goal is open at 442 against 300 (same record, section Gate patch on the
 rebuilt lane). Revision B's top is the base top's routed database with revision B's lanes
-streamed in (`make revision-b-top`); its trial sign-off run stops on the
-`frozen` check, which refuses a final layout equal to its start, and is listed
-in `signoff/pending` as a fault of the command; run again with signoff 1.6d, it
-stops the same way, also in the clean run. `make check-revision-b-frozen`
+streamed in (`make revision-b-top`). Its sign-off run on the base top after
+the flat-timing ECO reads `SIGNOFF FAIL` with 27 checks passed (setup +25.5
+ps at SS, hold +5.0 ps at FF, drop 1.315%). The `frozen` check stops on a
+final layout equal to its start, the cell goal then has no figure to judge,
+and both are listed in `signoff/pending` as faults of the command; `levels`
+is open because revision B's lane is open. `make check-revision-b-frozen`
 stands in for it: it compares revision B's top database, DEF, netlist and
 SPEF with the base top's byte for byte, and passes. Revision B has not been rebuilt on the sixth or seventh pass, since
 its lane is built on the clean run's lane. In `make signoff`'s clean run, revision B's lane
@@ -91,7 +93,7 @@ the routed patch). The stage and its repair now keep base cells at their
 footprint and route again only the nets whose pins changed. Routed in detail
 on the clean run's lane (same record, section Detailed route of the changed
 stage), the lane adds 1,108 cells, moves none and routes with 0 violations,
-and its sign-off reads `SIGNOFF OPEN` with 26 checks passed: setup -38.3 ps at
+and its sign-off reads `SIGNOFF OPEN` with 25 checks passed: setup -38.3 ps at
 SS (82 endpoints), hold +9.0 ps at FF, 4 scan enable pins over the slew limit,
 register names in the equivalence check, and 1,108 cells against 300. Its
 clock items pass. `signoff/pending` lists what is
@@ -132,6 +134,20 @@ estimates.
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
 | Descriptors per 1,000 cycles | >= 1,000 merged; >= 500 from each lane | 1,000; 500 on each lane, two-beat transfer | bench, test=descriptor_rate at `c90088e` |
 | Cells (estimate) | about 120,000: lane 22,000, queue 20,000, top 12,000 | synthesized 208,918: lane 43,024, queue 15,745, top 21,077 | synthesis at `c90088e` |
+
+Revision B's figures come from the lane's ECO stage routed in detail on the
+clean run's lane (run revision_b_eco, section Detailed route of the changed
+stage, commit `274771a`) and from sign-off runs and checks over the hierarchy
+at commit `07c1b92` on those databases.
+
+| Target | Specification | Revision B measured | Run |
+|---|---|---|---|
+| Core clock at SS | 1.0666 ns, WNS >= 0 | lane -38.3 ps (82 of 12,976 endpoints), missed; top +25.5 ps; flat -38.3 ps on the lane's own path | revision_b_eco |
+| Hold at SS and FF | >= 0 | lane +9.0 ps at FF; top +5.0 ps at FF; flat +3.9 ps at FF | revision_b_eco |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | hierarchy core_clk at SS 473.1 to 572.7 ps, skew 99.7 ps (TT 86.8, FF 85.9), apb_clk skew 99.8 ps (TT 81.0, FF 71.5); lane alone: latency 255.6 ps, clock skew 71.4 ps, port skew 35.4 ps | revision_b_eco |
+| Static IR drop | 0.5% per partition, 1.5% top | lane 0.294%, top 1.315%; bump to cell 1.610% (make ir-split) | revision_b_eco |
+| Cells added or moved by the ECO | <= 300 | 1,108 added, 0 moved, missed | revision_b_eco |
+| Frozen clock tree, macros and pins | unchanged | lane: frozen check passes; top: the check stops on a final layout equal to its start, and make check-revision-b-frozen finds the top's files equal to the base top's | revision_b_eco |
 
 ## Using the repository
 
