@@ -527,6 +527,16 @@ typical-only model, so all of them are estimates.
      - not read
      - 0 router violations, DRC passes
      - 6,790.0
+   * - revision_b_eco, revision B's top on the routed lane
+     - ``07c1b92``
+     - ``record_parser``, revision B
+     - sign-off, FAIL on the frozen check's tool fault and the goal that depends on it, levels open; flat timing -38.3 ps at SS in the lane
+     - +25.5
+     - 0
+     - +5.0
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 4,838.7
 
 Records
 -------
