@@ -218,13 +218,15 @@ has ``rxi_eop`` high; a one-word segment has both. ``rxi_conn``, ``rxi_seq``,
 one idle cycle. ``rxi_ready`` also falls when the payload port or the descriptor
 port backs up. A segment of ``n`` words offered back to back with the payload and
 descriptor ports ready sees ``rxi_ready`` low in at most one cycle while
-``rxi_valid`` is high, and that cycle is the one after its last word.
+``rxi_valid`` is high, and that cycle is the one after its last word, unless the
+lane holds its input (see `Payload port`_).
 
 A word with ``rxi_sop`` low that arrives while no segment is open (after a reset,
 or after an ``rxi_eop``) is accepted and discarded. It makes no payload word, no
 state change and no descriptor. A word with ``rxi_sop`` high while a segment is
 open ends the open segment as if its previous word had carried ``rxi_eop``, with
-a length disagreement (see `Sequence check`_), and starts a new one. The lane
+a length disagreement even when its word count matches its length (see
+`Sequence check`_), and starts a new one. The lane
 then takes that word one cycle late, to keep the idle cycle between segments.
 
 Payload port
@@ -233,8 +235,9 @@ Payload port
 Every accepted word of every segment leaves on ``payi`` in order, whatever the
 verdict: retransmissions, bad checksums and out-of-sync segments pass unparsed.
 ``payi_data``, ``payi_sop`` and ``payi_eop`` are the received values.
-``payi_bytes`` is 32 on every word except the last, where it is
-``((len - 1) mod 32) + 1`` (32 where ``len`` is 0).
+``payi_bytes`` is ``((len - 1) mod 32) + 1`` on the word with ``payi_eop`` (32
+where ``len`` is 0) and 32 on every other word, also on the last word of a
+segment closed by a sop.
 
 With ``payi_ready`` held high the latency is exactly 9 cycles: a word accepted on
 ``rxi`` at rising edge ``n`` is accepted on ``payi`` at edge ``n + 9``. A lane that
@@ -242,8 +245,10 @@ must take two record starts from one word at ``RECORD_STARTS_PER_WORD`` = 1, or
 whose descriptor buffer is full, holds its input for a cycle, which delays that
 word and the words behind it. With both output ports ready, the buffer fills
 only when record starts come faster than one every other cycle, which takes
-records shorter than 64 bytes on average. Back-pressure on ``payi_ready`` stops the lane, and so ``rxi_ready`` falls
-within two cycles. No word is lost or repeated.
+records shorter than 64 bytes on average. Back-pressure on ``payi_ready`` stops
+the lane once a word waits on ``payi``, and so ``rxi_ready`` falls within two
+cycles. A command for an empty lane therefore runs while ``payi_ready`` is low.
+No word is lost or repeated.
 
 ``payi_mark`` bit ``b`` is high where byte ``b`` of a parsed word is the first byte
 of a record. Marks appear only on parsed segments and only on valid bytes.
@@ -287,10 +292,13 @@ that was never set up has an undefined verdict.
      - Saved header bytes 0 to 10, byte 0 in bits 47:40
    * - 159:128
      - ``bytes_left``
-     - Bytes to the end of the current record; 0 when the next byte starts a record
+     - Bytes to the end of the current record; 0 when the next byte starts a
+       record and while a cut header's length field is incomplete
    * - 165:160
      - ``header_seen``
-     - Header bytes of the current record already seen, 0 to 47
+     - Header bytes seen of a header that a segment end cut, 1 to 22; 0 when
+       none is pending, also after a descriptor sent at a cut of more than 22
+       bytes
    * - 167:166
      - reserved
      - Written 0
@@ -336,8 +344,14 @@ its ``rxi_len`` and ``d = (S - E) mod 2^32``. The first matching row decides.
 A parsed segment whose word count disagrees with its length (its ``rxi_eop``
 comes before or after word ``ceil(L / 32)``, or ``L`` is 0) keeps the marks and
 descriptors already sent, sends no truncated descriptor, and leaves ``sync`` = 2.
-So does a framing error (`Record rules`_): the record at fault gets no mark and
-no descriptor, the rest of the segment passes unmarked, and ``sync`` = 2. In
+The word in which the disagreement shows carries no marks and completes no
+descriptor. That word is the word with an early ``rxi_eop``, or word
+``ceil(L / 32)`` when it has no ``rxi_eop``, and every word when ``L`` is 0. A
+segment closed by a sop before word ``ceil(L / 32)`` keeps the marks of all its
+words.
+So does a framing error (`Record rules`_): the record at fault gets no
+descriptor, and no mark unless its length field ends after the word of its
+first byte. The rest of the segment passes unmarked, and ``sync`` = 2. In
 both cases ``expected_seq`` still advances to ``E + L``, and the record fields
 of the entry are undefined until the next resync.
 
@@ -470,7 +484,8 @@ completes normally, and the reset then clears its effect. Writes are posted. A c
      - RO
      - Entry bits ``32k+31:32k`` from the last entry read, ``k`` = 0 to 7
 
-A read of an unlisted offset returns 0 with ``apb_pslverr``. A write to a RO or
+Bits that the table does not list read 0 (``CMD`` bits 31:16, ``STATUS`` bits
+31:5). A read of an unlisted offset returns 0 with ``apb_pslverr``. A write to a RO or
 unlisted offset is ignored with ``apb_pslverr``. A write to ``CMD`` is refused
 with ``apb_pslverr``, and changes nothing, while ``busy`` is 1, while
 ``core_reset`` is 1, or when ``op`` is 0.
@@ -499,7 +514,7 @@ A write to ``CMD`` sets ``busy`` and clears ``done``, ``timeout`` and
 - ``done``: the command ran.
 - ``timeout``: the lane gave the command no slot within 1,024 core cycles, for
   example while its descriptor port was stalled. It did not run.
-- ``dropped``: a core reset came while the command was outstanding. It may or
+- ``dropped``: a core reset came after the core side had taken the command. It may or
   may not have taken effect, and you should repeat it.
 
 A command enters its lane between two segments, after the idle cycle of the
@@ -519,6 +534,9 @@ reset pulse must last at least two cycles of its own clock, which must run, and
 the reset takes effect and releases within two cycles of that clock. With
 ``test_mode`` high the synchronizers are bypassed.
 
+``core_clk`` must run at least three times as fast as ``apb_clk``. You may stop
+``apb_clk`` between accesses, and a command then ends after it restarts.
+
 While the core domain is in reset, ``rxi_ready``, ``payi_valid`` and
 ``desc_valid`` are low, and ``STATUS.core_reset`` reads 1. A core reset drops
 every word, descriptor and command in the core domain, so records whose marks
@@ -526,7 +544,9 @@ already left on ``payi`` can lose their descriptors. Connection entries keep
 their contents, except for the updates that the reset cancels (below). After the
 reset each lane discards words until the next ``rxi_sop``. The placement engine
 should discard a segment that it saw open (``payi_sop`` without ``payi_eop``).
-A command that was outstanding ends with ``dropped``.
+A command that the core side had taken ends with ``dropped``. One written so
+shortly before the reset that its request arrives after it runs then and ends
+as usual.
 
 A segment updates its entry a cycle or two after its last word leaves the
 lane. A core reset cancels every update not yet written when the reset takes

@@ -82,8 +82,9 @@ and the clocks run as above. In ``shift``, both are 1 and both clocks run at
 The lane has one sizing parameter, ``RECORD_STARTS_PER_WORD`` (K), the number
 of record starts that the locator resolves in one cycle. You can build it at 1,
 as planned, or at 2 if the locator still closes timing. It sets the locator's
-rate only, and no port width depends on it. The value built is the default in
-the RTL, and the trial synthesis that chose it is in the run records.
+rate only, and no port width depends on it. The lane is built at K = 1. The value
+built is the default in the RTL, and the trial synthesis that chose it is in
+the run records.
 
 Rates and sizes
 ---------------
