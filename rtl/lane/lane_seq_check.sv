@@ -49,6 +49,7 @@ module lane_seq_check (
   logic        last_valid;
   logic [7:0]  last_conn;
   logic        last_tag;
+  logic        last_replace;
   logic        last_parsed;
   logic [37:0] last_fields;
 
@@ -62,6 +63,8 @@ module lane_seq_check (
   logic [37:0] check_fields;
   logic        slot_parsed;
   logic [37:0] slot_fields;
+  logic        replace;
+  logic        slot_replace;
 
   // Pick the latest state of the connection
   always_comb begin
@@ -106,13 +109,19 @@ module lane_seq_check (
   assign slot_parsed = slot_sop ? check_parsed : last_parsed;
   assign slot_fields = slot_sop ? check_fields : last_fields;
 
+  // Mark a setup or resync and its end slot
+  assign replace = slot_kind == KIND_COMMAND && (command_op == OP_SETUP || command_op == OP_RESYNC);
+  assign slot_replace = slot_sop ? replace : last_replace;
+
   // Force out of sync behind a fault of the same connection, and cancel the
-  // parse of a later segment that was checked before the fault was known
+  // parse of a later segment that was checked before the fault was known.
+  // A setup or resync is left alone, because it replaces the fields that
+  // the fault would patch. An entry read is patched like a segment.
   function automatic logic [38:0] patch(input logic [7:0] conn, input logic tag, input logic parsed_in,
-                                        input logic [37:0] fields);
+                                        input logic [37:0] fields, input logic keep);
     logic [38:0] result;
     result = {parsed_in, fields};
-    if (fault_now && conn == fault_conn) begin
+    if (fault_now && conn == fault_conn && !keep) begin
       result[33:32] = SYNC_OUT;
       if (tag != fault_tag) begin
         result[38] = 1'b0;
@@ -124,12 +133,12 @@ module lane_seq_check (
     return result;
   endfunction
 
-  assign {parsed, fields_out} = patch(slot_conn, slot_tag, slot_parsed, slot_fields);
+  assign {parsed, fields_out} = patch(slot_conn, slot_tag, slot_parsed, slot_fields, slot_replace);
 
   logic        take;
   logic [38:0] last_next;
   assign take = advance && slot_valid && slot_sop && (slot_kind == KIND_WORD || slot_kind == KIND_COMMAND);
-  assign last_next = take ? {parsed, fields_out} : patch(last_conn, last_tag, last_parsed, last_fields);
+  assign last_next = take ? {parsed, fields_out} : patch(last_conn, last_tag, last_parsed, last_fields, last_replace);
 
   logic last_clk;
   clock_gate u_gate_last (
@@ -143,6 +152,7 @@ module lane_seq_check (
     if (take) begin
       last_conn <= slot_conn;
       last_tag <= slot_tag;
+      last_replace <= replace;
     end
     last_parsed <= last_next[38];
     last_fields <= last_next[37:0];

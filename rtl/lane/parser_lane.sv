@@ -317,8 +317,15 @@ module parser_lane #(
   logic         l4_patched_parsed;
   logic [37:0]  l4_patched_fields;
   logic         l4_hit;
+  logic         l4_tag;
+  logic         l4_clear;
 
-  assign l4_hit = fault_now && stage_valid[4] && stage_conn[4] == fault_conn;
+  assign l4_tag = stage_tag[4];
+  assign l4_clear = stage_kind[4] == KIND_COMMAND && (tag_op[l4_tag] == OP_SETUP || tag_op[l4_tag] == OP_RESYNC);
+
+  // Leave a setup or resync unpatched, because it replaces the entry. Its
+  // end slot never meets a fault here, since the command is then in L5.
+  assign l4_hit = fault_now && stage_valid[4] && stage_conn[4] == fault_conn && !l4_clear;
 
   always_comb begin
     l4_patched_parsed = l4_parsed;
@@ -349,8 +356,6 @@ module parser_lane #(
   end
 
   // L4 locator preparation
-  logic         l4_tag;
-  logic         l4_clear;
   logic         load;
   logic         load_keep;
   logic [31:0]  load_next_start;
@@ -365,9 +370,6 @@ module parser_lane #(
   logic         segment_valid;
   logic [7:0]   segment_conn;
   logic [55:0]  running_tail;
-
-  assign l4_tag = stage_tag[4];
-  assign l4_clear = stage_kind[4] == KIND_COMMAND && (tag_op[l4_tag] == OP_SETUP || tag_op[l4_tag] == OP_RESYNC);
 
   lane_locator_prep #(
     .RECORD_STARTS_PER_WORD (RECORD_STARTS_PER_WORD)
