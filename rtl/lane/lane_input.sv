@@ -131,8 +131,11 @@ module lane_input (
 
   // Offer the command slot one cycle ahead, so that cmd_ready and rx_ready
   // are flops. A command that meets a stall waits at L0 for the next advance.
+  // The offer also waits until no word stands in the skid register or on rx,
+  // because the port may have taken that word before the command. The
+  // receive slice holds the port while it waits, so no word can follow.
   assign command_pending_next = take_command && !advance;
-  assign cmd_ready_next = running && cmd_valid && advance && !open_next && !gap_due_next;
+  assign cmd_ready_next = running && cmd_valid && advance && !open_next && !gap_due_next && !skid_valid && !rx_valid;
 
   // Skid register, so that rx_ready is a flop
   logic skid_clk;

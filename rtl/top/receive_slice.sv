@@ -9,6 +9,7 @@ module receive_slice #(
   input  logic             command_offered,
   input  logic             in_valid,
   output logic             in_ready,
+  input  logic             in_sop,
   input  logic             in_eop,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
@@ -20,8 +21,9 @@ module receive_slice #(
   logic segment_open_next;
   logic hold;
 
-  // Track whether a segment is open on the port
-  assign segment_open_next = (in_valid & in_ready) ? !in_eop : segment_open;
+  // Track whether a segment is open on the port, as the lane does. A word
+  // with in_sop low and no segment open is discarded and opens none.
+  assign segment_open_next = (in_valid & in_ready) ? !in_eop & (in_sop | segment_open) : segment_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
