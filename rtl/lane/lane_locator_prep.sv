@@ -137,7 +137,7 @@ module lane_locator_prep #(
         case (slot_protocol)
           PROTOCOL_TLS: begin
             field_in_word = room >= 7'd5;
-            short_now[i] = field_in_word && tls_field >= 16'd16 && tls_field + 16'd5 < 16'(room);
+            short_now[i] = field_in_word && tls_field >= 16'd16 && 17'(tls_field) + 17'd5 < 17'(room);
           end
           PROTOCOL_NVME: begin
             field_in_word = room >= 7'd8;
