@@ -73,6 +73,7 @@ module lane_locator #(
 
   localparam logic [1:0] KIND_WORD = 2'd0;
   localparam logic [1:0] KIND_END = 2'd2;
+  localparam logic [1:0] PROTOCOL_TLS = 2'd3;
 
   // Running state
   logic [31:0] next_start;
@@ -168,6 +169,9 @@ module lane_locator #(
   logic        final_length_pending;
   logic        final_capture_active;
   logic [6:0]  final_capture_start;
+  logic [6:0]  final_capture_shifted;
+  logic        cut_capture_active;
+  logic [6:0]  cut_capture_start;
   logic [31:0] final_capture_length;
   logic [5:0]  final_capture_target;
   logic        final_fault;
@@ -289,6 +293,9 @@ module lane_locator #(
     assign final_length_pending = second_length_pending;
     assign final_capture_active = second_capture_active;
     assign final_capture_start = second_capture_start;
+    assign final_capture_shifted = second_capture_start - {1'b0, slot_bytes};
+    assign cut_capture_active = second_capture_active;
+    assign cut_capture_start = second_capture_start;
     assign final_capture_length = second_capture_length;
     assign final_capture_target = second_capture_target;
     assign final_fault = first_fault || second_fault;
@@ -371,8 +378,8 @@ module lane_locator #(
       end
     end
 
-    // Predict the second start from flags made in L4, since the loop is too
-    // deep to drive the stall directly
+    // Predict a second start with its length field in the word from flags
+    // made in L4, since the loop is too deep to drive the stall directly
     logic [6:0] short_index;
     logic       short_in_range;
     assign short_index = first_position + 7'd7;
@@ -380,21 +387,45 @@ module lane_locator #(
     assign hold = active && !second_step && first_resolving && short_in_range
                   && short_record[short_index[4:0]];
 
+    // Leave a second start pending when its length field reaches the next
+    // word, as a first step would, instead of holding for it
+    logic        next_pending;
+    logic [31:0] next_mark;
+    assign next_pending = first_more && !hold;
+
+    always_comb begin
+      next_mark = '0;
+      next_mark[first_next_position] = next_pending;
+    end
+
     // The prediction must match the step itself
+    logic next_field_in_word;
+    assign next_field_in_word = 7'(first_next_position) + ((slot_protocol == PROTOCOL_TLS) ? 7'd5 : 7'd8)
+                                <= {1'b0, slot_bytes};
+
     always_ff @(posedge clk) begin
       if (rst_n && active && !second_step) begin
-        assert (hold == first_more);
+        assert (hold == (first_more && next_field_in_word));
       end
     end
 
     assign final_end_offset = first_end_offset;
-    assign final_length_pending = first_length_pending;
-    assign final_capture_active = first_capture_active;
-    assign final_capture_start = first_capture_start;
+    assign final_length_pending = first_length_pending || next_pending;
+    assign final_capture_active = first_capture_active || next_pending;
+    assign final_capture_start = next_pending ? {2'b00, first_next_position} : first_capture_start;
+
+    // Take the pending start's place in the next word from the record end,
+    // and the cut from the first step alone, to keep both off the late
+    // select. A pending start is never cut, and the record before it ends
+    // in the word with its header.
+    assign final_capture_shifted = next_pending ? first_record_end[6:0] : first_capture_start - {1'b0, slot_bytes};
+    assign cut_capture_active = first_capture_active;
+    assign cut_capture_start = first_capture_start;
+
     assign final_capture_length = first_capture_length;
     assign final_capture_target = first_capture_target;
     assign final_fault = first_fault;
-    assign step_mark = second_step ? (first_mark | held_mark) : first_mark;
+    assign step_mark = second_step ? (first_mark | held_mark) : (first_mark | next_mark);
 
     assign candidate0_valid = second_step ? held0_valid : pre_valid;
     assign candidate0_start = second_step ? held0_start : pre_start;
@@ -414,8 +445,8 @@ module lane_locator #(
   // Cut a long header at the segment end
   logic [6:0] header_after;
   logic       cut_valid;
-  assign header_after = {1'b0, slot_bytes} - final_capture_start;
-  assign cut_valid = active && !hold && slot_eop && !final_fault && final_capture_active && header_after > 7'd22;
+  assign header_after = {1'b0, slot_bytes} - cut_capture_start;
+  assign cut_valid = active && !hold && slot_eop && !final_fault && cut_capture_active && header_after > 7'd22;
 
   // Order the events into two ports
   always_comb begin
@@ -439,19 +470,19 @@ module lane_locator #(
         event0_count = candidate2_count;
         event0_length = candidate2_length;
         event1_valid = cut_valid;
-        event1_start = final_capture_start;
+        event1_start = cut_capture_start;
         event1_count = header_after[5:0];
         event1_length = final_capture_length;
         if (!candidate2_valid) begin
           event0_valid = cut_valid;
-          event0_start = final_capture_start;
+          event0_start = cut_capture_start;
           event0_count = header_after[5:0];
           event0_length = final_capture_length;
           event1_valid = 1'b0;
         end
       end else if (!candidate2_valid) begin
         event1_valid = cut_valid;
-        event1_start = final_capture_start;
+        event1_start = cut_capture_start;
         event1_count = header_after[5:0];
         event1_length = final_capture_length;
       end
@@ -461,7 +492,7 @@ module lane_locator #(
       event1_length = candidate2_length;
       if (!candidate2_valid) begin
         event1_valid = cut_valid;
-        event1_start = final_capture_start;
+        event1_start = cut_capture_start;
         event1_count = header_after[5:0];
         event1_length = final_capture_length;
       end
@@ -501,9 +532,7 @@ module lane_locator #(
   assign store = hold;
 
   // Shift the state past the word
-  logic [6:0]  shifted_capture_start;
   logic [55:0] word_tail;
-  assign shifted_capture_start = final_capture_start - {1'b0, slot_bytes};
   assign word_tail = 56'({slot_data, window_tail} >> (8 * slot_bytes));
 
   logic state_clk;
@@ -545,7 +574,7 @@ module lane_locator #(
       next_start <= final_end_offset[31:0];
       length_pending <= final_length_pending;
       capture_active <= final_capture_active && !cut_valid;
-      capture_start <= shifted_capture_start;
+      capture_start <= final_capture_shifted;
       capture_length <= final_capture_length;
       capture_target <= final_capture_target;
       word_seq <= word_seq + 32'd32;

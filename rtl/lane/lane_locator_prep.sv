@@ -112,7 +112,9 @@ module lane_locator_prep #(
 
   if (RECORD_STARTS_PER_WORD == 1) begin : g_short
 
-    // Flag records that end inside the word, for starts at bytes -7 to 10
+    // Flag records that end inside the word with the next length field in it
+    // too, for starts at bytes -7 to 10. A next start whose field reaches the
+    // next word is left pending, so it needs no second step.
     logic [199:0] window;
     logic [17:0]  short_now;
     assign window = {slot_data[143:0], tail_now};
@@ -137,11 +139,11 @@ module lane_locator_prep #(
         case (slot_protocol)
           PROTOCOL_TLS: begin
             field_in_word = room >= 7'd5;
-            short_now[i] = field_in_word && tls_field >= 16'd16 && 17'(tls_field) + 17'd5 < 17'(room);
+            short_now[i] = room >= 7'd10 && tls_field >= 16'd16 && tls_field < 16'(room - 7'd9);
           end
           PROTOCOL_NVME: begin
             field_in_word = room >= 7'd8;
-            short_now[i] = field_in_word && plen >= 32'd24 && plen < 32'(room);
+            short_now[i] = field_in_word && plen >= 32'd24 && plen < 32'(room - 7'd7);
           end
           default: begin
             field_in_word = 1'b0;
