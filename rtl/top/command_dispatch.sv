@@ -95,13 +95,15 @@ module command_dispatch (
   end
   assign response = rsp_valid[lane];
 
+  // Handshake state
+  // result_code stays out of the core reset. The APB side can still hold an
+  // acknowledge from before the reset and reads the code at finish.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= START;
       cmd_valid <= '0;
       timer <= '0;
       acknowledge <= 1'b0;
-      result_code <= '0;
     end else begin
       case (state)
         START: begin
