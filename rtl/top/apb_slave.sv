@@ -49,6 +49,8 @@ module apb_slave (
   logic         finish;
   logic         take_entry;
   logic         busy;
+  logic         finished;
+  logic [1:0]   result;
   logic         done;
   logic         timeout;
   logic         dropped;
@@ -181,21 +183,23 @@ module apb_slave (
   end
 
   // Handshake and status
+  // Take result_code into one flop per bit and decode the flags from them.
+  // After a short core reset the code can change from an earlier result to
+  // DROPPED while the synchronized acknowledge stays high. Only one bit then
+  // changes, so either code is read and exactly one flag is set.
   assign finish = request & acknowledge_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       request <= 1'b0;
-      done <= 1'b0;
-      timeout <= 1'b0;
-      dropped <= 1'b0;
+      finished <= 1'b0;
+      result <= '0;
     end else begin
+      finished <= finish;
       if (write_cmd) begin
         busy <= 1'b1;
-        done <= 1'b0;
-        timeout <= 1'b0;
-        dropped <= 1'b0;
+        result <= '0;
       end
       if (busy && !request && !acknowledge_sync) begin
         request <= 1'b1;
@@ -203,15 +207,20 @@ module apb_slave (
       if (finish) begin
         busy <= 1'b0;
         request <= 1'b0;
-        done <= result_code == RESULT_DONE;
-        timeout <= result_code == RESULT_TIMEOUT;
-        dropped <= result_code == RESULT_DROPPED;
+        result <= result_code;
       end
     end
   end
 
+  assign done = result == RESULT_DONE;
+  assign timeout = result == RESULT_TIMEOUT;
+  assign dropped = result == RESULT_DROPPED;
+
   // Entry from the last entry read
-  assign take_entry = finish & result_code == RESULT_DONE & command[1:0] == OP_READ;
+  // Load it a cycle after finish from the stored result, so that the flags and
+  // the entry agree. result_entry changes only for a later command, whose CMD
+  // write completes two cycles after finish at the earliest.
+  assign take_entry = finished & result == RESULT_DONE & command[1:0] == OP_READ;
 
   clock_gate u_gate_entry (
     .clk         (clk),
