@@ -63,8 +63,6 @@ var
   staged : command_t;
   req : boolean;
   ack_seen : boolean;
-  result_seen : result_t;
-  result_id_seen : command_t;
 
   -- core domain
   core_reset : boolean;
@@ -208,8 +206,6 @@ begin
   staged := 0;
   req := false;
   ack_seen := false;
-  undefine result_seen;
-  undefine result_id_seen;
 
   core_reset := false;
   core_resets := 0;
@@ -267,12 +263,14 @@ begin
   apb_state := APB_REQUEST;
 end;
 
+-- Read the result at finish, as the RTL does. A short core reset can leave
+-- ack_seen high across the reset, and the core keeps its result.
 rule "APB takes the result"
   apb_may_act() & !apb_reset & apb_state = APB_REQUEST & ack_seen
 ==>
 begin
-  assert result_id_seen = command "order: software reads another command's result";
-  switch result_seen
+  assert result_id = command "order: software reads another command's result";
+  switch result
   case DONE:
     assert ran[command] = 1 "data: software reads done for a command that did not run";
   case TIMEOUT:
@@ -303,13 +301,6 @@ rule "APB samples acknowledge"
 ==>
 begin
   ack_seen := ack;
-  if ack then
-    result_seen := result;
-    result_id_seen := result_id;
-  else
-    undefine result_seen;
-    undefine result_id_seen;
-  end;
 end;
 
 rule "APB reset asserts"
@@ -324,8 +315,6 @@ begin
   staged := 0;
   req := false;
   ack_seen := false;
-  undefine result_seen;
-  undefine result_id_seen;
 end;
 
 rule "APB reset releases"
@@ -371,8 +360,6 @@ begin
       end;
     case CORE_ACK:
       ack := false;
-      undefine result;
-      undefine result_id;
       undefine taken_id;
       core_state := CORE_IDLE;
     case CORE_WAIT_LOW:
@@ -403,8 +390,7 @@ begin
   undefine taken_id;
   orphan := false;
   ack := false;
-  undefine result;
-  undefine result_id;
+  -- keep the result, which is out of the core reset
   clear_lane();
   rx_full := false;
   undefine rx;
