@@ -128,7 +128,7 @@ reason = "Command words, the data of the handshake. u_apb loads them only on an 
 scheme = "qualified"
 from = ["u_dispatch.result_entry[*]_reg", "u_dispatch.result_code[*]_reg"]
 modes = ["func"]
-reason = "Result of the handshake. u_dispatch loads result_entry and result_code at the edge that raises the acknowledge and changes neither until it has seen the request fall, except that a core reset clears result_code. u_apb reads them only at finish, with the request high and the synchronized acknowledge high: result_code into done, timeout and dropped and into the enable of the clock gate u_gate_entry, which loads entry from result_entry (Record parser specification, section Command crossing; Interface, section Commands)."
+reason = "Result of the handshake. u_dispatch loads result_entry and result_code only at an edge that raises the acknowledge. Neither is in the core reset, so a core reset leaves both as they were. After a core reset of two or three cycles, the synchronized acknowledge in u_apb can stay high across the reset and the DROPPED answer of START, and result_code then changes from DONE or TIMEOUT to DROPPED in one bit while u_apb may read it. u_apb reads result_code only at finish, with the request high and the synchronized acknowledge high, into its two result flops, and decodes done, timeout and dropped from them, so either value of the changing bit sets exactly one flag. One cycle later the clock gate u_gate_entry loads entry from result_entry if result holds DONE for an entry read. result_entry changes only at the acknowledge of a later entry read (Record parser specification, section Command crossing; Interface, section Commands)."
 
 [[crossing]]
 scheme = "static"
