@@ -112,7 +112,8 @@ reason = "Result of the handshake. u_dispatch loads result_entry and result_code
 
 [[crossing]]
 scheme = "static"
-from = ["u_lane*.pay_first_byte", "u_lane*.rsp_entry"]
+from = ["u_lane*.pay_first_byte", "u_lane*.rsp_entry[38]", "u_lane*.rsp_entry[39]", "u_lane*.rsp_entry[166]",
+  "u_lane*.rsp_entry[167]"]
 modes = ["func"]
 reason = "Constant outputs of the lane, which its Liberty views give as a function with no timing arc. The base lane drives pay_first_byte with zeros (the first parsed byte is a revision B output), and rsp_entry bits 38, 39, 166 and 167 are the reserved bits of the state entry, written only as zeros, so synthesis ties all of them. Nothing switches on these pins (Interface, section Connection state)."
 
