@@ -1,6 +1,6 @@
 --- a/rtl/lane/lane_locator.sv
 +++ b/rtl/lane/lane_locator.sv
-@@ -22,6 +22,7 @@
+@@ -22,6 +22,7 @@ module lane_locator #(
    input  logic [5:0]   load_capture_target,
    input  logic [55:0]  load_tail,
    input  logic [175:0] load_saved,
@@ -8,7 +8,7 @@
  
    // Slot in L5
    input  logic         slot_valid,
-@@ -30,6 +31,7 @@
+@@ -30,6 +31,7 @@ module lane_locator #(
    input  logic         slot_eop,
    input  logic         slot_parsed,
    input  logic         slot_length_fault,
@@ -16,7 +16,7 @@
    input  logic [7:0]   slot_conn,
    input  logic         slot_tag,
    input  logic [1:0]   slot_protocol,
-@@ -494,7 +496,7 @@
+@@ -525,7 +527,7 @@ module lane_locator #(
    assign may_start = length_pending || (next_start[31:6] == 26'd0 && next_start[5:0] < slot_bytes);
    assign bound_capture_end = $signed({capture_start[6], capture_start}) + $signed({2'b00, capture_target});
    assign may_complete = capture_active && (slot_eop || $signed(bound_capture_end) <= $signed({2'b00, slot_bytes}));
@@ -25,7 +25,7 @@
  
    // Commit the word, or store the first step of a held word
    assign commit = advance && active;
-@@ -525,14 +527,16 @@
+@@ -554,14 +556,16 @@ module lane_locator #(
          capture_length <= '0;
          capture_target <= '0;
          tail <= '0;
@@ -52,7 +52,7 @@
        next_start <= {27'd0, first_next_position};
 --- a/rtl/lane/lane_locator_prep.sv
 +++ b/rtl/lane/lane_locator_prep.sv
-@@ -16,11 +16,13 @@
+@@ -16,11 +16,13 @@ module lane_locator_prep #(
    input  logic [5:0]   slot_bytes,
    input  logic [255:0] slot_data,
    input  logic         slot_clear,
@@ -66,7 +66,7 @@
  
    // Running state of the locator
    input  logic         segment_valid,
-@@ -51,6 +53,8 @@
+@@ -51,6 +53,8 @@ module lane_locator_prep #(
    logic        word_slot;
    logic [55:0] previous_tail;
    logic [55:0] saved_tail;
@@ -75,7 +75,7 @@
    logic [55:0] tail_now;
    logic [5:0]  length_point;
    logic [31:0] entry_length;
-@@ -83,8 +87,18 @@
+@@ -83,8 +87,18 @@ module lane_locator_prep #(
    assign saved_tail = 56'({entry_saved_head, 56'd0} >> (8 * entry_header_seen));
    assign load_tail = saved_tail;
  
@@ -95,7 +95,7 @@
  
    logic tail_clk;
    clock_gate u_gate_tail (
-@@ -151,8 +165,11 @@
+@@ -153,8 +167,11 @@ module lane_locator_prep #(
        end
      end
  
@@ -110,7 +110,7 @@
    end else begin : g_no_short
 --- a/rtl/lane/lane_seq_check.sv
 +++ b/rtl/lane/lane_seq_check.sv
-@@ -27,15 +27,19 @@
+@@ -27,15 +27,19 @@ module lane_seq_check (
    input  logic [7:0]  forward_conn,
    input  logic [37:0] forward_fields,
  
@@ -134,7 +134,7 @@
  );
  
    localparam logic [1:0] KIND_WORD = 2'd0;
-@@ -97,6 +101,9 @@
+@@ -100,6 +104,9 @@ module lane_seq_check (
        check_fields[31:0] = expected + 32'(segment_length);
      end else if (ahead[31] && behind >= 32'(segment_length)) begin
        check_parsed = 1'b0;
@@ -144,23 +144,24 @@
      end else begin
        check_fields[33:32] = SYNC_OUT;
      end
-@@ -107,9 +114,13 @@
-   assign slot_fields = slot_sop ? check_fields : last_fields;
- 
+@@ -116,9 +123,14 @@ module lane_seq_check (
    // Force out of sync behind a fault of the same connection, and cancel the
--  // parse of a later segment that was checked before the fault was known
-+  // parse of a later segment that was checked before the fault was known.
-+  // The cancelled segment keeps the expected sequence that the faulty one
+   // parse of a later segment that was checked before the fault was known.
+   // A setup or resync is left alone, because it replaces the fields that
+-  // the fault would patch. An entry read is patched like a segment.
++  // the fault would patch. An entry read is patched like a segment. The
++  // cancelled segment keeps the expected sequence that the faulty one
 +  // left: the expected sequence of its own check at a word, and otherwise
 +  // the faulty segment's end slot, which stands in L5 whenever an end slot
 +  // or the last segment is cancelled.
    function automatic logic [38:0] patch(input logic [7:0] conn, input logic tag, input logic parsed_in,
--                                        input logic [37:0] fields);
-+                                        input logic [37:0] fields, input logic [31:0] cancel_seq);
+-                                        input logic [37:0] fields, input logic keep);
++                                        input logic [37:0] fields, input logic [31:0] cancel_seq,
++                                        input logic keep);
      logic [38:0] result;
      result = {parsed_in, fields};
-     if (fault_now && conn == fault_conn) begin
-@@ -117,19 +128,20 @@
+     if (fault_now && conn == fault_conn && !keep) begin
+@@ -126,19 +138,21 @@ module lane_seq_check (
        if (tag != fault_tag) begin
          result[38] = 1'b0;
          if (parsed_in) begin
@@ -172,19 +173,20 @@
      return result;
    endfunction
  
--  assign {parsed, fields_out} = patch(slot_conn, slot_tag, slot_parsed, slot_fields);
+-  assign {parsed, fields_out} = patch(slot_conn, slot_tag, slot_parsed, slot_fields, slot_replace);
 +  assign {parsed, fields_out} = patch(slot_conn, slot_tag, slot_parsed, slot_fields,
-+                                      slot_kind == KIND_WORD ? expected : fault_end_seq);
++                                      slot_kind == KIND_WORD ? expected : fault_end_seq, slot_replace);
  
    logic        take;
    logic [38:0] last_next;
    assign take = advance && slot_valid && slot_sop && (slot_kind == KIND_WORD || slot_kind == KIND_COMMAND);
--  assign last_next = take ? {parsed, fields_out} : patch(last_conn, last_tag, last_parsed, last_fields);
-+  assign last_next = take ? {parsed, fields_out} : patch(last_conn, last_tag, last_parsed, last_fields, fault_end_seq);
+-  assign last_next = take ? {parsed, fields_out} : patch(last_conn, last_tag, last_parsed, last_fields, last_replace);
++  assign last_next = take ? {parsed, fields_out} : patch(last_conn, last_tag, last_parsed, last_fields, fault_end_seq,
++                                                        last_replace);
  
    logic last_clk;
    clock_gate u_gate_last (
-@@ -156,4 +168,32 @@
+@@ -166,4 +180,32 @@ module lane_seq_check (
      end
    end
  
@@ -219,7 +221,7 @@
  endmodule
 --- a/rtl/lane/parser_lane.sv
 +++ b/rtl/lane/parser_lane.sv
-@@ -139,6 +139,14 @@
+@@ -139,6 +139,14 @@ module parser_lane #(
      .segment_options   (l0_options)
    );
  
@@ -234,7 +236,7 @@
    // Register the stages
    for (genvar k = 1; k <= 5; k++) begin : g_stage
      if (k > 1) begin : g_link
-@@ -149,7 +157,11 @@
+@@ -149,7 +157,11 @@ module parser_lane #(
        assign next_command[k] = stage_command[k - 1];
        assign next_conn[k] = stage_conn[k - 1];
        assign next_tag[k] = stage_tag[k - 1];
@@ -247,7 +249,7 @@
        assign next_length_fault[k] = stage_length_fault[k - 1];
        if (k < 4) begin : g_data
          assign next_data[k] = stage_data[k - 1];
-@@ -301,10 +313,12 @@
+@@ -301,10 +313,12 @@ module parser_lane #(
      .fault_now        (fault_now),
      .fault_conn       (fault_conn),
      .fault_tag        (fault_tag),
@@ -263,7 +265,7 @@
    );
  
    // End and command slots carry the sequence fields in place of data
-@@ -346,6 +360,7 @@
+@@ -353,6 +367,7 @@ module parser_lane #(
      l4_parsed <= check_parsed;
      l4_protocol <= check_fields[35:34];
      l4_options <= check_fields[37:36];
@@ -271,22 +273,19 @@
    end
  
    // L4 locator preparation
-@@ -366,9 +381,14 @@
+@@ -371,6 +386,11 @@ module parser_lane #(
    logic [7:0]   segment_conn;
    logic [55:0]  running_tail;
  
 +  logic [4:0]   load_offset;
 +
-   assign l4_tag = stage_tag[4];
-   assign l4_clear = stage_kind[4] == KIND_COMMAND && (tag_op[l4_tag] == OP_SETUP || tag_op[l4_tag] == OP_RESYNC);
- 
 +  // Start the locator past the overlap of a parsed segment
 +  assign load_offset = l4_parsed ? skip_offset : 5'd0;
 +
    lane_locator_prep #(
      .RECORD_STARTS_PER_WORD (RECORD_STARTS_PER_WORD)
    ) u_prep (
-@@ -383,9 +403,11 @@
+@@ -385,9 +405,11 @@ module parser_lane #(
      .slot_bytes          (stage_bytes[4]),
      .slot_data           (stage_data[4]),
      .slot_clear          (l4_clear),
@@ -298,7 +297,7 @@
      .segment_valid       (segment_valid),
      .segment_conn        (segment_conn),
      .running_tail        (running_tail),
-@@ -414,6 +436,7 @@
+@@ -416,6 +438,7 @@ module parser_lane #(
      l5_parsed <= l4_patched_parsed;
      l5_protocol <= l4_protocol;
      l5_options <= l4_options;
@@ -306,7 +305,7 @@
    end
  
    // L5 record locator
-@@ -456,12 +479,14 @@
+@@ -458,12 +481,14 @@ module parser_lane #(
      .load_capture_target  (load_capture_target),
      .load_tail            (load_tail),
      .load_saved           ({entry[l4_tag][255:168], entry[l4_tag][127:40]}),
@@ -321,7 +320,7 @@
      .slot_conn            (stage_conn[5]),
      .slot_tag             (stage_tag[5]),
      .slot_protocol        (l5_protocol),
-@@ -545,9 +570,10 @@
+@@ -547,9 +572,10 @@ module parser_lane #(
      l6_data <= l5_out_data;
      pay_sop <= stage_sop[5];
      pay_eop <= stage_eop[5];
@@ -334,7 +333,7 @@
      pay_mark <= locator_mark;
      l6_protocol <= l5_protocol;
      l6_word_seq <= word_seq;
-@@ -579,7 +605,6 @@
+@@ -581,7 +607,6 @@ module parser_lane #(
  
    assign pay_valid = l6_valid && l6_kind == KIND_WORD;
    assign pay_data = l6_data;
