@@ -72,6 +72,9 @@ package record_parser_stimulus;
     int        idle_after;
     int        idle_inside;
     bit        no_eop;
+    bit        no_sop;
+    int        pause_word;
+    int        pause_cycles;
 
     function new();
       conn = 0;
@@ -82,6 +85,9 @@ package record_parser_stimulus;
       idle_after = 0;
       idle_inside = 0;
       no_eop = 0;
+      no_sop = 0;
+      pause_word = -1;
+      pause_cycles = 0;
     endfunction
 
     function segment copy();
@@ -352,7 +358,7 @@ package record_parser_stimulus;
       foreach (words[w]) begin
         beat = new();
         beat.data = words[w];
-        beat.sop = w == 0;
+        beat.sop = (w == 0) && !seg.no_sop;
         beat.eop = (w == words.size() - 1) && !seg.no_eop;
         beat.conn = seg.conn;
         beat.seq = seg.seq;
@@ -361,6 +367,7 @@ package record_parser_stimulus;
         beat.owner = seg.conn;
         beats[l].push_back(beat);
         if (w != words.size() - 1) push_idle(l, seg.idle_inside);
+        if (w == seg.pause_word) push_idle(l, seg.pause_cycles);
       end
       if (words.size() != 0 && !seg.no_eop) queued_segments[l][seg.conn]++;
       push_idle(l, seg.idle_after);
@@ -447,6 +454,7 @@ package record_parser_stimulus;
     bit        header_digest;
     bit        data_digest;
     int        limit;
+    bit        seq_staged;
     bit [31:0] result;
     bit [255:0] entry;
     bit        error;
@@ -468,6 +476,7 @@ package record_parser_stimulus;
       header_digest = 0;
       data_digest = 0;
       limit = 4000;
+      seq_staged = 0;
       result = 0;
       entry = 0;
       error = 0;

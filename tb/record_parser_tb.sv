@@ -234,6 +234,10 @@ module record_parser_tb;
   bit [3:0]      count_ready_low = 0;
   int            ready_low_cycles[4];
 
+  // Segments of a command's connection that the port took while the command waited for its lane, which
+  // must pass ahead of it
+  bit [3:0]      taken_ahead = 0;
+
   // Descriptor rate window
   bit            rate_armed = 0;
   longint        rate_start = 0;
@@ -898,7 +902,7 @@ module record_parser_tb;
     longint written;
     real written_ns;
     word = command_word(request.op, request.lane, request.conn, request.protocol, request.header_digest, request.data_digest);
-    engine_write(ADDRESS_CMD_SEQ, request.seq, 0);
+    if (!request.seq_staged) engine_write(ADDRESS_CMD_SEQ, request.seq, 0);
     reg_cmd_seq = request.seq;
     written = cycle;
     written_ns = $realtime;
@@ -927,7 +931,8 @@ module record_parser_tb;
     if (request.outcome == OUTCOME_TIMEOUT && ($realtime - written_ns) < SLOT_CYCLES * period_ns) begin
       fail($sformatf("command %08h timed out after %0.1f ns, before %0d core cycles", word, $realtime - written_ns, SLOT_CYCLES));
     end
-    if (request.op != OP_ENTRY_READ && last_sop_cycle[request.lane][request.conn] > written && !models[request.lane].race_armed) begin
+    if (request.op != OP_ENTRY_READ && last_sop_cycle[request.lane][request.conn] > written && !models[request.lane].race_armed &&
+        !taken_ahead[request.lane]) begin
       fail($sformatf("stimulus: a segment of lane %0d conn %0d raced command %08h", request.lane, request.conn, word));
     end
   endtask
@@ -1084,9 +1089,10 @@ module record_parser_tb;
   endfunction
 
   task automatic command(int op, int l, int conn, bit [31:0] seq, int protocol, bit header_digest, bit data_digest,
-                         output int outcome, input int limit_cycles = 4000);
+                         output int outcome, input int limit_cycles = 4000, input bit seq_staged = 0);
     apb_request request = command_request(REQUEST_COMMAND, op, l, conn, seq, protocol, header_digest, data_digest);
     request.limit = limit_cycles;
+    request.seq_staged = seq_staged;
     apb_run(request);
     outcome = request.outcome;
   endtask
@@ -1307,6 +1313,43 @@ module record_parser_tb;
     end
   end
 
+  // Act a given number of core cycles after the next CMD write completes, from its own process: send the
+  // segments given, hold the descriptor port, or pulse the core reset
+  bit     cue_armed = 0;
+  int     cue_delay = 0;
+  int     cue_lane = 0;
+  segment cue_segments[$];
+  int     cue_desc_hold = 0;
+  int     cue_reset_cycles = 0;
+
+  initial begin
+    forever begin
+      wait (cue_armed);
+      do @(posedge apb_clk);
+      while (!(apb_psel && apb_penable && apb_pwrite && apb_paddr == ADDRESS_CMD && apb_pready === 1'b1));
+      repeat (cue_delay) @(posedge core_clk);
+      foreach (cue_segments[i]) send(cue_lane, cue_segments[i]);
+      cue_segments.delete();
+      if (cue_desc_hold > 0) begin
+        desc_hold = 1;
+        repeat (cue_desc_hold) @(posedge core_clk);
+        desc_ready_percent = 100;
+        desc_hold = 0;
+        cue_desc_hold = 0;
+      end
+      if (cue_reset_cycles > 0) begin
+        @(negedge core_clk);
+        core_rst_n = 0;
+        repeat (cue_reset_cycles) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1;
+        core_resets++;
+        cue_reset_cycles = 0;
+      end
+      cue_armed = 0;
+    end
+  end
+
   task automatic after_core_reset();
     while (!flushed || cycle < reset_edge + 3) @(posedge core_clk);
   endtask
@@ -1451,10 +1494,51 @@ module record_parser_tb;
   end
 
   initial begin
-    string known[12];
+    wait (configured);
+    if (test_name == "command_order") begin
+      test_command_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "result_reset") begin
+      test_result_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "resync_fault") begin
+      test_resync_fault();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "long_tls") begin
+      test_long_tls();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "start_latency") begin
+      test_start_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    string known[17];
     bit found;
     known = '{"workload", "descriptor_rate", "sequence", "split_headers", "dense_records", "short_segments",
-              "backpressure", "commands", "core_reset", "apb_reset", "registers", "cases"};
+              "backpressure", "commands", "core_reset", "apb_reset", "registers", "cases", "command_order",
+              "result_reset", "resync_fault", "long_tls", "start_latency"};
     wait (configured);
     found = 0;
     foreach (known[i]) if (known[i] == test_name) found = 1;

@@ -1724,3 +1724,474 @@
     wait_quiet();
     entry_read(0, 1);
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Commands ordered behind words that the port has already taken
+
+  // Wait for every accepted word to leave and for the descriptors to stop, then fail on descriptors that
+  // never came, so that the next try starts from an empty model
+  task automatic drain_lanes();
+    bit busy;
+    int seen;
+    longint limit;
+    longint still;
+    limit = cycle + 20000;
+    do begin
+      @(posedge core_clk);
+      busy = 0;
+      for (int l = 0; l < 4; l++) if (!lane_sent(l) || models[l].words.size() != 0) busy = 1;
+    end while (busy && cycle < limit && !finishing);
+    if (busy) fail("words still in flight 20000 cycles into the drain");
+    seen = descriptors_out;
+    still = cycle;
+    while (cycle < still + 200 && !all_quiet()) begin
+      @(posedge core_clk);
+      if (descriptors_out != seen) begin
+        seen = descriptors_out;
+        still = cycle;
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (models[l].descriptors.size() != 0) begin
+        fail($sformatf("lane %0d: %0d descriptors never seen, the first %s", l, models[l].descriptors.size(),
+                       models[l].descriptors[0].show()));
+        models[l].descriptors.delete();
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // A resync whose CMD write follows the port's take of its segment's first word, while a full descriptor
+  // buffer lets the lane creep. The segment must be parsed against its old entry.
+  task automatic order_behind_creeping_lane();
+    connection_stream filler;
+    connection_stream target;
+    segment seg;
+    bit [31:0] resume;
+    longint taken;
+    int outcome;
+    int count;
+    int errors_before;
+    int percents[12];
+    percents = '{5, 10, 15, 20, 5, 10, 15, 20, 5, 10, 15, 20};
+    filler = add_stream(0, 21, PROTOCOL_TLS);
+    filler.shortest = 21;
+    filler.longest = 24;
+    setup_stream(filler);
+    target = add_stream(0, 22, PROTOCOL_TLS);
+    target.shortest = 30;
+    target.longest = 60;
+    setup_stream(target);
+
+    foreach (percents[k]) begin
+      phase($sformatf("resync behind a segment taken while the lane creeps, desc_ready %0d%%", percents[k]));
+      errors_before = errors;
+
+      // Fill the descriptor path until the lane holds its input, with the segment queued behind
+      desc_hold = 1;
+      count = random.range(40, 90);
+      for (int n = 0; n < count; n++) send(0, filler.take(random.range(24, 72)));
+      seg = target.take(random.range(65, 96));
+      send(0, seg);
+      wait_stalled(0, 50);
+
+      // Let the lane creep, and write CMD as soon as the port takes the segment's first word
+      resume = target.next_seq + 32'(random.range(900, 1100));
+      apb_write(ADDRESS_CMD_SEQ, resume, 0);
+      reg_cmd_seq = resume;
+      taken = last_sop_cycle[0][target.conn];
+      desc_ready_percent = percents[k];
+      desc_hold = 0;
+      while (last_sop_cycle[0][target.conn] == taken && !finishing) @(posedge core_clk);
+      taken = last_sop_cycle[0][target.conn];
+      cue_delay = 0;
+      cue_desc_hold = 300;
+      cue_armed = 1;
+      command(OP_RESYNC, 0, target.conn, resume, 0, 0, 0, outcome, 4000, 1);
+      if (outcome != OUTCOME_DONE) begin
+        fail($sformatf("resync of lane 0 conn %0d ended with outcome %0d", target.conn, outcome));
+      end else begin
+        models[0].resync(8'(target.conn), resume);
+      end
+      target.drop_pending();
+      target.next_seq = resume;
+      while (cue_armed) @(posedge core_clk);
+      drain_lanes();
+      $display("PROGRESS segment's first word taken at cycle %0d behind %0d segments, resync %0s, %0d errors", taken, count,
+               outcome == OUTCOME_DONE ? "done" : "not done", errors - errors_before);
+      entry_read(0, target.conn);
+    end
+    entry_read(0, filler.conn);
+  endtask
+
+  // A command that waits behind an open segment, whose end a sop of another connection marks. The sop's
+  // word must keep its latency, and a resync of its connection must come after it.
+  task automatic order_behind_closing_sop();
+    connection_stream open_stream;
+    connection_stream closing;
+    segment seg;
+    segment next;
+    bit [31:0] ahead;
+    int words_before;
+    int errors_before;
+    int outcome;
+    open_stream = add_stream(1, 30, PROTOCOL_TLS);
+    open_stream.shortest = 3000;
+    open_stream.longest = 3000;
+    setup_stream(open_stream);
+    closing = add_stream(1, 31, PROTOCOL_NVME);
+    closing.shortest = 64;
+    closing.longest = 300;
+    setup_stream(closing);
+    exact_timing[1] = 1;
+
+    for (int k = 0; k < 6; k++) begin
+      phase($sformatf("%0s while a segment without eop pauses", k % 2 == 0 ? "setup of another connection" :
+                      "resync of the connection of the closing sop"));
+      seg = open_stream.take(600);
+      seg.word_count = 8;
+      seg.no_eop = 1;
+      seg.pause_word = 2;
+      seg.pause_cycles = 200;
+      next = closing.take(random.range(100, 300));
+      words_before = words_in[1];
+      errors_before = errors;
+      send(1, seg);
+      send(1, next);
+      while (words_in[1] < words_before + 3 && !finishing) @(posedge core_clk);
+      wait_cycles(10 * k);
+      if (k % 2 == 0) begin
+        setup(1, 32, random.next(), PROTOCOL_ISCSI);
+      end else begin
+        ahead = next.seq + 32'd2000;
+        taken_ahead[1] = 1;
+        command(OP_RESYNC, 1, closing.conn, ahead, 0, 0, 0, outcome);
+        taken_ahead[1] = 0;
+        if (outcome != OUTCOME_DONE) begin
+          fail($sformatf("resync of lane 1 conn %0d ended with outcome %0d", closing.conn, outcome));
+        end else begin
+          models[1].resync(8'(closing.conn), ahead);
+        end
+        closing.drop_pending();
+        closing.next_seq = ahead;
+      end
+      drain_lanes();
+      $display("PROGRESS closing sop of conn %0d taken at cycle %0d, %0d errors", closing.conn, last_sop_cycle[1][closing.conn],
+               errors - errors_before);
+      entry_read(1, closing.conn);
+      resync_stream(open_stream);
+    end
+    entry_read(1, 32);
+    exact_timing[1] = 0;
+  endtask
+
+  // A word without sop, discarded with no segment open, and a segment right behind it, sent a step later in
+  // each try after the CMD write of an entry read on the same lane. The segment's words keep their latency.
+  task automatic order_behind_discarded_word();
+    connection_stream streams[4];
+    connection_stream idle[4];
+    segment junk;
+    int l;
+    int errors_before;
+    for (l = 0; l < 4; l++) begin
+      streams[l] = add_stream(l, 40 + l, PROTOCOL_TLS);
+      streams[l].shortest = 64;
+      streams[l].longest = 300;
+      setup_stream(streams[l]);
+      idle[l] = add_stream(l, 44 + l, PROTOCOL_NVME);
+      setup_stream(idle[l]);
+    end
+    exact_timing = 4'hf;
+    phase("entry reads against a discarded word and the segment behind it");
+    for (int step = 0; step < 96; step++) begin
+      l = step % 4;
+      errors_before = errors;
+      junk = streams[l].stray(random.next(), 32);
+      junk.no_sop = 1;
+      junk.no_eop = 1;
+      cue_lane = l;
+      cue_delay = step / 4;
+      cue_segments.push_back(junk);
+      cue_segments.push_back(streams[l].take(random.range(40, 200)));
+      cue_armed = 1;
+      entry_read(l, idle[l].conn);
+      while (cue_armed) @(posedge core_clk);
+      wait_quiet();
+      if (errors != errors_before) begin
+        $display("PROGRESS words sent %0d cycles after the CMD write on lane %0d: %0d errors", step / 4, l, errors - errors_before);
+      end
+      if (step % 16 == 15) $display("PROGRESS %0d entry reads against a discarded word", step + 1);
+    end
+    exact_timing = 0;
+  endtask
+
+  task automatic test_command_order();
+    start_up();
+
+    phase("setup");
+    order_behind_creeping_lane();
+    order_behind_closing_sop();
+    order_behind_discarded_word();
+
+    phase("entries");
+    read_all_entries();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset while the result of a command crosses to the APB side
+
+  task automatic test_result_reset();
+    connection_stream streams[4];
+    connection_state after;
+    bit [31:0] start;
+    int widths[3];
+    int outcome;
+    int l;
+    int conn;
+    string name;
+    widths = '{8, 2, 3};
+    start_up();
+
+    phase("setup");
+    for (l = 0; l < 4; l++) begin
+      streams[l] = add_stream(l, 90 + l, l % 3 + 1);
+      setup_stream(streams[l]);
+    end
+
+    foreach (widths[w]) begin
+      phase($sformatf("core reset of %0d cycles after a resync", widths[w]));
+      for (int delay = 27; delay <= 48; delay++) begin
+        l = (delay + w) % 4;
+        conn = streams[l].conn;
+        start = 32'd5000 + 32'(64 * delay + w);
+        cue_delay = delay;
+        cue_reset_cycles = widths[w];
+        cue_armed = 1;
+        command(OP_RESYNC, l, conn, start, 0, 0, 0, outcome);
+        while (cue_armed) @(posedge core_clk);
+        after_core_reset();
+        wait_apb_cycles(4);
+
+        // Adopt the resync where it was answered done, and let the entry read settle any doubt
+        after = models[l].state[conn].copy();
+        after.resync(start);
+        case (outcome)
+          OUTCOME_DONE: models[l].resync(8'(conn), start);
+          OUTCOME_DROPPED: models[l].doubt(8'(conn), after);
+          OUTCOME_LOST: models[l].doubt(8'(conn), after);
+          default: begin
+            fail($sformatf("resync cut by a core reset %0d cycles after its CMD write ended with outcome %0d", delay, outcome));
+            models[l].doubt(8'(conn), after);
+          end
+        endcase
+        entry_read(l, conn);
+        case (outcome)
+          OUTCOME_DONE: name = "done";
+          OUTCOME_DROPPED: name = "dropped";
+          OUTCOME_LOST: name = "no result";
+          default: name = $sformatf("outcome %0d", outcome);
+        endcase
+        $display("PROGRESS reset of %0d cycles %0d cycles after the CMD write: %0s, entry at %08h", widths[w], delay, name,
+                 reg_entry[31:0]);
+      end
+    end
+
+    phase("entries");
+    for (l = 0; l < 4; l++) entry_read(l, streams[l].conn);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resync right behind a faulty segment of its connection
+
+  task automatic test_resync_fault();
+    connection_stream stream;
+    segment seg;
+    bit [31:0] resume;
+    bit short_record;
+    bit reading;
+    int l;
+    int protocol;
+    int start;
+    int length;
+    int outcome;
+    int missed;
+    longint taken;
+    string kind;
+    start_up();
+    exact_timing = 4'hf;
+    missed = 0;
+
+    for (int t = 0; t < 32; t++) begin
+      l = t % 4;
+      protocol = ((t / 4) % 2 == 0) ? PROTOCOL_TLS : PROTOCOL_NVME;
+      short_record = (t / 8) % 2 == 0;
+      reading = t >= 24;
+      kind = {protocol == PROTOCOL_TLS ? "TLS" : "NVMe-TCP", short_record ? ", short record" : ", early eop",
+              reading ? ", entry read" : ", resync"};
+      phase($sformatf("try %0d: %0s", t, kind));
+      stream = add_stream(l, 100 + t, protocol);
+      stream.shortest = 100;
+      stream.longest = 600;
+      setup_stream(stream);
+
+      // About 3,000 bytes of records, then the fault in the last word
+      stream.fill(random.range(2850, 3050));
+      start = stream.pending.size();
+      if (short_record) begin
+        if (protocol == PROTOCOL_TLS) stream.tls_record(15);
+        else stream.nvme_record(16);
+        stream.body(64);
+        length = start + header_length_point(protocol) + random.range(0, 12);
+        seg = stream.take(length);
+      end else begin
+        length = start - random.range(0, 60);
+        seg = stream.take(length);
+        seg.word_count = words_for_length(length) - 1;
+      end
+      resume = seg.seq + 32'(length + random.range(200, 500));
+      stream.drop_pending();
+      stream.next_seq = resume;
+
+      // Start the command while the segment streams
+      taken = last_sop_cycle[l][stream.conn];
+      send(l, seg);
+      while (last_sop_cycle[l][stream.conn] == taken && !finishing) @(posedge core_clk);
+      wait_cycles(t % 24);
+      if (reading) begin
+        entry_read(l, stream.conn);
+        $display("PROGRESS entry read behind the faulty segment: sync %0d", reg_entry[33:32]);
+        resync(l, stream.conn, resume);
+      end else begin
+        command(OP_RESYNC, l, stream.conn, resume, 0, 0, 0, outcome);
+        if (outcome != OUTCOME_DONE) fail($sformatf("resync of lane %0d conn %0d ended with outcome %0d", l, stream.conn, outcome));
+        else models[l].resync(8'(stream.conn), resume);
+        wait_quiet();
+        entry_read(l, stream.conn);
+        $display("PROGRESS entry after the resync: expected_seq %08h sync %0d, expected %08h sync 1", reg_entry[31:0],
+                 reg_entry[33:32], resume);
+        if (reg_entry[33:32] != 2'd1 || reg_entry[31:0] != resume) begin
+          missed++;
+          resync(l, stream.conn, resume);
+        end
+      end
+
+      // Parse on from the resync's sequence
+      send(l, stream.take(random.range(100, 400)));
+      wait_quiet();
+      entry_read(l, stream.conn);
+    end
+    $display("PROGRESS %0d of 24 resyncs left the connection out of sync", missed);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TLS length fields at the top of their range
+
+  task automatic test_long_tls();
+    connection_stream streams[4];
+    int leading[4];
+    int fields[4];
+    int first[4];
+    int sent[4];
+    int total[4];
+    bit more;
+    leading = '{64, 64, 77, 100};
+    fields = '{65531, 65535, 65531, 65535};
+    start_up();
+    exact_timing = 4'hf;
+    strict_ready = 4'hf;
+
+    phase("setup");
+    for (int l = 0; l < 4; l++) begin
+      streams[l] = add_stream(l, 50 + l, PROTOCOL_TLS);
+      streams[l].shortest = 64;
+      streams[l].longest = 400;
+      setup_stream(streams[l]);
+    end
+
+    phase("a short record, then the header of a record of 65,536 or 65,540 bytes");
+    for (int l = 0; l < 4; l++) begin
+      streams[l].tls_record(leading[l]);
+      streams[l].tls_record(5 + fields[l]);
+      streams[l].tls_record(300);
+      streams[l].tls_record(40);
+      first[l] = leading[l] + 5 + 9 * l + 3;
+      total[l] = leading[l] + 5 + fields[l] + 340 + 200;
+      send(l, streams[l].take(first[l]));
+      sent[l] = first[l];
+    end
+    wait_quiet();
+    for (int l = 0; l < 4; l++) entry_read(l, streams[l].conn);
+
+    phase("the rest of the long records and the records behind them");
+    do begin
+      more = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (sent[l] < total[l]) begin
+          int count = random.range(4000, 12000);
+          send(l, streams[l].take(count));
+          sent[l] += count;
+          more = 1;
+        end
+      end
+      wait_quiet();
+      $display("PROGRESS %0d %0d %0d %0d bytes sent", sent[0], sent[1], sent[2], sent[3]);
+      for (int l = 0; l < 4; l++) entry_read(l, streams[l].conn);
+    end while (more && !finishing);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Exact latency where one record start in a word follows a record whose length field lay in that word
+
+  task automatic test_start_latency();
+    connection_stream tls[4];
+    connection_stream nvme[4];
+    int l;
+    start_up();
+    exact_timing = 4'hf;
+    strict_ready = 4'hf;
+
+    phase("setup");
+    for (l = 0; l < 4; l++) begin
+      tls[l] = add_stream(l, 70 + l, PROTOCOL_TLS);
+      nvme[l] = add_stream(l, 74 + l, PROTOCOL_NVME);
+      setup_stream(tls[l]);
+      setup_stream(nvme[l]);
+    end
+
+    phase("records of 62, 32 and 300 bytes");
+    for (l = 0; l < 4; l++) begin
+      tls[l].tls_record(62);
+      tls[l].tls_record(32);
+      tls[l].tls_record(300);
+      send(l, tls[l].take(394));
+    end
+    wait_quiet();
+    for (l = 0; l < 4; l++) entry_read(l, tls[l].conn);
+
+    // The record at byte OFFSET of word 1 ends in word 2, where the next record starts
+    phase("TLS records that start at bytes 28 to 31 of a word");
+    for (int offset = 28; offset <= 31; offset++) begin
+      for (int length = 21; length <= 63 - offset; length++) begin
+        l = (offset + length) % 4;
+        tls[l].tls_record(32 + offset);
+        tls[l].tls_record(length);
+        tls[l].tls_record(300);
+        send(l, tls[l].take(32 + offset + length + 300));
+      end
+    end
+    wait_quiet();
+    for (l = 0; l < 4; l++) entry_read(l, tls[l].conn);
+
+    phase("NVMe-TCP records that start at bytes 25 to 31 of a word");
+    for (int offset = 25; offset <= 31; offset++) begin
+      for (int length = 24; length <= 63 - offset; length++) begin
+        l = (offset + length) % 4;
+        nvme[l].nvme_record(32 + offset);
+        nvme[l].nvme_record(length);
+        nvme[l].nvme_record(300);
+        send(l, nvme[l].take(32 + offset + length + 300));
+      end
+    end
+    wait_quiet();
+    for (l = 0; l < 4; l++) entry_read(l, nvme[l].conn);
+  endtask
