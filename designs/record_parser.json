@@ -54,7 +54,12 @@
       "+test=commands +seed=1",
       "+test=core_reset +seed=1",
       "+test=apb_reset +seed=1",
-      "+test=registers"
+      "+test=registers",
+      "+test=command_order +seed=1",
+      "+test=result_reset +seed=1",
+      "+test=resync_fault +seed=1",
+      "+test=long_tls",
+      "+test=start_latency"
     ]
   },
   "spec": "doc/specification.rst",

@@ -68,7 +68,7 @@ REVISION_B_BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 2 --output-split-cfuncs 1000 \
   --top-module record_parser_tb -Itb
 REVISION_B_TESTS := workload descriptor_rate sequence split_headers dense_records short_segments backpressure \
-  commands core_reset apb_reset registers
+  commands core_reset apb_reset registers command_order result_reset resync_fault long_tls start_latency
 
 # Build the bench on one copy of the RTL: $(call revision_bench_build,NAME,RTL_FOLDER)
 define revision_bench_build
