@@ -36,19 +36,14 @@
       "+test=descriptor_rate",
       "+test=sequence +cases=tests/cases",
       "+test=split_headers",
-      "+test=dense_records",
+      "+test=dense_records,long_tls,start_latency",
       "+test=short_segments",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
-      "+test=commands +seed=1",
-      "+test=core_reset +seed=1",
+      "+test=commands,command_order,resync_fault +seed=1",
+      "+test=core_reset,result_reset +seed=1",
       "+test=apb_reset +seed=1",
-      "+test=registers",
-      "+test=command_order +seed=1",
-      "+test=result_reset +seed=1",
-      "+test=resync_fault +seed=1",
-      "+test=long_tls",
-      "+test=start_latency"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

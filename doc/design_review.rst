@@ -419,24 +419,28 @@ now catches it.
        the lane creep, a setup or resync waits behind a segment without
        ``rxi_eop`` that a ``sop`` closes, and entry reads meet a discarded
        word with a segment right behind it. Every such segment must be parsed
-       against the entry as it was before the command, at exact latency.
+       against the entry as it was before the command, at exact latency. It
+       runs after ``commands`` in that test's simulation.
    * - ``result_reset``
      - Core resets of 8, 2 and 3 cycles that start 27 to 48 core cycles after
        the ``CMD`` write of a resync, while its result crosses to the APB
-       side. ``STATUS`` must end with ``done`` or ``dropped``.
+       side. ``STATUS`` must end with ``done`` or ``dropped``. It runs after
+       ``core_reset`` in that test's simulation.
    * - ``resync_fault``
      - A resync or an entry read that enters right behind a segment of about
        3,000 bytes of its connection, which ends in a framing error or an
        early ``rxi_eop``. After the resync the entry must hold ``sync`` = 1 at
-       the resync's sequence, and the entry read must see ``sync`` = 2.
+       the resync's sequence, and the entry read must see ``sync`` = 2. It
+       runs after ``command_order``.
    * - ``long_tls``
      - TLS length fields of 65,531 and 65,535 behind a short record, with
        the descriptor's ``length``, the marks and ``bytes_left`` checked
-       through the whole record.
+       through the whole record. It runs after ``dense_records`` in that
+       test's simulation.
    * - ``start_latency``
      - A record that starts at bytes 28 to 31 (TLS) or 25 to 31 (NVMe-TCP) of
        a word and ends in the next word, which holds one more start. Every
-       word must leave at exact latency.
+       word must leave at exact latency. It runs after ``long_tls``.
 
 Open findings
 -------------

@@ -1393,158 +1393,221 @@ module record_parser_tb;
     junk = new(seed + 1000);
     traffic = new(random);
     $display("TEST %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+    split_test_names();
     configured = 1;
+  end
+
+  // A run can name several tests, separated by commas, which then run one after another. Sign-off allows a
+  // bench twelve runs, so later tests share a run with an earlier one.
+  typedef enum int {
+    TEST_NONE,
+    TEST_WORKLOAD,
+    TEST_DESCRIPTOR_RATE,
+    TEST_SEQUENCE,
+    TEST_SPLIT_HEADERS,
+    TEST_DENSE_RECORDS,
+    TEST_SHORT_SEGMENTS,
+    TEST_BACKPRESSURE,
+    TEST_COMMANDS,
+    TEST_CORE_RESET,
+    TEST_APB_RESET,
+    TEST_REGISTERS,
+    TEST_CASES,
+    TEST_COMMAND_ORDER,
+    TEST_RESULT_RESET,
+    TEST_RESYNC_FAULT,
+    TEST_LONG_TLS,
+    TEST_START_LATENCY
+  } test_kind;
+
+  string    test_names[$];
+  test_kind running_test = TEST_NONE;
+  bit       test_done = 0;
+
+  function automatic test_kind test_of(string name);
+    case (name)
+      "workload": return TEST_WORKLOAD;
+      "descriptor_rate": return TEST_DESCRIPTOR_RATE;
+      "sequence": return TEST_SEQUENCE;
+      "split_headers": return TEST_SPLIT_HEADERS;
+      "dense_records": return TEST_DENSE_RECORDS;
+      "short_segments": return TEST_SHORT_SEGMENTS;
+      "backpressure": return TEST_BACKPRESSURE;
+      "commands": return TEST_COMMANDS;
+      "core_reset": return TEST_CORE_RESET;
+      "apb_reset": return TEST_APB_RESET;
+      "registers": return TEST_REGISTERS;
+      "cases": return TEST_CASES;
+      "command_order": return TEST_COMMAND_ORDER;
+      "result_reset": return TEST_RESULT_RESET;
+      "resync_fault": return TEST_RESYNC_FAULT;
+      "long_tls": return TEST_LONG_TLS;
+      "start_latency": return TEST_START_LATENCY;
+      default: return TEST_NONE;
+    endcase
+  endfunction
+
+  function automatic void split_test_names();
+    string name = "";
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] == ",") begin
+        test_names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(test_name[i])};
+      end
+    end
+    test_names.push_back(name);
+  endfunction
+
+  // Restore the defaults that a test may have changed, once its traffic has drained
+  task automatic between_tests();
+    wait_quiet();
+    feeding = 0;
+    exact_timing = 0;
+    strict_ready = 0;
+    measure = 0;
+    count_ready_low = 0;
+    taken_ahead = 0;
+    desc_hold = 0;
+    desc_ready_percent = 100;
+    pay_stall_length = 1;
+    for (int l = 0; l < 4; l++) begin
+      pay_ready_percent[l] = 100;
+      pay_stall_cycle[l] = -1;
+    end
+    size_low = 1;
+    size_high = 600;
+    small_percent = 10;
+    retransmit_percent = 0;
+    bad_csum_percent = 0;
+    gap_percent = 0;
+  endtask
+
+  initial begin
+    wait (configured);
+    foreach (test_names[i]) begin
+      if (i != 0) begin
+        between_tests();
+        phase($sformatf("test %s", test_names[i]));
+      end
+      test_done = 0;
+      running_test = test_of(test_names[i]);
+      wait (test_done);
+    end
+    finish_run();
   end
 
   // Run each test in its own process to keep each generated coroutine small
   initial begin
-    wait (configured);
-    if (test_name == "workload") begin
-      test_workload();
-      finish_run();
-    end
+    wait (running_test == TEST_WORKLOAD);
+    test_workload();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_DESCRIPTOR_RATE);
+    test_descriptor_rate();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_SEQUENCE);
+    test_sequence();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_SPLIT_HEADERS);
+    test_split_headers();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_DENSE_RECORDS);
+    test_dense_records();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_SHORT_SEGMENTS);
+    test_short_segments();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_BACKPRESSURE);
+    test_backpressure();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_COMMANDS);
+    test_commands();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_CORE_RESET);
+    test_core_reset();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_APB_RESET);
+    test_apb_reset();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_REGISTERS);
+    test_registers();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_CASES);
+    test_cases();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_COMMAND_ORDER);
+    test_command_order();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_RESULT_RESET);
+    test_result_reset();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_RESYNC_FAULT);
+    test_resync_fault();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_LONG_TLS);
+    test_long_tls();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (running_test == TEST_START_LATENCY);
+    test_start_latency();
+    test_done = 1;
   end
 
   initial begin
     wait (configured);
-    if (test_name == "descriptor_rate") begin
-      test_descriptor_rate();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "sequence") begin
-      test_sequence();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "split_headers") begin
-      test_split_headers();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "dense_records") begin
-      test_dense_records();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "short_segments") begin
-      test_short_segments();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "backpressure") begin
-      test_backpressure();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "commands") begin
-      test_commands();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "core_reset") begin
-      test_core_reset();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "apb_reset") begin
-      test_apb_reset();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "registers") begin
-      test_registers();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "cases") begin
-      test_cases();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "command_order") begin
-      test_command_order();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "result_reset") begin
-      test_result_reset();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "resync_fault") begin
-      test_resync_fault();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "long_tls") begin
-      test_long_tls();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (configured);
-    if (test_name == "start_latency") begin
-      test_start_latency();
-      finish_run();
-    end
-  end
-
-  initial begin
-    string known[17];
-    bit found;
-    known = '{"workload", "descriptor_rate", "sequence", "split_headers", "dense_records", "short_segments",
-              "backpressure", "commands", "core_reset", "apb_reset", "registers", "cases", "command_order",
-              "result_reset", "resync_fault", "long_tls", "start_latency"};
-    wait (configured);
-    found = 0;
-    foreach (known[i]) if (known[i] == test_name) found = 1;
-    if (!found) begin
-      fail($sformatf("unknown test %s", test_name));
-      finishing = 1;
+    foreach (test_names[k]) begin
+      if (test_of(test_names[k]) == TEST_NONE) begin
+        fail($sformatf("unknown test %s", test_names[k]));
+        finishing = 1;
+      end
     end
   end
 
