@@ -38,6 +38,8 @@ module lane_locator #(
   input  logic [255:0] slot_data,
   input  logic [55:0]  window_tail,
   input  logic [17:0]  short_record,
+  input  logic [6:0]   follow_record,
+  input  logic [34:0]  follow_position,
 
   // Owner of the running state
   output logic         segment_valid,
@@ -172,6 +174,11 @@ module lane_locator #(
   logic [6:0]  final_capture_shifted;
   logic        cut_capture_active;
   logic [6:0]  cut_capture_start;
+  logic [31:0] cut_capture_length;
+  logic        follow_valid;
+  logic [6:0]  follow_start;
+  logic [5:0]  follow_count;
+  logic [31:0] follow_length;
   logic [31:0] final_capture_length;
   logic [5:0]  final_capture_target;
   logic        final_fault;
@@ -296,6 +303,11 @@ module lane_locator #(
     assign final_capture_shifted = second_capture_start - {1'b0, slot_bytes};
     assign cut_capture_active = second_capture_active;
     assign cut_capture_start = second_capture_start;
+    assign cut_capture_length = second_capture_length;
+    assign follow_valid = 1'b0;
+    assign follow_start = '0;
+    assign follow_count = '0;
+    assign follow_length = '0;
     assign final_capture_length = second_capture_length;
     assign final_capture_target = second_capture_target;
     assign final_fault = first_fault || second_fault;
@@ -387,15 +399,56 @@ module lane_locator #(
     assign hold = active && !second_step && first_resolving && short_in_range
                   && short_record[short_index[4:0]];
 
+    // Resolve the start behind a pending length in the same step. Its
+    // position and flag come from L4 by the pending start's byte, and its
+    // own record always ends in a later word, so the word holds one start.
+    logic        follow_range;
+    logic [2:0]  follow_index;
+    logic        follow_found;
+    logic [4:0]  follow_next;
+    logic [39:0] follow_field;
+    logic [31:0] follow_record_length;
+    logic [32:0] follow_record_end;
+    logic        follow_framing;
+    logic [5:0]  follow_target;
+    logic        follow_take;
+    assign follow_range = capture_start[6:3] == 4'hf && capture_start[2:0] != 3'd0;
+    assign follow_index = 3'(capture_start + 7'd7);
+    assign follow_found = active && !second_step && length_pending && follow_range && follow_record[follow_index];
+    assign follow_next = follow_position[5 * follow_index +: 5];
+
+    // Read its field from bytes 20 to 31, since it starts at bytes 17 to 27
+    assign follow_field = 40'({40'd0, slot_data[255:160]} >> (8 * (follow_next - 5'd17)));
+
+    // Tie it to TLS or NVMe-TCP, because an iSCSI record is never short
+    // enough to leave another start behind it in the word
+    lane_record_length u_follow_length (
+      .protocol      ({1'b1, slot_protocol[0]}),
+      .header_digest (slot_options[0]),
+      .data_digest   (slot_options[1]),
+      .field         (follow_field),
+      .offset        ({3'b000, follow_next} - {2'b00, slot_bytes}),
+      .record_length (follow_record_length),
+      .record_end    (follow_record_end),
+      .framing_error (follow_framing),
+      .header_target (follow_target)
+    );
+
+    assign follow_take = follow_found && !follow_framing;
+    assign follow_valid = follow_take && {2'b00, follow_next} + {1'b0, follow_target} <= {1'b0, slot_bytes};
+    assign follow_start = {2'b00, follow_next};
+    assign follow_count = follow_target;
+    assign follow_length = follow_record_length;
+
     // Leave a second start pending when its length field reaches the next
     // word, as a first step would, instead of holding for it
     logic        next_pending;
     logic [31:0] next_mark;
-    assign next_pending = first_more && !hold;
+    assign next_pending = first_more && !hold && !follow_found;
 
     always_comb begin
       next_mark = '0;
-      next_mark[first_next_position] = next_pending;
+      next_mark[first_next_position] = next_pending || follow_take;
     end
 
     // The prediction must match the step itself
@@ -405,26 +458,31 @@ module lane_locator #(
 
     always_ff @(posedge clk) begin
       if (rst_n && active && !second_step) begin
-        assert (hold == (first_more && next_field_in_word));
+        assert (hold == (first_more && next_field_in_word && !(length_pending && follow_range)));
+        assert (follow_found == (first_more && next_field_in_word && length_pending && follow_range));
+        assert (!follow_found || follow_next == first_next_position);
+        assert (!follow_take || !follow_record_end[32]);
       end
     end
 
-    assign final_end_offset = first_end_offset;
+    assign final_end_offset = follow_take ? follow_record_end : first_end_offset;
     assign final_length_pending = first_length_pending || next_pending;
-    assign final_capture_active = first_capture_active || next_pending;
-    assign final_capture_start = next_pending ? {2'b00, first_next_position} : first_capture_start;
+    assign final_capture_active = first_capture_active || next_pending || (follow_take && !follow_valid);
+    assign final_capture_start = (next_pending || follow_take) ? {2'b00, first_next_position} : first_capture_start;
 
-    // Take the pending start's place in the next word from the record end,
+    // Take the next start's place in the next word from the record end,
     // and the cut from the first step alone, to keep both off the late
-    // select. A pending start is never cut, and the record before it ends
-    // in the word with its header.
-    assign final_capture_shifted = next_pending ? first_record_end[6:0] : first_capture_start - {1'b0, slot_bytes};
+    // select. Such a start is never cut, and the record before it ends in
+    // the word with its header.
+    assign final_capture_shifted = (next_pending || follow_take) ? first_record_end[6:0]
+                                                                 : first_capture_start - {1'b0, slot_bytes};
     assign cut_capture_active = first_capture_active;
     assign cut_capture_start = first_capture_start;
+    assign cut_capture_length = first_capture_length;
 
-    assign final_capture_length = first_capture_length;
-    assign final_capture_target = first_capture_target;
-    assign final_fault = first_fault;
+    assign final_capture_length = follow_take ? follow_record_length : first_capture_length;
+    assign final_capture_target = follow_take ? follow_target : first_capture_target;
+    assign final_fault = first_fault || (follow_found && follow_framing);
     assign step_mark = second_step ? (first_mark | held_mark) : (first_mark | next_mark);
 
     assign candidate0_valid = second_step ? held0_valid : pre_valid;
@@ -448,6 +506,17 @@ module lane_locator #(
   assign header_after = {1'b0, slot_bytes} - cut_capture_start;
   assign cut_valid = active && !hold && slot_eop && !final_fault && cut_capture_active && header_after > 7'd22;
 
+  // Put the start behind a pending length in the cut's place, which it
+  // never shares with a cut
+  logic        last_valid;
+  logic [6:0]  last_start;
+  logic [5:0]  last_count;
+  logic [31:0] last_length;
+  assign last_valid = cut_valid || follow_valid;
+  assign last_start = follow_valid ? follow_start : cut_capture_start;
+  assign last_count = follow_valid ? follow_count : header_after[5:0];
+  assign last_length = follow_valid ? follow_length : cut_capture_length;
+
   // Order the events into two ports
   always_comb begin
     event0_valid = 1'b1;
@@ -469,32 +538,32 @@ module lane_locator #(
         event0_start = candidate2_start;
         event0_count = candidate2_count;
         event0_length = candidate2_length;
-        event1_valid = cut_valid;
-        event1_start = cut_capture_start;
-        event1_count = header_after[5:0];
-        event1_length = final_capture_length;
+        event1_valid = last_valid;
+        event1_start = last_start;
+        event1_count = last_count;
+        event1_length = last_length;
         if (!candidate2_valid) begin
-          event0_valid = cut_valid;
-          event0_start = cut_capture_start;
-          event0_count = header_after[5:0];
-          event0_length = final_capture_length;
+          event0_valid = last_valid;
+          event0_start = last_start;
+          event0_count = last_count;
+          event0_length = last_length;
           event1_valid = 1'b0;
         end
       end else if (!candidate2_valid) begin
-        event1_valid = cut_valid;
-        event1_start = cut_capture_start;
-        event1_count = header_after[5:0];
-        event1_length = final_capture_length;
+        event1_valid = last_valid;
+        event1_start = last_start;
+        event1_count = last_count;
+        event1_length = last_length;
       end
     end else if (!candidate1_valid) begin
       event1_start = candidate2_start;
       event1_count = candidate2_count;
       event1_length = candidate2_length;
       if (!candidate2_valid) begin
-        event1_valid = cut_valid;
-        event1_start = cut_capture_start;
-        event1_count = header_after[5:0];
-        event1_length = final_capture_length;
+        event1_valid = last_valid;
+        event1_start = last_start;
+        event1_count = last_count;
+        event1_length = last_length;
       end
     end
   end

@@ -40,7 +40,9 @@ module lane_locator_prep #(
 
   // Registered for L5
   output logic [55:0]  window_tail,
-  output logic [17:0]  short_record
+  output logic [17:0]  short_record,
+  output logic [6:0]   follow_record,
+  output logic [34:0]  follow_position
 );
 
   localparam logic [1:0] KIND_WORD = 2'd0;
@@ -112,12 +114,20 @@ module lane_locator_prep #(
 
   if (RECORD_STARTS_PER_WORD == 1) begin : g_short
 
-    // Flag records that end inside the word with the next length field in it
-    // too, for starts at bytes -7 to 10. A next start whose field reaches the
-    // next word is left pending, so it needs no second step.
+    // Flag records that end inside the word with the next length field in
+    // it too, for starts at bytes -7 to 10. Only starts from byte 0 hold. A
+    // start before the word is a pending length, and the locator resolves
+    // the start behind it in the same step from its flag and position.
     logic [199:0] window;
     logic [17:0]  short_now;
+    logic [6:0]   follow_now;
+    logic [34:0]  follow_position_now;
     assign window = {slot_data[143:0], tail_now};
+
+    always_ff @(posedge window_clk) begin
+      follow_record <= follow_now;
+      follow_position <= follow_position_now;
+    end
 
     for (genvar i = 0; i < 18; i++) begin : g_position
       logic [7:0]  byte3;
@@ -126,6 +136,8 @@ module lane_locator_prep #(
       logic [15:0] tls_field;
       logic [6:0]  room;
       logic        field_in_word;
+      logic        next_in_word;
+      logic [4:0]  next_position;
 
       assign byte3 = window[8 * (i + 3) +: 8];
       assign byte4 = window[8 * (i + 4) +: 8];
@@ -139,17 +151,28 @@ module lane_locator_prep #(
         case (slot_protocol)
           PROTOCOL_TLS: begin
             field_in_word = room >= 7'd5;
-            short_now[i] = room >= 7'd10 && tls_field >= 16'd16 && tls_field < 16'(room - 7'd9);
+            next_in_word = room >= 7'd10 && tls_field >= 16'd16 && tls_field < 16'(room - 7'd9);
+            next_position = tls_field[4:0] + 5'(i - 2);
           end
           PROTOCOL_NVME: begin
             field_in_word = room >= 7'd8;
-            short_now[i] = field_in_word && plen >= 32'd24 && plen < 32'(room - 7'd7);
+            next_in_word = field_in_word && plen >= 32'd24 && plen < 32'(room - 7'd7);
+            next_position = plen[4:0] + 5'(i - 7);
           end
           default: begin
             field_in_word = 1'b0;
-            short_now[i] = 1'b0;
+            next_in_word = 1'b0;
+            next_position = '0;
           end
         endcase
+      end
+
+      if (i < 7) begin : g_before
+        assign short_now[i] = 1'b0;
+        assign follow_now[i] = next_in_word;
+        assign follow_position_now[5 * i +: 5] = next_position;
+      end else begin : g_inside
+        assign short_now[i] = next_in_word;
       end
     end
 
@@ -160,6 +183,8 @@ module lane_locator_prep #(
   end else begin : g_no_short
 
     assign short_record = '0;
+    assign follow_record = '0;
+    assign follow_position = '0;
 
   end
 

@@ -367,6 +367,8 @@ module parser_lane #(
   logic [55:0]  load_tail;
   logic [55:0]  window_tail;
   logic [17:0]  short_record;
+  logic [6:0]   follow_record;
+  logic [34:0]  follow_position;
   logic         segment_valid;
   logic [7:0]   segment_conn;
   logic [55:0]  running_tail;
@@ -401,7 +403,9 @@ module parser_lane #(
     .load_capture_target (load_capture_target),
     .load_tail           (load_tail),
     .window_tail         (window_tail),
-    .short_record        (short_record)
+    .short_record        (short_record),
+    .follow_record       (follow_record),
+    .follow_position     (follow_position)
   );
 
 
@@ -472,6 +476,8 @@ module parser_lane #(
     .slot_data            (stage_data[5]),
     .window_tail          (window_tail),
     .short_record         (short_record),
+    .follow_record        (follow_record),
+    .follow_position      (follow_position),
     .segment_valid        (segment_valid),
     .segment_conn         (segment_conn),
     .tail                 (running_tail),
