@@ -442,12 +442,85 @@ now catches it.
        a word and ends in the next word, which holds one more start. Every
        word must leave at exact latency. It runs after ``long_tls``.
 
+Findings fixed after RTL freeze
+-------------------------------
+
+The findings below came from reading the RTL and from tests at the ports of
+``record_parser`` after RTL freeze. Each is fixed in the RTL of both
+revisions, and each has a bench test that fails on the RTL before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OF-1
+     - A setup or resync that enters a lane right behind a faulty segment of
+       the same connection (a framing error or a length disagreement) comes
+       back with ``sync`` = 2. The fault patch in ``lane_seq_check``, on the
+       slot in L3 and on ``last_fields``, and the L4 patch in ``parser_lane``
+       also act on command slots.
+     - High
+     - A setup or resync is left unpatched, through a one-flop
+       ``last_replace`` register for its end slot. An entry read is still
+       patched, so it reads ``sync`` = 2 behind the fault.
+     - ``test=resync_fault``
+   * - OF-2
+     - A core reset clears ``u_dispatch.result_code`` with the acknowledge.
+       When the APB side still holds the acknowledge from before the reset,
+       finish reads a cleared code, and ``busy`` falls with no flag set. After
+       a reset of two or three cycles the code can also change while it is
+       read.
+     - Medium
+     - ``result_code`` is out of the core reset. The APB side takes it into
+       one 2-bit register at finish, decodes the flags from that register and
+       loads the entry a cycle later, so a code that changes in one bit still
+       gives exactly one flag. The segment protocol model reads the result at
+       finish.
+     - ``test=result_reset``, ``make model``
+   * - OF-4
+     - A command enters its lane ahead of a word that the receive port has
+       already taken, when that word still waits in the lane's skid register
+       or on its ``rx`` input, or when a discarded word made the receive slice
+       treat the port as inside a segment. The segment behind the command is
+       then checked against the command's result, or a closing sop leaves
+       with latency 11 or 12.
+     - High
+     - The lane offers the command slot only with no word in its skid
+       register or on ``rx``, and the receive slice opens a segment only on a
+       word with ``rxi_sop``, as the lane does.
+     - ``test=command_order``
+   * - OF-5
+     - A TLS length field of 65,531 or more wraps the 16-bit record end of the
+       short-record prediction in ``lane_locator_prep``, so the locator holds
+       for a second record start that is not there.
+     - High
+     - The comparison is made without the 16-bit sum.
+     - ``test=long_tls``
+   * - OF-6
+     - A word whose one record start is found by the step that resolves the
+       previous record's pending length is held for a second step. This
+       happens for TLS records that start at bytes 28 to 31 of a word and
+       NVMe-TCP records that start at bytes 25 to 31, when the next record
+       starts in the following word, and the payload latency becomes 10.
+     - Medium
+     - The prep flags, for each pending start at bytes -7 to -1, whether its
+       record ends in the word with the next length field in the word too,
+       and gives that next start's position. A second length unit in the
+       locator reads the field from bytes 20 to 31 and resolves that start in
+       the same step, selected by the registered capture start. A word with
+       two record starts is still held.
+     - ``test=start_latency``
+
 Open findings
 -------------
 
 The findings below came from reading the RTL and from scratch runs after RTL
-freeze. OF-1, OF-2 and LQ-2 have no fix in the RTL yet, and no bench run
-covers them.
+freeze. LQ-2 has no fix in the RTL yet, and no bench run covers it.
 
 .. list-table::
    :header-rows: 1
@@ -457,27 +530,6 @@ covers them.
      - Failing case
      - Severity
      - Status
-   * - OF-1
-     - A resync command that enters a lane right behind a segment of the same
-       connection with a framing error comes back with ``sync`` = 2. The cancel
-       in ``lane_seq_check`` and the L4 fault patch in ``parser_lane`` also
-       act on command slots, which the pipeline model excludes. Reproduced in
-       a scratch simulation of the frozen RTL.
-     - High
-     - Open. A fix skips the patch when the slot is a command and adds a
-       one-flop ``last_command`` register to ``lane_seq_check``.
-   * - OF-2
-     - A core reset clears ``u_dispatch.result_code`` with the acknowledge. If
-       it lands in the two or so APB cycles between the APB side taking the
-       synchronized acknowledge and reading the result at finish, the finish
-       reads a cleared code, ``busy`` falls with none of ``done``, ``timeout``
-       or ``dropped`` set, and a code caught while it clears can give the
-       wrong flag.
-     - Medium
-     - Open. A fix keeps ``result_code`` out of the core reset, as the APB
-       side keeps its command words. The crossings check does not judge
-       reset-domain crossings, and the bench has no core reset aimed at that
-       window.
    * - OF-3
      - The bench's fairness check fails on the design for
        ``test=backpressure`` with seed 17: after a 378-cycle port stall, the

@@ -436,7 +436,13 @@ cycles (4.3 ns) after the request edge and before the next ``apb_clk`` edge, so
 an APB reset can't change words that have not been copied. The words cross as
 qualified data with a bounded delay of one core period. The result, a status
 and the 256-bit entry, comes back the same way and is held while the
-acknowledge is high.
+acknowledge is high. The core reset does not clear the result, because the APB
+side can still hold an acknowledge from before the reset when it reads the
+status at finish. The APB side takes the 2-bit status into one register at
+finish and decodes its flags from that register, and it loads the entry a
+cycle later. After a reset of two or three cycles the status can change from
+done or timeout to dropped while it is read. Only one bit changes, so either
+value gives exactly one flag.
 
 A reset of either side must never run a command twice or run it with the words
 of another.
