@@ -181,11 +181,31 @@
     $display("PROGRESS lane 0 sent %0d and lane 1 sent %0d descriptors", lane_descriptors_out[0], lane_descriptors_out[1]);
     wait_quiet();
 
+    // Hold each FIFO full while its lane offers the next descriptor
+    phase("fill the queues of lanes 2 and 3");
+    desc_hold = 1;
+    for (int i = 0; i < 6; i++) begin
+      for (int l = 2; l < 4; l++) send(l, link_streams[l].take(1024));
+    end
+    wait_stalled(2, 200);
+    wait_stalled(3, 200);
+    for (int l = 2; l < 4; l++) begin
+      $display("PROGRESS lane %0d stalled with %0d descriptors outstanding", l, models[l].descriptors.size());
+      if (models[l].descriptors.size() < QUEUE_DEPTH) begin
+        fail($sformatf("lane %0d stalled with %0d descriptors, fewer than the queue's %0d", l,
+                       models[l].descriptors.size(), QUEUE_DEPTH));
+      end
+    end
+    desc_hold = 0;
+    wait_quiet();
+
     phase("entries");
     entry_read(0, 7);
     entry_read(0, 5);
     entry_read(1, 9);
     entry_read(2, 3);
+    entry_read(2, 11);
+    entry_read(3, 11);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2001,7 +2021,7 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // Resync right behind a faulty segment of its connection
+  // Resync, entry read or setup right behind a faulty segment of its connection
 
   task automatic test_resync_fault();
     connection_stream stream;
@@ -2009,6 +2029,7 @@
     bit [31:0] resume;
     bit short_record;
     bit reading;
+    bit setting;
     int l;
     int protocol;
     int start;
@@ -2021,13 +2042,18 @@
     exact_timing = 4'hf;
     missed = 0;
 
-    for (int t = 0; t < 32; t++) begin
+    for (int t = 0; t < 40; t++) begin
       l = t % 4;
       protocol = ((t / 4) % 2 == 0) ? PROTOCOL_TLS : PROTOCOL_NVME;
       short_record = (t / 8) % 2 == 0;
-      reading = t >= 24;
+      reading = t >= 24 && t < 32;
+      setting = t >= 32;
+      if (setting) begin
+        protocol = (t % 2 == 0) ? PROTOCOL_TLS : PROTOCOL_NVME;
+        short_record = (t / 2) % 2 == 0;
+      end
       kind = {protocol == PROTOCOL_TLS ? "TLS" : "NVMe-TCP", short_record ? ", short record" : ", early eop",
-              reading ? ", entry read" : ", resync"};
+              reading ? ", entry read" : setting ? ", setup" : ", resync"};
       phase($sformatf("try %0d: %0s", t, kind));
       stream = add_stream(l, 100 + t, protocol);
       stream.shortest = 100;
@@ -2056,11 +2082,21 @@
       taken = last_sop_cycle[l][stream.conn];
       send(l, seg);
       while (last_sop_cycle[l][stream.conn] == taken && !finishing) @(posedge core_clk);
-      wait_cycles(t % 24);
+      wait_cycles(setting ? 3 * (t - 32) : t % 24);
       if (reading) begin
         entry_read(l, stream.conn);
         $display("PROGRESS entry read behind the faulty segment: sync %0d", reg_entry[33:32]);
         resync(l, stream.conn, resume);
+      end else if (setting) begin
+        setup(l, stream.conn, resume, protocol);
+        wait_quiet();
+        entry_read(l, stream.conn);
+        $display("PROGRESS entry after the setup: expected_seq %08h sync %0d, expected %08h sync 1", reg_entry[31:0],
+                 reg_entry[33:32], resume);
+        if (reg_entry[33:32] != 2'd1 || reg_entry[31:0] != resume) begin
+          missed++;
+          resync(l, stream.conn, resume);
+        end
       end else begin
         command(OP_RESYNC, l, stream.conn, resume, 0, 0, 0, outcome);
         if (outcome != OUTCOME_DONE) fail($sformatf("resync of lane %0d conn %0d ended with outcome %0d", l, stream.conn, outcome));
@@ -2080,7 +2116,7 @@
       wait_quiet();
       entry_read(l, stream.conn);
     end
-    $display("PROGRESS %0d of 24 resyncs left the connection out of sync", missed);
+    $display("PROGRESS %0d of 32 resyncs and setups left the connection out of sync", missed);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2194,4 +2230,30 @@
     end
     wait_quiet();
     for (l = 0; l < 4; l++) entry_read(l, nvme[l].conn);
+
+    // Check these words without their timing, because a second start with its length field in the word holds
+    // the lane for a cycle. Only TLS records from bytes 0 to 6 and NVMe-TCP records at byte 0 can do that.
+    phase("records of the smallest lengths that start at bytes 0 to 10 of a word");
+    exact_timing = 0;
+    strict_ready = 0;
+    for (int offset = 0; offset <= 10; offset++) begin
+      for (int length = 21; length <= 32; length++) begin
+        l = (offset + length) % 4;
+        tls[l].tls_record(32 + offset);
+        tls[l].tls_record(length);
+        tls[l].tls_record(300);
+        send(l, tls[l].take(32 + offset + length + 300));
+        if (length >= 24) begin
+          nvme[l].nvme_record(32 + offset);
+          nvme[l].nvme_record(length);
+          nvme[l].nvme_record(300);
+          send(l, nvme[l].take(32 + offset + length + 300));
+        end
+      end
+    end
+    wait_quiet();
+    for (l = 0; l < 4; l++) begin
+      entry_read(l, tls[l].conn);
+      entry_read(l, nvme[l].conn);
+    end
   endtask
