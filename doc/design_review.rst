@@ -316,8 +316,8 @@ register is loaded in every cycle, so the inversion cancels over the two
 cycles between write slots, and every write sees the true address. The same
 change made in the RTL of all four FIFOs passes every bench run.
 
-Three mutants of the lane's draw survive, and no test written from the
-specifications can tell any of them apart from the design. Each was run in
+Two older mutants of the lane's draw survive, and no test written from the
+specifications can tell either of them apart from the design. Each was run in
 lockstep with the unchanged top, both tops taking the same inputs, over the
 twelve bench runs and 33 more seeds of the random runs (1,066,209 core cycles).
 The comparison covered every top output in every cycle and the outputs of the
@@ -344,10 +344,43 @@ four lanes.
        while ``pay_valid`` is low. ``payi_bytes`` takes them during a core
        reset, when the payload slice loads its head, and holds them with
        ``payi_valid`` low until the next word.
-   * - The verdict of a setup command set to parsed
-     - A command slot never starts the locator and makes no descriptor, and a
-       fault patch writes back the command's own sequence number. Only
-       ``pay_parsed`` of the lane changes, while ``pay_valid`` is low.
+
+Three more survive in the locator, and each changes a signal only where no
+legal or illegal input can use it. They were applied by hand to a copy of the
+RTL and passed every test of their runs, also the smallest TLS and NVMe-TCP
+records at bytes 0 to 10 of a word that ``start_latency`` sends for them. No
+lockstep run was made for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no test catches it
+   * - ``plen[27]`` of position 11 held at 1 in the NVMe-TCP test
+       ``plen < room - 7`` of the short-record prediction, which the netlist
+       shares with bit 11 of position 13
+     - ``short_record`` is read only for a start at byte ``i - 7`` of a word
+       with more valid bytes than that, so ``room`` is at most ``32 - (i - 7)``.
+       At positions 11 and 13 ``room - 7`` is then at most 21, below the
+       smallest PLEN of 24, and the test is false with or without the extra
+       bit. An NVMe-TCP record leaves the next length field in its word only
+       when it starts at byte 0.
+   * - The ``PROTOCOL_TLS`` match of position 15 inverted
+     - Position 15 is a start at byte 8, where ``room`` is at most 24. The TLS
+       test needs a field of at least 16 below ``room - 9`` and the NVMe-TCP
+       test a PLEN of at least 24 below ``room - 7``, so both are false for
+       every protocol wherever the flag is read.
+   * - ``candidate1_valid`` held at 0 in the event order, as it feeds
+       ``event1_count``
+     - ``candidate1_valid`` is high only in the second step of a held word
+       whose first step had both a completed header from before the word and
+       the header of the first start in it. A completed header ends at byte 1
+       or later, and its record ends at least 16 bytes after it (TLS) or at
+       the header's end (NVMe-TCP, where the header is the record up to 48
+       bytes). The first start is then at byte 17 or later, or after byte 0,
+       but a hold needs a TLS start at bytes 0 to 6 or an NVMe-TCP start at
+       byte 0. The second step never sees ``candidate1_valid`` high.
 
 A fourth mutant, ``buffer_valid`` held at 1 in the write enable of the state
 SRAM, survived until the *Interface* specification stated which core resets
@@ -369,7 +402,8 @@ now catches it.
      - Each lane in turn from empty FIFOs for ``lane_desc_per_kilocycle``
        (the lowest of the four), two lanes with full queues for
        ``desc_per_kilocycle``, and a command that times out on a stalled
-       lane.
+       lane. The FIFOs of lanes 2 and 3 are then filled behind a held
+       descriptor port while their lanes offer more.
    * - ``sequence``
      - Every row of the sequence check, the sequence wrap, lengths 1 and
        65,535, word counts that disagree with the length, and a ``sop`` that
@@ -427,11 +461,11 @@ now catches it.
        side. ``STATUS`` must end with ``done`` or ``dropped``. It runs after
        ``core_reset`` in that test's simulation.
    * - ``resync_fault``
-     - A resync or an entry read that enters right behind a segment of about
-       3,000 bytes of its connection, which ends in a framing error or an
-       early ``rxi_eop``. After the resync the entry must hold ``sync`` = 1 at
-       the resync's sequence, and the entry read must see ``sync`` = 2. It
-       runs after ``command_order``.
+     - A resync, a setup or an entry read that enters right behind a segment
+       of about 3,000 bytes of its connection, which ends in a framing error
+       or an early ``rxi_eop``. After the resync or setup the entry must hold
+       ``sync`` = 1 at the command's sequence, and the entry read must see
+       ``sync`` = 2. It runs after ``command_order``.
    * - ``long_tls``
      - TLS length fields of 65,531 and 65,535 behind a short record, with
        the descriptor's ``length``, the marks and ``bytes_left`` checked
@@ -440,7 +474,10 @@ now catches it.
    * - ``start_latency``
      - A record that starts at bytes 28 to 31 (TLS) or 25 to 31 (NVMe-TCP) of
        a word and ends in the next word, which holds one more start. Every
-       word must leave at exact latency. It runs after ``long_tls``.
+       word must leave at exact latency. Records of the smallest lengths then
+       start at bytes 0 to 10 of a word, and their words, marks and
+       descriptors are checked without their timing, because a second start
+       holds the lane. It runs after ``long_tls``.
 
 Findings fixed after RTL freeze
 -------------------------------
