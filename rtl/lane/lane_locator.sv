@@ -39,7 +39,6 @@ module lane_locator #(
   input  logic [55:0]  window_tail,
   input  logic [17:0]  short_record,
   input  logic [6:0]   follow_record,
-  input  logic [34:0]  follow_position,
 
   // Owner of the running state
   output logic         segment_valid,
@@ -406,7 +405,13 @@ module lane_locator #(
     logic [2:0]  follow_index;
     logic        follow_found;
     logic [4:0]  follow_next;
+    logic [3:0]  follow_shift;
     logic [39:0] follow_field;
+    logic        follow_tls;
+    logic [15:0] follow_tls_field;
+    logic [31:0] follow_plen;
+    logic [31:0] follow_base;
+    logic [7:0]  follow_offset;
     logic [31:0] follow_record_length;
     logic [32:0] follow_record_end;
     logic        follow_framing;
@@ -415,27 +420,36 @@ module lane_locator #(
     assign follow_range = capture_start[6:3] == 4'hf && capture_start[2:0] != 3'd0;
     assign follow_index = 3'(capture_start + 7'd7);
     assign follow_found = active && !second_step && length_pending && follow_range && follow_record[follow_index];
-    assign follow_next = follow_position[5 * follow_index +: 5];
+
+    // Find the next start from the low byte of each pending start's length
+    // field, TLS at bytes 3 and 4 and NVMe-TCP at bytes 4 to 7
+    logic [4:0] follow_candidates [7];
+    for (genvar i = 0; i < 7; i++) begin : g_follow
+      assign follow_candidates[i] = window[8 * (i + 4) +: 5] + ((slot_protocol == PROTOCOL_TLS) ? 5'(i - 2) : 5'(i - 7));
+    end
+    assign follow_next = follow_candidates[follow_index];
 
     // Read its field from bytes 20 to 31, since it starts at bytes 17 to 27
-    assign follow_field = 40'({40'd0, slot_data[255:160]} >> (8 * (follow_next - 5'd17)));
+    assign follow_shift = 4'(follow_next - 5'd17);
+    assign follow_field = 40'(slot_data[255:160] >> (8 * follow_shift));
 
-    // Tie it to TLS or NVMe-TCP, because an iSCSI record is never short
-    // enough to leave another start behind it in the word
-    lane_record_length u_follow_length (
-      .protocol      ({1'b1, slot_protocol[0]}),
-      .header_digest (slot_options[0]),
-      .data_digest   (slot_options[1]),
-      .field         (follow_field),
-      .offset        ({3'b000, follow_next} - {2'b00, slot_bytes}),
-      .record_length (follow_record_length),
-      .record_end    (follow_record_end),
-      .framing_error (follow_framing),
-      .header_target (follow_target)
-    );
+    // Size it as TLS or NVMe-TCP, because an iSCSI record is never short
+    // enough to leave another start behind it in the word. Fold the TLS
+    // header into the offset, so that one sum gives the end.
+    assign follow_tls = slot_protocol[0];
+    assign follow_tls_field = {follow_field[7:0], follow_field[15:8]};
+    assign follow_plen = follow_field[39:8];
+    assign follow_base = follow_tls ? 32'(follow_tls_field) : follow_plen;
+    assign follow_offset = {3'b000, follow_next} - {2'b00, slot_bytes} + (follow_tls ? 8'd5 : 8'd0);
+    assign follow_record_end = 33'(follow_base) + {{25{follow_offset[7]}}, follow_offset};
+    assign follow_record_length = follow_tls ? 32'(follow_tls_field) + 32'd5 : follow_plen;
+    assign follow_framing = follow_tls ? follow_tls_field < 16'd16 : follow_plen < 32'd24;
+    assign follow_target = follow_tls ? 6'd5 : (follow_plen < 32'd48) ? follow_plen[5:0] : 6'd48;
 
     assign follow_take = follow_found && !follow_framing;
-    assign follow_valid = follow_take && {2'b00, follow_next} + {1'b0, follow_target} <= {1'b0, slot_bytes};
+    // Send its descriptor for TLS only, because a TLS header always ends
+    // in the word and an NVMe-TCP header of 24 bytes or more never does
+    assign follow_valid = follow_take && follow_tls;
     assign follow_start = {2'b00, follow_next};
     assign follow_count = follow_target;
     assign follow_length = follow_record_length;
@@ -462,6 +476,8 @@ module lane_locator #(
         assert (follow_found == (first_more && next_field_in_word && length_pending && follow_range));
         assert (!follow_found || follow_next == first_next_position);
         assert (!follow_take || !follow_record_end[32]);
+        assert (!follow_found || (follow_next >= 5'd17 && follow_next <= 5'd27));
+        assert (!follow_take || follow_valid == ({2'b00, follow_next} + {1'b0, follow_target} <= {1'b0, slot_bytes}));
       end
     end
 

@@ -41,8 +41,7 @@ module lane_locator_prep #(
   // Registered for L5
   output logic [55:0]  window_tail,
   output logic [17:0]  short_record,
-  output logic [6:0]   follow_record,
-  output logic [34:0]  follow_position
+  output logic [6:0]   follow_record
 );
 
   localparam logic [1:0] KIND_WORD = 2'd0;
@@ -121,12 +120,10 @@ module lane_locator_prep #(
     logic [199:0] window;
     logic [17:0]  short_now;
     logic [6:0]   follow_now;
-    logic [34:0]  follow_position_now;
     assign window = {slot_data[143:0], tail_now};
 
     always_ff @(posedge window_clk) begin
       follow_record <= follow_now;
-      follow_position <= follow_position_now;
     end
 
     for (genvar i = 0; i < 18; i++) begin : g_position
@@ -135,9 +132,7 @@ module lane_locator_prep #(
       logic [31:0] plen;
       logic [15:0] tls_field;
       logic [6:0]  room;
-      logic        field_in_word;
       logic        next_in_word;
-      logic [4:0]  next_position;
 
       assign byte3 = window[8 * (i + 3) +: 8];
       assign byte4 = window[8 * (i + 4) +: 8];
@@ -147,30 +142,21 @@ module lane_locator_prep #(
       // Bytes from the start to the end of the word's valid bytes
       assign room = {1'b0, slot_bytes} + 7'd7 - 7'(i);
 
+      // Compare the low bits only, since a word holds at most 32 bytes and
+      // a record that ends in it is shorter than 32 bytes
       always_comb begin
         case (slot_protocol)
-          PROTOCOL_TLS: begin
-            field_in_word = room >= 7'd5;
-            next_in_word = room >= 7'd10 && tls_field >= 16'd16 && tls_field < 16'(room - 7'd9);
-            next_position = tls_field[4:0] + 5'(i - 2);
-          end
-          PROTOCOL_NVME: begin
-            field_in_word = room >= 7'd8;
-            next_in_word = field_in_word && plen >= 32'd24 && plen < 32'(room - 7'd7);
-            next_position = plen[4:0] + 5'(i - 7);
-          end
-          default: begin
-            field_in_word = 1'b0;
-            next_in_word = 1'b0;
-            next_position = '0;
-          end
+          PROTOCOL_TLS: next_in_word = room >= 7'd10 && tls_field[15:5] == 11'd0 && tls_field[4]
+                                       && tls_field[4:0] < 5'(room - 7'd9);
+          PROTOCOL_NVME: next_in_word = room >= 7'd8 && plen[31:5] == 27'd0 && plen[4:3] == 2'b11
+                                        && 6'(plen[4:0]) < 6'(room - 7'd7);
+          default: next_in_word = 1'b0;
         endcase
       end
 
       if (i < 7) begin : g_before
         assign short_now[i] = 1'b0;
         assign follow_now[i] = next_in_word;
-        assign follow_position_now[5 * i +: 5] = next_position;
       end else begin : g_inside
         assign short_now[i] = next_in_word;
       end
@@ -184,7 +170,6 @@ module lane_locator_prep #(
 
     assign short_record = '0;
     assign follow_record = '0;
-    assign follow_position = '0;
 
   end
 

@@ -368,7 +368,6 @@ module parser_lane #(
   logic [55:0]  window_tail;
   logic [17:0]  short_record;
   logic [6:0]   follow_record;
-  logic [34:0]  follow_position;
   logic         segment_valid;
   logic [7:0]   segment_conn;
   logic [55:0]  running_tail;
@@ -404,8 +403,7 @@ module parser_lane #(
     .load_tail           (load_tail),
     .window_tail         (window_tail),
     .short_record        (short_record),
-    .follow_record       (follow_record),
-    .follow_position     (follow_position)
+    .follow_record       (follow_record)
   );
 
 
@@ -477,7 +475,6 @@ module parser_lane #(
     .window_tail          (window_tail),
     .short_record         (short_record),
     .follow_record        (follow_record),
-    .follow_position      (follow_position),
     .segment_valid        (segment_valid),
     .segment_conn         (segment_conn),
     .tail                 (running_tail),
