@@ -290,13 +290,10 @@ the locator that only ``RECORD_STARTS_PER_WORD`` = 2 reaches, the unused state
 codes of the command dispatch, and, in the partitions, the reset of the
 ``sync_2ff`` instances of the top, which tie it off.
 
-Two mutants of the default draw at the top survive, and neither changes an
-output. One inverts bit 4 of ``room`` in the NVMe-TCP test ``room >= 8`` of
-the short-record prediction, where ``plen >= 24 && plen < room`` gives the same
-result at every value. The other holds ``snooped`` of the state access at 0,
-but a read of the same tag always clears it before the capture that uses it.
-Neither changed any output of the top or of a lane in the lockstep run
-described below.
+One mutant of the default draw at the top survives, and it changes no
+output. It holds ``snooped`` of the state access at 0, but a read of the same
+tag always clears it before the capture that uses it. It changed no output of
+the top or of a lane in the lockstep run described below.
 
 Three mutants of the queue's draw survive as well. The first holds
 ``ram_enable`` of a descriptor FIFO at 1. An extra write in a write slot lands
@@ -345,11 +342,12 @@ four lanes.
        reset, when the payload slice loads its head, and holds them with
        ``payi_valid`` low until the next word.
 
-Three more survive in the locator, and each changes a signal only where no
-legal or illegal input can use it. They were applied by hand to a copy of the
-RTL and passed every test of their runs, also the smallest TLS and NVMe-TCP
-records at bytes 0 to 10 of a word that ``start_latency`` sends for them. No
-lockstep run was made for them.
+Two more survive in the locator, and each changes a signal only where no
+legal or illegal input can use it. Each was applied by hand to a copy of the
+RTL, the second before the follow logic of the locator was trimmed to its
+present form, and passed every test of the twelve runs, also the smallest TLS
+and NVMe-TCP records at bytes 0 to 10 of a word that ``start_latency`` sends
+for them. No lockstep run was made for them.
 
 .. list-table::
    :header-rows: 1
@@ -357,20 +355,12 @@ lockstep run was made for them.
 
    * - Mutant
      - Why no test catches it
-   * - ``plen[27]`` of position 11 held at 1 in the NVMe-TCP test
-       ``plen < room - 7`` of the short-record prediction, which the netlist
-       shares with bit 11 of position 13
-     - ``short_record`` is read only for a start at byte ``i - 7`` of a word
-       with more valid bytes than that, so ``room`` is at most ``32 - (i - 7)``.
-       At positions 11 and 13 ``room - 7`` is then at most 21, below the
-       smallest PLEN of 24, and the test is false with or without the extra
-       bit. An NVMe-TCP record leaves the next length field in its word only
-       when it starts at byte 0.
-   * - The ``PROTOCOL_TLS`` match of position 15 inverted
-     - Position 15 is a start at byte 8, where ``room`` is at most 24. The TLS
-       test needs a field of at least 16 below ``room - 9`` and the NVMe-TCP
-       test a PLEN of at least 24 below ``room - 7``, so both are false for
-       every protocol wherever the flag is read.
+   * - ``plen[31:5] == 0`` inverted in the NVMe-TCP test of position 17 of
+       the short-record prediction
+     - Position 17 is a start at byte 10, where ``room`` is at most 22, so
+       ``room - 7`` is at most 15. The test also needs ``plen[4:3]`` = 3, which
+       puts the low five bits at 24 or more, above that bound, so it is false
+       with the upper bits zero or not.
    * - ``candidate1_valid`` held at 0 in the event order, as it feeds
        ``event1_count``
      - ``candidate1_valid`` is high only in the second step of a held word
