@@ -537,6 +537,26 @@ typical-only model, so all of them are estimates.
      - 0
      - 0 router violations, DRC and LVS pass
      - 4,838.7
+   * - rtl_mends
+     - ``bc787c4``
+     - ``parser_lane``
+     - global route (detailed routing running when recorded)
+     - +1.4
+     - 0
+     - +19.4 (global route)
+     - 0
+     - not run
+     - 5,709.0 (synthesis with scan flops)
+   * - rtl_mends
+     - ``467f9ab``
+     - ``record_queue``
+     - sign-off, PASS (RTL unchanged since the last sign-off)
+     - +28.6
+     - 0
+     - +12.2
+     - 0
+     - 0 router violations, DRC passes
+     - 4,224.4
 
 Records
 -------
@@ -559,3 +579,4 @@ Records
    seventh_pass
    eighth_pass
    clean_signoff
+   rtl_mends

@@ -11,12 +11,27 @@ slave for connection setup. The block has 16 SRAM macros.
 
 ![Routed top level of make signoff's clean run, partitions in grey, run clean_signoff at commit cd6ab9c](runs/clean_signoff/record_parser_routed.png)
 
-The base revision is **signed off**. One `make signoff` of a clean checkout,
-resumed twice in the same build folder on changes of flow, gives `SIGNOFF
-PASS` at all three levels, and the project's scan shift, four-state reset,
-SLVT, utilization, channel, flat timing, clock skew and drop split checks pass
-on it. Revision B is **not signed off**, so release 1.0 is not signed off
-either.
+At this commit the block is **not signed off**. The RTL of both revisions
+carries five mends made after the last sign-off (run record *RTL mends after
+freeze*, `runs/rtl_mends.rst`): commands no longer enter a lane ahead of words
+that the port has taken, the command result survives a core reset, a setup or
+resync behind a faulty segment is left unpatched, TLS length fields of 65,531
+and more are read right, and a word with one record start is no longer held.
+The queue, whose RTL did not change, was laid out again from an empty build
+folder and reads `SIGNOFF PASS`. The mended lane was placed and routed
+globally without overflow and with setup met, and its detailed routing had
+started when this record was written. The top has not been laid out on the
+mended RTL. The figures below, from run clean_signoff, are of the RTL before
+the mends, where all three levels read `SIGNOFF PASS`. Revision B is not
+signed off, so release 1.0 is not signed off either.
+
+| Level | Run | Verdict | Open |
+|---|---|---|---|
+| `parser_lane` | rtl_mends (`bc787c4`) | not signed off | detailed routing, timing ECO, views and sign-off |
+| `record_queue` | rtl_mends (`467f9ab`, RTL unchanged) | `SIGNOFF PASS`, 26 checks | nothing |
+| `record_parser` | none on the mended RTL | not signed off | layout and sign-off |
+
+The same levels before the mends:
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
@@ -99,11 +114,21 @@ register names in the equivalence check, and 1,108 cells against 300. Its
 clock items pass. `signoff/pending` lists what is
 open with its figures.
 
+Those revision B figures are of the lane before the mends. `eco/revision_b.patch`
+now carries the mends and passes revision B's bench and directed cases, but the
+gate patch (`eco/revision_b_logic.sv` and its splice) and its stage were last
+run at commit `274771a`, on the lane of run clean_signoff. They have not been
+run on the mended lane, where the splice must be proved again against revision
+B's new synthesis.
+
 ## RTL freeze and outline
 
 The RTL was frozen at commit `2787ce5`. From there on an RTL change needs a
-reason from a report, a review or a failing test. One has been made since: the
-two-beat descriptor transfer (commit `c90088e`), for the top's routability.
+reason from a report, a review or a failing test. Two sets have been made
+since: the two-beat descriptor transfer (commit `c90088e`), for the top's
+routability, and five mends for faults that bench tests at the top's ports
+show (commits `957a081` to `bc787c4`, *Design review*, section Findings fixed
+after RTL freeze).
 Coverage runs in CI at every level.
 
 The die is 277.776 x 416.88 um, 3:2 with its long edges west and east. It
@@ -117,8 +142,9 @@ narrower, so the die is unchanged.
 ## Targets and results
 
 Figures come from the runs named; `runs/index.rst` lists them with their
-commits. Timing figures rest on the SRAMs' typical-only model and are
-estimates.
+commits. Those of run clean_signoff are of the RTL before the mends, and the
+mended lane and top have not been measured past global routing. Timing
+figures rest on the SRAMs' typical-only model and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -126,14 +152,14 @@ estimates.
 | Clock insertion delay, skew | <= 600 ps, <= 100 ps | hierarchy core_clk at SS 472.0 to 570.7 ps, skew 98.7 ps (TT 85.9, FF 85.7), apb_clk skew 99.8 ps (TT 81.0, FF 71.5); top alone: latency 483.4 ps, clock skew 95.2 ps, port skew 70.2 ps, clocks check passed | clean_signoff |
 | Hold at SS and FF | >= 0 | sign-off runs at FF: lane +9.3 ps, queue +12.2 ps, top +5.0 ps; flat +5.0 ps at FF | clean_signoff |
 | SLVT share of cells | <= 35% | final lane 9.2% of 52,021 cells, queue 7.1% of 26,139, top 8.6% of 31,552 (make check-slvt-LEVEL) | clean_signoff |
-| Starting utilization | 52% lanes, 54% queue | 51.9%, 54.0% on the outlines of the two-beat revision | fourth pass, floorplan at `c90088e` |
+| Starting utilization | 52% lanes, 54% queue | 52.6%, 54.0% on the mended RTL | rtl_mends, floorplan at `bc787c4` and `0f78687` |
 | Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
 | Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation (make check-scan-LEVEL) passes through every chain of the final lane, queue and top | clean_signoff |
 | Static IR drop | 0.5% per partition, 1.5% top | lane 0.289%, queue 0.271%, top 1.313%; bump to cell 1.602% (make ir-split) | clean_signoff |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
 | Descriptors per 1,000 cycles | >= 1,000 merged; >= 500 from each lane | 1,000; 500 on each lane, two-beat transfer | bench, test=descriptor_rate at `c90088e` |
-| Cells (estimate) | about 120,000: lane 22,000, queue 20,000, top 12,000 | synthesized 208,918: lane 43,024, queue 15,745, top 21,077 | synthesis at `c90088e` |
+| Cells (estimate) | about 120,000: lane 22,000, queue 20,000, top 12,000 | synthesized 213,320: lane 44,133, queue 15,745, top 21,043 | synthesis at `bc787c4` |
 
 Revision B's figures come from the lane's ECO stage routed in detail on the
 clean run's lane (run revision_b_eco, section Detailed route of the changed
