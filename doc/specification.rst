@@ -271,7 +271,12 @@ The locator keeps a loop that must close in one cycle. It takes the offset of
 the next record start, selects the length field, computes the record length and
 subtracts the bytes consumed to give the new bytes left. This is the longest
 logic in the lane. It is kept in a separate module so that it can be
-synthesized and timed alone.
+synthesized and timed alone. When the step that resolves a pending length
+from the previous word finds a start in the word, a second length unit
+resolves that start in the same cycle. L4 flags, for each pending start at
+bytes -7 to -1, whether its record ends in the word with the next length field
+in the word too, so the unit adds only a select to the loop and such a word is
+not held.
 
 A header that the end of a segment cuts is continued in the next in-order
 segment of the connection from the saved bytes and the header count in the
