@@ -540,12 +540,12 @@ typical-only model, so all of them are estimates.
    * - rtl_mends
      - ``bc787c4``
      - ``parser_lane``
-     - global route (detailed routing running when recorded)
-     - +1.4
+     - detailed routing, 0 violations; timing ECO pass 1 running when recorded (routed -115.9 ps, +13.5 ps hold)
+     - +1.4 (global route)
      - 0
      - +19.4 (global route)
      - 0
-     - not run
+     - 0 router violations, DRC not run
      - 5,709.0 (synthesis with scan flops)
    * - rtl_mends
      - ``467f9ab``

@@ -152,8 +152,27 @@ was stopped during detailed routing once the trim was made. The lane of
    * - Global route and repair
      - no overflow; setup -97.8 ps before repair, +1.4 ps after, hold +19.4
        ps (``desc_data[33]`` the worst endpoint)
-   * - Detailed routing and later stages
-     - LANE_ROUTE
+   * - Detailed routing
+     - 66 min, 24,383, 5,491, 5,291, 313, 19, 16, 16 and 0 violations
+   * - ECO, pass 1, on extracted wires
+     - routed: setup -115.9 ps at ``u_capture.header[0][99]_reg``, hold
+       +13.5 ps, 90 slew misses; after 523 SLVT swaps -61.4 ps at
+       ``desc_data[170]``; repaired to +12.1 ps on estimates
+   * - Later stages
+     - pass 1 was routing every net but the clock's again when this record
+       was written, 45 minutes into it; the later passes, the final stage,
+       the views and the sign-off did not run
+
+::
+
+   routed: worst setup slack -115.9 ps, worst hold slack 13.5 ps, 90 slew and 0 capacitance misses
+   after swaps: worst setup slack -61.4 ps, worst hold slack 13.5 ps, 78 slew misses
+   repaired: worst setup slack 12.1 ps, worst hold slack 11.2 ps, 4 slew misses
+
+The clean run's lane read -48.9 ps on its first routed pass. The worst
+endpoint is now a register of the header capture, and after the swaps the
+``desc_data`` output, which the *Design review* lists under the open finding
+LQ-2. The paths behind them were not traced in this run. Whether the later passes close the lane is not known.
 
 .. figure:: rtl_mends/parser_lane.png
 

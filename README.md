@@ -18,16 +18,17 @@ that the port has taken, the command result survives a core reset, a setup or
 resync behind a faulty segment is left unpatched, TLS length fields of 65,531
 and more are read right, and a word with one record start is no longer held.
 The queue, whose RTL did not change, was laid out again from an empty build
-folder and reads `SIGNOFF PASS`. The mended lane was placed and routed
-globally without overflow and with setup met, and its detailed routing had
-started when this record was written. The top has not been laid out on the
+folder and reads `SIGNOFF PASS`. The mended lane was placed, routed
+globally without overflow and with setup met, and routed in detail to 0
+violations. On extracted wires it read setup -115.9 ps, and its timing ECO
+was still running when this record was written. The top has not been laid out on the
 mended RTL. The figures below, from run clean_signoff, are of the RTL before
 the mends, where all three levels read `SIGNOFF PASS`. Revision B is not
 signed off, so release 1.0 is not signed off either.
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
-| `parser_lane` | rtl_mends (`bc787c4`) | not signed off | detailed routing, timing ECO, views and sign-off |
+| `parser_lane` | rtl_mends (`bc787c4`) | not signed off | timing ECO (routed setup -115.9 ps at SS), views and sign-off |
 | `record_queue` | rtl_mends (`467f9ab`, RTL unchanged) | `SIGNOFF PASS`, 26 checks | nothing |
 | `record_parser` | none on the mended RTL | not signed off | layout and sign-off |
 
@@ -143,7 +144,8 @@ narrower, so the die is unchanged.
 
 Figures come from the runs named; `runs/index.rst` lists them with their
 commits. Those of run clean_signoff are of the RTL before the mends, and the
-mended lane and top have not been measured past global routing. Timing
+mended lane has not been measured past its first extraction, nor the
+mended top at all. Timing
 figures rest on the SRAMs' typical-only model and are estimates.
 
 | Target | Specification | Measured | Run |
