@@ -23,7 +23,23 @@ cd $(CURDIR) && env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) $(3) \
 @grep -h "^die \|^synthesized\|^worst slack\|^tns\|^scan swap\|VT cells\|^Total  \|constant outputs\|^partitions and strips" $(BUILD)/$(1)/$(2)$(4).log || true
 endef
 
-# Stages of one level, where the top also reads the partitions' views
+# Run one stage in a folder of its own, FOLDER, which holds hard links to the
+# level's files: $(call pnr_stage_in,LEVEL,SCRIPT,ENVIRONMENT,LOG_SUFFIX,FOLDER).
+# The partition views that a stage reads lie beside its folder, so the top's
+# early stages, run in $(BUILD)/early/record_parser, read the partitions' early
+# views. The stage's files are linked back into $(BUILD)/LEVEL, where every
+# later stage and check reads them. With no FOLDER this is pnr_stage.
+define pnr_stage_in
+$(if $(5),@mkdir -p $(5) && find $(BUILD)/$(1) -maxdepth 1 -type f -exec ln -f -t $(5) {} +,@true)
+$(call pnr_stage,$(1),$(2),$(if $(5),BUILD_DIR=$(5)) $(3),$(4))
+$(if $(5),@find $(5) -maxdepth 1 -type f -exec ln -f -t $(BUILD)/$(1) {} +,@true)
+endef
+
+# Stages of one level, where the top also reads the partitions' views:
+# $(call pnr_level,LEVEL,VIEWS,GRID,GDS,LEFS,FLAT_ECO,EARLY_FOLDER,FINAL_VIEWS).
+# VIEWS are those that floorplan to detailed route read, run in EARLY_FOLDER
+# where one is given; FINAL_VIEWS are those that the ECO stage and all after
+# it read.
 define pnr_level
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
@@ -32,18 +48,18 @@ place-$(1): $(BUILD)/$(1)/4_place.odb
 $(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v $(2) FORCE
 	@$(PNR_STAMP) $$@ $(BUILD)/$(1)/1_synth.v $(2) $(PNR_COMMON) flow/pnr/scan.tcl flow/pnr/floorplan.tcl flow/pnr/$(1).tcl
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp
-	$$(call pnr_stage,$(1),floorplan)
+	$$(call pnr_stage_in,$(1),floorplan,,,$(7))
 
 $(BUILD)/$(1)/3_pdn.stamp: $(BUILD)/$(1)/2_floorplan.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/pdn.tcl $(3)
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.stamp $(BUILD)/$(1)/2_floorplan.odb
-	$$(call pnr_stage,$(1),pdn)
+	$$(call pnr_stage_in,$(1),pdn,,,$(7))
 
 $(BUILD)/$(1)/4_place.stamp: $(BUILD)/$(1)/3_pdn.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/scan.tcl flow/pnr/place.tcl flow/pnr/pin_plan.tcl flow/pnr/$(1)_pins.tcl \
 	  flow/constraints/$(1)_func.sdc /opt/signoff/sdc.tcl
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp $(BUILD)/$(1)/3_pdn.odb
-	$$(call pnr_stage,$(1),place)
+	$$(call pnr_stage_in,$(1),place,,,$(7))
 
 cts-$(1): $(BUILD)/$(1)/5_cts.odb
 grt-$(1): $(BUILD)/$(1)/5_1_grt.odb
@@ -56,22 +72,23 @@ gds-$(1): $(BUILD)/$(1)/6_final.gds
 $(BUILD)/$(1)/5_cts.stamp: $(BUILD)/$(1)/4_place.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/cts.tcl $(wildcard flow/pnr/cts_$(1).tcl)
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp $(BUILD)/$(1)/4_place.odb
-	$$(call pnr_stage,$(1),cts)
+	$$(call pnr_stage_in,$(1),cts,,,$(7))
 
 $(BUILD)/$(1)/5_1_grt.stamp: $(BUILD)/$(1)/5_cts.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/grt.tcl
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.stamp $(BUILD)/$(1)/5_cts.odb
-	$$(call pnr_stage,$(1),grt)
+	$$(call pnr_stage_in,$(1),grt,,,$(7))
 
 $(BUILD)/$(1)/5_2_route.stamp: $(BUILD)/$(1)/5_1_grt.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/route.tcl
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.stamp $(BUILD)/$(1)/5_1_grt.odb
-	$$(call pnr_stage,$(1),route)
+	$$(call pnr_stage_in,$(1),route,,,$(7))
 
-$(BUILD)/$(1)/5_3_eco.stamp: $(BUILD)/$(1)/5_2_route.stamp FORCE
-	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco.tcl flow/pnr/clock_refit.tcl flow/pnr/extract.tcl
+$(BUILD)/$(1)/5_3_eco.stamp: $(BUILD)/$(1)/5_2_route.stamp $(8) FORCE
+	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco.tcl flow/pnr/clock_refit.tcl flow/pnr/extract.tcl $(8)
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.stamp $(BUILD)/$(1)/5_2_route.odb
 	@rm -f $(BUILD)/$(1)/5_3_eco.next
+	$(if $(8),flow/tools/same_abstracts.sh $(PNR_EARLY_LEFS))
 	$$(call pnr_stage,$(1),eco)
 	@while [ -f $(BUILD)/$(1)/5_3_eco.next ]; do \
 	  pass=$$$$(cat $(BUILD)/$(1)/5_3_eco.next); rm $(BUILD)/$(1)/5_3_eco.next; \
@@ -131,6 +148,31 @@ endef
 PNR_VIEWS := $(foreach level,$(PNR_PARTITIONS),$(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_ss.lib \
   $(BUILD)/$(level)/$(level)_tt.lib $(BUILD)/$(level)/$(level)_ff.lib)
 
+# Early views of a partition, written in the same way from its routed database
+# before its ECO, in $(BUILD)/early/LEVEL. The top's floorplan to detailed
+# route read them, so that the top need not wait for the partitions' ECO and
+# load stages; its ECO stage re-fits its clock to the final views and repairs
+# on them, and every later stage and sign-off reads only the final views. The
+# ECO stage first requires each early abstract to equal the final one, since
+# the top was placed and routed against the early one.
+define pnr_early_views
+$(BUILD)/early/$(1)/views.stamp: $(BUILD)/$(1)/5_2_route.stamp FORCE
+	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/abstract.tcl flow/pnr/extract.tcl
+$(BUILD)/early/$(1)/$(1).lef $(BUILD)/early/$(1)/$(1)_ss.lib $(BUILD)/early/$(1)/$(1)_tt.lib $(BUILD)/early/$(1)/$(1)_ff.lib &: \
+  $(BUILD)/early/$(1)/views.stamp $(BUILD)/$(1)/5_2_route.odb
+	@mkdir -p $(BUILD)/early/$(1)
+	ln -f $(BUILD)/$(1)/5_2_route.odb $(BUILD)/early/$(1)/5_2_route.odb
+	$$(call pnr_stage,$(1),extract,BUILD_DIR=$(BUILD)/early/$(1) STAGE=5_2_route,_early)
+	$$(call pnr_stage,$(1),abstract,BUILD_DIR=$(BUILD)/early/$(1) ABSTRACT_SOURCE=5_2_route CORNER=SS,_early_ss)
+	$$(call pnr_stage,$(1),abstract,BUILD_DIR=$(BUILD)/early/$(1) ABSTRACT_SOURCE=5_2_route CORNER=TT,_early_tt)
+	$$(call pnr_stage,$(1),abstract,BUILD_DIR=$(BUILD)/early/$(1) ABSTRACT_SOURCE=5_2_route CORNER=FF,_early_ff)
+endef
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_early_views,$(level))))
+
+PNR_EARLY_VIEWS := $(foreach level,$(PNR_PARTITIONS),$(BUILD)/early/$(level)/$(level).lef $(BUILD)/early/$(level)/$(level)_ss.lib \
+  $(BUILD)/early/$(level)/$(level)_tt.lib $(BUILD)/early/$(level)/$(level)_ff.lib)
+PNR_EARLY_LEFS := $(foreach level,$(PNR_PARTITIONS),$(BUILD)/early/$(level)/$(level).lef $(BUILD)/$(level)/$(level).lef)
+
 # Kit views for the GDS, and the partitions' own at the top
 PNR_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -144,7 +186,8 @@ $(eval $(call pnr_level,record_queue))
 # The top's load stage ends with its flat-timing ECO, which reads the routed partitions
 PNR_FLAT_ECO := flow/pnr/eco_flat.tcl flow/pnr/flat_paths.tcl flow/pnr/flat_netlist.tcl checks/flat_design.tcl \
   $(foreach level,$(PNR_PARTITIONS),$(BUILD)/$(level)/6_final.stamp)
-$(eval $(call pnr_level,record_parser,$(PNR_VIEWS),flow/pnr/top_grid.tcl,$(PNR_PARTITION_GDS),$(PNR_PARTITION_LEFS),$(PNR_FLAT_ECO)))
+$(eval $(call pnr_level,record_parser,$(PNR_EARLY_VIEWS),flow/pnr/top_grid.tcl,$(PNR_PARTITION_GDS),$(PNR_PARTITION_LEFS),$(PNR_FLAT_ECO),\
+  $(BUILD)/early/record_parser,$(PNR_VIEWS)))
 $(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_views,$(level))))
 
 # Bump feed points for the top's drop analysis, written into the sign-off configuration
