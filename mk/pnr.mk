@@ -30,9 +30,9 @@ endef
 # views. The stage's files are linked back into $(BUILD)/LEVEL, where every
 # later stage and check reads them. With no FOLDER this is pnr_stage.
 define pnr_stage_in
-$(if $(5),@mkdir -p $(5) && find $(BUILD)/$(1) -maxdepth 1 -type f -exec ln -f -t $(5) {} +,@true)
-$(call pnr_stage,$(1),$(2),$(if $(5),BUILD_DIR=$(5)) $(3),$(4))
-$(if $(5),@find $(5) -maxdepth 1 -type f -exec ln -f -t $(BUILD)/$(1) {} +,@true)
+$(if $(strip $(5)),@mkdir -p $(strip $(5)) && find $(BUILD)/$(1) -maxdepth 1 -type f -exec ln -f -t $(strip $(5)) {} +,@true)
+$(call pnr_stage,$(1),$(2),$(if $(strip $(5)),BUILD_DIR=$(strip $(5))) $(3),$(4))
+$(if $(strip $(5)),@find $(strip $(5)) -maxdepth 1 -type f -exec ln -f -t $(BUILD)/$(1) {} +,@true)
 endef
 
 # Stages of one level, where the top also reads the partitions' views:
