@@ -25,30 +25,51 @@ step() {
   fi
 }
 
-# Build the partitions side by side, then their views and the top. Each level
-# runs at a fixed thread count (lane 8, queue 4 unless set), since the router
-# and the resizer repeat a result exactly only at the same count.
+# Build the partitions side by side. Each level runs at a fixed thread count
+# (lane 8, queue 4 unless set), since the router and the resizer repeat a
+# result exactly only at the same count.
 lane_threads=${LANE_THREADS:-8}
 queue_threads=${QUEUE_THREADS:-4}
-partitions() {
-  make --no-print-directory gds-parser_lane THREADS=$lane_threads > "$out/layout-parser_lane.log" 2>&1 &
+build_partitions() {
+  local target=$1
+  make --no-print-directory $target-parser_lane THREADS=$lane_threads >> "$out/layout-parser_lane.log" 2>&1 &
   local lane=$!
-  make --no-print-directory gds-record_queue THREADS=$queue_threads > "$out/layout-record_queue.log" 2>&1 &
+  make --no-print-directory $target-record_queue THREADS=$queue_threads >> "$out/layout-record_queue.log" 2>&1 &
   local queue=$!
   local status=0
   wait $lane || { echo "parser_lane failed"; tail -15 "$out/layout-parser_lane.log"; status=1; }
   wait $queue || { echo "record_queue failed"; tail -15 "$out/layout-record_queue.log"; status=1; }
   return $status
 }
-step layout-partitions partitions
-step views make --no-print-directory abstract-parser_lane abstract-record_queue THREADS=4
+: > "$out/layout-parser_lane.log"
+: > "$out/layout-record_queue.log"
+step route-partitions build_partitions route
 
-# Lay out the top in the background while the partitions are signed off and
-# revision B's lane is built, which need none of the top
+# Start the top on the partitions' early views, written from their routed
+# databases, while their ECO runs. It goes on from its ECO stage once the
+# final views are there, which the main line marks in views.status, since
+# two makes must never build the same partition stage at once.
+rm -f "$out/views.status"
+top_layout() {
+  make --no-print-directory route-record_parser THREADS=$threads > "$out/layout-record_parser.log" 2>&1 || return 1
+  while [ ! -f "$out/views.status" ]; do
+    sleep 30
+  done
+  grep -q '^PASS' "$out/views.status" || return 1
+  make --no-print-directory gds-record_parser THREADS=$threads >> "$out/layout-record_parser.log" 2>&1
+}
 top_started=$SECONDS
-echo "signoff: layout-record_parser in the background"
-make --no-print-directory gds-record_parser THREADS=$threads > "$out/layout-record_parser.log" 2>&1 &
+if grep -q '^PASS route-partitions$' "$results"; then
+  echo "signoff: layout-record_parser in the background"
+  top_layout &
+else
+  echo "signoff: layout-record_parser not started, since the partitions are not routed"
+  false &
+fi
 top_layout=$!
+step layout-partitions build_partitions gds
+step views make --no-print-directory abstract-parser_lane abstract-record_queue THREADS=4
+grep '^[A-Z]* \(layout-partitions\|views\)$' "$results" | sort | head -1 > "$out/views.status"
 
 # Sign off one level: signoff_level NAME CONFIGURATION OUT [JOBS]
 signoff_level() {
