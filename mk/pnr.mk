@@ -156,6 +156,9 @@ PNR_VIEWS := $(foreach level,$(PNR_PARTITIONS),$(BUILD)/$(level)/$(level).lef $(
 # ECO stage first requires each early abstract to equal the final one, since
 # the top was placed and routed against the early one.
 define pnr_early_views
+.PHONY: early-$(1)
+early-$(1): $(BUILD)/early/$(1)/$(1).lef $(BUILD)/early/$(1)/$(1)_ss.lib $(BUILD)/early/$(1)/$(1)_tt.lib $(BUILD)/early/$(1)/$(1)_ff.lib
+
 $(BUILD)/early/$(1)/views.stamp: $(BUILD)/$(1)/5_2_route.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/abstract.tcl flow/pnr/extract.tcl
 $(BUILD)/early/$(1)/$(1).lef $(BUILD)/early/$(1)/$(1)_ss.lib $(BUILD)/early/$(1)/$(1)_tt.lib $(BUILD)/early/$(1)/$(1)_ff.lib &: \
