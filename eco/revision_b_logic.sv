@@ -8,7 +8,9 @@ module revision_b_logic #(
   // Bits whose cancel of the last segment or of the end slot entering L4
   // has no net or pin of its own in the lane
   parameter logic [31:0] CANCEL_BITS = '0,
-  parameter logic [31:0] SLOT_CANCEL_BITS = '0
+  parameter logic [31:0] SLOT_CANCEL_BITS = '0,
+  // Terms of the advance in inverse polarity, for a NOR2
+  parameter logic        INVERTED_TERMS = 1'b0
 ) (
   // Nets of the routed lane's logic
   input  logic        advance,
@@ -17,7 +19,7 @@ module revision_b_logic #(
   input  logic        load_clear,
   input  logic        d0,
   input  logic        ahead31,
-  input  logic        retrans,
+  input  logic        covered,
   input  logic [1:0]  sync,
   input  logic [31:0] segment_seq,
   input  logic [15:0] segment_length,
@@ -115,7 +117,9 @@ module revision_b_logic #(
   assign l5_skip = ~l5_skip_n;
 
   // Stall terms of a skipped word
-  revision_b_stall u_stall (
+  revision_b_stall #(
+    .INVERTED_TERMS (INVERTED_TERMS)
+  ) u_stall (
     .l5_skip          (l5_skip),
     .stop_term        (stop_term),
     .ready_term       (ready_term),
@@ -140,7 +144,7 @@ module revision_b_logic #(
   assign word3 = kind3_n == 2'b11;
   assign take = advance && !valid3_n && !sop3_n && kind3_n[1];
   assign csum_ok = tag3_n ? !csum0_n : !csum1_n;
-  assign overlap = !sop3_n && word3 && csum_ok && sync == 2'd1 && ahead31 && !retrans;
+  assign overlap = !sop3_n && word3 && csum_ok && sync == 2'd1 && ahead31 && !covered;
   assign hit_slot = fault_now && conn3_n == conn5_n;
   assign cancel_slot = hit_slot && tag3_n != tag5_n;
   assign parsed_now = overlap && !cancel_slot;

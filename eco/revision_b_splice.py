@@ -27,7 +27,7 @@ TAPS = {
     "load_clear": ("tap_l4_clear", 1),
     "d0": ("tap_d0", 1),
     "ahead31": ("tap_ahead31", 1),
-    "retrans": ("tap_retrans", 1),
+    "covered": ("tap_covered", 1),
     "sync": ("tap_sync", 2),
     "segment_seq": ("tap_segment_seq", 32),
     "segment_length": ("tap_segment_length", 16),
@@ -436,18 +436,22 @@ def main():
             + (f", none for {' '.join(missing)}" if missing else ""))
 
     # The two terms of the advance's gate: the one whose cone reaches the
-    # output port's ready, and the one that holds the descriptor bound
-    advance_cell = base.driver[bindings["advance"][0][0]][1]
+    # output port's ready, and the one that holds the descriptor bound. A
+    # NOR2 takes both terms inverted, and the patch reads and drives them in
+    # that polarity, so that no inverter stands on the advance.
+    advance_net, advance_inverted = bindings["advance"][0]
+    advance_cell = base.driver[advance_net][1]
     master, pins = base.cells[advance_cell]
     terms = [net for pin, net in pins.items() if pin not in library.outputs(master)]
     ready = [net for net in terms if "pay_ready" in fan_in(base, library, net)]
-    if not master.startswith("AND2") or len(ready) != 1:
+    if advance_inverted or not master.startswith(("AND2", "NOR2")) or len(ready) != 1:
         raise RuntimeError(f"advance gate {advance_cell} ({master}) has no single term for the output's ready")
+    terms_inverted = master.startswith("NOR2")
     other = [net for net in terms if net != ready[0]][0]
     bindings["ready_term"] = [(trace_root(base, library, ready[0]), False)]
     bindings["stop_term"] = [(trace_root(base, library, other), False)]
     log(f"advance gate {advance_cell} ({master}): bound term {bindings['stop_term'][0][0]}, "
-        f"ready term {bindings['ready_term'][0][0]}")
+        f"ready term {bindings['ready_term'][0][0]}" + (", both inverted" if terms_inverted else ""))
 
     # Registers in their own polarity, and the nets that only the last
     # segment's cancel reads
@@ -648,7 +652,8 @@ def main():
                 expressions.append(bind(net, inverted))
         connections.append((name, expressions))
 
-    # Rebuild a bit of the difference that the database lacks from the bit below it
+    # Rebuild a bit of the difference that the database lacks from the bit
+    # below it, or bit 0 from its operands alone, since no borrow enters it
     rebuilt = []
     behind = dict(connections)["behind"]
     expected = dict(connections)["expected"][-16:]
@@ -658,8 +663,13 @@ def main():
         index = width - 1 - position
         if not behind[index].startswith("missing_"):
             continue
+        if position == 0:
+            lines.append("  logic missing_behind_0;")
+            lines.append(f"  assign missing_behind_0 = ({expected[index]}) ^ ({sequence[index]});")
+            rebuilt.append(position)
+            continue
         below = index + 1
-        if position == 0 or behind[below].startswith("missing_"):
+        if behind[below].startswith("missing_") and position - 1 not in rebuilt:
             raise ValueError(f"bit {position} of the difference has no net and no known bit below it")
         lines.append(f"  logic borrow_{position};")
         lines.append(f"  assign borrow_{position} = (!({expected[below]}) && ({sequence[below]})) || "
@@ -756,7 +766,8 @@ def main():
     with open(wrapper, "w") as handle:
         handle.write("module revision_b_wrapper (\n" + ",\n".join(wrapper_ports) + "\n);\n\n")
         handle.write("\n".join(lines) + "\n\n")
-        handle.write(f"  revision_b_logic #(.CANCEL_BITS(32'h{cancel_bits:08x}), .SLOT_CANCEL_BITS(32'h{data4_bits:08x})) u_logic (\n"
+        handle.write(f"  revision_b_logic #(.CANCEL_BITS(32'h{cancel_bits:08x}), .SLOT_CANCEL_BITS(32'h{data4_bits:08x}), "
+                     f".INVERTED_TERMS(1'b{int(terms_inverted)})) u_logic (\n"
                      + ",\n".join(instance) + "\n  );\n\nendmodule\n")
     log(f"wrapper: {len(net_of_port)} inputs, {len(outputs)} outputs, bits rebuilt: {rebuilt or 'none'}")
 

@@ -12,12 +12,12 @@
 +  output logic [1:0]  tap_sync,
 +  output logic        tap_d0,
 +  output logic        tap_ahead31,
-+  output logic        tap_retrans,
++  output logic        tap_covered,
 +  output logic [15:0] tap_behind
  );
  
    localparam logic [1:0] KIND_WORD = 2'd0;
-@@ -156,4 +164,11 @@
+@@ -166,4 +174,11 @@
      end
    end
  
@@ -25,7 +25,7 @@
 +  assign tap_sync = sync;
 +  assign tap_d0 = ahead == 32'd0;
 +  assign tap_ahead31 = ahead[31];
-+  assign tap_retrans = ahead[31] && behind >= 32'(segment_length);
++  assign tap_covered = behind >= 32'(segment_length);
 +  assign tap_behind = behind[15:0];
 +
  endmodule
@@ -48,7 +48,7 @@
 +  output logic [1:0]   tap_sync,
 +  output logic         tap_d0,
 +  output logic         tap_ahead31,
-+  output logic         tap_retrans,
++  output logic         tap_covered,
 +  output logic [15:0]  tap_behind,
 +  output logic [31:0]  tap_segment_seq,
 +  output logic [15:0]  tap_segment_length,
@@ -69,12 +69,12 @@
 +    .tap_sync         (tap_sync),
 +    .tap_d0           (tap_d0),
 +    .tap_ahead31      (tap_ahead31),
-+    .tap_retrans      (tap_retrans),
++    .tap_covered      (tap_covered),
 +    .tap_behind       (tap_behind)
    );
  
    // End and command slots carry the sequence fields in place of data
-@@ -653,4 +678,16 @@
+@@ -658,4 +683,16 @@
    assign descriptor_stop = 4'(descriptor_count) + 4'(push0) + 4'(push1) + 4'(descriptor_bound) > 4'd4;
    assign advance = (!pay_valid || pay_ready) && !descriptor_stop && !hold;
  
