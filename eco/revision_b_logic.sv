@@ -68,6 +68,7 @@ module revision_b_logic #(
   // Last segment of the sequence check
   input  logic        last_parsed_n,
   input  logic        last_tag_n,
+  input  logic        last_replace_n,
   input  logic [7:0]  last_conn_n,
 
   // New flops
@@ -149,14 +150,18 @@ module revision_b_logic #(
   assign cancel_slot = hit_slot && tag3_n != tag5_n;
   assign parsed_now = overlap && !cancel_slot;
 
-  // Cancel of the last segment, where the lane's own cancel cannot be rewired
+  // Cancel of the last segment, where the lane's own cancel cannot be
+  // rewired. A setup or resync and its end slot keep their fields, as the
+  // lane's cancel does.
   logic cancel_last;
-  assign cancel_last = !take && fault_now && last_conn_n == conn5_n && last_tag_n != tag5_n && !last_parsed_n;
+  assign cancel_last = !take && fault_now && last_conn_n == conn5_n && last_tag_n != tag5_n && !last_parsed_n
+                       && last_replace_n;
 
   // Cancel of an end slot
   logic cancel_later;
   assign cancel_later = !word3 && hit_slot && tag3_n != tag5_n
-                        && (sop3_n ? !last_parsed_n : kind3_n != 2'b10 && csum_ok && sync == 2'd1 && d0);
+                        && (sop3_n ? !last_parsed_n && last_replace_n
+                                   : kind3_n != 2'b10 && csum_ok && sync == 2'd1 && d0);
 
   logic [31:0] segment_end;
   revision_b_segment_end u_segment_end (

@@ -72,6 +72,7 @@ REGISTERS = {
     "header_seen1_n": [f"u_state.g_entry[1].entry[{i}]_reg" for i in range(165, 159, -1)],
     "last_parsed_n": ["u_seq_check.last_parsed_reg"],
     "last_tag_n": ["u_seq_check.last_tag_reg"],
+    "last_replace_n": ["u_seq_check.last_replace_reg"],
     "last_conn_n": [f"u_seq_check.last_conn[{i}]_reg" for i in range(7, -1, -1)],
 }
 
