@@ -381,7 +381,7 @@ the entry and locator registers, so that only a select or a flip stands
 behind the locator's late data nets. The segment end is a Sklansky adder on
 the low 16 bits with a parallel increment above.
 
-The patch needs 797 logic cells and the 23 flops, most of them in the two
+The patch needs 817 logic cells and the 23 flops, most of them in the two
 adders, the rebuilt loaded value and the selects at 100 data pins. Its first
 form, mapped for area with ripple adders, needed 419 logic cells and missed
 setup by 1.2 ns at SS. Either count is well above the requirement's
