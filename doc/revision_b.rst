@@ -395,14 +395,14 @@ moved in a lane.
      - Base revision
      - Revision B
    * - Cells, macros included
-     - 43,024
-     - 43,235
+     - 44,133
+     - 44,466
    * - Cells without buffers and ties
-     - 39,279
-     - 39,498
+     - 40,244
+     - 40,570
    * - Flip-flops
-     - 6,316
-     - 6,339
+     - 6,317
+     - 6,340
    * - Clock gates
      - 26
      - 26
