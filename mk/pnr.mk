@@ -100,7 +100,7 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.stamp $(BUILD)/$(1)/5_2_route.o
 	done
 
 $(BUILD)/$(1)/5_4_load.stamp: $(BUILD)/$(1)/5_3_eco.stamp FORCE
-	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco_load.tcl flow/pnr/extract.tcl $(6)
+	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco_load.tcl flow/pnr/swaps.tcl flow/pnr/extract.tcl $(6)
 $(BUILD)/$(1)/5_4_load.odb: $(BUILD)/$(1)/5_4_load.stamp $(BUILD)/$(1)/5_3_eco.odb
 	$$(call pnr_stage,$(1),eco_load)
 	@grep -h "^eco:\|no net over" $(BUILD)/$(1)/eco_load.log || true

@@ -34,6 +34,20 @@ read_constraints [env_or SDC_FUNC $root_dir/flow/constraints/${level}_func.sdc]
 set_propagated_clock [all_clocks]
 report_corner_slack
 
+# Swap the drivers of paths that miss setup to SLVT, which needs no routing.
+# The timing ECO's last pass repairs its changed nets on estimates: on the
+# mended lane it read +18.0 ps there and -7.2 ps at pay_mark[5] once they
+# were routed.
+source $flow_dir/swaps.tcl
+set swapped 0
+if {[sta::worst_slack_cmd max] < 0} {
+  step "threshold swaps"
+  set swapped [swap_to_slvt [env_or ECO_SWAP_ROUNDS 10]]
+  puts [format "eco: %d cells to SLVT, worst setup slack %.1f ps, worst hold slack %.1f ps" $swapped \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+  report_corner_slack
+}
+
 # Driver pins over the capacitance limit, from the checks' own report. Its
 # lines read: pin, limit, capacitance, slack, (VIOLATED).
 proc capacitance_drivers {} {
@@ -54,9 +68,14 @@ proc capacitance_drivers {} {
 set drivers [capacitance_drivers]
 if {[llength $drivers] == 0} {
   step "no net over its capacitance limit"
-  # Stamp the copy with the current time, as the timing ECO does
-  file copy -force $build_dir/$input.odb $build_dir/$output
-  file mtime $build_dir/$output [clock seconds]
+  if {$swapped > 0} {
+    report_flavours
+    save_stage $output
+  } else {
+    # Stamp the copy with the current time, as the timing ECO does
+    file copy -force $build_dir/$input.odb $build_dir/$output
+    file mtime $build_dir/$output [clock seconds]
+  }
   step "done"
   exit
 }
