@@ -37,12 +37,13 @@ report_corner_slack
 # Swap the drivers of paths that miss setup to SLVT, which needs no routing.
 # The timing ECO's last pass repairs its changed nets on estimates: on the
 # mended lane it read +18.0 ps there and -7.2 ps at pay_mark[5] once they
-# were routed.
+# were routed. The swaps go on to a margin of 3 ps, since sign-off's setup
+# has read up to 0.5 ps off the flow's on the same database.
 source $flow_dir/swaps.tcl
 set swapped 0
 if {[sta::worst_slack_cmd max] < 0} {
   step "threshold swaps"
-  set swapped [swap_to_slvt [env_or ECO_SWAP_ROUNDS 10]]
+  set swapped [swap_to_slvt [env_or ECO_SWAP_ROUNDS 10] [env_or LOAD_SWAP_MARGIN 3.0]]
   puts [format "eco: %d cells to SLVT, worst setup slack %.1f ps, worst hold slack %.1f ps" $swapped \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
   report_corner_slack

@@ -1,12 +1,14 @@
 # Threshold swaps on setup paths
 
-# Swap the cells that drive the worst setup paths to SLVT. The flavours share
-# one layout, so no wire changes. Hold buffers keep their flavour.
-proc swap_to_slvt {rounds} {
+# Swap the cells that drive the setup paths under the margin (ps) to SLVT.
+# The flavours share one layout, so no wire changes. Hold buffers keep their
+# flavour.
+proc swap_to_slvt {rounds {margin 0}} {
   set total 0
-  for {set round 0} {$round < $rounds && [sta::worst_slack_cmd max] < 0} {incr round} {
+  set margin [expr {1e-12 * $margin}]
+  for {set round 0} {$round < $rounds && [sta::worst_slack_cmd max] < $margin} {incr round} {
     set swapped 0
-    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} {
