@@ -5,8 +5,8 @@
 # flavour.
 proc swap_to_slvt {rounds {margin 0}} {
   set total 0
-  set margin [expr {1e-12 * $margin}]
-  for {set round 0} {$round < $rounds && [sta::worst_slack_cmd max] < $margin} {incr round} {
+  # The path search takes the SDC's unit (ps), the worst slack is in seconds
+  for {set round 0} {$round < $rounds && [sta::worst_slack_cmd max] < 1e-12 * $margin} {incr round} {
     set swapped 0
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
       foreach point [get_property $path points] {
