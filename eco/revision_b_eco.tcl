@@ -796,7 +796,15 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_si
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.15
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.2
-global_route -congestion_report_file $build_dir/eco_congestion.rpt
+# Leave small overflow to the detailed router. On the mended lane the patch's
+# nets overflowed about 90 gcells by one or two tracks, next to the loads that
+# its new cells start beside (x 115 to 121 um, y 0 to 25 um).
+global_route -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
+set overflow 0
+if {[file exists $build_dir/eco_congestion.rpt]} {
+  set overflow [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/eco_congestion.rpt]]]
+}
+puts "eco: $overflow gcells over capacity after global routing"
 
 # The lane's routing stops at its routing stage's last iteration
 if {[env_or ROUTE_END_ITERATION ""] eq ""} {
