@@ -557,6 +557,26 @@ typical-only model, so all of them are estimates.
      - 0
      - 0 router violations, DRC passes
      - 4,224.4
+   * - mended_signoff
+     - ``b229f16``
+     - ``parser_lane``
+     - sign-off, PASS (timing ECO in four passes, then SLVT swaps in the load stage)
+     - +0.5
+     - 0
+     - +12.0
+     - 0
+     - 0 router violations, DRC passes
+     - 6,948.6
+   * - mended_signoff
+     - ``b229f16`` (final stage), ``6d82def`` (sign-off)
+     - ``record_queue``
+     - sign-off, PASS (database of run rtl_mends, final stage written again)
+     - +28.6
+     - 0
+     - +12.2
+     - 0
+     - 0 router violations, DRC passes
+     - 4,224.4
 
 Records
 -------
@@ -580,3 +600,4 @@ Records
    eighth_pass
    clean_signoff
    rtl_mends
+   mended_signoff
