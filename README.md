@@ -189,7 +189,7 @@ project's sign-off. `make model` also needs Debian's `rumur`.
 | `make ci` | the test command: what CI runs (sign-off of sources and bench at every level, lane placement, early sign-off of every level, floorplan targets) |
 | `make synth-LEVEL` | synthesis of `parser_lane`, `record_queue` or `record_parser` |
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
-| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `eco-load-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global routing with repair, detailed routing, the timing ECO on extracted wires (SLVT swaps, then repair and routing of the changed nets, only on a miss; the lane first routes every net but the clock's again and repairs that route in up to three more passes, the top in up to two more), the load ECO (a buffer at each driver over its capacitance limit on extracted wires, and routing of its nets, only on a miss; at the top, then the flat-timing ECO, a buffer or delay cell on each path of the flat hierarchy under 5 ps), fill and extraction, and the GDS of one level; the top runs floorplan to detailed route on the partitions' early views, and its ECO stage and all after it on their final views |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `eco-load-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global routing with repair, detailed routing, the timing ECO on extracted wires (SLVT swaps, then repair and routing of the changed nets, only on a miss; the lane first routes every net but the clock's again and repairs that route in up to three more passes, the top in up to two more), the load ECO (on extracted wires, SLVT swaps on paths under 3 ps of setup slack, which need no routing, then a buffer at each driver over its capacitance limit and routing of its nets, each only on a miss; at the top, then the flat-timing ECO, a buffer or delay cell on each path of the flat hierarchy under 5 ps), fill and extraction, and the GDS of one level; the top runs floorplan to detailed route on the partitions' early views, and its ECO stage and all after it on their final views |
 | `make abstract-PARTITION` | the partition's abstract LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
 | `make early-PARTITION` | the same views from the partition's routed database before its ECO, in `build/early/PARTITION`; the top's ECO stage stops unless the early and final abstracts are equal |
 | `make signoff` | every level from the sources to GDS, `signoff run` at every level and the project's own checks; it takes hours and runs outside CI |
