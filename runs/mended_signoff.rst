@@ -68,8 +68,10 @@ to between -1.7 and -5.4 ps. The final stage then read -7.2 ps at SS, at
 ``pay_mark[5]_reg`` behind ``u_locator.length_pending_reg``, with -25.0 ps
 in all.
 
-The load ECO stage now also swaps the drivers of paths under 3 ps of setup
-slack to SLVT, on the extracted wires of the timing ECO's routed database.
+Where setup misses on the extracted wires of the timing ECO's routed
+database, the load ECO stage now swaps the cells on paths under 3 ps of
+setup slack to SLVT, round by round, until the worst path has 3 ps or no
+cell left to swap.
 Swaps change no wire, so nothing is routed again. On the lane 30 cells were
 swapped, and the stage stopped when the worst paths held no cell left to
 swap:
@@ -105,3 +107,58 @@ when a file is missing.
 
 The top's early stages took 94 minutes beside the lane's timing ECO, which
 they would otherwise have waited for.
+
+.. list-table:: Stage wall times of the top
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis
+     - 8 s
+     - 21,038 cells
+   * - Floorplan, grid and placement
+     - 6 min
+     - 85.7% starting utilization, setup +11.3 ps on estimates
+   * - Clock tree
+     - 46 min
+     - setup +0.7 ps, hold +9.2 ps on estimates
+   * - Global route and repair
+     - 8 min
+     - no overflow; setup -133.0 ps before repair, +13.5 ps after
+   * - Detailed routing
+     - 35 min
+     - 9,057, 848, 487, 21, 4, 4 and 0 violations
+   * - ECO, pass 1 (clock re-fit and repair), on the final views
+     - 61 min
+     - routed: setup -33.4 ps, hold -14.3 ps; 258 new, 110 resized and 26 removed cells, 2,530 nets routed again
+   * - ECO, pass 2 (clock re-fit and repair)
+     - 29 min
+     - routed: setup +14.4 ps, hold +0.3 ps; 30 new and 54 resized cells, 214 nets
+   * - ECO, pass 3
+     - 1 min
+     - setup +24.2 ps, hold +6.1 ps, nothing to repair
+   * - Load ECO
+     - 1 min
+     - setup met, so no swap; no net over its capacitance limit
+   * - Flat-timing ECO
+     - 38 min
+     - flat hold -3.7 ps at FF on 55 paths into the top's payload slices before, +4.5 ps after; 55 delay cells
+   * - Final stage and GDS
+     - 3 min
+     - setup +24.2 ps, hold +6.1 ps
+
+The first ECO pass measured the partitions' clock pins against the final
+views. Lane 0 arrived 18.9 ps before the target of 518.6 ps and lane 2 17.1
+ps after it, and the pass put a buffer ahead of lane 0 and took one off lane
+2's chain. After the second pass's re-fit the lanes and the queue lay within
+3 ps of the target, except lane 0 at +12.3 ps, whose last chain buffer the
+pass resized.
+
+The flat-timing ECO left 12 setup paths under its margin of 5 ps, all inside
+the lanes with no net of the top on them. The worst is the lane's own +0.5 ps
+at ``pay_mark[5]_reg``, four times over.
+
+.. figure:: mended_signoff/record_parser_routed.png
+
+   The routed top of this run, partitions in grey

@@ -11,26 +11,26 @@ slave for connection setup. The block has 16 SRAM macros.
 
 ![Routed top level of make signoff's clean run, partitions in grey, run clean_signoff at commit cd6ab9c](runs/clean_signoff/record_parser_routed.png)
 
-At this commit the block is **not signed off**. The RTL of both revisions
-carries five mends made after the last sign-off (run record *RTL mends after
+At this commit the base revision's partitions are signed off on the mended
+RTL, and the top's sign-off is TOP_STATUS. The RTL of both revisions carries
+five mends made after the clean run's sign-off (run record *RTL mends after
 freeze*, `runs/rtl_mends.rst`): commands no longer enter a lane ahead of words
 that the port has taken, the command result survives a core reset, a setup or
 resync behind a faulty segment is left unpatched, TLS length fields of 65,531
 and more are read right, and a word with one record start is no longer held.
-The queue, whose RTL did not change, was laid out again from an empty build
-folder and reads `SIGNOFF PASS`. The mended lane was placed, routed
-globally without overflow and with setup met, and routed in detail to 0
-violations. On extracted wires it read setup -115.9 ps, and its timing ECO
-was still running when this record was written. The top has not been laid out on the
-mended RTL. The figures below, from run clean_signoff, are of the RTL before
-the mends, where all three levels read `SIGNOFF PASS`. Revision B is not
-signed off, so release 1.0 is not signed off either.
+Run mended_signoff (`runs/mended_signoff.rst`) took the mended lane through
+its timing ECO, whose last route left it at -7.2 ps, and through a load ECO
+stage that now swaps the drivers of such paths to SLVT without routing. The
+lane reads `SIGNOFF PASS` with 27 checks at +0.5 ps of setup, and the queue
+`SIGNOFF PASS` with 27. The top was placed and routed on the partitions'
+early views beside the lane's ECO, and TOP_RESULT. Revision B is not signed
+off, so release 1.0 is not signed off either.
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
-| `parser_lane` | rtl_mends (`bc787c4`) | not signed off | timing ECO (routed setup -115.9 ps at SS), views and sign-off |
-| `record_queue` | rtl_mends (`467f9ab`, RTL unchanged) | `SIGNOFF PASS`, 26 checks | nothing |
-| `record_parser` | none on the mended RTL | not signed off | layout and sign-off |
+| `parser_lane` | mended_signoff (`b229f16`) | `SIGNOFF PASS`, 27 checks | nothing |
+| `record_queue` | mended_signoff (`6d82def`, RTL unchanged) | `SIGNOFF PASS`, 27 checks | nothing |
+| `record_parser` | mended_signoff (`TOP_COMMIT`) | TOP_VERDICT | TOP_OPEN |
 
 The same levels before the mends:
 
@@ -189,7 +189,7 @@ project's sign-off. `make model` also needs Debian's `rumur`.
 | `make ci` | the test command: what CI runs (sign-off of sources and bench at every level, lane placement, early sign-off of every level, floorplan targets) |
 | `make synth-LEVEL` | synthesis of `parser_lane`, `record_queue` or `record_parser` |
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
-| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `eco-load-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global routing with repair, detailed routing, the timing ECO on extracted wires (SLVT swaps, then repair and routing of the changed nets, only on a miss; the lane first routes every net but the clock's again and repairs that route in up to three more passes, the top in up to two more), the load ECO (on extracted wires, SLVT swaps on paths under 3 ps of setup slack, which need no routing, then a buffer at each driver over its capacitance limit and routing of its nets, each only on a miss; at the top, then the flat-timing ECO, a buffer or delay cell on each path of the flat hierarchy under 5 ps), fill and extraction, and the GDS of one level; the top runs floorplan to detailed route on the partitions' early views, and its ECO stage and all after it on their final views |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `eco-load-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global routing with repair, detailed routing, the timing ECO on extracted wires (SLVT swaps, then repair and routing of the changed nets, only on a miss; the lane first routes every net but the clock's again and repairs that route in up to three more passes, the top in up to two more), the load ECO (on extracted wires, where setup misses, SLVT swaps on paths under 3 ps of setup slack, which need no routing, then a buffer at each driver over its capacitance limit and routing of its nets, each only on a miss; at the top, then the flat-timing ECO, a buffer or delay cell on each path of the flat hierarchy under 5 ps), fill and extraction, and the GDS of one level; the top runs floorplan to detailed route on the partitions' early views, and its ECO stage and all after it on their final views |
 | `make abstract-PARTITION` | the partition's abstract LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
 | `make early-PARTITION` | the same views from the partition's routed database before its ECO, in `build/early/PARTITION`; the top's ECO stage stops unless the early and final abstracts are equal |
 | `make signoff` | every level from the sources to GDS, `signoff run` at every level and the project's own checks; it takes hours and runs outside CI |
