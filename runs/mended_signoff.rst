@@ -162,3 +162,128 @@ at ``pay_mark[5]_reg``, four times over.
 .. figure:: mended_signoff/record_parser_routed.png
 
    The routed top of this run, partitions in grey
+
+Sign-off
+--------
+
+``signoff`` signed off the lane and the queue at 3 and 2 cores while the top
+was built, and the top at 8 cores in 26 minutes of ``drc`` and 35 in all.
+The checks over the hierarchy and the database checks then ran on these
+databases.
+
+::
+
+   SIGNOFF PASS parser_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS record_queue: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS record_parser: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``parser_lane``
+     - ``record_queue``
+     - ``record_parser``
+   * - Setup slack at SS
+     - +0.5 ps
+     - +28.6 ps
+     - +24.1 ps
+   * - Hold slack at FF
+     - +12.0 ps
+     - +12.2 ps
+     - +6.1 ps
+   * - Clock latency, clock skew, port skew
+     - 261.2, 48.3, 20.2 ps
+     - 295.9, 63.5, 33.7 ps
+     - 481.9, 59.1, 34.0 ps
+   * - Static drop
+     - 0.275%
+     - 0.271%
+     - 1.276%
+   * - Power at TT on the workload
+     - 22.05 mW
+     - 35.24 mW
+     - 138.17 mW
+   * - Cell area
+     - 6,948.6 um2
+     - 4,224.4 um2
+     - 4,811.1 um2
+
+.. list-table:: Checks over the hierarchy and of the databases
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing``
+     - PASS; setup +0.5 ps at SS (the lane's own ``pay_mark[5]``), hold +4.5
+       ps at FF (lane 1's ``pay_mark[26]`` into ``u_pay_slice1``)
+   * - ``make clock-skew``, ``core_clk``
+     - PASS; SS 483.0 to 558.7 ps (skew 75.8 ps), TT 73.6 ps, FF 76.1 ps
+   * - ``make clock-skew``, ``apb_clk``
+     - PASS; skew 62.4, 61.3 and 59.1 ps at SS, TT and FF
+   * - ``make ir-split``
+     - PASS; top 1.276% against its share of 1.5%, bump to cell 1.551%
+   * - Scan shift, reset, SLVT share, utilization, channels
+     - PASS; 23, 24 and 141 chains; 0 of 23 control outputs unknown after
+       reset; SLVT 11.8%, 7.1% and 6.9%; the lane 52.9% at its grid and
+       60.6% final, the queue 54.4% and 58.2%; 16 channels, none over 12 um
+
+The top's setup fell from +25.5 ps in run clean_signoff to +24.1 ps, and its
+hold rose from +5.0 to +6.1 ps. The hierarchy's clock skew fell from 98.7 to
+75.8 ps at SS, with the partitions' pins within 3 ps of the top's target
+after the re-fit. ``make check-faults`` was not run on these databases.
+
+Revision B
+----------
+
+Revision B's gate patch was written for the lane before the mends. On the
+mended lane's netlist the splice first stopped before its proof, because
+three nets that the patch reads are now synthesized differently:
+
+- The verdict ``ahead[31] && behind >= length`` has no net of its own. The
+  taps now expose ``behind >= length`` alone, and the patch forms the rest.
+- Bit 0 of ``behind`` has no net. The splice rebuilds it from
+  ``expected[0]`` and ``segment_seq[0]`` with one XOR.
+- The advance is a NOR2 of the two inverted stall terms, no longer an AND2.
+  The splice accepts a NOR2, and the stall logic drives the terms in that
+  polarity.
+
+The proof then failed on 34 endpoints (the 32 data pins of ``g_stage[4]``
+and ``last_fields`` bits 18 and 28), because the mended fault patch leaves a
+setup or resync uncancelled. The patch's two cancel terms now read
+``u_seq_check.last_replace_reg``. On the final lane of this run:
+
+::
+
+   splice: proof: 7496 endpoints compared with revision B, 0 not proven equal
+   splice: patch: 817 logic cells and 23 flops to add, 194 pins to reconnect, 67 cells to remove
+
+The stage's global route overflowed about 90 gcells by one or two tracks
+around the patch's cells (x 115 to 121 um, y 0 to 25 um) and stopped on
+GRT-0116. It now leaves that overflow to the detailed router, which ended
+with 0 violations. The stage added 1,278 cells (840 of the patch and 438
+repair buffers) and moved none, and its netlist proves equal to revision B.
+
+::
+
+   eco: 93 gcells over capacity after global routing
+   eco: 0 routing violations
+   routed: 86 slew and 4 capacitance misses, SS setup -486.6 ps, SS hold 15.6 ps, FF setup 69.1 ps, FF hold 6.4 ps
+
+The worst path runs from ``g_stage[3].u_stage.conn[0]_reg`` into
+``g_stage[4].u_stage.data[24]_reg``. A base AOI21x1 (``_40794_``) now
+drives 39.6 fF at a slew of 418.5 ps, and the patch's AND4 behind it waits
+178.9 ps on its wire. The repair on extracted wires read -228.9 ps on
+estimates and was routing its 373 changed nets when this record was
+written. Its result, revision B's views and its sign-off did not run in this
+run, and revision B's top was not built.
+
+Not run
+-------
+
+- Revision B's repair, views and sign-off, and revision B's top with its
+  sign-off, so the frozen check's 'tool:' rows were not tried again.
+- ``make check-faults`` on this run's databases.
+- One ``make signoff`` from an empty build folder at one commit. The
+  partitions' stages up to the timing ECO come from run *RTL mends after
+  freeze* at ``bc787c4``, whose flow for those stages is unchanged.

@@ -7,18 +7,18 @@ parser_lane,bench_max_idle_per_segment,1
 parser_lane,bench_payload_latency_cycles,9
 parser_lane,bench_traffic_end_ns,7734.4
 parser_lane,bench_traffic_start_ns,3208.3
-parser_lane,cell_area_um2,6676.69
+parser_lane,cell_area_um2,6948.62
 parser_lane,core_area_um2,16188.6
 parser_lane,die_area_um2,16460
 parser_lane,excepted_endpoints,0
 parser_lane,exceptions,2
-parser_lane,hold_slack_ns,0.009297
+parser_lane,hold_slack_ns,0.012025
 parser_lane,period_ns,1.0666
-parser_lane,power_mw,21.6788
-parser_lane,setup_slack_ns,0.011305
-parser_lane,synth_cells,43022
-parser_lane,timed_endpoints,27544
-parser_lane,wire_length_um,437839
+parser_lane,power_mw,22.0535
+parser_lane,setup_slack_ns,0.00048
+parser_lane,synth_cells,44131
+parser_lane,timed_endpoints,27548
+parser_lane,wire_length_um,452845
 parser_lane-revision_b,bench_cases_passed,16
 parser_lane-revision_b,bench_cases_run,16
 parser_lane-revision_b,bench_desc_per_kilocycle,1000
@@ -48,19 +48,19 @@ record_parser,bench_max_idle_per_segment,1
 record_parser,bench_payload_latency_cycles,9
 record_parser,bench_traffic_end_ns,7734.4
 record_parser,bench_traffic_start_ns,3208.3
-record_parser,cell_area_um2,4838.69
+record_parser,cell_area_um2,4811.11
 record_parser,core_area_um2,115140
 record_parser,die_area_um2,115799
-record_parser,excepted_endpoints,1318
+record_parser,excepted_endpoints,1274
 record_parser,exceptions,12
-record_parser,hold_slack_ns,0.005006
+record_parser,hold_slack_ns,0.006108
 record_parser,max_delays_ns,1.0666
 record_parser,period_ns,1.0666
-record_parser,power_mw,136.837
-record_parser,setup_slack_ns,0.025452
-record_parser,synth_cells,21077
-record_parser,timed_endpoints,36279
-record_parser,wire_length_um,693298
+record_parser,power_mw,138.173
+record_parser,setup_slack_ns,0.024101
+record_parser,synth_cells,21038
+record_parser,timed_endpoints,36273
+record_parser,wire_length_um,694873
 record_queue,bench_cases_passed,16
 record_queue,bench_cases_run,16
 record_queue,bench_desc_per_kilocycle,1000

@@ -9,10 +9,11 @@ and TLS, and pass the payload on with per-byte record marks. One
 512-bit port, and the `record_parser` top holds the port slices and an APB
 slave for connection setup. The block has 16 SRAM macros.
 
-![Routed top level of make signoff's clean run, partitions in grey, run clean_signoff at commit cd6ab9c](runs/clean_signoff/record_parser_routed.png)
+![Routed top level of the mended RTL, partitions in grey, run mended_signoff at commit b229f16](runs/mended_signoff/record_parser_routed.png)
 
-At this commit the base revision's partitions are signed off on the mended
-RTL, and the top's sign-off is TOP_STATUS. The RTL of both revisions carries
+At this commit the base revision is **signed off** on the mended RTL: every
+level reads `SIGNOFF PASS`, and flat timing, clock skew and the drop split
+over the hierarchy pass (run mended_signoff). The RTL of both revisions carries
 five mends made after the clean run's sign-off (run record *RTL mends after
 freeze*, `runs/rtl_mends.rst`): commands no longer enter a lane ahead of words
 that the port has taken, the command result survives a core reset, a setup or
@@ -23,14 +24,15 @@ its timing ECO, whose last route left it at -7.2 ps, and through a load ECO
 stage that now swaps the drivers of such paths to SLVT without routing. The
 lane reads `SIGNOFF PASS` with 27 checks at +0.5 ps of setup, and the queue
 `SIGNOFF PASS` with 27. The top was placed and routed on the partitions'
-early views beside the lane's ECO, and TOP_RESULT. Revision B is not signed
+early views beside the lane's ECO. It reads `SIGNOFF PASS` with 29 checks
+(setup +24.1 ps at SS, hold +6.1 ps at FF, drop 1.276%). Revision B is not signed
 off, so release 1.0 is not signed off either.
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
 | `parser_lane` | mended_signoff (`b229f16`) | `SIGNOFF PASS`, 27 checks | nothing |
 | `record_queue` | mended_signoff (`6d82def`, RTL unchanged) | `SIGNOFF PASS`, 27 checks | nothing |
-| `record_parser` | mended_signoff (`TOP_COMMIT`) | TOP_VERDICT | TOP_OPEN |
+| `record_parser` | mended_signoff (`b229f16` layout, `6d82def` sign-off) | `SIGNOFF PASS`, 29 checks | nothing |
 
 The same levels before the mends:
 
@@ -40,32 +42,18 @@ The same levels before the mends:
 | `record_queue` | clean_signoff (`make signoff`, `8718693`) | `SIGNOFF PASS`, 28 checks | nothing |
 | `record_parser` | clean_signoff (`make signoff`, `cd6ab9c`) | `SIGNOFF PASS`, 29 checks | nothing |
 
-A `make signoff` from a fresh clone into an empty build folder rebuilt both
-partitions on this machine (run record *make signoff on a new machine*,
-`runs/clean_signoff.rst`). Its first start ended with the lane one
-capacitance item short, which the timing ECO's repair on placement estimates
-does not see. A load ECO stage after the timing ECO now buffers such a net on
-extracted wires (commit `8718693`). Resumed in the same checkout and build
-folder, which keeps every stage whose content stamp matches, the run signs
-off both partitions: `parser_lane` reads `SIGNOFF PASS` with 27 checks
-(setup +11.3 ps at SS, hold +9.3 ps at FF) and `record_queue` `SIGNOFF PASS`
-with 28 checks (+28.6 ps, +12.2 ps). The top's layout followed on those
-views and read `SIGNOFF PASS`, but flat timing missed by 1.4 ps of setup at
-SS (from `desc_ready` into the top's descriptor slice) and 0.4 ps of hold at
-FF (from the top's receive slice into lane 1's input skid). The port budgets
-count from the mean clock arrival over every register of the block, which
-lies later in flat timing than over the top's own registers, and hold into a
-partition's pin reads a few ps worse flat than against its view. The top's
-load stage therefore now ends with a flat-timing ECO (commit `cd6ab9c`), which
-times the routed hierarchy flat and adds a buffer or delay cell on each path
-under 5 ps. It added 10 cells. Resumed a second time, the top reads `SIGNOFF
-PASS` with 29 checks (setup +25.5 ps at SS, hold +5.0 ps at FF, clock skew
-95.2 ps, drop 1.313%). Over the hierarchy `make flat-timing` passes (setup
-+15.6 ps at SS, hold +5.0 ps at FF), `make clock-skew` passes at SS, TT and
-FF (`core_clk` 472.0 to 570.7 ps at SS, skew 98.7 ps; `apb_clk` skew 99.8 ps)
-and `make ir-split` reads 1.602% from bump to cell. The partitions and their
-views take about 2 h 40 min from empty at 8 and 4 threads, and the top about
-3 h 50 min more, so the whole run does not fit one session.
+Run mended_signoff is not one `make signoff` from an empty build folder. Its
+partitions up to the timing ECO come from run *RTL mends after freeze*, and
+each level went on by its make targets, in the order that `make signoff` now
+uses, with the flow changes of this run made while it went on (the load
+stage's swaps, and the top's start on early views). The last `make signoff`
+from a fresh clone is run clean_signoff, on the RTL before the mends (run
+record *make signoff on a new machine*, `runs/clean_signoff.rst`). It was
+resumed twice, on the load ECO stage and on the top's flat-timing ECO, both
+of which were added while it ran. There the partitions and their views took
+about 2 h 40 min from empty at 8 and 4 threads, and the top about 3 h 50 min
+more. The top now starts on the partitions' early views as soon as both are
+routed, so its first 94 minutes run beside the lane's timing ECO.
 
 The clock over the hierarchy was brought within its limits on the eighth
 pass (`runs/eighth_pass.rst`). The causes found on the seventh pass's routed
@@ -116,11 +104,13 @@ clock items pass. `signoff/pending` lists what is
 open with its figures.
 
 Those revision B figures are of the lane before the mends. `eco/revision_b.patch`
-now carries the mends and passes revision B's bench and directed cases, but the
-gate patch (`eco/revision_b_logic.sv` and its splice) and its stage were last
-run at commit `274771a`, on the lane of run clean_signoff. They have not been
-run on the mended lane, where the splice must be proved again against revision
-B's new synthesis.
+carries the mends and passes revision B's bench and directed cases. The gate
+patch was reworked for the mended lane (run record *Mended RTL to sign-off*,
+section Revision B): three nets that it reads are synthesized differently
+there, and the fault patch's `last_replace` enters its two cancel terms. The
+splice proves all 7,496 endpoints equal to revision B's synthesis, and the
+patch adds 840 cells (817 logic cells and 23 flops) against the limit of 300.
+REVB_README
 
 ## RTL freeze and outline
 
@@ -143,25 +133,23 @@ narrower, so the die is unchanged.
 ## Targets and results
 
 Figures come from the runs named; `runs/index.rst` lists them with their
-commits. Those of run clean_signoff are of the RTL before the mends, and the
-mended lane has not been measured past its first extraction, nor the
-mended top at all. Timing
-figures rest on the SRAMs' typical-only model and are estimates.
+commits. Timing figures rest on the SRAMs' typical-only model and are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +11.3 ps, queue +28.6 ps, top +25.5 ps; flat +15.6 ps | clean_signoff |
-| Clock insertion delay, skew | <= 600 ps, <= 100 ps | hierarchy core_clk at SS 472.0 to 570.7 ps, skew 98.7 ps (TT 85.9, FF 85.7), apb_clk skew 99.8 ps (TT 81.0, FF 71.5); top alone: latency 483.4 ps, clock skew 95.2 ps, port skew 70.2 ps, clocks check passed | clean_signoff |
-| Hold at SS and FF | >= 0 | sign-off runs at FF: lane +9.3 ps, queue +12.2 ps, top +5.0 ps; flat +5.0 ps at FF | clean_signoff |
-| SLVT share of cells | <= 35% | final lane 9.2% of 52,021 cells, queue 7.1% of 26,139, top 8.6% of 31,552 (make check-slvt-LEVEL) | clean_signoff |
+| Core clock at SS, 0.63 V, 100 C | 1.0666 ns, WNS >= 0 | sign-off runs: lane +0.5 ps, queue +28.6 ps, top +24.1 ps; flat +0.5 ps (inside the lanes) | mended_signoff |
+| Clock insertion delay, skew | <= 600 ps, <= 100 ps | hierarchy core_clk at SS 483.0 to 558.7 ps, skew 75.8 ps (TT 73.6, FF 76.1), apb_clk skew 62.4 ps (TT 61.3, FF 59.1); top alone: latency 481.9 ps, clock skew 59.1 ps, port skew 34.0 ps, clocks check passed | mended_signoff |
+| Hold at SS and FF | >= 0 | sign-off runs at FF: lane +12.0 ps, queue +12.2 ps, top +6.1 ps; flat +4.5 ps at FF | mended_signoff |
+| SLVT share of cells | <= 35% | final lane 11.8% of 54,721 cells, queue 7.1% of 26,139, top 6.9% of 31,432 (make check-slvt-LEVEL) | mended_signoff |
 | Starting utilization | 52% lanes, 54% queue | 52.6%, 54.0% on the mended RTL | rtl_mends, floorplan at `bc787c4` and `0f78687` |
-| Channels between partitions | <= 12 um | 16 channels, none over 12 um, on the derived floorplan | first_full_pass |
-| Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, longest 259, top 141 in all; shift simulation (make check-scan-LEVEL) passes through every chain of the final lane, queue and top | clean_signoff |
-| Static IR drop | 0.5% per partition, 1.5% top | lane 0.289%, queue 0.271%, top 1.313%; bump to cell 1.602% (make ir-split) | clean_signoff |
+| Channels between partitions | <= 12 um | 16 channels, none over 12 um (make check-channels on the final top) | mended_signoff |
+| Scan chains | <= 300 flops (280 planned) | lane 23 chains, longest 275, queue 24, top 141 in all; shift simulation (make check-scan-LEVEL) passes through every chain of the final lane, queue and top | mended_signoff |
+| Static IR drop | 0.5% per partition, 1.5% top | lane 0.275%, queue 0.271%, top 1.276%; bump to cell 1.551% (make ir-split) | mended_signoff |
 | Payload latency | <= 10 cycles | 9 | bench, test=workload |
 | Idle cycles per segment | <= 1 | 1 | bench, test=workload |
 | Descriptors per 1,000 cycles | >= 1,000 merged; >= 500 from each lane | 1,000; 500 on each lane, two-beat transfer | bench, test=descriptor_rate at `c90088e` |
-| Cells (estimate) | about 120,000: lane 22,000, queue 20,000, top 12,000 | synthesized 213,320: lane 44,133, queue 15,745, top 21,043 | synthesis at `bc787c4` |
+| Cells (estimate) | about 120,000: lane 22,000, queue 20,000, top 12,000 | synthesized 213,315: lane 44,133, queue 15,745, top 21,038 | synthesis at `bc787c4` (top at `b229f16`) |
 
 Revision B's figures come from the lane's ECO stage routed in detail on the
 clean run's lane (run revision_b_eco, section Detailed route of the changed
