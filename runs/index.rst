@@ -577,6 +577,26 @@ typical-only model, so all of them are estimates.
      - 0
      - 0 router violations, DRC passes
      - 4,224.4
+   * - mended_signoff
+     - ``b229f16`` (layout), ``6d82def`` (sign-off)
+     - ``record_parser``
+     - sign-off, PASS on early views to detailed route and final views after; flat timing, clock skew and drop split pass
+     - +24.1
+     - 0
+     - +6.1
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 4,811.1
+   * - mended_signoff
+     - ``6d82def``
+     - ``parser_lane``, revision B
+     - ECO stage routed (0 violations); repair routing when recorded
+     - -486.6 (routed)
+     - not read
+     - +6.4 (FF, routed)
+     - 93 gcells before detailed routing
+     - 0 router violations, DRC not run
+     - not read
 
 Records
 -------

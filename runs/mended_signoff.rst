@@ -167,7 +167,7 @@ Sign-off
 --------
 
 ``signoff`` signed off the lane and the queue at 3 and 2 cores while the top
-was built, and the top at 8 cores in 26 minutes of ``drc`` and 35 in all.
+was built, and the top at 8 cores in 26 minutes, most of them in ``drc``.
 The checks over the hierarchy and the database checks then ran on these
 databases.
 

@@ -110,7 +110,13 @@ section Revision B): three nets that it reads are synthesized differently
 there, and the fault patch's `last_replace` enters its two cancel terms. The
 splice proves all 7,496 endpoints equal to revision B's synthesis, and the
 patch adds 840 cells (817 logic cells and 23 flops) against the limit of 300.
-REVB_README
+On that lane revision B's stage added 1,278 cells (the patch and 438 repair
+buffers), moved none and routed with 0 violations, but read setup -486.6 ps
+at SS on extracted wires, where a base gate now drives the patch's loads
+over a long wire. Its repair, views and sign-off had not ended when this
+commit was made, and revision B's top was not built on the mended RTL. The
+revision B figures in the tables below and in `signoff/pending` are those of
+the lane before the mends.
 
 ## RTL freeze and outline
 
