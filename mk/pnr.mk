@@ -85,7 +85,7 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.stamp $(BUILD)/$(1)/5_1_grt
 	$$(call pnr_stage_in,$(1),route,,,$(7))
 
 $(BUILD)/$(1)/5_3_eco.stamp: $(BUILD)/$(1)/5_2_route.stamp $(8) FORCE
-	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco.tcl flow/pnr/clock_refit.tcl flow/pnr/extract.tcl $(8)
+	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco.tcl flow/pnr/swaps.tcl flow/pnr/clock_refit.tcl flow/pnr/extract.tcl $(8)
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.stamp $(BUILD)/$(1)/5_2_route.odb
 	@rm -f $(BUILD)/$(1)/5_3_eco.next
 	$(if $(8),flow/tools/same_abstracts.sh $(PNR_EARLY_LEFS))

@@ -78,45 +78,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
   exit
 }
 
-# Swap the cells that drive the worst setup paths to SLVT. The flavours share
-# one layout, so no wire changes. Hold buffers keep their flavour.
-proc swap_to_slvt {rounds} {
-  set block [ord::get_db_block]
-  set total 0
-  for {set round 0} {$round < $rounds && [sta::worst_slack_cmd max] < 0} {incr round} {
-    set swapped 0
-    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $iterm eq ""} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[string match hold* [$inst getName]]} {
-          continue
-        }
-        if {[regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} {
-          set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-          if {$faster ne "NULL"} {
-            $inst swapMaster $faster
-            incr swapped
-          }
-        }
-      }
-    }
-    puts [format "threshold swap round %d: %d cells to SLVT, worst setup slack %.1f ps" $round $swapped \
-      [expr {1e12 * [sta::worst_slack_cmd max]}]]
-    incr total $swapped
-    if {$swapped == 0} {
-      break
-    }
-  }
-  return $total
-}
+source $flow_dir/swaps.tcl
 
 # Drivers of the pins over the slew limit, from the checks' own report
 proc slew_drivers {} {
