@@ -284,6 +284,11 @@ Not run
 - Revision B's repair, views and sign-off, and revision B's top with its
   sign-off, so the frozen check's 'tool:' rows were not tried again.
 - ``make check-faults`` on this run's databases.
+- The timing ECO stage with the swap procedure read from ``swaps.tcl``
+  (commit ``68ea862``, after this run's layout). The procedure is the one the
+  stage held before, with a margin of 0, but the move renews the stamps of
+  every level's ECO stage, so a build started at or after that commit runs
+  them again.
 - One ``make signoff`` from an empty build folder at one commit. The
   partitions' stages up to the timing ECO come from run *RTL mends after
   freeze* at ``bc787c4``, whose flow for those stages is unchanged.
