@@ -25,7 +25,11 @@ stage that now swaps the drivers of such paths to SLVT without routing. The
 lane reads `SIGNOFF PASS` with 27 checks at +0.5 ps of setup, and the queue
 `SIGNOFF PASS` with 27. The top was placed and routed on the partitions'
 early views beside the lane's ECO. It reads `SIGNOFF PASS` with 29 checks
-(setup +24.1 ps at SS, hold +6.1 ps at FF, drop 1.276%). Revision B is not signed
+(setup +24.1 ps at SS, hold +6.1 ps at FF, drop 1.276%). The layout was made
+with the flow of commit `b229f16`. Since then the timing ECO stage reads its
+swap procedure from the file that the load stage shares (commit `68ea862`).
+The procedure is unchanged, but its stamp is new, so a build at this commit
+runs every level's ECO stage again. Revision B is not signed
 off, so release 1.0 is not signed off either.
 
 | Level | Run | Verdict | Open |
