@@ -15,11 +15,11 @@ At this commit the base revision is **signed off** on the mended RTL: every
 level reads `SIGNOFF PASS`, and flat timing, clock skew and the drop split
 over the hierarchy pass (run mended_signoff). The RTL of both revisions carries
 five mends made after the clean run's sign-off (run record *RTL mends after
-freeze*, `runs/rtl_mends.rst`): commands no longer enter a lane ahead of words
+freeze*): commands no longer enter a lane ahead of words
 that the port has taken, the command result survives a core reset, a setup or
 resync behind a faulty segment is left unpatched, TLS length fields of 65,531
 and more are read right, and a word with one record start is no longer held.
-Run mended_signoff (`runs/mended_signoff.rst`) took the mended lane through
+Run mended_signoff (run record *Mended RTL to sign-off*) took the mended lane through
 its timing ECO, whose last route left it at -7.2 ps, and through a load ECO
 stage that now swaps the drivers of such paths to SLVT without routing. The
 lane reads `SIGNOFF PASS` with 27 checks at +0.5 ps of setup, and the queue
@@ -52,7 +52,7 @@ each level went on by its make targets, in the order that `make signoff` now
 uses, with the flow changes of this run made while it went on (the load
 stage's swaps, and the top's start on early views). The last `make signoff`
 from a fresh clone is run clean_signoff, on the RTL before the mends (run
-record *make signoff on a new machine*, `runs/clean_signoff.rst`). It was
+record *make signoff on a new machine*). It was
 resumed twice, on the load ECO stage and on the top's flat-timing ECO, both
 of which were added while it ran. There the partitions and their views took
 about 2 h 40 min from empty at 8 and 4 threads, and the top about 3 h 50 min
