@@ -536,11 +536,11 @@ revisions, and each has a bench test that fails on the RTL before its fix.
        starts in the following word, and the payload latency becomes 10.
      - Medium
      - The prep flags, for each pending start at bytes -7 to -1, whether its
-       record ends in the word with the next length field in the word too,
-       and gives that next start's position. A second length unit in the
-       locator reads the field from bytes 20 to 31 and resolves that start in
-       the same step, selected by the registered capture start. A word with
-       two record starts is still held.
+       record ends in the word with the next length field in the word too, and
+       gives that next start's position. A second length unit in the locator
+       reads the field from bytes 20 to 31 and resolves that start in the same
+       step, selected by the registered capture start. A word is still held
+       when two record starts in it both have their length fields in it.
      - ``test=start_latency``
 
 Open findings

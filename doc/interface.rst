@@ -239,16 +239,16 @@ verdict: retransmissions, bad checksums and out-of-sync segments pass unparsed.
 where ``len`` is 0) and 32 on every other word, also on the last word of a
 segment closed by a sop.
 
-With ``payi_ready`` held high the latency is exactly 9 cycles: a word accepted on
-``rxi`` at rising edge ``n`` is accepted on ``payi`` at edge ``n + 9``. A lane that
-must take two record starts from one word at ``RECORD_STARTS_PER_WORD`` = 1, or
-whose descriptor buffer is full, holds its input for a cycle, which delays that
-word and the words behind it. With both output ports ready, the buffer fills
-only when record starts come faster than one every other cycle, which takes
-records shorter than 64 bytes on average. Back-pressure on ``payi_ready`` stops
-the lane once a word waits on ``payi``, and so ``rxi_ready`` falls within two
-cycles. A command for an empty lane therefore runs while ``payi_ready`` is low.
-No word is lost or repeated.
+With ``payi_ready`` held high the latency is exactly 9 cycles: a word accepted
+on ``rxi`` at rising edge ``n`` is accepted on ``payi`` at edge ``n + 9``. A
+lane that finds two record starts with both length fields in one word at
+``RECORD_STARTS_PER_WORD`` = 1, or whose descriptor buffer is full, holds its
+input for a cycle, which delays that word and the words behind it. With both
+output ports ready, the buffer fills only when record starts come faster than
+one every other cycle, which takes records shorter than 64 bytes on average.
+Back-pressure on ``payi_ready`` stops the lane once a word waits on ``payi``,
+and so ``rxi_ready`` falls within two cycles. A command for an empty lane
+therefore runs while ``payi_ready`` is low. No word is lost or repeated.
 
 ``payi_mark`` bit ``b`` is high where byte ``b`` of a parsed word is the first byte
 of a record. Marks appear only on parsed segments and only on valid bytes.
@@ -343,17 +343,18 @@ its ``rxi_len`` and ``d = (S - E) mod 2^32``. The first matching row decides.
 
 A parsed segment whose word count disagrees with its length (its ``rxi_eop``
 comes before or after word ``ceil(L / 32)``, or ``L`` is 0) keeps the marks and
-descriptors already sent, sends no truncated descriptor, and leaves ``sync`` = 2.
-The word in which the disagreement shows carries no marks and completes no
-descriptor. That word is the word with an early ``rxi_eop``, or word
-``ceil(L / 32)`` when it has no ``rxi_eop``, and every word when ``L`` is 0. A
-segment closed by a sop before word ``ceil(L / 32)`` keeps the marks of all its
-words.
-So does a framing error (`Record rules`_): the record at fault gets no
-descriptor, and no mark unless its length field ends after the word of its
-first byte. The rest of the segment passes unmarked, and ``sync`` = 2. In
-both cases ``expected_seq`` still advances to ``E + L``, and the record fields
-of the entry are undefined until the next resync.
+descriptors already sent, sends no truncated descriptor, and leaves
+``sync`` = 2. The word in which the disagreement shows carries no marks and
+completes no descriptor. That word is the word with an early ``rxi_eop``, or
+word ``ceil(L / 32)`` when it has no ``rxi_eop``, and every word when ``L``
+is 0. A segment closed by a sop before word ``ceil(L / 32)`` keeps the marks
+of all its words.
+A framing error (`Record rules`_) also keeps the marks and descriptors already
+sent: the record at fault gets no descriptor, and no mark unless its length
+field ends after the word of its first byte, the rest of the segment passes
+unmarked, and ``sync`` = 2. In both cases ``expected_seq`` still advances to
+``E + L``, and the record fields of the entry are undefined until the next
+resync.
 
 A segment of the same connection that follows a segment which ends out of sync
 (by gap, overlap, length disagreement or framing error) sees ``sync`` = 2 and

@@ -110,10 +110,10 @@ Record starts
 The shortest legal record is a 21-byte TLS record. Three starts in one 32-byte
 word would need two whole records, at least 42 bytes, within the 31 bytes that
 lie between its first and last byte, so a word holds at most two starts. At K =
-2 the locator resolves every legal word in one cycle. At K = 1 a word with two
-starts holds the lane for one cycle, which can only happen with records shorter
-than 32 bytes. A record below the minimum length of its protocol is a framing
-error and marks the connection out of sync.
+2 the locator resolves every legal word in one cycle. At K = 1 a word holds the
+lane for one cycle when two starts in it both have their length fields in it,
+which takes a record shorter than 28 bytes. A record below the minimum length
+of its protocol is a framing error and marks the connection out of sync.
 
 Descriptor rate
 ~~~~~~~~~~~~~~~
@@ -437,17 +437,17 @@ starts a four-phase handshake through two-flop synchronizers. The handshake is
 idle with request and acknowledge both low. The APB side raises the request
 only after it has seen the acknowledge low. The core side copies the command
 words in the cycle in which it sees the request. That is at most four core
-cycles (4.3 ns) after the request edge and before the next ``apb_clk`` edge, so
-an APB reset can't change words that have not been copied. The words cross as
-qualified data with a bounded delay of one core period. The result, a status
-and the 256-bit entry, comes back the same way and is held while the
-acknowledge is high. The core reset does not clear the result, because the APB
-side can still hold an acknowledge from before the reset when it reads the
-status at finish. The APB side takes the 2-bit status into one register at
-finish and decodes its flags from that register, and it loads the entry a
-cycle later. After a reset of two or three cycles the status can change from
-done or timeout to dropped while it is read. Only one bit changes, so either
-value gives exactly one flag.
+cycles after the request edge. The staged words are outside the APB reset and
+change only at an accepted ``CMD`` write, so an APB reset can't change words
+that have not been copied. The words cross as qualified data with a bounded
+delay of one core period. The result, a status and the 256-bit entry, comes
+back the same way and is held while the acknowledge is high. The core reset
+does not clear the result, because the APB side can still hold an acknowledge
+from before the reset when it reads the status at finish. The APB side takes
+the 2-bit status into one register at finish and decodes its flags from that
+register, and it loads the entry a cycle later. After a reset of two or three
+cycles the status can change from done or timeout to dropped while it is read.
+Only one bit changes, so either value gives exactly one flag.
 
 A reset of either side must never run a command twice or run it with the words
 of another.
