@@ -770,7 +770,7 @@ if {$cells_changed > $cell_limit} {
 
 # Keep the placed patch for timing estimates and routing trials
 write_db $build_dir/eco_placed.odb
-if {[env_or ECO_STOP_AT_PLACEMENT 0]} {
+if {[env_or ECO_STOP_AT_PLACEMENT 0] eq "1"} {
   step "stopped at placement (ECO_STOP_AT_PLACEMENT)"
   exit
 }
@@ -805,6 +805,23 @@ if {[file exists $build_dir/eco_congestion.rpt]} {
   set overflow [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/eco_congestion.rpt]]]
 }
 puts "eco: $overflow gcells over capacity after global routing"
+
+# Judge the patch at global route: the changed nets on their global
+# routes, every other net on the base lane's extraction
+if {[env_or ECO_STOP_AT_PLACEMENT 0] eq "route"} {
+  est::set_parasitics_src global_routing
+  foreach name [dict keys $changed_nets] {
+    if {[$block findNet $name] ne "NULL"} {
+      est::estimate_parasitic_net [sta::find_net $name]
+    }
+  }
+  report_estimate "global route"
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build_dir/eco_grt_setup.rpt
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_grt_electrical.rpt
+  step "stopped at global route (ECO_STOP_AT_PLACEMENT=route)"
+  exit
+}
 
 # The lane's routing stops at its routing stage's last iteration
 if {[env_or ROUTE_END_ITERATION ""] eq ""} {
