@@ -598,6 +598,37 @@ typical-only model, so all of them are estimates.
      - 0 router violations, DRC not run
      - not read
 
+   * - new_machine_rebuild
+     - ``a1d9eee``
+     - ``parser_lane``
+     - detailed route; the timing ECO did not finish
+     - +1.4 (global route, after repair)
+     - 0
+     - +19.4 (global route)
+     - 0
+     - 0 router violations, DRC not run
+     - not read
+   * - new_machine_rebuild
+     - ``a1d9eee``
+     - ``record_queue``
+     - final stage and GDS, not signed off
+     - +28.1 (flow's final report)
+     - 0
+     - +12.2 (flow's final report)
+     - 0
+     - 0 router violations, DRC not run
+     - not read
+   * - new_machine_rebuild
+     - ``a1d9eee``
+     - ``parser_lane``, revision B on the lane before its timing ECO
+     - global route of the stage (``ECO_STOP_AT_PLACEMENT=route``)
+     - -455.6 (global route), -44.7 (placement, after repair)
+     - not read
+     - -7.6 (SS, global route)
+     - 63 gcells
+     - not run
+     - not read
+
 Records
 -------
 
@@ -621,3 +652,4 @@ Records
    clean_signoff
    rtl_mends
    mended_signoff
+   new_machine_rebuild

@@ -57,7 +57,13 @@ resumed twice, on the load ECO stage and on the top's flat-timing ECO, both
 of which were added while it ran. There the partitions and their views took
 about 2 h 40 min from empty at 8 and 4 threads, and the top about 3 h 50 min
 more. The top now starts on the partitions' early views as soon as both are
-routed, so its first 94 minutes run beside the lane's timing ECO.
+routed, so its first 94 minutes run beside the lane's timing ECO. A `make
+signoff` at `a1d9eee` from an empty folder on another machine (run record
+*Rebuild on a new machine, and revision B judged at global route*) gave the
+mended run's figures at every stage that it finished, the lane's routing and
+the queue's final stage among them, and was stopped in the lane's timing ECO.
+That machine ran each stage about twice as slowly, an estimated 14 hours for
+the whole.
 
 The clock over the hierarchy was brought within its limits on the eighth
 pass (`runs/eighth_pass.rst`). The causes found on the seventh pass's routed
@@ -117,10 +123,15 @@ patch adds 840 cells (817 logic cells and 23 flops) against the limit of 300.
 On that lane revision B's stage added 1,278 cells (the patch and 438 repair
 buffers), moved none and routed with 0 violations, but read setup -486.6 ps
 at SS on extracted wires, where a base gate now drives the patch's loads
-over a long wire. Its repair, views and sign-off had not ended when this
-commit was made, and revision B's top was not built on the mended RTL. The
-revision B figures in the tables below and in `signoff/pending` are those of
-the lane before the mends.
+over a long wire. Its repair, views and sign-off did not run to their end,
+and revision B's top was not built on the mended RTL. Judged at global route
+on the mended lane's routed database from before its timing ECO, the stage
+reads -44.7 ps at placement after its repair and -455.6 ps at global route,
+with 63 gcells over capacity in three columns on the M5 strap pairs at x
+109.8, 115.2 and 120.6 um, where the patch's nets run along the south edge
+(run record *Rebuild on a new machine, and revision B judged at global
+route*). The revision B figures in the tables below and in `signoff/pending`
+are those of the lane before the mends.
 
 ## RTL freeze and outline
 
