@@ -530,14 +530,20 @@ estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $base_dir/6_final.spef
 }
-set estimated 0
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    est::estimate_parasitic_net [sta::find_net $name]
-    incr estimated
+
+# Estimate the changed nets again from the current parasitics source, and
+# return how many were estimated
+proc estimate_changed_nets {} {
+  set estimated 0
+  foreach name [dict keys $::changed_nets] {
+    if {[$::block findNet $name] ne "NULL"} {
+      est::estimate_parasitic_net [sta::find_net $name]
+      incr estimated
+    }
   }
+  return $estimated
 }
+set estimated [estimate_changed_nets]
 puts "eco: $estimated changed nets estimated from their placement, every other net from the base lane's extraction"
 
 # A master with its threshold flavour taken off
@@ -718,11 +724,7 @@ foreach inst [concat $repaired $resized] {
 lappend added {*}$repaired
 legalize $block [concat $added $resized]
 puts "eco: [llength $repaired] buffers added, [llength $resized] cells resized and $swapped swapped to another threshold by repair"
-foreach name [dict keys $changed_nets] {
-  if {[$block findNet $name] ne "NULL"} {
-    est::estimate_parasitic_net [sta::find_net $name]
-  }
-}
+estimate_changed_nets
 report_estimate "legalized"
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $build_dir/eco_legal_setup.rpt
@@ -810,11 +812,7 @@ puts "eco: $overflow gcells over capacity after global routing"
 # routes, every other net on the base lane's extraction
 if {[env_or ECO_STOP_AT_PLACEMENT 0] eq "route"} {
   est::set_parasitics_src global_routing
-  foreach name [dict keys $changed_nets] {
-    if {[$block findNet $name] ne "NULL"} {
-      est::estimate_parasitic_net [sta::find_net $name]
-    }
-  }
+  estimate_changed_nets
   report_estimate "global route"
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $build_dir/eco_grt_setup.rpt
