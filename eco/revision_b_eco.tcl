@@ -744,6 +744,63 @@ dict for {name place} $places {
 }
 puts "eco: $moved existing cells moved"
 
+# Route again, with the patch, the base nets that cross the patch's region.
+# The lane's horizontal layers are M2 and M4, and at each pair of M5 supply
+# straps (every 5.4 um) the via stacks to the rails leave only a few
+# horizontal tracks, which the base lane's wires fill in the patch's region.
+# Kept as they were, the patch's nets found few ways across the strap pairs at
+# x 109.8, 115.2 and 120.6 um: eco_b_net_253, from x 124 to x 105 um at y 6 to
+# 10 um, went north to y 84 um to cross them in about 270 um of global route,
+# and the stage read -455.6 ps at SS on its global routes (run record "Rebuild
+# on a new machine, and revision B judged at global route"). With the base
+# nets whose pins span 3 um or more inside the box of the patch's logic cells
+# routed again too, the global router shares those tracks between the base and
+# the patch. The box holds the middle 80% of the patch's logic cells in x and
+# in y, grown by a margin on each side.
+set rip_margin [env_or ECO_RIP_MARGIN 10]
+set rip_span [env_or ECO_RIP_SPAN 3]
+set crossing 0
+if {$rip_margin >= 0} {
+  set xs [lsort -integer [lmap inst $logic_cells {lindex [$inst getLocation] 0}]]
+  set ys [lsort -integer [lmap inst $logic_cells {lindex [$inst getLocation] 1}]]
+  set count [llength $xs]
+  set low [expr {int(0.1 * $count)}]
+  set high [expr {min($count - 1, int(0.9 * $count))}]
+  set margin [ord::microns_to_dbu $rip_margin]
+  set box_x0 [expr {[lindex $xs $low] - $margin}]
+  set box_x1 [expr {[lindex $xs $high] + $margin}]
+  set box_y0 [expr {[lindex $ys $low] - $margin}]
+  set box_y1 [expr {[lindex $ys $high] + $margin}]
+  set span [ord::microns_to_dbu $rip_span]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [dict exists $changed_nets [$net getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    if {$x1 - $x0 < $span || $x1 < $box_x0 || $x0 > $box_x1 || $y1 < $box_y0 || $y0 > $box_y1} {
+      continue
+    }
+    mark_net $net crossing
+    incr crossing
+  }
+  puts [format "eco: %d base nets across the patch's region (x %.1f to %.1f um, y %.1f to %.1f um) to route again" \
+    $crossing [ord::dbu_to_microns $box_x0] [ord::dbu_to_microns $box_x1] [ord::dbu_to_microns $box_y0] \
+    [ord::dbu_to_microns $box_y1]]
+}
+
 # Write the nets to route again, each with the reason it was chosen
 set reasons [dict create]
 set handle [open $build_dir/eco_reroute.txt w]
@@ -778,8 +835,14 @@ if {[env_or ECO_STOP_AT_PLACEMENT 0] eq "1"} {
 }
 
 # Remove the wires of every changed net and route them again, on the
-# global routing stage's layers and margins. The global router keeps the
-# wires of every other net and routes only the nets without any.
+# global routing stage's layers. The global router keeps the wires of every
+# other net and routes only the nets without any. It takes no tracks off
+# for margin: the first route's margins (15%, and 30% on M2 and 20% on M3)
+# left the strap pairs almost no tracks beside the base's wires. In a probe
+# on the lane before its timing ECO, the global route with them was still
+# working on congestion when stopped after 16 minutes, while without them
+# the whole probe, loading included, ended in about three minutes with no
+# gcell over capacity.
 step "routing"
 set rerouted 0
 foreach name [dict keys $changed_nets] {
@@ -795,9 +858,7 @@ foreach name [dict keys $changed_nets] {
 }
 puts "eco: $rerouted nets to route again"
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.15
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0
 # Leave small overflow to the detailed router. On the mended lane the patch's
 # nets overflowed about 90 gcells by one or two tracks, next to the loads that
 # its new cells start beside (x 115 to 121 um, y 0 to 25 um).
