@@ -750,13 +750,13 @@ puts "eco: $moved existing cells moved"
 # horizontal tracks, which the base lane's wires fill in the patch's region.
 # Kept as they were, the patch's nets found few ways across the strap pairs at
 # x 109.8, 115.2 and 120.6 um: eco_b_net_253, from x 124 to x 105 um at y 6 to
-# 10 um, went north to y 84 um to cross them in about 270 um of global route,
-# and the stage read -455.6 ps at SS on its global routes (run record "Rebuild
-# on a new machine, and revision B judged at global route"). With the base
-# nets whose pins span 3 um or more inside the box of the patch's logic cells
-# routed again too, the global router shares those tracks between the base and
-# the patch. The box holds the middle 80% of the patch's logic cells in x and
-# in y, grown by a margin on each side.
+# 10 um, went north to the lane's top edge to cross them in about 270 um of
+# global route, and the stage read -455.6 ps at SS on its global routes (run
+# record "Rebuild on a new machine, and revision B judged at global route").
+# With the base nets whose pins span 3 um or more inside the box of the
+# patch's logic cells routed again too, the global router shares those tracks
+# between the base and the patch. The box holds the middle 80% of the patch's
+# logic cells in x and in y, grown by a margin on each side.
 set rip_margin [env_or ECO_RIP_MARGIN 10]
 set rip_span [env_or ECO_RIP_SPAN 3]
 set crossing 0
