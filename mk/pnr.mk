@@ -86,18 +86,35 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.stamp $(BUILD)/$(1)/5_1_grt
 
 $(BUILD)/$(1)/5_3_eco.stamp: $(BUILD)/$(1)/5_2_route.stamp $(8) FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco.tcl flow/pnr/swaps.tcl flow/pnr/clock_refit.tcl flow/pnr/extract.tcl $(8)
-$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.stamp $(BUILD)/$(1)/5_2_route.odb
+# The stage runs in passes, each a session of its own that reads the last
+# pass's database and writes it again. 5_3_eco.pass names the pass that is
+# running and is removed when the last one ends, so a database left by a
+# stopped run is not taken for the stage's result: make runs the stage
+# again, and goes on from the stopped pass where the stage's inputs are
+# older than the database, or from the first pass where they changed.
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.stamp $(BUILD)/$(1)/5_2_route.odb \
+  $(if $(wildcard $(BUILD)/$(1)/5_3_eco.pass),FORCE)
 	@rm -f $(BUILD)/$(1)/5_3_eco.next
 	$(if $(8),flow/tools/same_abstracts.sh $(PNR_EARLY_LEFS))
-	$$(call pnr_stage,$(1),eco)
+	@if [ -f $(BUILD)/$(1)/5_3_eco.pass ] && [ "$$$$(cat $(BUILD)/$(1)/5_3_eco.pass)" -gt 1 ] \
+	  && [ $(BUILD)/$(1)/5_3_eco.odb -nt $(BUILD)/$(1)/5_3_eco.stamp ] \
+	  && [ $(BUILD)/$(1)/5_3_eco.odb -nt $(BUILD)/$(1)/5_2_route.odb ]; then \
+	  cp $(BUILD)/$(1)/5_3_eco.pass $(BUILD)/$(1)/5_3_eco.next; \
+	  echo "pnr: $(1) eco goes on from pass $$$$(cat $(BUILD)/$(1)/5_3_eco.pass), where its last run stopped"; \
+	fi
+	@[ -f $(BUILD)/$(1)/5_3_eco.next ] || echo 1 > $(BUILD)/$(1)/5_3_eco.next
+	@mkdir -p $(BUILD)/$(1)
 	@while [ -f $(BUILD)/$(1)/5_3_eco.next ]; do \
 	  pass=$$$$(cat $(BUILD)/$(1)/5_3_eco.next); rm $(BUILD)/$(1)/5_3_eco.next; \
+	  echo $$$$pass > $(BUILD)/$(1)/5_3_eco.pass; \
+	  log=$(BUILD)/$(1)/eco_pass$$$$pass.log; [ $$$$pass -gt 1 ] || log=$(BUILD)/$(1)/eco.log; \
 	  echo "pnr: $(1) eco pass $$$$pass"; \
 	  env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$$(THREADS) ECO_PASS=$$$$pass \
 	    $$(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) flow/pnr/eco.tcl \
-	    > $(BUILD)/$(1)/eco_pass$$$$pass.log 2>&1 || { tail -20 $(BUILD)/$(1)/eco_pass$$$$pass.log; exit 1; }; \
-	  grep -hE "^(routed|after swaps|repaired|eco):|nothing to repair" $(BUILD)/$(1)/eco_pass$$$$pass.log || true; \
+	    > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
+	  grep -hE "^(routed|after swaps|repaired|eco):|nothing to repair" $$$$log || true; \
 	done
+	@rm -f $(BUILD)/$(1)/5_3_eco.pass
 
 $(BUILD)/$(1)/5_4_load.stamp: $(BUILD)/$(1)/5_3_eco.stamp FORCE
 	@$(PNR_STAMP) $$@ $$< $(PNR_COMMON) flow/pnr/eco_load.tcl flow/pnr/swaps.tcl flow/pnr/extract.tcl $(6)
