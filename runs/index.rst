@@ -628,6 +628,38 @@ typical-only model, so all of them are estimates.
      - 63 gcells
      - not run
      - not read
+   * - strap_ripup
+     - ``a1d9eee``
+     - ``parser_lane``
+     - timing ECO (passes 2 to 4 by hand), final stage, views and GDS;
+       sign-off running when recorded
+     - +0.5 (flow's final report)
+     - 0
+     - +12.0 (flow's final report)
+     - 0
+     - 0 router violations, DRC not run
+     - 9,803
+   * - strap_ripup
+     - ``a1d9eee``
+     - ``record_parser``
+     - detailed route on the partitions' early views; ECO running when
+       recorded
+     - -133.0 (global route, before repair)
+     - not read
+     - not read
+     - 0
+     - 0 router violations, DRC not run
+     - not read
+   * - strap_ripup
+     - ``9882a95`` (probe on the placed patch of new_machine_rebuild)
+     - ``parser_lane``, revision B on the lane before its timing ECO
+     - global route of the patch's nets with 3,280 base nets routed again
+     - -21.4 (global route)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
 
 Records
 -------
@@ -653,3 +685,4 @@ Records
    rtl_mends
    mended_signoff
    new_machine_rebuild
+   strap_ripup

@@ -63,7 +63,13 @@ signoff` at `a1d9eee` from an empty folder on another machine (run record
 mended run's figures at every stage that it finished, the lane's routing and
 the queue's final stage among them, and was stopped in the lane's timing ECO.
 That machine ran each stage about twice as slowly, an estimated 14 hours for
-the whole.
+the whole. Its next run (run record *Lane timing ECO resumed, and revision B
+across the strap pairs*) finished the lane's timing ECO, final stage and
+views and the top's detailed route with the same figures again, the lane at
++0.5 ps of setup and +12.0 ps of hold. It was stopped while the partitions'
+sign-off, the top's ECO and revision B's stage ran. The ECO stage's make rule
+now goes on from a pass that a stop ended, where it used to take that pass's
+input database for the stage's result.
 
 The clock over the hierarchy was brought within its limits on the eighth
 pass (`runs/eighth_pass.rst`). The causes found on the seventh pass's routed
@@ -130,7 +136,14 @@ reads -44.7 ps at placement after its repair and -455.6 ps at global route,
 with 63 gcells over capacity in three columns on the M5 strap pairs at x
 109.8, 115.2 and 120.6 um, where the patch's nets run along the south edge
 (run record *Rebuild on a new machine, and revision B judged at global
-route*). The revision B figures in the tables below and in `signoff/pending`
+route*). At each strap pair the lane keeps only a few horizontal tracks, which
+the base lane's wires fill there, so the patch's nets went round: one net of
+23 um took about 270 um of global route. The stage now routes again, with the
+patch, the base nets across the patch's region (3,280 on the lane before its timing ECO), and takes no routing
+margin. On the same placed patch the global route then reads -21.4 ps, with
+no gcell over capacity and no slew miss (run record *Lane timing ECO resumed,
+and revision B across the strap pairs*). Its detailed route has not run. The
+revision B figures in the tables below and in `signoff/pending`
 are those of the lane before the mends.
 
 ## RTL freeze and outline
