@@ -631,13 +631,13 @@ typical-only model, so all of them are estimates.
    * - strap_ripup
      - ``a1d9eee``
      - ``parser_lane``
-     - timing ECO (passes 2 to 4 by hand), final stage, views and GDS;
-       sign-off running when recorded
-     - +0.5 (flow's final report)
+     - sign-off, ``SIGNOFF PASS`` (27 checks); timing ECO passes 2 to 4
+       by hand
+     - +0.5 (sign-off, SS)
      - 0
-     - +12.0 (flow's final report)
+     - +12.0 (sign-off, FF)
      - 0
-     - 0 router violations, DRC not run
+     - passed in sign-off
      - 9,803
    * - strap_ripup
      - ``a1d9eee``

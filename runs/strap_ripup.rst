@@ -5,11 +5,26 @@ This run went on with the build folder of run *Rebuild on a new machine,
 and revision B judged at global route* on the same machine. It finished the
 lane's timing ECO, its final stage and views, and the top's detailed route.
 It then found why revision B's patch misses setup on its global routes, and
-changed the revision B stage to fix it. ``make signoff`` was still running
-when this record was written (sign-off of the partitions, the top's ECO,
-and revision B's stage on the final lane), so no level has a new sign-off
-verdict from this run. The signed-off figures of run *Mended RTL to
+changed the revision B stage to fix it. The rebuilt lane reads ``SIGNOFF
+PASS``. ``make signoff`` was still running when this record was written (the
+queue's sign-off, the top's ECO, and revision B's stage on the final lane).
+For the queue and the top, the signed-off figures of run *Mended RTL to
 sign-off* stand.
+
+The lane's sign-off
+-------------------
+
+``make signoff`` then signed the rebuilt lane off with signoff 1.6d in 63
+minutes (3 jobs, beside the top's ECO and revision B's stage):
+
+::
+
+   SIGNOFF PASS parser_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+It reads setup +0.5 ps at SS, hold +12.0 ps at FF, and an IR drop of 0.28%
+(1.9 mV). Power is 22.1 mW, of which 9.3 mW in the SRAMs; it rests on the
+SRAMs' typical-only model and is an estimate. These are the lane's figures of
+run *Mended RTL to sign-off*, now from an empty folder on another machine.
 
 The lane's timing ECO
 ---------------------
@@ -195,8 +210,7 @@ The top's ECO in this run started under the old rule.
 Not run
 -------
 
-- The sign-off runs of the lane and the queue were running at the end of
-  this record. The top's ECO, its final stage, its sign-off, ``make
+- The queue's sign-off was running at the end of this record. The top's ECO, its final stage, its sign-off, ``make
   flat-timing``, ``make clock-skew``, ``make ir-split`` and ``make
   check-faults`` did not run.
 - Revision B's stage on the final lane with the change, its repair, views

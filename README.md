@@ -65,9 +65,10 @@ the queue's final stage among them, and was stopped in the lane's timing ECO.
 That machine ran each stage about twice as slowly, an estimated 14 hours for
 the whole. Its next run (run record *Lane timing ECO resumed, and revision B
 across the strap pairs*) finished the lane's timing ECO, final stage and
-views and the top's detailed route with the same figures again, the lane at
-+0.5 ps of setup and +12.0 ps of hold. It was stopped while the partitions'
-sign-off, the top's ECO and revision B's stage ran. The ECO stage's make rule
+views and the top's detailed route with the same figures again. The rebuilt
+lane reads `SIGNOFF PASS` with 27 checks (setup +0.5 ps at SS, hold +12.0 ps
+at FF). The run was stopped while the queue's sign-off, the top's ECO and
+revision B's stage ran. The ECO stage's make rule
 now goes on from a pass that a stop ended, where it used to take that pass's
 input database for the stage's result.
 
