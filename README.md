@@ -11,141 +11,81 @@ slave for connection setup. The block has 16 SRAM macros.
 
 ![Routed top level of the mended RTL, partitions in grey, run mended_signoff at commit b229f16](runs/mended_signoff/record_parser_routed.png)
 
-At this commit the base revision is **signed off** on the mended RTL: every
-level reads `SIGNOFF PASS`, and flat timing, clock skew and the drop split
-over the hierarchy pass (run mended_signoff). The RTL of both revisions carries
-five mends made after the clean run's sign-off (run record *RTL mends after
-freeze*): commands no longer enter a lane ahead of words
-that the port has taken, the command result survives a core reset, a setup or
-resync behind a faulty segment is left unpatched, TLS length fields of 65,531
-and more are read right, and a word with one record start is no longer held.
-Run mended_signoff (run record *Mended RTL to sign-off*) took the mended lane through
-its timing ECO, whose last route left it at -7.2 ps, and through a load ECO
-stage that now swaps the drivers of such paths to SLVT without routing. The
-lane reads `SIGNOFF PASS` with 27 checks at +0.5 ps of setup, and the queue
-`SIGNOFF PASS` with 27. The top was placed and routed on the partitions'
-early views beside the lane's ECO. It reads `SIGNOFF PASS` with 29 checks
-(setup +24.1 ps at SS, hold +6.1 ps at FF, drop 1.276%). The layout was made
-with the flow of commit `b229f16`. Since then the timing ECO stage reads its
-swap procedure from the file that the load stage shares (commit `68ea862`).
-The procedure is unchanged, but its stamp is new, so a build at this commit
-runs every level's ECO stage again. Revision B is not signed
-off, so release 1.0 is not signed off either.
+## Status
+
+The base revision is **signed off** on the mended RTL: every level reads
+`SIGNOFF PASS`, and flat timing, clock skew and the drop split over the
+hierarchy pass (run mended_signoff, layout made with the flow of commit
+`b229f16`). Revision B is not signed off, so release 1.0 is not signed off
+either.
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
-| `parser_lane` | mended_signoff (`b229f16`) | `SIGNOFF PASS`, 27 checks | nothing |
+| `parser_lane` | mended_signoff (`b229f16`); rebuilt from empty with the same figures in run strap_ripup (`061e386`) | `SIGNOFF PASS`, 27 checks | nothing |
 | `record_queue` | mended_signoff (`6d82def`, RTL unchanged) | `SIGNOFF PASS`, 27 checks | nothing |
 | `record_parser` | mended_signoff (`b229f16` layout, `6d82def` sign-off) | `SIGNOFF PASS`, 29 checks | nothing |
+| `parser_lane`, revision B | revision_b_eco, on the lane before the mends | `SIGNOFF OPEN`, 25 checks passed | setup, slew, equivalence names, cells changed (`signoff/pending`) |
+| `record_parser`, revision B | revision_b_eco, on the top before the mends | `SIGNOFF FAIL`, 27 checks passed | `frozen` stops (a fault of the command, with an own check in its place), `levels` |
 
-The same levels before the mends:
+What a build at this commit does differently from the signed-off layout:
 
-| Level | Run | Verdict | Open |
-|---|---|---|---|
-| `parser_lane` | clean_signoff (`make signoff`, `8718693`) | `SIGNOFF PASS`, 27 checks | nothing |
-| `record_queue` | clean_signoff (`make signoff`, `8718693`) | `SIGNOFF PASS`, 28 checks | nothing |
-| `record_parser` | clean_signoff (`make signoff`, `cd6ab9c`) | `SIGNOFF PASS`, 29 checks | nothing |
+- The timing ECO stage reads its swap procedure from the file that the load
+  stage shares (commit `68ea862`). The procedure is unchanged, but its stamp
+  is new, so every level's ECO stage runs again.
+- The ECO stage's make rule goes on from a pass that a stop ended (commit
+  `061e386`).
+- Revision B's stage routes again, with the patch, the base signal nets
+  across the patch's region, and takes no layer margin off the routing
+  layers (commit `9882a95`).
 
-Run mended_signoff is not one `make signoff` from an empty build folder. Its
-partitions up to the timing ECO come from run *RTL mends after freeze*, and
-each level went on by its make targets, in the order that `make signoff` now
-uses, with the flow changes of this run made while it went on (the load
-stage's swaps, and the top's start on early views). The last `make signoff`
-from a fresh clone is run clean_signoff, on the RTL before the mends (run
-record *make signoff on a new machine*). It was
-resumed twice, on the load ECO stage and on the top's flat-timing ECO, both
-of which were added while it ran. There the partitions and their views took
+In `make signoff`'s run from a fresh clone on the RTL before the mends (run
+record *make signoff on a new machine*), the partitions and their views took
 about 2 h 40 min from empty at 8 and 4 threads, and the top about 3 h 50 min
 more. The top now starts on the partitions' early views as soon as both are
-routed, so its first 94 minutes run beside the lane's timing ECO. A `make
-signoff` at `a1d9eee` from an empty folder on another machine (run record
-*Rebuild on a new machine, and revision B judged at global route*) gave the
-mended run's figures at every stage that it finished, the lane's routing and
-the queue's final stage among them, and was stopped in the lane's timing ECO.
-That machine ran each stage about twice as slowly, an estimated 14 hours for
-the whole. Its next run (run record *Lane timing ECO resumed, and revision B
-across the strap pairs*) finished the lane's timing ECO, final stage and
-views and the top's detailed route with the same figures again. The rebuilt
-lane reads `SIGNOFF PASS` with 27 checks (setup +0.5 ps at SS, hold +12.0 ps
-at FF). The run was stopped while the queue's sign-off, the top's ECO and
-revision B's stage ran. The ECO stage's make rule
-now goes on from a pass that a stop ended, where it used to take that pass's
-input database for the stage's result.
-
-The clock over the hierarchy was brought within its limits on the eighth
-pass (`runs/eighth_pass.rst`). The causes found on the seventh pass's routed
-top were resizer buffers left without loads on the clock's root net, small
-gate runs joined to far ones, and placement estimates of the clock chains
-that missed the routed wires by up to 41 ps. The tree stage now removes the
-first two, and the ECO stage fits the top's clock gates, leaf buffers and
-partition pins again on extracted wires. The partitions' views carry
-transition and load limits on their pins, which the top's repair and
-sign-off read.
+routed, so its first 94 minutes run beside the lane's timing ECO. On a
+machine that runs each stage about twice as slowly, the whole takes an
+estimated 14 hours (run record *Rebuild on a new machine, and revision B
+judged at global route*). Run mended_signoff is not one `make signoff` from
+empty: its partitions up to the timing ECO come from run *RTL mends after
+freeze*, and each level went on by its make targets in the order that `make
+signoff` uses. On such a slower machine, `make signoff` from empty at
+`a1d9eee`, resumed at `061e386`, gave the figures of run mended_signoff at
+every stage that it reached, through the lane's sign-off and the top's
+detailed route (runs new_machine_rebuild and strap_ripup).
 
 Revision B (the overlap ECO) has its rules, models, RTL patch, 16 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
-configurations. Its hand-written gate patch, spliced into the routed lane's
-netlist and proved equal to revision B's synthesis at every register, needs
-442 cells (419 logic cells and 23 flops) against the limit of 300 cells added
-or moved, where copying revision B's cones needed 6,993 (run record *Revision
-B ECO on the routed lane*, section Gate patch at the registers). Applied with
-`REVISION_B_OVER_LIMIT=1` to the clean run's lane, it adds 442 cells, moves
-none and routes with no violation, and the final netlist is proved equal to
-revision B's RTL at every register. Its sign-off run reads `SIGNOFF FAIL`, with
-24 checks passed, on setup -1,212.5 ps at SS through the start offset's carry
-chain, hold -80.0 ps at FF, port skew and clock slew at one new flop, 206 pins
-over the slew limit, and register names in the equivalence check. The cell
-goal is open at 442 against 300 (same record, section Gate patch on the
-rebuilt lane). Revision B's top is the base top's routed database with revision B's lanes
-streamed in (`make revision-b-top`). Its sign-off run on the base top after
-the flat-timing ECO reads `SIGNOFF FAIL` with 27 checks passed (setup +25.5
-ps at SS, hold +5.0 ps at FF, drop 1.315%). The `frozen` check stops on a
-final layout equal to its start, the cell goal then has no figure to judge,
-and both are listed in `signoff/pending` as faults of the command; `levels`
-is open because revision B's lane is open. `make check-revision-b-frozen`
-stands in for it: it compares revision B's top database, DEF, netlist and
-SPEF with the base top's byte for byte, and passes. Revision B has not been rebuilt on the sixth or seventh pass, since
-its lane is built on the clean run's lane. In `make signoff`'s clean run, revision B's lane
-(the patch mapped for delay, with its repair on extracted wires) read
-`SIGNOFF FAIL` with setup -298.4 ps at SS and 1,453 cells added or moved,
-most of it from nets routed again only because the repair had resized a cell
-on them (run record *Revision B ECO on the routed lane*, section Diagnosis of
-the routed patch). The stage and its repair now keep base cells at their
-footprint and route again only the nets whose pins changed. Routed in detail
-on the clean run's lane (same record, section Detailed route of the changed
-stage), the lane adds 1,108 cells, moves none and routes with 0 violations,
-and its sign-off reads `SIGNOFF OPEN` with 25 checks passed: setup -38.3 ps at
-SS (82 endpoints), hold +9.0 ps at FF, 4 scan enable pins over the slew limit,
-register names in the equivalence check, and 1,108 cells against 300. Its
-clock items pass. `signoff/pending` lists what is
-open with its figures.
+configurations. `eco/revision_b.patch` carries the mends and passes revision
+B's bench and directed cases. Its gate patch, spliced into the routed lane's
+netlist and proved equal to revision B's synthesis at all 7,496 endpoints,
+adds 840 cells (817 logic cells and 23 flops) on the mended lane, against
+the specification's limit of 300 cells added or moved: a listed miss
+(run record *Mended RTL to sign-off*, section Revision B). On the mended
+lane, revision B's stage first read setup -486.6 ps at SS after detailed
+routing; the patch's nets detoured round the M5 strap pairs, where the
+lane's few horizontal tracks were full (run record *Lane timing ECO
+resumed, and revision B across the strap pairs*). With the base nets across
+the patch's region routed again, the same placed patch reads -21.4 ps at
+global route, with no gcell over capacity. Its detailed route, repair,
+views and sign-off on the mended lane have not run to their end, and
+revision B's top was not built on the mended RTL. The revision B figures in
+the tables below and in `signoff/pending` are those of the lane and top
+before the mends (run record *Revision B ECO on the routed lane*).
 
-Those revision B figures are of the lane before the mends. `eco/revision_b.patch`
-carries the mends and passes revision B's bench and directed cases. The gate
-patch was reworked for the mended lane (run record *Mended RTL to sign-off*,
-section Revision B): three nets that it reads are synthesized differently
-there, and the fault patch's `last_replace` enters its two cancel terms. The
-splice proves all 7,496 endpoints equal to revision B's synthesis, and the
-patch adds 840 cells (817 logic cells and 23 flops) against the limit of 300.
-On that lane revision B's stage added 1,278 cells (the patch and 438 repair
-buffers), moved none and routed with 0 violations, but read setup -486.6 ps
-at SS on extracted wires, where a base gate now drives the patch's loads
-over a long wire. Its repair, views and sign-off did not run to their end,
-and revision B's top was not built on the mended RTL. Judged at global route
-on the mended lane's routed database from before its timing ECO, the stage
-reads -44.7 ps at placement after its repair and -455.6 ps at global route,
-with 63 gcells over capacity in three columns on the M5 strap pairs at x
-109.8, 115.2 and 120.6 um, where the patch's nets run along the south edge
-(run record *Rebuild on a new machine, and revision B judged at global
-route*). At each strap pair the lane keeps only a few horizontal tracks, which
-the base lane's wires fill there, so the patch's nets went round: one net of
-23 um took about 270 um of global route. The stage now routes again, with the
-patch, the base nets across the patch's region (3,280 on the lane before its timing ECO), and takes no routing
-margin. On the same placed patch the global route then reads -21.4 ps, with
-no gcell over capacity and no slew miss (run record *Lane timing ECO resumed,
-and revision B across the strap pairs*). Its detailed route has not run. The
-revision B figures in the tables below and in `signoff/pending`
-are those of the lane before the mends.
+The clock over the hierarchy is held within its limits by the tree stage,
+which removes resizer buffers left without loads on the clock's root net
+and small gate runs joined to far ones, and by the ECO stage, which fits
+the top's clock gates, leaf buffers and partition pins again on extracted
+wires (run record *Eighth pass: the top's clock fitted on routed wires, and limits
+on the partitions' pins*). The partitions' views carry transition and
+load limits on their pins, which the top's repair and sign-off read.
+
+The RTL of both revisions carries five mends made after the clean run's
+sign-off (run record *RTL mends after freeze*): commands no longer enter a
+lane ahead of words that the port has taken, the command result survives a
+core reset, a setup or resync behind a faulty segment is left unpatched, TLS
+length fields of 65,531 and more are read right, and a word with one record
+start is no longer held.
 
 ## RTL freeze and outline
 
