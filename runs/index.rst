@@ -660,6 +660,36 @@ typical-only model, so all of them are estimates.
      - 0
      - not run
      - not read
+   * - third_machine
+     - ``b7e7095``
+     - ``record_queue``
+     - sign-off, ``SIGNOFF PASS`` (27 checks), rebuilt from empty
+     - +28.6 (sign-off, SS)
+     - 0
+     - +12.2 (sign-off, FF)
+     - 0
+     - passed in sign-off
+     - 16,782 in the flow's final report
+   * - third_machine
+     - ``b7e7095``
+     - ``parser_lane``
+     - detailed route; timing ECO pass 1 running when recorded
+     - +12.1 (ECO pass 1, after repair, on estimates)
+     - not read
+     - not read
+     - 0
+     - 0 router violations, DRC not run
+     - not read
+   * - third_machine
+     - ``b7e7095`` (stage of ``9882a95``)
+     - ``parser_lane``, revision B on the lane before its timing ECO
+     - detailed route of the stage running when recorded
+     - -44.7 (placement, after repair)
+     - not read
+     - +22.0 (SS, placement)
+     - 0
+     - not finished
+     - not read
 
 Records
 -------
@@ -686,3 +716,4 @@ Records
    mended_signoff
    new_machine_rebuild
    strap_ripup
+   third_machine

@@ -22,7 +22,7 @@ either.
 | Level | Run | Verdict | Open |
 |---|---|---|---|
 | `parser_lane` | mended_signoff (`b229f16`); rebuilt from empty with the same figures in run strap_ripup (`061e386`) | `SIGNOFF PASS`, 27 checks | nothing |
-| `record_queue` | mended_signoff (`6d82def`, RTL unchanged) | `SIGNOFF PASS`, 27 checks | nothing |
+| `record_queue` | mended_signoff (`6d82def`, RTL unchanged); rebuilt from empty and signed off again with the same figures in run third_machine (`b7e7095`) | `SIGNOFF PASS`, 27 checks | nothing |
 | `record_parser` | mended_signoff (`b229f16` layout, `6d82def` sign-off) | `SIGNOFF PASS`, 29 checks | nothing |
 | `parser_lane`, revision B | revision_b_eco, on the lane before the mends | `SIGNOFF OPEN`, 25 checks passed | setup, slew, equivalence names, cells changed (`signoff/pending`) |
 | `record_parser`, revision B | revision_b_eco, on the top before the mends | `SIGNOFF FAIL`, 27 checks passed | `frozen` stops (a fault of the command, with an own check in its place), `levels` |
@@ -51,7 +51,10 @@ freeze*, and each level went on by its make targets in the order that `make
 signoff` uses. On such a slower machine, `make signoff` from empty at
 `a1d9eee`, resumed at `061e386`, gave the figures of run mended_signoff at
 every stage that it reached, through the lane's sign-off and the top's
-detailed route (runs new_machine_rebuild and strap_ripup).
+detailed route (runs new_machine_rebuild and strap_ripup), and so did `make
+signoff` from empty at `b7e7095` on a third machine, through the lane's
+routing and the queue's final stage; the queue's sign-off, run beside it,
+gave the same figures (run third_machine).
 
 Revision B (the overlap ECO) has its rules, models, RTL patch, 16 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
