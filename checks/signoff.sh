@@ -67,6 +67,15 @@ else
   false &
 fi
 top_layout=$!
+
+# Revision B's RTL and its two lane syntheses read no layout, so they run
+# beside the partitions' timing ECO, and only the splice waits for the final
+# lane.
+revision_b_synth() {
+  step revision-b-synth make --no-print-directory revision-b synth-revision-b synth-revision-b-taps THREADS=1
+}
+revision_b_synth &
+revision_b_synth=$!
 step layout-partitions build_partitions gds
 step views make --no-print-directory abstract-parser_lane abstract-record_queue THREADS=4
 grep '^[A-Z]* \(layout-partitions\|views\)$' "$results" | sort | head -1 > "$out/views.status"
@@ -79,16 +88,20 @@ signoff_level() {
 # Revision B: the ECO on the routed lane and its views, beside the
 # partitions' sign-off. Its patch is above the specification's 300 cells, so
 # the stage runs only with the over-limit setting, and the lane's sign-off
-# shows the miss.
+# shows the miss. The stage is the longest step left once the partitions
+# are laid out, so it runs at 8 threads (REVISION_B_THREADS), a count held
+# fixed since its router repeats a result only at the same count.
 revision_b=$build/revision_b
 over_limit=${REVISION_B_OVER_LIMIT:-1}
+revision_b_threads=${REVISION_B_THREADS:-8}
 revision_b_lane() {
-  step revision-b-patch make --no-print-directory revision-b synth-revision-b synth-revision-b-taps revision-b-splice \
-    REVISION_B_OVER_LIMIT=$over_limit THREADS=1
-  step eco-revision-b make --no-print-directory eco-revision-b REVISION_B_OVER_LIMIT=$over_limit THREADS=4
+  step revision-b-splice make --no-print-directory revision-b-splice REVISION_B_OVER_LIMIT=$over_limit THREADS=1
+  step eco-revision-b make --no-print-directory eco-revision-b REVISION_B_OVER_LIMIT=$over_limit \
+    THREADS=$revision_b_threads
   step views-revision-b make --no-print-directory $revision_b/parser_lane/parser_lane_ff.lib THREADS=4
   signoff_level revision_b-parser_lane signoff/revision_b/parser_lane.toml "$build/signoff/revision_b/parser_lane" 3
 }
+wait $revision_b_synth
 revision_b_lane &
 revision_b_started=$!
 signoff_level parser_lane signoff/parser_lane.toml "$build/signoff/parser_lane" 3
