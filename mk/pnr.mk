@@ -91,7 +91,11 @@ $(BUILD)/$(1)/5_3_eco.stamp: $(BUILD)/$(1)/5_2_route.stamp $(8) FORCE
 # running and is removed when the last one ends, so a database left by a
 # stopped run is not taken for the stage's result: make runs the stage
 # again, and goes on from the stopped pass where the stage's inputs are
-# older than the database, or from the first pass where they changed.
+# older than the database, or from the first pass where they changed. The
+# database is precious, so that a pass that fails, or a make that is
+# stopped, leaves the last finished pass's database in place instead of
+# deleting it.
+.PRECIOUS: $(BUILD)/$(1)/5_3_eco.odb
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.stamp $(BUILD)/$(1)/5_2_route.odb \
   $(if $(wildcard $(BUILD)/$(1)/5_3_eco.pass),FORCE)
 	@rm -f $(BUILD)/$(1)/5_3_eco.next
