@@ -690,6 +690,28 @@ typical-only model, so all of them are estimates.
      - 0
      - not finished
      - not read
+   * - fourth_machine
+     - ``02f6b13``
+     - ``parser_lane``
+     - timing ECO pass 2 finished, pass 3 killed for memory; ECO running
+       again from pass 1 when recorded
+     - +20.3 (ECO pass 2, after repair, on estimates)
+     - not read
+     - +12.5 (ECO pass 2, after repair, on estimates)
+     - 0
+     - 0 router violations after detailed routing, DRC not run
+     - not read
+   * - fourth_machine
+     - ``02f6b13`` (stage of ``9882a95``)
+     - ``parser_lane``, revision B on the lane before its timing ECO
+     - detailed route, killed for memory in its 19th iteration at 4,680
+       violations
+     - -44.7 (placement, after repair)
+     - not read
+     - +22.0 (SS, placement)
+     - 0
+     - not finished
+     - not read
 
 Records
 -------
@@ -717,3 +739,4 @@ Records
    new_machine_rebuild
    strap_ripup
    third_machine
+   fourth_machine

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout picture of a placed level."""
+"""Layout picture of a placed level, with the cells of kind "new" in orange."""
 
 import struct
 import sys
@@ -11,6 +11,7 @@ CELL = (60, 100, 170)
 MACRO = (150, 150, 150)
 EDGE = (40, 40, 40)
 PIN = (200, 40, 30)
+NEW = (235, 120, 0)
 
 
 def write_png(path, width, height, rows):
@@ -44,7 +45,7 @@ def main(boxes_path, png_path, longest):
     coverage = [[0.0] * columns for _ in range(rows)]
     bin_area = (bin_pixels / scale) ** 2
     for kind, (x0, y0, x1, y1) in boxes:
-        if kind != "cell":
+        if kind not in ("cell", "new"):
             continue
         column = int((x0 + x1) / 2 * scale) // bin_pixels
         row = int((die[3] - (y0 + y1) / 2) * scale) // bin_pixels
@@ -76,6 +77,11 @@ def main(boxes_path, png_path, longest):
         if kind == "macro":
             rectangle(x0, y0, x1, y1, MACRO, EDGE)
     rectangle(die[0], die[1], die[2], die[3], None, EDGE)
+
+    # Mark the cells that an ECO added, where the boxes name them
+    for kind, (x0, y0, x1, y1) in boxes:
+        if kind == "new":
+            rectangle(x0, y0, x1, y1, NEW, NEW)
 
     # Mark the pins
     for kind, (x0, y0, x1, y1) in boxes:

@@ -54,7 +54,9 @@ every stage that it reached, through the lane's sign-off and the top's
 detailed route (runs new_machine_rebuild and strap_ripup), and so did `make
 signoff` from empty at `b7e7095` on a third machine, through the lane's
 routing and the queue's final stage; the queue's sign-off, run beside it,
-gave the same figures (run third_machine).
+gave the same figures (run third_machine). On a fourth machine, at
+`972424e` and `02f6b13`, the same held through the lane's second timing ECO
+pass (run fourth_machine).
 
 Revision B (the overlap ECO) has its rules, models, RTL patch, 16 directed
 cases run by the testbench on the RTL of both revisions, mutants and sign-off
@@ -69,8 +71,13 @@ routing; the patch's nets detoured round the M5 strap pairs, where the
 lane's few horizontal tracks were full (run record *Lane timing ECO
 resumed, and revision B across the strap pairs*). With the base nets across
 the patch's region routed again, the same placed patch reads -21.4 ps at
-global route, with no gcell over capacity. Its detailed route, repair,
-views and sign-off on the mended lane have not run to their end, and
+global route, with no gcell over capacity. On the lane before its timing
+ECO, the detailed route of that stage did not converge: after a stop on a
+base pin without access point and a new start, it stayed between 4,373 and
+5,243 violations from its fourth to its eighteenth iteration (run record
+*Rebuild on a fourth machine, and revision B's detailed route stalls*).
+Its detailed route, repair, views and sign-off on the mended lane have not
+run to their end, and
 revision B's top was not built on the mended RTL. The revision B figures in
 the tables below and in `signoff/pending` are those of the lane and top
 before the mends (run record *Revision B ECO on the routed lane*).
